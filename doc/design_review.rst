@@ -1,0 +1,193 @@
+=======================
+Herne-WRE design review
+=======================
+
+.. sectnum::
+   :suffix: .
+
+Plan review
+===========
+
+The plan was reviewed by reading it, before any design work, with only the
+requirements beside it. The review worked concrete cases through the plan step
+by step and recomputed its budgets, and it kept only faults that a failing case
+could show. The plan was then fixed, and the specification describes the fixed
+design. The table lists the findings with the test or run that covers each.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 25 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At a 25 MHz channel clock a bridge write is in flight when
+       ``stop_req`` arrives. The stop cleared the bridge and reset the channel
+       before the acknowledge returned, so the AHB transfer hung past 16 cycles
+       or ended without its write, and the asynchronous reset could cut the
+       SRAM write and corrupt a word that outlives the stop.
+     - serious
+     - The stop waits until the channel's bridge is idle, then clamps, clears
+       only that channel's bridge and resets.
+     - stop_restart run with a bridge read and a bridge write in flight at
+       stop requests, checking response, wait and memory contents after the
+       restart
+   * - R2
+     - A 48-bit coefficient entry takes two AHB writes at least 12 fabric
+       cycles apart. A trigger on that phase between them read new taps 0 and
+       1, old tap 3 and a torn tap 2, a set found in neither table.
+     - moderate
+     - The fabric holds the low word, and the high word writes the whole entry
+       in one SRAM write.
+     - ahb run with a trigger on phase P between the two halves of a write to
+       entry P, checked against the old set
+   * - R3
+     - With a return-to-zero handshake, back-to-back calibration accesses at
+       25 MHz waited about 20 to 22 fabric cycles, over the limit of 16.
+     - moderate
+     - Two-phase (toggle) request and acknowledge.
+     - ahb run with back-to-back bridge reads and writes at 25 MHz and trigger
+       collisions, ``ahb_wait_max_cycles`` at most 16
+   * - R4
+     - The configuration lived on ``clk_fab`` with no crossing. Moving the
+       start sample from 0x3FF to 0x400 while armed let a trigger see 0x7FF or
+       0x000.
+     - moderate
+     - Shadow copy in ``wre_channel_regs``, loaded at ARM through a
+       synchronized strobe with the fabric values held. Writes while armed
+       take effect at the next ARM.
+     - trigger_sweep run rewriting the configuration while armed and during
+       bursts, the burst using the old values and the next ARM the new ones
+   * - R5
+     - The read margin of the two-port macro came from its fastest Liberty
+       entry. At 0.19 ns clock slew and 5 to 10 fF the read leaves less slack
+       than the domain's 0.6 ns skew, so a legal tree with a late macro clock
+       fails up to 64 capture paths per channel.
+     - moderate
+     - Capture registers at the DOUT pins, each macro's clock pin no later
+       than its capture registers, and these paths named as binding.
+     - placed and routed timing of every SRAM read path at the slow corner,
+       and the skew script listing macro clock pins against their capture
+       registers
+   * - R6
+     - The sequencer had no power-on state. After ``por_n``, with the channel
+       clock still locking and ``clock_good`` low, the channel left reset
+       without ``clock_good`` or the settle count.
+     - moderate
+     - Power-on state with the reset held, clamps on and ``stop_ack`` low,
+       left through the restart steps.
+     - resets run with each channel clock and ``clock_good`` starting late, and
+       no channel activity before the settle count ends
+   * - R7
+     - In ``shift`` the sequencer's reset register sits on a fabric chain.
+       Shifting 1, 0, 1 through it reset channel A every other cycle, and the
+       channel's chains unloaded zeros.
+     - moderate
+     - In ``scan_mode`` every domain's reset is ``por_n`` alone and the
+       sequencer's term is gated off.
+     - scan shift simulation of every chain on the netlist with alternating
+       patterns
+   * - R8
+     - The controller lowers ``stop_req`` and, one fabric cycle later,
+       ``clock_good`` as it starts to relock. Synchronized, ``stop_req`` reads
+       low while ``clock_good`` still reads high, and a short count released
+       the reset on a stopping clock.
+     - moderate
+     - The settle count needs ``clock_good`` seen low after the stop, and it
+       restarts whenever ``clock_good`` falls.
+     - stop_restart run with both orders of ``stop_req`` and ``clock_good``
+       and a ``clock_good`` glitch during the count
+   * - R9
+     - The planned pipeline holds about 1,000 flops per channel, not 2,500,
+       and a count gives 21,000 to 24,000 placed cells at ``TAPS`` = 4, short
+       of about 32,000.
+     - moderate
+     - ``TAPS`` chosen on placed cells at the first synthesis. If 5 still
+       falls short, the planned size is corrected and nothing is added.
+     - cell counts per unit at the first synthesis and placement, recorded in
+       the run table (runs/README.rst)
+   * - R10
+     - The DAC registers load at E8 and the DAC first samples valid at E9, so
+       a testbench counts 9 cycles, not the planned 8.
+     - minor
+     - Latency stated as 9 cycles with one in reserve.
+     - ``trigger_latency_min_cycles`` and ``trigger_latency_max_cycles`` in
+       the workload, trigger_sweep and stop_restart runs
+   * - R11
+     - The plan wrapped a synchronizer cell that the kit does not have.
+     - minor
+     - Synchronizers built from kit flops. The clock gate is the only kit cell
+       instantiated by name.
+     - crossing check of sign-off on the final netlist
+
+The review also recomputed the following and found them sound: the macro area
+and the core near 52%, the macro rows and the pin counts per edge, the DAC
+budget of 2.56 ns, the TDC and AHB budgets, odd and even starts with either
+slot including the wrap at sample 2047, the filter window of ``TAPS`` + 1
+samples, the channel reset tree at about 2 ns, the hold at the SRAM inputs
+(delay cells needed), and the IR drop with pins on TopMetal1.
+
+Stop and restart cases
+======================
+
+A second set of cases was found later by reading the plan and the
+requirements, and it concerns the stop and restart sequence and the bridge. The
+cases were fixed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 25 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The channel reset asserts asynchronously while the channel plays. It
+       can change a macro's inputs inside their setup window and corrupt the
+       waveform memory, which must survive the stop.
+     - serious
+     - Synchronized quiesce handshake before the reset. The channel drives
+       all macro enables low and acknowledges only after a full cycle with
+       all enables low.
+     - RTL assertion that all macro enables have been low for a full cycle
+       when the channel reset asserts, and the stop_restart run reading the
+       waveform memory back after each restart
+   * - S2
+     - After an odd number of bridge accesses both toggles rest at 1.
+       Clearing the fabric side before the channel reset makes the channel
+       side see a new request, whose SRAM write the reset can then cut.
+     - serious
+     - The fabric side is cleared only together with the channel reset, and
+       both toggles are held at 0 until the release.
+     - stop_restart run with an odd number of bridge accesses before a stop
+   * - S3
+     - The controller raises ``clock_good`` before it lowers ``stop_req``. No
+       rising edge of ``clock_good`` follows the fall of ``stop_req``, so the
+       restart hangs. A change in the same cycle as the other can also be
+       missed.
+     - serious
+     - A ``good_was_low`` record. The restart starts when the record is set,
+       ``stop_req`` is low and ``clock_good`` is high, whichever changed last.
+     - stop_restart run with both orders and near-simultaneous changes
+   * - S4
+     - The controller raises ``stop_req`` while the sequencer is still in its
+       power-on state. The state does not handle it and ``stop_ack`` never
+       rises, so the handshake deadlocks.
+     - serious
+     - A stop request in the power-on state is acknowledged at once.
+     - resets run
+   * - S5
+     - A stop falls between the low and high word of a coefficient write. The
+       held low word survives, and the next high word, meant for another
+       entry, stores a wrong entry without an error.
+     - moderate
+     - The held low word carries a valid bit and its entry number, cleared by
+       a stop. A high word without a matching valid low word gets ERROR and
+       writes nothing.
+     - ahb and stop_restart runs

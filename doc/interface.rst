@@ -1,0 +1,686 @@
+===================
+Herne-WRE interface
+===================
+
+.. sectnum::
+   :suffix: .
+
+Ports
+=====
+
+``wre_top`` has the ports listed below, with ``TAPS`` as its only parameter
+(default 4). All outputs are driven by registers. All inputs are driven by
+sg13g2_buf_4 in the constraints, the east outputs see 20 fF and all other
+outputs 10 fF. In ``shift`` mode each port has 40% of the 40 ns period on the
+outside, and the timing column gives the ``func`` budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 10 7 19 32
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Timing budget
+     - Description
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - west
+     - 20 ns period
+     - Fabric clock, 50 MHz
+   * - ``clk_a``
+     - in
+     - 1
+     -
+     - east
+     - 8 ns period
+     - Channel A clock from DAC A's divider, 25 to 125 MHz, may stop while
+       channel A is stopped
+   * - ``clk_b``
+     - in
+     - 1
+     -
+     - east
+     - 8 ns period
+     - Channel B clock, as ``clk_a``
+   * - ``por_n``
+     - in
+     - 1
+     - async
+     - north
+     - none
+     - Power-on reset, active low, resets all three domains
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``clk_fab``
+     - west
+     - input 10 ns
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - ``clk_fab``
+     - west
+     - input 10 ns
+     - Byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``clk_fab``
+     - west
+     - input 10 ns
+     - Transfer type, a transfer is taken when bit 1 is set
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``clk_fab``
+     - west
+     - input 10 ns
+     - 1 write, 0 read
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``clk_fab``
+     - west
+     - input 10 ns
+     - Transfer size, only 3'b010 (word) is served
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``clk_fab``
+     - west
+     - input 10 ns
+     - Write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``clk_fab``
+     - west
+     - input 10 ns
+     - Bus ready, a transfer is taken only while it is high
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``clk_fab``
+     - west
+     - output 9 ns
+     - Read data, 0 except in the completing cycle of an OKAY read
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``clk_fab``
+     - west
+     - output 9 ns
+     - Low during wait states
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``clk_fab``
+     - west
+     - output 9 ns
+     - 0 OKAY, 1 ERROR
+   * - ``clkctl_a_stop_req``
+     - in
+     - 1
+     - async
+     - north
+     - none
+     - Stop request for channel A, held high until ``clkctl_a_stop_ack`` rises
+   * - ``clkctl_a_clock_good``
+     - in
+     - 1
+     - async
+     - north
+     - none
+     - ``clk_a`` is stable
+   * - ``clkctl_a_stop_ack``
+     - out
+     - 1
+     - ``clk_fab`` register
+     - north
+     - none
+     - High while channel A is stopped and ``clk_a`` may stop
+   * - ``clkctl_b_stop_req``
+     - in
+     - 1
+     - async
+     - north
+     - none
+     - As ``clkctl_a_stop_req``, for channel B
+   * - ``clkctl_b_clock_good``
+     - in
+     - 1
+     - async
+     - north
+     - none
+     - ``clk_b`` is stable
+   * - ``clkctl_b_stop_ack``
+     - out
+     - 1
+     - ``clk_fab`` register
+     - north
+     - none
+     - As ``clkctl_a_stop_ack``, for channel B
+   * - ``tdc_a_code``
+     - in
+     - 9
+     - ``clk_a``
+     - east
+     - input 3.2 ns
+     - Raw TDC interval code
+   * - ``tdc_a_valid``
+     - in
+     - 1
+     - ``clk_a``
+     - east
+     - input 3.2 ns
+     - Trigger, accepted at an edge that also samples ``tdc_a_arm`` high
+   * - ``tdc_a_arm``
+     - out
+     - 1
+     - ``clk_a``
+     - east
+     - output 3.6 ns
+     - Channel A accepts a trigger at the next edge
+   * - ``dac_a_sample0``
+     - out
+     - 14
+     - ``clk_a``
+     - east
+     - output 5.2 ns from the ``clk_a`` pin
+     - First sample of the cycle, two's complement
+   * - ``dac_a_sample1``
+     - out
+     - 14
+     - ``clk_a``
+     - east
+     - output 5.2 ns from the ``clk_a`` pin
+     - Second sample of the cycle, two's complement
+   * - ``dac_a_marker``
+     - out
+     - 4
+     - ``clk_a``
+     - east
+     - output 5.2 ns from the ``clk_a`` pin
+     - Bits 1:0 markers of sample0, bits 3:2 markers of sample1
+   * - ``dac_a_valid``
+     - out
+     - 1
+     - ``clk_a``
+     - east
+     - output 5.2 ns from the ``clk_a`` pin
+     - High in each cycle of a burst
+   * - ``tdc_b_code``
+     - in
+     - 9
+     - ``clk_b``
+     - east
+     - input 3.2 ns
+     - As ``tdc_a_code``, for channel B
+   * - ``tdc_b_valid``
+     - in
+     - 1
+     - ``clk_b``
+     - east
+     - input 3.2 ns
+     - As ``tdc_a_valid``, for channel B
+   * - ``tdc_b_arm``
+     - out
+     - 1
+     - ``clk_b``
+     - east
+     - output 3.6 ns
+     - As ``tdc_a_arm``, for channel B
+   * - ``dac_b_sample0``
+     - out
+     - 14
+     - ``clk_b``
+     - east
+     - output 5.2 ns from the ``clk_b`` pin
+     - As ``dac_a_sample0``, for channel B
+   * - ``dac_b_sample1``
+     - out
+     - 14
+     - ``clk_b``
+     - east
+     - output 5.2 ns from the ``clk_b`` pin
+     - As ``dac_a_sample1``, for channel B
+   * - ``dac_b_marker``
+     - out
+     - 4
+     - ``clk_b``
+     - east
+     - output 5.2 ns from the ``clk_b`` pin
+     - As ``dac_a_marker``, for channel B
+   * - ``dac_b_valid``
+     - out
+     - 1
+     - ``clk_b``
+     - east
+     - output 5.2 ns from the ``clk_b`` pin
+     - As ``dac_a_valid``, for channel B
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - west
+     - 40% of the period
+     - Scan shift enable and test enable of the clock gates, 0 in ``func``
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 40% of the period
+     - Test mode, bypasses the reset synchronizers, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 10
+     - chain's clock
+     - west
+     - 40% of the period
+     - Chain inputs, bits 3:0 ``clk_a``, 7:4 ``clk_b``, 9:8 ``clk_fab``
+   * - ``scan_out``
+     - out
+     - 10
+     - chain's clock
+     - west
+     - 40% of the period
+     - Chain outputs, bits as ``scan_in``
+
+The DAC and TDC ports are timed against their channel clock at the block's
+pin. That clock is the output of the DAC's divider, so both sides of the
+boundary use the same clock.
+
+Pin order
+=========
+
+The east pins face the DAC and TDC neighbours. Channel A's pins lie in the
+upper half of the east edge and channel B's in the lower half, mirrored about
+the centre line, so both channels present the same order to the analog side.
+Within a channel the TDC pins are farthest from the centre line, and the clock
+pin lies between the TDC and DAC groups, so that the early clock branch to the
+DAC port registers stays short. Each group is centred on the longest stretch
+of its half that faces no macro. The table gives the east order from north to
+south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Order
+     - Pins
+     - Bit order
+   * - 1
+     - ``tdc_a_arm``, ``tdc_a_valid``
+     -
+   * - 2
+     - ``tdc_a_code[8:0]``
+     - bit 8 northmost
+   * - 3
+     - ``clk_a``
+     -
+   * - 4
+     - ``dac_a_valid``, ``dac_a_marker[3:0]``
+     - bit 3 northmost
+   * - 5
+     - ``dac_a_sample1[13:0]``, ``dac_a_sample0[13:0]``
+     - bit 13 northmost
+   * -
+     - centre line
+     -
+   * - 6
+     - ``dac_b_sample0[13:0]``, ``dac_b_sample1[13:0]``
+     - bit 13 southmost
+   * - 7
+     - ``dac_b_marker[3:0]``, ``dac_b_valid``
+     - bit 3 southmost
+   * - 8
+     - ``clk_b``
+     -
+   * - 9
+     - ``tdc_b_code[8:0]``
+     - bit 8 southmost
+   * - 10
+     - ``tdc_b_valid``, ``tdc_b_arm``
+     -
+
+The west pins form one group, centred on the stretch between the two
+wave-bank rows. They run from north to south in the order ``clk_fab``,
+``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+``ahb_hsize[2:0]``, ``ahb_haddr[15:0]``, ``ahb_hwdata[31:0]``,
+``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``scan_en``,
+``scan_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``, with the bits of each bus
+in descending order.
+
+The north pins face the gap between channel A's second wave bank and its
+calibration macro. They run from west to east in the order
+``clkctl_a_stop_req``, ``clkctl_a_clock_good``, ``clkctl_a_stop_ack``,
+``por_n``, ``clkctl_b_stop_req``, ``clkctl_b_clock_good``,
+``clkctl_b_stop_ack``. The south edge has no pins. The block has 90 east,
+113 west and 7 north pins. East and west pins are on Metal3, north pins on
+Metal2.
+
+AHB-Lite transfers
+==================
+
+The slave takes a transfer at a ``clk_fab`` edge at which ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers, and
+cycles without ``ahb_hsel``, get a zero-wait OKAY. Only word transfers are
+served, so a transfer with ``ahb_hsize`` other than 3'b010 or with
+``ahb_haddr[1:0]`` other than 0 gets ERROR. No write takes effect on ERROR.
+
+The number of wait states, the cycles of the data phase with
+``ahb_hreadyout`` low, depends on the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Wait states
+   * - Registers
+     - 1
+   * - CTRL write with ARM or DISARM set
+     - at most 10
+   * - Waveform memory, coefficient low word
+     - 2
+   * - Calibration, coefficient high word, coefficient reads
+     - at most 14
+   * - ERROR
+     - 1
+
+An ERROR response is the standard two-cycle response, with
+``ahb_hreadyout`` low and ``ahb_hresp`` high in the first cycle, and both high
+in the second. ``ahb_hrdata`` is 0 in all cycles except the completing cycle
+of an OKAY read, in which it carries the data. The wait bounds are derived in
+the specification (Herne-WRE specification, section 6.3) for a 25 MHz channel
+clock, the slowest case, against the specification's limit of 16.
+
+Address map
+===========
+
+Byte addresses are given on ``ahb_haddr[15:0]``. An address outside the ranges
+below gets ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Range
+     - Contents
+   * - 0x0000 to 0x00FF
+     - Global registers
+   * - 0x0100 to 0x01FF
+     - Channel A registers
+   * - 0x1000 to 0x1FFF
+     - Channel A waveform memory, word W (0 to 1023) at 0x1000 + 4W
+   * - 0x2000 to 0x27FF
+     - Channel A calibration, entry E (0 to 511) at 0x2000 + 4E
+   * - 0x3000 to 0x37FF
+     - Channel A coefficients, entry P (0 to 255) with its low word at
+       0x3000 + 8P and its high word at 0x3004 + 8P
+   * - 0x4100 to 0x41FF
+     - Channel B registers
+   * - 0x5000 to 0x5FFF
+     - Channel B waveform memory, as channel A
+   * - 0x6000 to 0x67FF
+     - Channel B calibration, as channel A
+   * - 0x7000 to 0x77FF
+     - Channel B coefficients, as channel A
+
+The channel register page and the three memory windows form a channel's pages.
+While a channel is not ready (stopping, stopped, restarting or in its power-on
+state), all accesses to its pages get ERROR. The global page always answers.
+Unused bits of a register or memory word read as 0, and writes to them are
+ignored.
+
+Global registers
+----------------
+
+The global page holds the following registers, at offsets from 0x0000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 16 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x5752_4501
+     - 31:0 block identifier
+   * - 0x04
+     - BUILD
+     - RO
+     - ``TAPS``
+     - 2:0 ``TAPS``
+   * - 0x08
+     - STATUS
+     - RO
+     - 0
+     - 0 A_READY, 1 A_STOP_ACK, 2 A_ARMED, 3 A_PLAYING, 8 B_READY,
+       9 B_STOP_ACK, 10 B_ARMED, 11 B_PLAYING
+   * - 0x0C
+     - SETTLE_A
+     - RW
+     - 0x0010
+     - 15:0 settle count of channel A in ``clk_fab`` cycles
+   * - 0x10
+     - SETTLE_B
+     - RW
+     - 0x0010
+     - 15:0 settle count of channel B in ``clk_fab`` cycles
+
+A write to ID, BUILD or STATUS completes with OKAY and changes nothing. Other
+offsets get ERROR. A_READY is high while the sequencer of channel A is ready,
+and A_STOP_ACK follows ``clkctl_a_stop_ack``. A_ARMED and A_PLAYING are
+synchronized from the channel and read 0 while the channel is not ready. The
+sequencer loads SETTLE_A or SETTLE_B when a settle count starts, so a write
+during a count takes effect at the next one.
+
+Channel registers
+-----------------
+
+Each channel page holds the following registers, at offsets from 0x0100 for
+channel A and 0x4100 for channel B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 10 58
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CTRL
+     - RW
+     - 0
+     - 0 ARM (write 1, reads 0), 1 DISARM (write 1, reads 0), 4 AUTO_REARM
+   * - 0x04
+     - START
+     - RW
+     - 0
+     - 10:0 start sample
+   * - 0x08
+     - LENGTH
+     - RW
+     - 2
+     - 15:0 burst length in channel cycles, a write of 0 or 1 is stored as 2
+   * - 0x0C
+     - IDLE
+     - RW
+     - 0
+     - 13:0 idle level, two's complement
+
+Other offsets get ERROR. A CTRL write with ARM or DISARM set completes only
+when the channel has acknowledged the command, so the fabric configuration
+stays stable while the channel copies it. START, LENGTH, IDLE and AUTO_REARM
+act through the channel's shadow copy, which ARM loads. The fabric registers
+are reset by ``por_n`` only, and a stop does not change them.
+
+Memory windows
+--------------
+
+The memory windows hold the words below. Their formats and their use in the
+sample path are defined in the specification (Herne-WRE specification,
+sections 3 and 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Window
+     - Word
+     - Access
+   * - Waveform
+     - 31:16 sample 2W+1, 15:0 sample 2W, each with bit 15 marker 1, bit 14
+       marker 0 and bits 13:0 the sample
+     - Port A of bank W mod 2 at address W >> 1, on ``clk_fab``
+   * - Calibration
+     - 8 slot, 7:0 phase, 15:9 stored and unused
+     - Through the bridge, ``ahb_hwdata[31:16]`` ignored, reads return
+       {16'b0, word}
+   * - Coefficient low word
+     - entry bits 31:0, tap t in bits 12t+11:12t
+     - A write is held in the fabric, a read is a bridge read of the entry
+   * - Coefficient high word
+     - entry bits ``COEF_W`` - 1:32 in data bits ``COEF_W`` - 33:0
+     - A write stores the whole entry, a read is a bridge read of the entry
+
+``COEF_W`` is 48 for ``TAPS`` of 3 or 4 and 64 for ``TAPS`` = 5, so the high
+word uses data bits 15:0 or 31:0.
+
+A low-word write is held with a valid bit and its entry number and answered
+OKAY without an SRAM write. A second low-word write replaces the held word. A
+high-word write whose entry matches the valid held word writes the whole entry
+in one SRAM write and clears the valid bit. A high-word write with no valid
+matching low word gets ERROR, writes nothing and leaves a held word as it is.
+A stop of the channel and ``por_n`` clear the valid bit. Reads of either half
+do not disturb the held word.
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Trigger lookup and bridge access to the same SRAM in one channel cycle
+     - The lookup wins. The bridge access waits one channel cycle, within the
+       wait bound. The lookup sees the entry as it was before or after a
+       concurrent write, never a mix.
+   * - Trigger on phase P between the two halves of a write to coefficient
+       entry P
+     - The trigger uses the old entry, since the SRAM is written only with the
+       high word.
+   * - Waveform write to a word that the burst reads at the same time
+     - The macro has no conflict handling, so the samples of that word in that
+       cycle are undefined. Software must not rewrite the words of a burst
+       that is playing. Accesses to other words while the channel plays are
+       served normally.
+   * - Configuration (START, LENGTH, IDLE, AUTO_REARM) written while armed or
+       playing
+     - Stored at once in the fabric register. The burst in progress and the
+       armed state keep the shadow values, and the write takes effect at the
+       next ARM.
+   * - ``tdc_*_valid`` while not armed, during a burst or in reset
+     - Ignored. With AUTO_REARM set, edge E0 + N is the first that can accept
+       the next trigger.
+   * - ARM while armed or playing
+     - Ignored. The CTRL write completes with OKAY.
+   * - DISARM during a burst
+     - Armed is cleared and the burst plays to its end with no re-arm. A
+       trigger at the edge at which DISARM takes effect is accepted and plays.
+   * - DISARM and ARM in one write
+     - DISARM wins. The shadow configuration is not loaded.
+   * - Coefficient high word without its low word, or with the low word of
+       another entry
+     - ERROR, nothing is written and a held low word stays held.
+   * - ``stop_req`` during a bridge access or a CTRL command
+     - The access completes normally with its response. The stop waits for
+       it.
+   * - Access taken at the edge at which the sequencer leaves the ready state
+     - Counts as in flight and completes normally.
+   * - Access to a stopping, stopped, restarting or powering-on channel
+     - ERROR, with no effect. The global page and the other channel answer
+       normally.
+   * - AHB transfer during the fabric reset
+     - Ignored, with ``ahb_hreadyout`` 1, ``ahb_hresp`` 0 and ``ahb_hrdata``
+       0.
+   * - AHB transfer in the first cycle after the fabric reset ends
+     - Served normally. The global page answers, and the channel pages answer
+       ERROR until their sequencers reach the ready state.
+   * - Access in the first cycle after a channel's sequencer becomes ready
+     - Served normally.
+   * - SETTLE_x written during a settle count
+     - Takes effect at the next count.
+   * - ``stop_req`` in the power-on state
+     - ``stop_ack`` rises at once and the sequencer moves to the stopped
+       state.
+   * - ``stop_req`` falling and ``clock_good`` rising in either order, or in
+       the same cycle
+     - The restart starts when the later of the two is seen, provided
+       ``clock_good`` has been low since ``stop_ack`` rose.
+
+Ports during reset
+==================
+
+No port accepts a transfer while the logic behind it is in reset. The table
+gives what each port does during its domain's reset and from the first cycle
+after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Ports
+     - During reset
+     - After reset
+   * - AHB (fabric reset)
+     - Transfers ignored, ``ahb_hreadyout`` 1, ``ahb_hresp`` 0,
+       ``ahb_hrdata`` 0
+     - Transfers served from the first cycle
+   * - AHB to a channel's pages (channel reset)
+     - ERROR
+     - ERROR until the sequencer is ready, then served
+   * - ``tdc_*_code``, ``tdc_*_valid``
+     - Ignored
+     - Ignored until ARM
+   * - ``tdc_*_arm``
+     - 0
+     - 0 until ARM
+   * - ``dac_*_sample0``, ``dac_*_sample1``, ``dac_*_marker``,
+       ``dac_*_valid``
+     - 0
+     - Idle level (0 until the first ARM), marker 0, valid 0
+   * - ``clkctl_*_stop_ack``
+     - 0 (power-on state)
+     - 0 until a stop request
+   * - ``clkctl_*_stop_req``, ``clkctl_*_clock_good``
+     - Not sampled
+     - Sampled through synchronizers
+   * - ``scan_out``
+     - Last flop of each chain, no function in ``func``
+     - As during reset
+
+The fabric reset lasts while ``por_n`` is low and for two ``clk_fab`` edges
+after it rises. A channel reset lasts while ``por_n`` is low or the channel's
+sequencer holds it, and for two edges of the channel clock after both end.
+During scan shift the outputs follow the contents of the chains.

@@ -1,0 +1,1128 @@
+=======================
+Herne-WRE specification
+=======================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Herne-WRE is the sample path of a two-channel arbitrary function generator in
+IHP SG13G2. For each channel it turns the timestamp of a trigger, measured by a
+time-to-digital converter (TDC), into a waveform burst that starts at the
+trigger's sub-sample phase. It delivers two 14-bit samples per channel-clock
+cycle to the channel's DAC, which is 250 MS/s per channel at the 125 MHz
+channel clock. The block is one flat level, ``wre_top``, with about 32,000
+placed cells and eight SRAM macros. A 32-bit AHB-Lite slave on the fabric clock
+holds the configuration and loads the memories. A stop sequencer per channel
+lets the chip clock controller stop and restart that channel's clock, and the
+waveform memory keeps its contents across the stop.
+
+Data flow
+---------
+
+A trigger arrives on the east edge as a raw 9-bit TDC interval code with a
+valid strobe. The code addresses the calibration SRAM, whose word gives a
+sample slot (0 or 1) and a phase in 1/256 of a sample. The slot and the
+configured start sample select the first waveform word, which is read from two
+waveform banks, and the phase addresses the coefficient SRAM. The aligned
+samples pass through a polyphase fractional-delay filter with ``TAPS`` taps per
+phase, whose history is preset to the idle output level. The rounded and
+saturated results go to the DAC port registers together with the marker bits,
+delayed to match the filter.
+
+During a burst both waveform banks are read in each cycle and the filter
+produces two samples per cycle. The fabric writes the waveform banks through
+their second port and reaches the calibration and coefficient memories through
+a bridge into the channel clock domain.
+
+Units
+-----
+
+Each unit is one SystemVerilog module in a file of the same name. The table
+lists them in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 16 46
+
+   * - Module
+     - Instances
+     - Clock
+     - Function
+   * - ``wre_top``
+     - 1
+     - all
+     - Pins, the three reset synchronizers, the fabric units and the channels
+       ``u_chan_a`` and ``u_chan_b``
+   * - ``wre_ahb``
+     - 1
+     - ``clk_fab``
+     - AHB-Lite slave with address decode, wait states and ERROR responses
+   * - ``wre_regs``
+     - 1
+     - ``clk_fab``
+     - Global and channel registers, command handshake, held coefficient low
+       words
+   * - ``wre_stop_seq``
+     - 2
+     - ``clk_fab``
+     - Stop and restart sequencer with clamps, quiesce, channel reset,
+       acknowledge and settle counter
+   * - ``wre_bridge``
+     - 2
+     - ``clk_fab`` and channel
+     - Toggle request and acknowledge for calibration and coefficient access
+   * - ``wre_channel``
+     - 2
+     - channel
+     - One channel, holding the units below and its four macros
+   * - ``wre_channel_regs``
+     - 2
+     - channel
+     - Shadow configuration loaded at ARM, command acknowledge and status
+   * - ``wre_trigger``
+     - 2
+     - channel
+     - ``tdc_*_arm``, TDC capture and calibration lookup into slot and phase
+   * - ``wre_burst``
+     - 2
+     - channel
+     - Start address, burst length counter and read addresses of both banks
+   * - ``wre_wave_read``
+     - 2
+     - channel
+     - Bank select, two-sample alignment, idle masking and history preset
+   * - ``wre_fd_filter``
+     - 2
+     - channel
+     - Polyphase filter with 2 x ``TAPS`` multipliers, rounding and saturation
+   * - ``wre_multiplier``
+     - 4 x ``TAPS``
+     - channel
+     - Pipelined signed 14 x 12 multiplier with carry-save output
+   * - ``wre_dac_out``
+     - 2
+     - channel
+     - Early-clocked DAC port registers, marker alignment and valid
+   * - ``wre_sram_wave``, ``wre_sram_cal``, ``wre_sram_coef``
+     - 4, 2, 2
+     - as macro
+     - SRAM wrappers with the DLY pins tied to 1 and the BIST pins tied off
+   * - ``wre_clock_gate``
+     - per gated group
+     - channel
+     - Clock gate built on sg13g2_slgcp_1, test enable from ``scan_en``
+   * - ``wre_sync``
+     - per crossing
+     - destination
+     - Two-flop level synchronizer built from kit flops
+   * - ``wre_reset_sync``
+     - 3
+     - destination
+     - Reset synchronizer with asynchronous assertion and a ``scan_mode``
+       bypass
+
+The kit has no synchronizer cell, so ``wre_sync`` and ``wre_reset_sync`` are
+built from its flops. The clock gate is the only kit cell that the RTL
+instantiates by name.
+
+Trigger pipeline
+================
+
+The trigger path is pipelined for a constant latency. Edge E0 is the
+channel-clock edge that samples ``tdc_*_valid`` high while ``tdc_*_arm`` is
+high. Since ``tdc_*_arm`` is a registered output, the TDC sees which edges can
+accept a trigger. The events of the following edges are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Event
+   * - E0
+     - TDC code and valid captured at the east edge, ``tdc_*_arm`` falls
+   * - E1
+     - Calibration SRAM latches the captured code as its address
+   * - E2
+     - Calibration word captured at the SRAM's DOUT pins
+   * - E3
+     - Both waveform banks latch words W and W+1 and the coefficient SRAM
+       latches the phase
+   * - E4
+     - Waveform words and coefficient word captured at the DOUT pins
+   * - E5
+     - Samples aligned, history preset to the idle level, coefficients copied
+       next to each multiplier
+   * - E6
+     - Products in carry-save form
+   * - E7
+     - Tap sum, rounding and saturation
+   * - E8
+     - DAC port registers load the first output cycle of the burst
+   * - E9
+     - First edge at which the DAC samples ``dac_*_valid`` high
+
+The word address is W = a0 >> 1 with a0 = (S - slot) mod 2048, where S is the
+start sample. Word W lies in bank W mod 2 at macro address W >> 1, so words W
+and W+1 always lie in different banks. The four samples of the two words cover
+any start parity, and the wrap from word 1023 to word 0 needs no special case.
+
+Each SRAM output goes straight into a register with no logic in between.
+Coefficients are read once per trigger and held for the whole burst. The filter
+takes ``TAPS`` + 1 consecutive samples per cycle, two new ones and ``TAPS`` - 1
+from its history.
+
+Latency
+-------
+
+The DAC registers load at E8 and the first edge that samples valid high is E9,
+so the trigger latency is 9 channel-clock cycles against the specification's
+limit of 10, with one cycle in reserve. No stage waits for data or for another
+requester, because a trigger lookup always wins its SRAM port (section 6.2).
+The latency is therefore the same for every trigger. The testbench counts it
+from E0 to the first edge with ``dac_*_valid`` high and reports
+``trigger_latency_min_cycles`` and ``trigger_latency_max_cycles``.
+
+Memories and word formats
+=========================
+
+Each channel holds four macros, so the block holds eight. The instance names
+below are those of the wrappers inside ``u_chan_a`` and ``u_chan_b``, and each
+wrapper holds its macro as ``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 26 26
+
+   * - Instance
+     - Macro
+     - Ports and clocks
+     - Contents
+   * - ``u_wave0``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - port A on ``clk_fab`` (load and read-back), port B on the channel clock
+       (play)
+     - Even waveform words, word W at address W >> 1
+   * - ``u_wave1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - as ``u_wave0``
+     - Odd waveform words, word W at address W >> 1
+   * - ``u_cal``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - channel clock
+     - One calibration word per raw TDC code
+   * - ``u_coef``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist, or RM_IHPSG13_1P_256x64_c2_bm_bist
+       for ``TAPS`` = 5
+     - channel clock
+     - One coefficient entry per phase
+
+The formats of the stored words are given in the next table. ``COEF_W`` is 48
+for ``TAPS`` of 3 or 4 and 64 for ``TAPS`` = 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Word
+     - Bits
+     - Field
+   * - Waveform sample (16 bits)
+     - 13:0
+     - Sample, two's complement
+   * -
+     - 14
+     - Marker 0
+   * -
+     - 15
+     - Marker 1
+   * - Waveform word W (32 bits)
+     - 15:0
+     - Sample 2W
+   * -
+     - 31:16
+     - Sample 2W+1
+   * - Calibration word (16 bits)
+     - 7:0
+     - Phase in 1/256 of a sample
+   * -
+     - 8
+     - Slot
+   * -
+     - 15:9
+     - Stored and unused
+   * - Coefficient entry (``COEF_W`` bits)
+     - 12t+11:12t
+     - Tap t (0 to ``TAPS`` - 1), signed 12 bits with 10 fractional bits
+   * -
+     - 12 x ``TAPS`` and above
+     - Stored and ignored
+
+A channel holds 2,048 samples (index 0 to 2047) as 1,024 words. The AHB
+windows through which the fabric reaches these words are given in the
+interface description (Herne-WRE interface, section 4).
+
+No reset touches the contents of a macro. The stop sequence keeps every macro
+of a channel idle for at least one full cycle before that channel's reset
+asserts (section 9.1), so all four memories of a channel, including the
+waveform memory, keep their contents across a stop.
+
+Sample arithmetic
+=================
+
+This section defines the output stream bit for bit, and the reference model
+implements the same definition. A burst is started by a trigger whose
+calibration word gives ``slot`` and ``phase``. It uses the shadow configuration
+loaded at the last ARM, which holds the start sample S (11 bits), the burst
+length N in channel cycles and the idle level I (14 bits, signed). Output
+positions are p = 0 to 2N - 1, and cycle k of the burst carries positions 2k
+(sample0) and 2k+1 (sample1). Here ``wave[i]`` is stored sample i and
+``c[phase][t]`` is tap t of the coefficient entry for ``phase``.
+
+::
+
+    u[p]      = I                                      for p < slot, including p < 0
+    u[p]      = wave[(S + p - slot) mod 2048][13:0]    for p >= slot
+
+    y[p]      = sat14( (sum over t = 0 .. TAPS-1 of c[phase][t] * u[p-t] + 512) >>> 10 )
+    sat14(v)  = min(max(v, -8192), 8191)
+
+    M         = (TAPS - 1) div 2                       (1 for TAPS 3 and 4, 2 for TAPS 5)
+    marker[p] = wave[(S + p - M - slot) mod 2048][15:14]   for p - M >= slot
+    marker[p] = 0                                          otherwise
+
+The rules behind these equations are as follows.
+
+* The coefficients have 10 fractional bits, so a tap set whose sum is 1024
+  (0x400) has unity gain.
+* Adding 512 before the arithmetic shift right by 10 rounds to the nearest
+  integer, with halves rounded toward plus infinity.
+* The tap sum is formed without overflow and then saturated to 14 bits. Each
+  product lies within plus or minus 2^24, so five products and the rounding
+  constant fit in 28 bits.
+* The history before the first position is the idle level, so the first output
+  of a burst has no transient. Each burst starts from this preset, even when
+  it directly follows another burst.
+* The markers are delayed by M positions to line up with the filter's centre
+  tap. Positions before the delayed start carry marker 0.
+
+In cycle k of a burst the DAC ports carry ``sample0`` = y[2k], ``sample1`` =
+y[2k+1], ``marker`` = {marker[2k+1], marker[2k]} and ``valid`` = 1. Bits 1:0
+of ``marker`` therefore belong to sample0 and bits 3:2 to sample1.
+
+Outside a burst, while the channel is out of reset, both samples carry the
+shadow idle level I, the marker is 0 and valid is 0. The shadow idle level is 0
+until the first ARM after a channel reset. While the channel is in reset all
+DAC outputs are 0.
+
+Arming and bursts
+=================
+
+A channel is idle, armed (``tdc_*_arm`` high) or playing a burst, and it can be
+armed again while a burst plays. Software controls it through the ARM, DISARM
+and AUTO_REARM bits of the channel's CTRL register, which reach the channel
+through a command handshake (section 10).
+
+* ARM while the channel is idle copies the fabric configuration (START,
+  LENGTH, IDLE and AUTO_REARM) into the shadow registers and arms the channel.
+  The new idle level appears at the DAC ports from then on.
+* ARM while armed or playing is ignored, and the CTRL write still completes
+  normally.
+* DISARM clears the armed state. A burst in progress plays to its end, and no
+  automatic re-arm follows it.
+* ARM and DISARM in the same write act as DISARM alone.
+* A trigger is accepted only at an edge that samples ``tdc_*_valid`` and
+  ``tdc_*_arm`` both high. ``tdc_*_valid`` is ignored while ``tdc_*_arm`` is
+  low, that is while the channel is idle, during a burst until the re-arm and
+  in reset.
+* ``tdc_*_arm`` falls at E0. With the shadow AUTO_REARM set, ``tdc_*_arm`` is
+  high again in time for edge E0 + N to accept the next trigger, whose first
+  output cycle then directly follows the last one of the current burst.
+  Without AUTO_REARM the channel is idle after the burst.
+* The burst length N is 2 to 65535 cycles. A LENGTH write of 0 or 1 is stored
+  as 2, so a trigger lookup holds the calibration port at most every other
+  cycle.
+* ``status_playing`` is high from E0 to the edge that loads the last DAC
+  sample of the burst, E8 + N - 1.
+
+A trigger sampled at the same edge at which a DISARM takes effect is accepted,
+because ``tdc_*_arm`` was still high before that edge. Its burst plays to the
+end and the channel is idle afterwards. With AUTO_REARM set, the shadow
+configuration stays in force until software disarms the channel, lets the
+burst end and arms it again.
+
+Fabric access
+=============
+
+AHB-Lite slave
+--------------
+
+The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are high at a ``clk_fab`` edge (F0). Only aligned word
+transfers are served. Register accesses take one wait state, waveform memory
+accesses through port A take two, and calibration and coefficient accesses
+cross through the bridge with a variable number of wait states, bounded in
+section 6.3. An ERROR response takes the standard two cycles, of which the
+first is a wait state. The address map, the registers and the outcomes of
+colliding requests are given in the interface description.
+
+Bridge
+------
+
+The calibration and coefficient memories are single-port macros on the channel
+clock, so the fabric reaches them through ``wre_bridge``, one per channel. The
+bridge uses a two-phase (toggle) request and acknowledge with a two-flop
+synchronizer in each direction and no posting. The fabric side toggles the
+request at F1 and holds the address, the write data and the access type until
+the acknowledge returns. The channel side forms ``mem_req`` from the request
+synchronizer, the channel performs one SRAM access as soon as its port is free,
+and the read data are captured at the SRAM pins. At the edge that captures the
+read data, the channel side toggles the acknowledge. A write is acknowledged at
+the same edge, one cycle after the SRAM has latched it. ``mem_done`` is high in
+the cycle that ends with this edge, and ``mem_rdata`` holds the captured word
+from this edge until the next access. The fabric takes the read data only after
+it has synchronized the acknowledge, at least one fabric cycle after they
+settled.
+
+A trigger lookup wins the port over a bridge access in the same cycle, and the
+bridge access then waits one channel cycle. A lookup therefore sees an entry
+either before or after a concurrent write, never a mix. Because bursts are at
+least two cycles long, a bridge access waits for a lookup at most once.
+
+A coefficient entry is wider than the bus. The fabric holds the low word
+together with a valid bit and the entry number and answers it without an SRAM
+write. The high word, if it matches the held entry, writes the whole entry in
+one SRAM write and clears the valid bit. A high word without a matching valid
+low word gets ERROR and writes nothing. A stop of the channel and ``por_n``
+clear the valid bit.
+
+Wait bound
+----------
+
+The longest wait is a bridge access at the slowest channel clock (25 MHz, two
+fabric cycles per channel cycle) that collides with a trigger lookup. The
+worst-case phase of the two clocks gives the count below, in ``clk_fab``
+cycles with ``ahb_hreadyout`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Fabric cycles
+   * - Request toggled and data held at F1
+     - 1
+   * - Request synchronizer in the channel, two channel cycles
+     - 4
+   * - SRAM access edge and read-data capture edge, where the acknowledge
+       toggles
+     - 4
+   * - Acknowledge synchronizer in the fabric
+     - 2
+   * - ``ahb_hreadyout`` register set with the read data
+     - 1
+   * - Total without a collision
+     - 12
+   * - Trigger lookup holding the port for one channel cycle
+     - 2
+   * - Bound
+     - 14
+
+The bound of 14 leaves 2 cycles against the specification's 16. It holds only
+if the acknowledge toggles at the edge that captures the read data. An extra
+register stage on either side of the crossing, such as a ``mem_done`` raised
+only in the cycle after the capture edge, adds two fabric cycles and reaches
+16 with no margin left.
+
+A CTRL write with ARM or DISARM set completes when the channel has acknowledged
+the command. It needs 1 cycle to launch, 4 to synchronize, 2 for the channel
+edge that applies the command and toggles its acknowledge, 2 to synchronize the
+acknowledge and 1 to respond, which is 10 wait states at 25 MHz. The testbench
+reports the largest wait of each run with AHB traffic as
+``ahb_wait_max_cycles``.
+
+Clocks and modes
+================
+
+The three clocks are mutually asynchronous in both modes. The table gives the
+constrained periods and uncertainties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 26 24
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - ``func`` setup and hold uncertainty
+     - Source
+   * - ``clk_a``
+     - 8 ns (25 to 125 MHz in use)
+     - 40 ns
+     - 0.24 ns and 0.05 ns
+     - DAC A divider, east
+   * - ``clk_b``
+     - 8 ns (25 to 125 MHz in use)
+     - 40 ns
+     - 0.24 ns and 0.05 ns
+     - DAC B divider, east
+   * - ``clk_fab``
+     - 20 ns
+     - 40 ns
+     - 0.60 ns and 0.05 ns
+     - chip fabric, west
+
+The setup uncertainty is 3% of the period. In ``shift`` it is 1.2 ns with a
+hold uncertainty of 0.05 ns, and ``scan_en`` and ``scan_mode`` are set to 1 by
+case analysis. In ``func`` both are set to 0. A channel clock may stop only
+while its channel is stopped (section 9).
+
+Each channel's read path and filter sit behind clock gates of their own
+(``wre_clock_gate``). Each gate is enabled only while its part of the
+pipeline holds data of a burst, so the gated clocks stop between bursts and
+after the quiesce before a stop. The test enable comes from ``scan_en``, so the
+gated clocks run during scan shift.
+
+Clock tree
+----------
+
+Each domain is built for a skew of at most 0.6 ns and an insertion delay of at
+most 2.7 ns at the slow corner, except the DAC port registers, which take an
+early clock (section 7.3) and are listed as clocked apart in the skew check.
+Each macro's clock pin must arrive no later than its capture registers
+(section 7.2). A channel's synchronized reset must reach all flops of the
+channel and the enables of its four macros within one 8 ns cycle, so it drives
+a buffered tree from the middle of the channel's area. Recovery and removal are
+checked at sign-off in both modes.
+
+SRAM read budget
+----------------
+
+The SRAM reads are the binding paths of each channel. The kit's slow-corner
+Liberty (1.08 V, 125 C) gives the macros' clock-to-output at a clock slew of
+0.19 ns and loads of 5 to 10 fF. The budget adds a 5% derate on the
+clock-to-output and the 0.24 ns setup uncertainty, and subtracts the capture
+flop's setup time. The setup of sg13g2_dfrbpq_1 at the slow corner is 0.18 ns
+at the SRAM's output transition of 0.08 ns and the 0.19 ns clock slew. The
+capture registers sit on the scan chains, so their scan version
+sg13g2_sdfrbpq_1 is the one in the layout, with 0.31 ns under the same
+conditions, and the budget uses it. The last column allows 0.10 ns for the 5%
+derate on up to 1 ns of clock branch on each side that the macro and its
+capture register do not share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 14 12 12 12 10
+
+   * - Macro, output
+     - Clock to output, 5 and 10 fF (ns)
+     - Derated at 10 fF (ns)
+     - Left after 0.24 ns (ns)
+     - Left after setup (ns)
+     - Left after branch derate (ns)
+     - Edge
+   * - 2P 512x32, B_DOUT
+     - 6.62, 6.63
+     - 6.97
+     - 0.79
+     - 0.48
+     - 0.38
+     - E4
+   * - 1P 512x16, A_DOUT
+     - 6.31, 6.33
+     - 6.65
+     - 1.11
+     - 0.80
+     - 0.70
+     - E2
+   * - 1P 256x48, A_DOUT
+     - 5.33, 5.35
+     - 5.61
+     - 2.15
+     - 1.84
+     - 1.74
+     - E4
+   * - 1P 256x64, A_DOUT (``TAPS`` = 5)
+     - 5.23, 5.24
+     - 5.50
+     - 2.26
+     - 1.95
+     - 1.85
+     - E4
+
+The last column is what remains for the wire from DOUT to the capture register
+and for any lateness of the macro's clock against that register. For the
+waveform banks it is 0.38 ns, which is less than the 0.6 ns skew that the
+domain allows. A tree that met the domain's skew could therefore put the
+macro's clock pin late and fail up to 64 capture paths per channel. For this
+reason the capture registers are placed at the DOUT pins, and each macro's
+clock pin must arrive no later than its capture registers. It may lead them by
+up to 0.3 ns. A lead adds slack to the read and to the hold at the macro's
+inputs, and it costs setup only on the short paths into the macro, whose setup
+requirement is negative. The fast-corner clock-to-output of each macro is at
+least 1.85 ns, so a leading macro clock cannot cause a hold failure at the
+capture registers. Port A of the waveform banks runs on the 20 ns fabric
+clock and leaves over 12 ns, so it does not bind.
+
+These figures rest on the kit's Liberty tables of the macros, which are an
+abstract timing model, and on an assumed clock branch, so they are estimates.
+The placed and routed timing of every SRAM read path replaces them, and its
+figures are recorded in the run table (runs/README.rst).
+
+Port budgets
+------------
+
+The DAC's retiming latch keeps 65% of the cycle, so the output delay of the DAC
+ports is 5.2 ns, timed from the channel clock at its pin. That leaves
+8.0 - 5.2 - 0.24 = 2.56 ns for the clock insertion delay, the port register's
+clock-to-output and the route to the pin. The port register (sg13g2_sdfrbpq_1)
+has a slow-corner clock-to-output of 0.46 ns at 20 fF and 0.19 ns clock slew,
+0.48 ns derated. With about 0.05 ns for the route from a register placed near
+its pin, the insertion delay of the port registers must stay below about
+1.9 ns, which is 2.0 ns once derated by 5%. This is an estimate. Since the
+domain may reach 2.7 ns, the DAC port registers take an early clock from a
+short branch that starts near the channel's clock pin, and they are listed as
+clocked apart. All other registers of the domain stay within the domain's skew
+and insertion targets.
+
+The other ports have ample budgets. The TDC and AHB budgets are taken from
+the mean arrival of their clock, so the insertion delay does not consume them.
+The table lists what remains after the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Ports
+     - Constraint
+     - Left inside the block
+   * - ``tdc_*_code``, ``tdc_*_valid``
+     - input 3.2 ns
+     - 4.56 ns
+   * - ``tdc_*_arm``
+     - output 3.6 ns
+     - 4.16 ns
+   * - AHB inputs
+     - input 10 ns
+     - 9.4 ns
+   * - AHB outputs
+     - output 9 ns
+     - 10.4 ns
+   * - all ports in ``shift``
+     - 40% of 40 ns each way
+     - 22.8 ns
+
+The channel ports are timed against the channel clock at the block's pin, which
+the DAC's divider produces, so both sides of the boundary use the same
+clock.
+
+Resets
+======
+
+Each domain's reset asserts asynchronously and releases through the domain's
+``wre_reset_sync`` after two edges of its clock. The three resets are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
+
+   * - Domain
+     - Source
+     - Cleared
+     - Kept
+   * - fabric (``clk_fab``)
+     - ``por_n``
+     - AHB slave, all registers to their reset values, both stop sequencers to
+       the power-on state with the channel resets held, fabric sides of the
+       bridges and command handshakes, coefficient low-word valid bits
+     - macro contents
+   * - channel A (``clk_a``)
+     - ``por_n`` low, or channel A's sequencer reset register set
+     - all channel A flops: shadow configuration (idle level 0), armed and
+       burst state, pipeline, DAC port registers (outputs 0),
+       ``tdc_a_arm``, channel sides of the bridge and command handshake
+     - contents of channel A's four macros, fabric registers, channel B
+   * - channel B (``clk_b``)
+     - ``por_n`` low, or channel B's sequencer reset register set
+     - as channel A
+     - as channel A
+
+A channel reset alone comes only from that channel's stop sequence. The fabric
+and the other channel keep running, accesses to the global page and to the
+other channel go on, and the stopped channel's pages answer ERROR until the
+sequencer is ready again. The fabric reset has no source apart from
+``por_n``, which resets all three domains at once. After ``por_n`` the fabric
+leaves reset two ``clk_fab`` edges after ``por_n`` rises, while both channels
+stay in reset until their sequencers release them (section 9.3). An AHB
+transfer during the fabric reset is ignored, and one in the first cycle after
+it is served normally.
+
+In ``shift`` mode each domain's reset is ``por_n`` alone. ``scan_mode``
+bypasses the three synchronizers and gates off the sequencers' reset term
+(section 11).
+
+Stop and restart
+================
+
+A stop is a four-phase handshake with the chip clock controller. The sequencer
+of each channel runs on ``clk_fab``, which never stops, and synchronizes
+``clkctl_*_stop_req``, ``clkctl_*_clock_good``, the channel's
+``status_ready`` and ``quiesce_ack``. The order of clamping requests before the
+reset and the programmable settle count follow the power manager described in
+*An Efficient Multi-Core DSP Power Management Controller*, sections 2.3.1 and
+2.3.2.
+
+Stop
+----
+
+A stop from the ready state runs through the following steps.
+
+1. ``stop_req`` rises. New accesses to the channel's pages get ERROR at once.
+   An access taken at the same edge at which the sequencer leaves the ready
+   state counts as in flight.
+2. The sequencer waits until the channel's bridge and command handshake are
+   idle, so an access in flight completes normally and no SRAM write is cut.
+3. The sequencer raises ``quiesce_req``. The channel stops accepting triggers,
+   aborts a burst (valid low, outputs to the idle level), clears its armed
+   state, ignores bridge requests, drives all macro enables low and turns its
+   clock gates off. After at least one full cycle with all enables low it sets
+   ``quiesce_ack``.
+4. On the synchronized ``quiesce_ack`` the sequencer sets the channel's reset
+   register. The fabric sides of the bridge and command handshake are held
+   clear while the register is set, so both toggles rest at 0 together. The
+   coefficient low-word valid bit is cleared and ``quiesce_req`` falls.
+5. ``stop_ack`` rises, and the controller may stop the clock.
+
+Two RTL assertions check this order. In ``wre_channel`` no macro may be
+active while ``quiesce_ack`` is high, and in ``wre_stop_seq`` the reset
+register may be set only after the synchronized ``quiesce_ack``.
+
+The stop latency at the slowest channel clock is estimated in the next table,
+in ``clk_fab`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Fabric cycles
+   * - ``stop_req`` synchronizer, with phase
+     - 3
+   * - Access in flight completing (wait bound)
+     - 14
+   * - ``quiesce_req`` raised
+     - 1
+   * - ``quiesce_req`` synchronized in the channel, two channel cycles
+     - 4
+   * - Enables low, one full cycle, ``quiesce_ack`` set, two channel cycles
+     - 4
+   * - ``quiesce_ack`` synchronizer, with phase
+     - 3
+   * - Reset register and ``stop_ack``
+     - 2
+   * - Total
+     - 31
+
+``stop_ack`` therefore follows ``stop_req`` within about 31 fabric cycles
+(0.62 us) at 25 MHz. This is an estimate from the sequence, not a measured
+figure.
+
+Restart
+-------
+
+The sequencer keeps a record ``good_was_low``, set in each cycle in which the
+synchronized ``clock_good`` is low and cleared when ``stop_ack`` rises. If both
+happen in the same cycle, the record is set.
+
+1. The sequencer leaves the stopped or power-on state when ``good_was_low``
+   is set, ``stop_req`` is low and ``clock_good`` is high. Whichever of these
+   changed last starts the restart, so both orders of ``stop_req`` falling and
+   ``clock_good`` rising work, and a change in the same cycle as another is
+   not missed.
+2. The sequencer loads SETTLE_A or SETTLE_B and counts that many ``clk_fab``
+   cycles. A fall of ``clock_good`` during the count returns it to the state it
+   came from with the count cleared. A rise of ``stop_req`` aborts the count,
+   raises ``stop_ack`` if it is not already high, clears ``good_was_low`` and
+   returns to the stopped state.
+3. The sequencer clears the reset register. The channel leaves reset through
+   its synchronizer and reports ``status_ready`` from its first edge out of
+   reset.
+4. On the synchronized ``status_ready`` the clamps release, ``stop_ack`` falls
+   and the channel's pages answer again.
+
+The controller must therefore lower ``clock_good`` at some point during each
+stop, and keep it low for at least two ``clk_fab`` cycles so that the
+synchronizer sees it. A ``clock_good`` level left over from before the relock
+never starts the count. The ready state acts on the level of the synchronized
+``stop_req``, so a request that rises while the sequencer releases the reset is
+taken as soon as it is ready.
+
+Power-on state
+--------------
+
+After ``por_n`` the sequencer starts in a power-on state with the channel reset
+held, the clamps on, ``stop_ack`` low and ``good_was_low`` set. It leaves
+through the restart steps without raising ``stop_ack``, so a channel never
+leaves reset on a clock that has not been reported good. A stop request in the
+power-on state is acknowledged at once, since the channel is already held in
+reset. ``stop_ack`` rises and the sequencer moves to the stopped state.
+
+States
+------
+
+The sequencer states and their outputs are summarized below. STOPPING covers
+the drain of the access in flight and the quiesce. The clamp forces the
+synchronized status of the channel (armed, playing) to 0 whenever the
+sequencer is not ready. The bridge and command handshakes need no clamp,
+because their fabric sides are held at 0 while the reset register is set,
+their channel sides reset to 0, and an access in flight at a stop completes
+before the quiesce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 12 14 36
+
+   * - State
+     - Reset register
+     - Clamps
+     - ``stop_ack``
+     - Channel pages
+     - Leaves when
+   * - POWER_ON
+     - set
+     - on
+     - low
+     - ERROR
+     - restart condition (to SETTLE), or ``stop_req`` (to STOPPED)
+   * - SETTLE
+     - set
+     - on
+     - unchanged
+     - ERROR
+     - count done (to RELEASE), ``clock_good`` low (back), ``stop_req``
+       (to STOPPED)
+   * - RELEASE
+     - clear
+     - on
+     - unchanged
+     - ERROR
+     - synchronized ``status_ready`` (to READY)
+   * - READY
+     - clear
+     - off
+     - low
+     - served
+     - ``stop_req`` high (to STOPPING)
+   * - STOPPING
+     - clear, then set
+     - on
+     - low
+     - ERROR, except the access in flight
+     - step 5 of the stop (to STOPPED)
+   * - STOPPED
+     - set
+     - on
+     - high
+     - ERROR
+     - restart condition (to SETTLE)
+
+Clock-domain crossings
+======================
+
+Each signal that crosses between the three clocks, or enters from an
+asynchronous source, uses one of the schemes listed below. The constraints
+bound every crossing path to one period of the receiving clock and check no
+hold across clocks, so held data has settled before its synchronized
+qualifier is seen. The crossing check of sign-off covers all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Signals
+     - From, to
+     - Scheme
+   * - ``clkctl_*_stop_req``, ``clkctl_*_clock_good``
+     - asynchronous, ``clk_fab``
+     - ``wre_sync`` on each level
+   * - ``por_n``
+     - asynchronous, all three
+     - ``wre_reset_sync`` per domain
+   * - channel raw reset (``por_n`` and not the reset register)
+     - ``clk_fab``, channel
+     - ``wre_reset_sync`` in the channel. The register changes only while the
+       channel is quiesced or held in reset.
+   * - ``quiesce_req``
+     - ``clk_fab``, channel
+     - ``wre_sync``, level, four-phase with ``quiesce_ack``
+   * - ``quiesce_ack``, ``status_ready``
+     - channel, ``clk_fab``
+     - ``wre_sync`` on each level
+   * - ``status_armed``, ``status_playing``
+     - channel, ``clk_fab``
+     - ``wre_sync`` on each level, independent status bits, clamped while not
+       ready
+   * - ``cmd_toggle`` with ``cmd_arm``, ``cmd_disarm`` and ``cfg_*``
+     - ``clk_fab``, channel
+     - toggle through ``wre_sync``, data held from the toggle until the fabric
+       has seen the acknowledge
+   * - ``cmd_ack_toggle``
+     - channel, ``clk_fab``
+     - toggle through ``wre_sync``
+   * - bridge request with ``mem_write``, ``mem_coef``, ``mem_addr``,
+       ``mem_wdata``
+     - ``clk_fab``, channel
+     - toggle through ``wre_sync``, data held until the acknowledge returns
+   * - bridge acknowledge with ``mem_rdata``
+     - channel, ``clk_fab``
+     - toggle through ``wre_sync``, data held until the next access
+   * - waveform memory
+     - ``clk_fab``, channel
+     - Dual-port macro with port A on ``clk_fab`` and port B on the channel
+       clock, without a synchronizer. Software does not rewrite the words of a
+       burst that is playing.
+   * - ``clkctl_*_stop_ack``
+     - ``clk_fab``, asynchronous
+     - driven from a fabric register
+
+Held data is launched no later than its toggle and is sampled only after the
+toggle has passed two destination flops, so it has been stable for at least one
+destination cycle. ``scan_en`` and ``scan_mode`` are static in each mode.
+
+Scan
+====
+
+Scan chains are kept within their clock domain, so no chain needs a lock-up
+latch. Each channel has four chains and the fabric two, on the ports listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Ports
+     - Chains
+     - Domain
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 0 to 3
+     - ``clk_a``
+   * - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - 4 to 7
+     - ``clk_b``
+   * - ``scan_in[9:8]``, ``scan_out[9:8]``
+     - 8 and 9
+     - ``clk_fab``
+
+Each chain holds fewer than 700 flops, and the chains of one domain are
+balanced. The flops are ordered along each chain by location, and the second
+stage of a synchronizer follows its first stage directly, so that no chain
+ends on a first stage. In ``shift`` mode ``scan_en`` and ``scan_mode``
+are 1, all three clock pins run at 25 MHz and ``por_n`` is held high. The
+clock gates' test enable comes from ``scan_en``. ``scan_mode`` bypasses the
+reset synchronizers and gates off the sequencers' reset term, so shifting
+through a sequencer's registers cannot reset a channel. The early-clocked DAC
+port registers share their channel's chains with registers on the main tree.
+A chain step from the early branch to the late one is a hold check in
+``shift`` across up to the difference in insertion delay, and hold repair in
+``shift`` must cover it. A step in the other direction costs setup in a 40 ns
+cycle only.
+
+The scan shift simulation drives alternating patterns through every chain of
+the netlist and compares what comes out.
+
+Floorplan
+=========
+
+Outline and utilization
+-----------------------
+
+The macro areas follow from the sizes in the kit's LEF views, as the table
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 14 10 16
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 150,650
+     - 4
+     - 602,601
+   * - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.8 x 191.34
+     - 45,309
+     - 2
+     - 90,619
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - 70,850
+     - 2
+     - 141,700
+   * - Macros at ``TAPS`` 3 or 4
+     -
+     -
+     - 8
+     - 834,919
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist (``TAPS`` = 5)
+     - 784.48 x 118.78
+     - 93,181
+     - 2
+     - 186,361
+
+The macros take 0.835 mm2, or 0.880 mm2 at ``TAPS`` = 5. With the planned
+0.61 mm2 of standard cells the block holds 1.445 mm2, and a 52% utilization of
+cells plus macros needs a core of 2.779 mm2. At 1.4:1 in landscape that is
+1,972 x 1,409 um, rounded up to a planned core of 1,980 x 1,415 um (2.802 mm2,
+51.6%). The flow sizes the core from the synthesized area at 52%, so the final
+outline follows the first synthesis, and its figures are recorded in the run
+table (runs/README.rst).
+
+Placement
+---------
+
+Channel A occupies the north half of the core and channel B the mirrored south
+half. The fabric logic sits in the west part of the middle band, near its pins.
+The macros are placed on the row and site grid as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Macro
+     - Place
+     - Orientation
+   * - A ``u_wave0``
+     - north edge, against the west edge
+     - R0, pins face south
+   * - A ``u_wave1``
+     - north edge, 20.16 um east of A ``u_wave0``
+     - R0, pins face south
+   * - A ``u_cal``
+     - north edge, against the east edge
+     - R0, pins face south
+   * - A ``u_coef``
+     - above the centre line, against the east edge
+     - MX, pins face north
+   * - B ``u_coef``
+     - below the centre line, against the east edge
+     - R0, pins face south
+   * - B ``u_wave0``
+     - south edge, against the west edge
+     - MX, pins face north
+   * - B ``u_wave1``
+     - south edge, 20.16 um east of B ``u_wave0``
+     - MX, pins face north
+   * - B ``u_cal``
+     - south edge, against the east edge
+     - MX, pins face north
+
+All signal pins of these macros lie on the bottom edge of their LEF view, so
+the orientation turns them toward the channel's logic. Each macro has a halo
+of 10.08 um on all sides in which no standard cell is placed, and rows narrower
+than 14 um beside a macro are removed. At the planned core width the gap
+between wave bank 1 and the calibration macro of a row is about 350 um.
+
+Each filter lies between its waveform banks and its coefficient macro, toward
+the east edge. The east pins of a channel face the stretch of the east edge
+between its calibration and coefficient macros, so the TDC capture registers,
+the DAC port registers and the early clock branch sit in that stretch, next to
+the calibration lookup and the filter output.
+
+The sketch shows the arrangement, not to scale.
+
+::
+
+                       north: pins over the gap
+    +------------------------------------------------------+
+    | A u_wave0      | A u_wave1      |   gap   | A u_cal  |
+    |                                                      |  east:
+    |      channel A read path and filter                  |  A TDC,
+    |                                +---------------------+  clk_a,
+    |  fabric (AHB, registers,       | A u_coef            |  A DAC
+    |  sequencers, bridges)  - - - - +---------------------+ - centre
+    |                                | B u_coef            |  east:
+    |                                +---------------------+  B DAC,
+    |      channel B read path and filter                  |  clk_b,
+    |                                                      |  B TDC
+    | B u_wave0      | B u_wave1      |   gap   | B u_cal  |
+    +------------------------------------------------------+
+    west: clk_fab, AHB, scan
+
+Pins
+----
+
+Each pin group is centred on the longest stretch of its edge that faces no
+macro. Channel A's east pins lie in the upper half of the east edge and
+channel B's in the lower half, mirrored about the centre line. The AHB and
+scan pins and ``clk_fab`` are on the west edge between the two wave-bank rows,
+and the clock controller pins and ``por_n`` on the north edge. The pin order is
+given in the interface description (Herne-WRE interface, section 2).
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid has a ring on Metal5 and
+TopMetal1 around the core, Metal1 rails along the rows and vertical TopMetal1
+straps that carry the block's VDD and VSS pins. Metal5 runs parallel to the
+rails, so its straps are kept to the macros, where they cross the SRAMs'
+vertical Metal4 supply pins. The macros' VDD and VDDARRAY pins both connect to
+VDD. TopMetal2 is left to the
+chip. Static IR drop must stay within 3% on VDD and on VSS, checked at sign-off
+with the activity of the workload run. Strap widths and pitches are settings of
+the power-grid script.
+
+Figures and their sources
+=========================
+
+The figures of this specification come from three sources. Derived figures
+follow from the requirements, the design and the kit's views. Estimates rest on
+the kit's abstract SRAM timing model or on an assumed wire or clock branch, and
+are replaced by the results of the placed and routed design. Run figures exist
+only after a run and are recorded in the run table (runs/README.rst), together
+with each run's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Kind
+     - Where
+   * - Trigger latency of 9 cycles
+     - derived
+     - section 2.1, measured by each triggering run
+   * - AHB wait bound of 14 fabric cycles
+     - derived
+     - section 6.3, measured by the ahb and stop_restart runs
+   * - Macro areas and core size
+     - derived
+     - section 12.1
+   * - SRAM read budget
+     - estimate
+     - section 7.2
+   * - DAC port insertion limit of about 1.9 ns
+     - estimate
+     - section 7.3
+   * - Stop latency of about 31 fabric cycles
+     - estimate
+     - section 9.1
+   * - ``TAPS`` chosen, cell counts per unit, placed cell count
+     - run
+     - first synthesis and placement
+   * - Slack, skew, insertion delay, IR drop, chain lengths
+     - run
+     - sign-off and the project's own scripts
+
+``TAPS`` is chosen at the first synthesis as the value whose placed cell count
+comes nearest 32,000, counted after placement because the clock tree, hold and
+repair buffers add 15 to 20%. If ``TAPS`` = 5 still falls short, the planned
+size is corrected and no logic is added to reach it.
