@@ -1,0 +1,103 @@
+# ============================================================================
+# sim.mk             Simulator commands and testbench runs
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+SIM_THREADS  := 4
+SIM          := poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
+VERILATOR    := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                -Wno-SPECIFYIGN -Wno-ZERODLY --timescale 1ns/1ps -j $(SIM_THREADS)
+SIM_DIR      := $(BUILD)/sim
+SIM_TOP      := wre_tb
+SIM_PERIOD   := +period_ns=8
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# The kit's SRAM models are behavioral only with FUNCTIONAL defined. The
+# cell models supply the clock gate cell that the RTL instantiates.
+SIM_MODELS   := $(foreach macro,$(SRAM_MACROS),$(SRAM_VERILOG)/$(macro).v) \
+                $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(CELL_VERILOG)/sg13g2_stdcell.v \
+                $(CELL_VERILOG)/sg13g2_udp.v
+SIM_SOURCES  := tb/wre_tb_pkg.sv $(RTL_FILES) tb/wre_tb.sv
+SIM_HEADERS  := $(wildcard tb/*.svh)
+SIM_CASES    := $(wildcard tests/cases/*.hex tests/cases/*/*.hex)
+SIM_LIST     := $(SIM_DIR)/files.f
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# A run named NAME-seedN adds +seed=N to the plusargs of run NAME
+SIM_RUNS := workload trigger_sweep trigger_sweep-seed2 ahb ahb-seed2 stop_restart \
+            stop_restart-seed2 stop_restart-seed3 resets resets-seed2
+
+sim_plusargs = +test=$(firstword $(subst -seed, ,$(1))) \
+               $(if $(findstring -seed,$(1)),+seed=$(lastword $(subst -seed, ,$(1)))) $(SIM_PERIOD)
+
+# A run passes when it exits with 0 and its last line from the bench is
+# BENCH PASS, with no BENCH FAIL, error report or failed assertion in its log.
+sim_judge = if [ $(3) -eq 0 ] && [ "$$(grep '^BENCH \(PASS\|FAIL\)$$' $(1) | tail -n 1)" = "BENCH PASS" ] \
+              && ! grep -qiE 'BENCH FAIL|error:|assertion failed|assertfail' $(1); \
+            then echo "$(2): pass"; else echo "$(2): FAIL, see $(1)"; exit 1; fi
+
+$(SIM_LIST): $(SIM_SOURCES) $(SIM_HEADERS) $(SIM_MODELS) tools/sim.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL +incdir+$(abspath tb) $(abspath $(SIM_SOURCES) $(SIM_MODELS)) > $@
+
+# ----------------------------------------------------------------------------
+# Simulator (four-state)
+# ----------------------------------------------------------------------------
+
+.PHONY: sim sim-verilator $(addprefix sim-,$(SIM_RUNS))
+
+$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_LIST) $(SIM_CASES)
+	@mkdir -p $(SIM_DIR)/runs
+	@$(SIM) -f $(SIM_LIST) --top $(SIM_TOP) $(call sim_plusargs,$*) > $(SIM_DIR)/runs/$*.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|BENCH)' $(SIM_DIR)/runs/$*.log; \
+	  $(call sim_judge,$(SIM_DIR)/runs/$*.log,$*,$$status)
+
+sim: $(SIM_LIST) $(SIM_CASES)
+	@passed=0; failed=0; \
+	for run in $(SIM_RUNS); do \
+	  if $(MAKE) --no-print-directory sim-$$run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Verilator, as the sign-off builds and runs the bench
+# ----------------------------------------------------------------------------
+
+SIM_VERILATOR_DIR := $(SIM_DIR)/verilator
+SIM_VERILATOR_BIN := $(SIM_VERILATOR_DIR)/V$(SIM_TOP)
+
+$(SIM_VERILATOR_BIN): $(SIM_LIST)
+	@mkdir -p $(@D)
+	$(VERILATOR) --top-module $(SIM_TOP) -f $(SIM_LIST) -Mdir $(SIM_VERILATOR_DIR) \
+	  > $(SIM_VERILATOR_DIR)/build.log 2>&1 || { tail -n 30 $(SIM_VERILATOR_DIR)/build.log; exit 1; }
+
+sim-verilator: $(SIM_VERILATOR_BIN) $(SIM_CASES)
+	@mkdir -p $(SIM_VERILATOR_DIR)/runs
+	@passed=0; failed=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_VERILATOR_DIR)/runs/$$run.log; \
+	  args="+test=$$(echo $$run | sed 's/-seed.*//')"; \
+	  case $$run in *-seed*) args="$$args +seed=$${run##*-seed}";; esac; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_VERILATOR_BIN) $$args $(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  grep -E '^FIGURE' $$log; \
+	  if ( $(call sim_judge,$$log,$$run,$$status) ); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  printf '%s: %.2f s wall\n' $$run $$seconds; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
