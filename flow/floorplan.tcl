@@ -1,0 +1,322 @@
+# ============================================================================
+# floorplan.tcl      Outline, macros, keep-outs, rows and pins
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set report [open [file join $reports_dir $stage.rpt] w]
+proc note {line} {
+  puts $line
+  puts $::report $line
+}
+
+# ----------------------------------------------------------------------------
+# Outline from the netlist's area
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [$db getLibs] {
+  set site [$lib findSite $floorplan_site]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+set core_area   [expr {($cell_area + $macro_area) / $floorplan_utilization}]
+set row_count   [expr {int(round(sqrt($core_area / $floorplan_aspect) / $row_height))}]
+set core_height [expr {$row_count * $row_height}]
+set site_count  [expr {int(round($core_area / $core_height / $site_width))}]
+set core_width  [expr {$site_count * $site_width}]
+set die_width   [expr {$core_width  + 2 * $floorplan_margin}]
+set die_height  [expr {$core_height + 2 * $floorplan_margin}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $floorplan_margin $floorplan_margin \
+                   [expr {$floorplan_margin + $core_width}] [expr {$floorplan_margin + $core_height}]] \
+  -site $floorplan_site
+
+note [format "core %.2f x %.2f um, die %.2f x %.2f um" \
+  $core_width $core_height $die_width $die_height]
+note [format "cells %.0f um2, macros %.0f um2, utilization %.1f %%" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_signal_layers
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set core_box [$block getCoreArea]
+set core_x0  [microns [$core_box xMin]]
+set core_y0  [microns [$core_box yMin]]
+set core_x1  [microns [$core_box xMax]]
+set core_y1  [microns [$core_box yMax]]
+set centre_y [expr {$core_y0 + ($row_count / 2) * $row_height}]
+
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}]
+}
+proc snap_up {value origin step} {
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-9) * $step}]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+set placed {}
+foreach entry $macro_table {
+  lassign $entry path pattern row anchor orientation
+
+  # The unit's macro, bare or inside its wrapper, with . or / between levels
+  set regexp "^[string map {. {[./]}} $path](\[./\]\\S+)?\$"
+  set found {}
+  foreach inst $macros {
+    if {[regexp $regexp [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "macro $path: [llength $found] instances match"
+  }
+  set inst [lindex $found 0]
+  set master [[$inst getMaster] getName]
+  if {![string match $pattern $master]} {
+    fail "macro $path is a $master, expected $pattern"
+  }
+
+  set width  [microns [[$inst getMaster] getWidth]]
+  set height [microns [[$inst getMaster] getHeight]]
+  switch $row {
+    north        { set y [snap_down [expr {$core_y1 - $height}] $core_y0 $row_height] }
+    south        { set y $core_y0 }
+    centre_above { set y $centre_y }
+    centre_below { set y [snap_down [expr {$centre_y - $height}] $core_y0 $row_height] }
+    default      { fail "macro $path: unknown row $row" }
+  }
+  switch $anchor {
+    west    { set x $core_x0 }
+    east    { set x [snap_down [expr {$core_x1 - $width}] $core_x0 $site_width] }
+    default {
+      if {![dict exists $placed $anchor]} {
+        fail "macro $path: neighbour $anchor is not placed before it"
+      }
+      set x [snap_up [expr {[dict get $placed $anchor] + $macro_gap}] $core_x0 $site_width]
+    }
+  }
+
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  dict set placed $path [expr {$x + $width}]
+  note [format "macro %-18s %-34s %-3s at %9.2f %9.2f" $path $master $orientation $x $y]
+}
+
+if {[dict size $placed] != [llength $macros]} {
+  fail "[llength $macros] macros in the netlist, [dict size $placed] in the macro table"
+}
+
+# ----------------------------------------------------------------------------
+# Macro legality
+# ----------------------------------------------------------------------------
+set grid [[$db getTech] getManufacturingGrid]
+set faults 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+      [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    puts "ERROR: macro $name lies outside the core"
+    incr faults
+  }
+  lassign [$inst getOrigin] origin_x origin_y
+  if {$origin_x % $grid || $origin_y % $grid || [$box xMin] % $grid || [$box yMin] % $grid} {
+    puts "ERROR: macro $name is off the manufacturing grid"
+    incr faults
+  }
+  if {([$box xMin] - [$core_box xMin]) % [$site getWidth] ||
+      ([$box yMin] - [$core_box yMin]) % [$site getHeight]} {
+    puts "ERROR: macro $name is off the site and row grid"
+    incr faults
+  }
+  foreach other $macros {
+    if {[string compare [$other getName] $name] <= 0} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      puts "ERROR: macros $name and [$other getName] overlap"
+      incr faults
+    }
+  }
+}
+if {$faults > 0} {
+  fail "$faults macro placement faults"
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# Each macro gets a halo and a hard blockage over it, clipped to the core.
+set halo [dbu $macro_halo]
+foreach inst $macros {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  set box [$inst getBBox]
+  create_blockage -inst [$inst getName] -region [list \
+    [microns [expr {max([$box xMin] - $halo, [$core_box xMin])}]] \
+    [microns [expr {max([$box yMin] - $halo, [$core_box yMin])}]] \
+    [microns [expr {min([$box xMax] + $halo, [$core_box xMax])}]] \
+    [microns [expr {min([$box yMax] + $halo, [$core_box yMax])}]]]
+  $inst setPlacementStatus FIRM
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Stretches of an edge that face a macro within this distance stay free.
+set facing_distance [expr {4 * $macro_halo}]
+
+proc port_bits {name} {
+  set bits {}
+  foreach bterm [$::block getBTerms] {
+    set bterm_name [$bterm getName]
+    if {$bterm_name eq $name} {
+      return [list $bterm_name]
+    }
+    if {[regexp "^$name\\\[(\\d+)\\\]\$" $bterm_name -> index]} {
+      lappend bits [list $index $bterm_name]
+    }
+  }
+  set names {}
+  foreach bit [lsort -integer -decreasing -index 0 $bits] {
+    lappend names [lindex $bit 1]
+  }
+  return $names
+}
+
+set die_box [$block getDieArea]
+set die_x1  [microns [$die_box xMax]]
+set die_y1  [microns [$die_box yMax]]
+set pins_placed {}
+
+foreach group $pin_groups {
+  lassign $group side share order ports
+
+  set names {}
+  foreach port $ports {
+    set bits [port_bits $port]
+    if {[llength $bits] == 0} {
+      fail "pin group $side: port $port not found"
+    }
+    lappend names {*}$bits
+  }
+
+  # Edge span along the core, in the given share, less the stretches facing a macro
+  if {$side in {east west}} {
+    set layer $pin_layer_horizontal
+    set pitch $pin_pitch_horizontal
+    set grid_step $track_pitch_y
+    set span_lo [expr {$core_y0 + [lindex $share 0] * ($core_y1 - $core_y0)}]
+    set span_hi [expr {$core_y0 + [lindex $share 1] * ($core_y1 - $core_y0)}]
+  } else {
+    set layer $pin_layer_vertical
+    set pitch $pin_pitch_vertical
+    set grid_step $track_pitch_x
+    set span_lo [expr {$core_x0 + [lindex $share 0] * ($core_x1 - $core_x0)}]
+    set span_hi [expr {$core_x0 + [lindex $share 1] * ($core_x1 - $core_x0)}]
+  }
+  set blocked {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
+    switch $side {
+      east  { set facing [expr {$core_x1 - $x1 < $facing_distance}] ; set lo $y0 ; set hi $y1 }
+      west  { set facing [expr {$x0 - $core_x0 < $facing_distance}] ; set lo $y0 ; set hi $y1 }
+      north { set facing [expr {$core_y1 - $y1 < $facing_distance}] ; set lo $x0 ; set hi $x1 }
+      south { set facing [expr {$y0 - $core_y0 < $facing_distance}] ; set lo $x0 ; set hi $x1 }
+    }
+    if {$facing} {
+      lappend blocked [list [expr {$lo - $macro_halo}] [expr {$hi + $macro_halo}]]
+    }
+  }
+  set best_lo 0
+  set best_hi 0
+  set cursor $span_lo
+  foreach interval [concat [lsort -real -index 0 $blocked] [list [list $span_hi $span_hi]]] {
+    lassign $interval lo hi
+    set end [expr {min($lo, $span_hi)}]
+    if {$end - $cursor > $best_hi - $best_lo} {
+      set best_lo $cursor
+      set best_hi $end
+    }
+    set cursor [expr {max($cursor, $hi)}]
+  }
+
+  set length [expr {([llength $names] - 1) * $pitch}]
+  if {$length > $best_hi - $best_lo} {
+    fail [format "pin group %s: %d pins need %.1f um, the free edge is %.1f um" \
+      $side [llength $names] $length [expr {$best_hi - $best_lo}]]
+  }
+  set start [snap_down [expr {($best_lo + $best_hi - $length) / 2}] 0 $grid_step]
+  if {$order in {down left}} {
+    set start [expr {$start + $length}]
+    set step [expr {-$pitch}]
+  } else {
+    set step $pitch
+  }
+
+  set position $start
+  foreach name $names {
+    switch $side {
+      east  { set location [list $die_x1 $position] }
+      west  { set location [list 0 $position] }
+      north { set location [list $position $die_y1] }
+      south { set location [list $position 0] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    lappend pins_placed $name
+    set position [expr {$position + $step}]
+  }
+  note [format "pins %-5s %3d on %s from %.2f to %.2f um" $side [llength $names] $layer \
+    $start [expr {$position - $step}]]
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $pins_placed} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  fail "ports in no pin group: $unplaced"
+}
+
+close $report
+save_stage

@@ -1,0 +1,153 @@
+# ============================================================================
+# flow.mk            Layout stages, from netlist to GDS
+# ============================================================================
+
+BUILD         ?= build
+
+# The place-and-route command with its batch options comes from tools/tools.mk.
+# The scripts keep to OpenROAD's commands, so OpenROAD is the fallback.
+PNR           ?= openroad -no_init -exit
+OPENROAD      ?= openroad
+PYTHON        ?= python3
+PNR_THREADS   ?= 6
+
+PNR_RESULTS   ?= $(BUILD)/pnr
+PNR_NETLIST   ?= $(BUILD)/synth/wre_top.v
+PNR_SDC_FUNC  ?= constraints/wre_top.func.sdc
+PNR_SDC_SHIFT ?= constraints/wre_top.shift.sdc
+PNR_HOOKS     ?= tools/pnr_hooks.tcl
+
+export PNR_RESULTS PNR_NETLIST PNR_SDC_FUNC PNR_SDC_SHIFT PNR_THREADS PNR_HOOKS
+
+PNR_COMMON    := flow/flow.mk flow/setup.tcl flow/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the checksums of a step's inputs and is rewritten only when
+# they change, so a step reruns on new content, not on a newer file time.
+define pnr_stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(PNR) $(PNR_THREADS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+# $(1) step, $(2) script, $(3) database read, $(4) output, $(5) further inputs,
+# $(6) further environment
+define pnr_step
+$(PNR_RESULTS)/stamps/$(1): $(if $(3),$(PNR_RESULTS)/$(3).odb) $(2) $(PNR_COMMON) $(5) FORCE
+	$$(pnr_stamp)
+
+$(4): $(PNR_RESULTS)/stamps/$(1)
+	@mkdir -p $(PNR_RESULTS)/logs $(PNR_RESULTS)/reports
+	@echo "layout step $(1)"
+	@set -o pipefail; start=$$$$(date +%s); \
+	  PNR_STAGE=$(1) PNR_FROM=$(if $(3),$(PNR_RESULTS)/$(3).odb) $(6) \
+	    $(PNR) $(2) > $(PNR_RESULTS)/logs/$(1).log 2>&1 \
+	    || { tail -n 40 $(PNR_RESULTS)/logs/$(1).log; rm -f $(4) $(4:.odb=.def); exit 1; }; \
+	  echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(PNR_RESULTS)/reports/$(1).time; \
+	  cat $(PNR_RESULTS)/reports/$(1).time
+endef
+
+# Stages, each from the database of the one before
+$(eval $(call pnr_step,1_floorplan,flow/floorplan.tcl,,$(PNR_RESULTS)/1_floorplan.odb,$(PNR_NETLIST)))
+$(eval $(call pnr_step,2_scan_swap,flow/scan_swap.tcl,1_floorplan,$(PNR_RESULTS)/2_scan_swap.odb))
+$(eval $(call pnr_step,3_pdn,flow/pdn.tcl,2_scan_swap,$(PNR_RESULTS)/3_pdn.odb))
+$(eval $(call pnr_step,4_gplace,flow/global_place.tcl,3_pdn,$(PNR_RESULTS)/4_gplace.odb))
+$(eval $(call pnr_step,5_scan_stitch,flow/scan_stitch.tcl,4_gplace,$(PNR_RESULTS)/5_scan_stitch.odb,$(PNR_SDC_FUNC)))
+$(eval $(call pnr_step,6_place,flow/place.tcl,5_scan_stitch,$(PNR_RESULTS)/6_place.odb,$(PNR_SDC_FUNC)))
+$(eval $(call pnr_step,7_cts,flow/cts.tcl,6_place,$(PNR_RESULTS)/7_cts.odb,flow/clocks.tcl $(PNR_HOOKS) $(PNR_SDC_FUNC)))
+$(eval $(call pnr_step,7_1_shift_hold,flow/shift_hold.tcl,7_cts,$(PNR_RESULTS)/7_1_shift_hold.odb,flow/clocks.tcl $(PNR_HOOKS) $(PNR_SDC_SHIFT)))
+$(eval $(call pnr_step,8_grt,flow/global_route.tcl,7_1_shift_hold,$(PNR_RESULTS)/8_grt.odb,flow/clocks.tcl $(PNR_HOOKS) $(PNR_SDC_FUNC)))
+$(eval $(call pnr_step,9_drt,flow/detail_route.tcl,8_grt,$(PNR_RESULTS)/9_drt.odb,flow/clocks.tcl $(PNR_HOOKS) $(PNR_SDC_FUNC)))
+
+# Constraint checks and timing by mode. The stitched design is checked before
+# any repair, and only the placed one is held to the slack targets.
+PNR_MODES     := func shift
+PNR_SDC_func   = $(PNR_SDC_FUNC)
+PNR_SDC_shift  = $(PNR_SDC_SHIFT)
+$(foreach stage,5_scan_stitch 6_place,$(foreach mode,$(PNR_MODES), \
+  $(eval $(call pnr_step,$(stage).$(mode),flow/report_modes.tcl,$(stage), \
+    $(PNR_RESULTS)/reports/$(stage).$(mode).timing.rpt,$(PNR_SDC_$(mode)), \
+    PNR_MODE=$(mode) $(if $(filter 6_place,$(stage)),PNR_TARGETS=1)))))
+
+# Behind the tree each stage times propagated clocks on its own wires, and
+# the layout report adds skew, insertion, SRAM clock leads, reset reach,
+# limits and area.
+PNR_PARASITICS_7_cts := placement
+PNR_PARASITICS_8_grt := global_routing
+PNR_PARASITICS_9_drt := extracted
+PNR_LAYOUT_STAGES    := 7_cts 8_grt 9_drt
+$(foreach stage,$(PNR_LAYOUT_STAGES),$(foreach mode,$(PNR_MODES), \
+  $(eval $(call pnr_step,$(stage).$(mode),flow/report_modes.tcl,$(stage), \
+    $(PNR_RESULTS)/reports/$(stage).$(mode).timing.rpt,$(PNR_SDC_$(mode)) flow/clocks.tcl $(PNR_HOOKS), \
+    PNR_MODE=$(mode) PNR_PARASITICS=$(PNR_PARASITICS_$(stage))))))
+$(foreach stage,$(PNR_LAYOUT_STAGES), \
+  $(eval $(call pnr_step,$(stage).layout,flow/report_layout.tcl,$(stage), \
+    $(PNR_RESULTS)/reports/$(stage).layout.rpt,$(PNR_SDC_FUNC) flow/clocks.tcl $(PNR_HOOKS), \
+    PNR_PARASITICS=$(PNR_PARASITICS_$(stage)))))
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+# The routed stage writes the DEF, the netlist and the SDC under these names,
+# and the GDS is streamed from that DEF with every cell's own layout.
+PNR_FINAL     := $(PNR_RESULTS)/wre_top
+
+$(PNR_FINAL).gds: scripts/merge_gds.py $(PNR_RESULTS)/9_drt.odb
+	@mkdir -p $(PNR_RESULTS)/logs $(PNR_RESULTS)/reports
+	@echo "layout step gds"
+	@set -o pipefail; start=$$(date +%s); \
+	  $(PYTHON) scripts/merge_gds.py --def $(PNR_FINAL).def --out $@ > $(PNR_RESULTS)/logs/gds.log 2>&1 \
+	    || { cat $(PNR_RESULTS)/logs/gds.log; rm -f $@; exit 1; }; \
+	  echo "gds $$(( $$(date +%s) - start )) s" > $(PNR_RESULTS)/reports/gds.time; \
+	  cat $(PNR_RESULTS)/reports/gds.time
+
+# ----------------------------------------------------------------------------
+# Checks and picture
+# ----------------------------------------------------------------------------
+PNR_CHECK      = $(PNR) scripts/check_floorplan.tcl
+
+$(PNR_RESULTS)/reports/check_floorplan.rpt: scripts/check_floorplan.tcl $(PNR_COMMON) \
+    $(PNR_RESULTS)/1_floorplan.odb $(PNR_RESULTS)/6_place.odb
+	@set -o pipefail; \
+	  CHECK_DEF=$(PNR_RESULTS)/1_floorplan.def CHECK_STAGE=floorplan $(PNR_CHECK) 2>&1 | tee $@.new \
+	  && CHECK_DEF=$(PNR_RESULTS)/6_place.def CHECK_STAGE=placed $(PNR_CHECK) 2>&1 | tee -a $@.new \
+	  && mv $@.new $@
+
+# The check must also fail on a placement spoiled on purpose, at each fault
+$(PNR_RESULTS)/reports/check_floorplan_bad.rpt: scripts/check_floorplan.tcl scripts/spoil_def.py \
+    $(PNR_RESULTS)/6_place.odb
+	@$(PYTHON) scripts/spoil_def.py $(PNR_RESULTS)/6_place.def $(PNR_RESULTS)/check_bad.def > $@.faults
+	@if CHECK_DEF=$(PNR_RESULTS)/check_bad.def CHECK_STAGE=placed $(PNR_CHECK) > $@.new 2>&1; then \
+	  cat $@.new; echo "ERROR: the floorplan check passed a spoiled placement"; exit 1; fi
+	@sed -n 's/^spoiled \([^:]*\):.*/\1/p' $@.faults | while read -r check; do \
+	  grep -q "^FAIL $$check" $@.new || { echo "ERROR: no failure of $$check"; exit 1; }; done
+	@cat $@.faults; grep '^FAIL' $@.new; mv $@.new $@
+	@echo "floorplan check failed on the spoiled placement at every fault"
+
+$(PNR_RESULTS)/wre_top.png: scripts/layout_picture.tcl $(PNR_RESULTS)/6_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_RESULTS)/6_place.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(PNR_RESULTS)/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: floorplan pdn gplace stitch place cts grt route gds check-floorplan picture FORCE
+
+floorplan: $(PNR_RESULTS)/1_floorplan.odb
+pdn: $(PNR_RESULTS)/3_pdn.odb
+gplace: $(PNR_RESULTS)/4_gplace.odb
+stitch: $(foreach mode,$(PNR_MODES),$(PNR_RESULTS)/reports/5_scan_stitch.$(mode).timing.rpt)
+place: $(foreach mode,$(PNR_MODES),$(PNR_RESULTS)/reports/6_place.$(mode).timing.rpt)
+cts: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/7_cts.$(report).rpt)
+grt: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/8_grt.$(report).rpt)
+route: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/9_drt.$(report).rpt)
+gds: $(PNR_FINAL).gds
+check-floorplan: $(PNR_RESULTS)/reports/check_floorplan.rpt $(PNR_RESULTS)/reports/check_floorplan_bad.rpt
+picture: $(PNR_RESULTS)/wre_top.png
+
+FORCE:

@@ -1,0 +1,232 @@
+# ============================================================================
+# settings.tcl       Layout settings by stage of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design_top            wre_top
+set supply_power          VDD
+set supply_ground         VSS
+
+# Scan flops add area and the repair buffers come later, so the clock gates
+# and bare latches of the kit stay out of the tools' hands.
+set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set floorplan_site        CoreSite
+set floorplan_utilization 0.52
+set floorplan_aspect      1.4
+set floorplan_margin      30.24
+
+# Signal layers: Metal1 holds the cell pins and rails, so the router starts
+# on Metal2. TopMetal1 carries the grid, TopMetal2 belongs to the chip.
+set signal_layer_bottom   Metal2
+set signal_layer_top      Metal5
+set supply_layer_top      TopMetal1
+
+# Tracks on the cells' grid for every signal layer
+set track_layers          {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x         0.48
+set track_pitch_y         0.42
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# All SRAM pins sit on the bottom edge of the LEF view. R0 therefore faces
+# them south and MX north, toward the channel's own logic.
+#
+#   instance path      master pattern               row           x anchor        orientation
+set macro_table {
+  {u_chan_a.u_wave0  RM_IHPSG13_2P_512x32_*        north         west             R0}
+  {u_chan_a.u_wave1  RM_IHPSG13_2P_512x32_*        north         u_chan_a.u_wave0 R0}
+  {u_chan_a.u_cal    RM_IHPSG13_1P_512x16_*        north         east             R0}
+  {u_chan_a.u_coef   RM_IHPSG13_1P_256x*_*         centre_above  east             MX}
+  {u_chan_b.u_coef   RM_IHPSG13_1P_256x*_*         centre_below  east             R0}
+  {u_chan_b.u_wave0  RM_IHPSG13_2P_512x32_*        south         west             MX}
+  {u_chan_b.u_wave1  RM_IHPSG13_2P_512x32_*        south         u_chan_b.u_wave0 MX}
+  {u_chan_b.u_cal    RM_IHPSG13_1P_512x16_*        south         east             MX}
+}
+
+set macro_halo            10.08
+set macro_gap             20.16
+set row_min_width         14.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Each group is centred on the longest stretch of its edge that faces no
+# macro, within the given share of the edge. East groups are mirrored about
+# the centre line, so both channels present the same order to the analog side.
+set pin_layer_horizontal  Metal3
+set pin_layer_vertical    Metal2
+set pin_pitch_horizontal  4.20
+set pin_pitch_vertical    4.80
+
+#   side   share       order        ports (bits in descending order)
+set pin_groups {
+  {east   {0.5 1.0}   down  {tdc_a_arm tdc_a_valid tdc_a_code clk_a dac_a_valid dac_a_marker dac_a_sample1 dac_a_sample0}}
+  {east   {0.0 0.5}   up    {tdc_b_arm tdc_b_valid tdc_b_code clk_b dac_b_valid dac_b_marker dac_b_sample1 dac_b_sample0}}
+  {west   {0.0 1.0}   down  {clk_fab ahb_hsel ahb_hready ahb_htrans ahb_hwrite ahb_hsize ahb_haddr ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp scan_en scan_mode scan_in scan_out}}
+  {north  {0.0 1.0}   right {clkctl_a_stop_req clkctl_a_clock_good clkctl_a_stop_ack por_n clkctl_b_stop_req clkctl_b_clock_good clkctl_b_stop_ack}}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Metal1 rails meet the TopMetal1 straps through stacked vias. Metal5 runs
+# parallel to the rails, so its straps are kept to the macros, where they
+# cross the SRAMs' upright Metal4 supply pins, and to the ring. The 20 ohm
+# cuts of each stack set the drop, so the strap pitch is kept at 37.8 um.
+set pdn_rail_width        0.44
+set pdn_ring_width        5.0
+set pdn_ring_spacing      2.0
+set pdn_ring_offset       4.0
+set pdn_strap_width       2.2
+set pdn_strap_pitch       37.8
+set pdn_strap_offset      13.6
+set pdn_macro_strap_width 2.0
+set pdn_macro_strap_pitch 20.0
+set pdn_macro_strap_offset 5.0
+
+# SRAM supply pins and the nets they join
+set pdn_macro_supplies {
+  {VDD!       VDD}
+  {VDDARRAY!  VDD}
+  {VSS!       VSS}
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable_port      scan_en
+set scan_enable_root      sg13g2_buf_8
+set scan_enable_fanout    8
+set scan_in_port          scan_in
+set scan_out_port         scan_out
+set scan_max_length       699
+
+#   flop                scan flop
+set scan_flop_map {
+  sg13g2_dfrbpq_1      sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2      sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1       sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2       sg13g2_sdfrbp_2
+}
+
+# Chains per clock domain and the scan_in/scan_out bit of their first chain
+#   clock     chains  first bit
+set scan_domains {
+  {clk_a      4       0}
+  {clk_b      4       4}
+  {clk_fab    2       8}
+}
+
+# First stage of a wre_sync or wre_reset_sync, by instance name. Its chain
+# goes on to the second stage, so no chain ends on it.
+set scan_sync_first_stage {[./]stage1(_reg)?(\$\S*)?(\\?\[\d+\\?\])?$}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density_first   0.55
+set place_density         0.60
+set place_utilization_max 0.70
+
+# Input activity for the static drop estimate after placement
+set place_ir_activity     0.2
+set place_ocv_derate      0.05
+
+# Global-route capacities for the placer's congestion estimate
+set route_layer_adjustment {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+
+# Placement targets on the worst setup slack, ns
+set place_wns_target {
+  clk_a   -0.4
+  clk_b   -0.4
+  clk_fab -1.0
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters keep
+# to it. The tree gets half of the 0.6 ns skew target, and routing and
+# repair the rest.
+set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer       sg13g2_buf_16
+set cts_cluster_size      8
+set cts_max_fanout        8
+set cts_max_skew          0.30
+set cts_skew_target       0.60
+set cts_insertion_max     2.70
+
+# DAC port registers hang on a short branch of their own from the clock pin,
+# so that insertion, clock-to-output and route fit the pin-timed budget of
+# 8.0 - 5.2 - 0.24 ns.
+#   clock    registers                      root buffer    leaf buffer
+set port_branches {
+  {clk_a     u_chan_a.u_dac_out.dac_*       sg13g2_buf_8   sg13g2_buf_4}
+  {clk_b     u_chan_b.u_dac_out.dac_*       sg13g2_buf_8   sg13g2_buf_4}
+}
+set port_branch_budget    2.56
+
+# Each SRAM clock pin hangs on the finished tree through a chain of buffers
+# of its own, from the point whose arrival leads its capture registers by
+# the target. The window holds for every capture register at each corner.
+set sram_tap_buffer       sg13g2_buf_8
+set sram_lead_target      0.15
+set sram_lead_min         0.0
+set sram_lead_max         0.30
+set sram_lead_guard       0.03
+set sram_lead_tolerance   0.05
+set sram_tap_reach        1400.0
+set sram_tap_repeater_step 400.0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Hold is repaired with the margin that the SRAM inputs need at the fast
+# corner, and with scan enable left free, so that the shift paths behind
+# the early DAC branch get their hold cells too.
+set repair_setup_margin   0.05
+set repair_hold_margin    0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The placer's capacities left Metal3 and Metal4 short by a few tracks at
+# the west corners of the coefficient SRAMs, where the traffic between the
+# channels passes their pin rows. The router takes less off every layer,
+# which the die's low use of tracks (15%) can afford.
+set route_grt_adjustment {
+  Metal2 0.30
+  Metal3 0.20
+  Metal4 0.05
+  Metal5 0.05
+}
+
+# Antenna repair keeps a margin below the kit's ratios, because the detailed
+# routes come out longer than the global ones.
+set antenna_diode         sg13g2_antennanp
+set antenna_ratio_margin  30
+
+# The router ends once every edge over its derated capacity still has free
+# tracks. A few such edges beside the SRAM corners are accepted, since the
+# detailed router has the tracks there.
+set route_crowded_max     4
+set route_iterations      64
+
+# Fill cells only: decap cells beside signal wires break the kit's Metal1
+# spacing rule.
+set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
+
+# Final views, named as the sign-off configuration expects
+set final_name            wre_top
