@@ -37,12 +37,12 @@ Bench runs are named by their ``+test`` argument.
        stop requests, checking response, wait and memory contents after the
        restart
    * - R2
-     - A 48-bit coefficient entry takes two AHB writes at least 12 fabric
+     - A 64-bit coefficient entry takes two AHB writes at least 12 fabric
        cycles apart. A trigger on that phase between them read new taps 0 and
-       1, old tap 3 and a torn tap 2, a set found in neither table.
+       1, old taps 3 and 4 and a torn tap 2, a set found in neither table.
      - moderate
-     - The fabric holds the low word, and the high word writes the whole entry
-       in one SRAM write.
+     - The bridge's fabric side holds the low word, and the high word writes
+       the whole entry in one SRAM write.
      - ahb run with a trigger on phase P between the two halves of a write to
        entry P, checked against the old set
    * - R3
@@ -106,10 +106,11 @@ Bench runs are named by their ``+test`` argument.
        and a count gives 21,000 to 24,000 placed cells at ``TAPS`` = 4, short
        of about 32,000.
      - moderate
-     - ``TAPS`` chosen on placed cells at the first synthesis. If 5 still
-       falls short, the planned size is corrected and nothing is added.
-     - cell counts per unit at the first synthesis and placement, recorded in
-       the run table (runs/README.rst)
+     - ``TAPS`` chosen on placed cells at the first synthesis. ``TAPS`` = 5
+       gives 28,102 placed cells before clock trees, so the planned size is
+       corrected to about 29,000 and nothing is added.
+     - trial synthesis and placement of ``TAPS`` 3 to 5 (runs/taps_trial.rst),
+       cell counts per unit recorded in the run table (runs/README.rst)
    * - R10
      - The DAC registers load at E8 and the DAC first samples valid at E9, so
        a testbench counts 9 cycles, not the planned 8.

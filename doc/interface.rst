@@ -9,7 +9,7 @@ Ports
 =====
 
 ``wre_top`` has the ports listed below, with ``TAPS`` as its only parameter
-(default 4). All outputs are driven by registers. All inputs are driven by
+(default 5). All outputs are driven by registers. All inputs are driven by
 sg13g2_buf_4 in the constraints, the east outputs see 20 fF and all other
 outputs 10 fF. In ``shift`` mode each port has 40% of the 40 ns period on the
 outside, and the timing column gives the ``func`` budget.
@@ -462,7 +462,7 @@ The global page holds the following registers, at offsets from 0x0000.
    * - 0x04
      - BUILD
      - RO
-     - ``TAPS``
+     - 5
      - 2:0 ``TAPS``
    * - 0x08
      - STATUS
@@ -554,16 +554,17 @@ sections 3 and 4).
        {16'b0, word}
    * - Coefficient low word
      - entry bits 31:0, tap t in bits 12t+11:12t
-     - A write is held in the fabric, a read is a bridge read of the entry
+     - A write is held in the bridge, a read is a bridge read of the entry
    * - Coefficient high word
-     - entry bits ``COEF_W`` - 1:32 in data bits ``COEF_W`` - 33:0
+     - entry bits 63:32 in data bits 31:0
      - A write stores the whole entry, a read is a bridge read of the entry
 
-``COEF_W`` is 48 for ``TAPS`` of 3 or 4 and 64 for ``TAPS`` = 5, so the high
-word uses data bits 15:0 or 31:0.
+An entry holds taps 0 to 4 in bits 59:0, and bits 63:60 are stored and
+ignored.
 
-A low-word write is held with a valid bit and its entry number and answered
-OKAY without an SRAM write. A second low-word write replaces the held word. A
+A low-word write is held in a register on the bridge's fabric side, with a
+valid bit and its entry number, and is answered OKAY after two wait states
+without an SRAM write. A second low-word write replaces the held word. A
 high-word write whose entry matches the valid held word writes the whole entry
 in one SRAM write and clears the valid bit. A high-word write with no valid
 matching low word gets ERROR, writes nothing and leaves a held word as it is.

@@ -13,7 +13,7 @@ IHP SG13G2. For each channel it turns the timestamp of a trigger, measured by a
 time-to-digital converter (TDC), into a waveform burst that starts at the
 trigger's sub-sample phase. It delivers two 14-bit samples per channel-clock
 cycle to the channel's DAC, which is 250 MS/s per channel at the 125 MHz
-channel clock. The block is one flat level, ``wre_top``, with about 32,000
+channel clock. The block is one flat level, ``wre_top``, with about 29,000
 placed cells and eight SRAM macros. A 32-bit AHB-Lite slave on the fabric clock
 holds the configuration and loads the memories. A stop sequencer per channel
 lets the chip clock controller stop and restart that channel's clock, and the
@@ -28,9 +28,9 @@ sample slot (0 or 1) and a phase in 1/256 of a sample. The slot and the
 configured start sample select the first waveform word, which is read from two
 waveform banks, and the phase addresses the coefficient SRAM. The aligned
 samples pass through a polyphase fractional-delay filter with ``TAPS`` taps per
-phase, whose history is preset to the idle output level. The rounded and
-saturated results go to the DAC port registers together with the marker bits,
-delayed to match the filter.
+phase, whose history is preset to the idle output level. ``TAPS`` is 5 in this
+design (section 13). The rounded and saturated results go to the DAC port
+registers together with the marker bits, delayed to match the filter.
 
 During a burst both waveform banks are read in each cycle and the filter
 produces two samples per cycle. The fabric writes the waveform banks through
@@ -63,8 +63,7 @@ lists them in data-flow order.
    * - ``wre_regs``
      - 1
      - ``clk_fab``
-     - Global and channel registers, command handshake, held coefficient low
-       words
+     - Global and channel registers and command handshake
    * - ``wre_stop_seq``
      - 2
      - ``clk_fab``
@@ -73,7 +72,8 @@ lists them in data-flow order.
    * - ``wre_bridge``
      - 2
      - ``clk_fab`` and channel
-     - Toggle request and acknowledge for calibration and coefficient access
+     - Toggle request and acknowledge for calibration and coefficient access,
+       held coefficient low word
    * - ``wre_channel``
      - 2
      - channel
@@ -97,9 +97,10 @@ lists them in data-flow order.
    * - ``wre_fd_filter``
      - 2
      - channel
-     - Polyphase filter with 2 x ``TAPS`` multipliers, rounding and saturation
+     - Polyphase filter with 2 x ``TAPS`` (10) multipliers, rounding and
+       saturation
    * - ``wre_multiplier``
-     - 4 x ``TAPS``
+     - 4 x ``TAPS`` (20)
      - channel
      - Pipelined signed 14 x 12 multiplier with carry-save output
    * - ``wre_dac_out``
@@ -184,7 +185,8 @@ limit of 10, with one cycle in reserve. No stage waits for data or for another
 requester, because a trigger lookup always wins its SRAM port (section 6.2).
 The latency is therefore the same for every trigger. The testbench counts it
 from E0 to the first edge with ``dac_*_valid`` high and reports
-``trigger_latency_min_cycles`` and ``trigger_latency_max_cycles``.
+``trigger_latency_min_cycles`` and ``trigger_latency_max_cycles``, which are
+recorded in the run table (runs/README.rst).
 
 Memories and word formats
 =========================
@@ -215,13 +217,14 @@ wrapper holds its macro as ``u_macro``.
      - channel clock
      - One calibration word per raw TDC code
    * - ``u_coef``
-     - RM_IHPSG13_1P_256x48_c2_bm_bist, or RM_IHPSG13_1P_256x64_c2_bm_bist
-       for ``TAPS`` = 5
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
      - channel clock
      - One coefficient entry per phase
 
-The formats of the stored words are given in the next table. ``COEF_W`` is 48
-for ``TAPS`` of 3 or 4 and 64 for ``TAPS`` = 5.
+The formats of the stored words are given in the next table. A coefficient
+entry is 64 bits wide (``COEF_W`` = 64). The RTL also accepts ``TAPS`` of 3 or
+4, for which the entry is 48 bits wide and ``u_coef`` is
+RM_IHPSG13_1P_256x48_c2_bm_bist.
 
 .. list-table::
    :header-rows: 1
@@ -254,11 +257,11 @@ for ``TAPS`` of 3 or 4 and 64 for ``TAPS`` = 5.
    * -
      - 15:9
      - Stored and unused
-   * - Coefficient entry (``COEF_W`` bits)
+   * - Coefficient entry (64 bits)
      - 12t+11:12t
-     - Tap t (0 to ``TAPS`` - 1), signed 12 bits with 10 fractional bits
+     - Tap t (0 to 4), signed 12 bits with 10 fractional bits
    * -
-     - 12 x ``TAPS`` and above
+     - 63:60
      - Stored and ignored
 
 A channel holds 2,048 samples (index 0 to 2047) as 1,024 words. The AHB
@@ -290,7 +293,7 @@ positions are p = 0 to 2N - 1, and cycle k of the burst carries positions 2k
     y[p]      = sat14( (sum over t = 0 .. TAPS-1 of c[phase][t] * u[p-t] + 512) >>> 10 )
     sat14(v)  = min(max(v, -8192), 8191)
 
-    M         = (TAPS - 1) div 2                       (1 for TAPS 3 and 4, 2 for TAPS 5)
+    M         = (TAPS - 1) div 2                       (2 at TAPS = 5)
     marker[p] = wave[(S + p - M - slot) mod 2048][15:14]   for p - M >= slot
     marker[p] = 0                                          otherwise
 
@@ -362,12 +365,13 @@ AHB-Lite slave
 
 The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high at a ``clk_fab`` edge (F0). Only aligned word
-transfers are served. Register accesses take one wait state, waveform memory
-accesses through port A take two, and calibration and coefficient accesses
-cross through the bridge with a variable number of wait states, bounded in
-section 6.3. An ERROR response takes the standard two cycles, of which the
-first is a wait state. The address map, the registers and the outcomes of
-colliding requests are given in the interface description.
+transfers are served. Register accesses take one wait state, and waveform
+memory accesses through port A and coefficient low-word writes take two.
+Calibration accesses, coefficient high-word writes and coefficient reads cross
+through the bridge with a variable number of wait states, bounded in section
+6.3. An ERROR response takes the standard two cycles, of which the first is a
+wait state. The address map, the registers and the outcomes of colliding
+requests are given in the interface description.
 
 Bridge
 ------
@@ -379,25 +383,26 @@ synchronizer in each direction and no posting. The fabric side toggles the
 request at F1 and holds the address, the write data and the access type until
 the acknowledge returns. The channel side forms ``mem_req`` from the request
 synchronizer, the channel performs one SRAM access as soon as its port is free,
-and the read data are captured at the SRAM pins. At the edge that captures the
-read data, the channel side toggles the acknowledge. A write is acknowledged at
-the same edge, one cycle after the SRAM has latched it. ``mem_done`` is high in
-the cycle that ends with this edge, and ``mem_rdata`` holds the captured word
-from this edge until the next access. The fabric takes the read data only after
-it has synchronized the acknowledge, at least one fabric cycle after they
-settled.
+and the read data are captured at the SRAM pins. ``mem_done`` is high for the
+one channel cycle that ends with the edge capturing the read data, and the
+channel side toggles the acknowledge at that capture edge. A write is
+acknowledged at the same edge, one cycle after the SRAM has latched it.
+``mem_rdata`` holds the captured word from this edge until the next access. The
+fabric takes the read data only after it has synchronized the acknowledge, at
+least one fabric cycle after they settled.
 
 A trigger lookup wins the port over a bridge access in the same cycle, and the
 bridge access then waits one channel cycle. A lookup therefore sees an entry
 either before or after a concurrent write, never a mix. Because bursts are at
 least two cycles long, a bridge access waits for a lookup at most once.
 
-A coefficient entry is wider than the bus. The fabric holds the low word
-together with a valid bit and the entry number and answers it without an SRAM
-write. The high word, if it matches the held entry, writes the whole entry in
-one SRAM write and clears the valid bit. A high word without a matching valid
-low word gets ERROR and writes nothing. A stop of the channel and ``por_n``
-clear the valid bit.
+A coefficient entry is wider than the bus. A low-word write is stored in a
+register on the bridge's fabric side, together with a valid bit and the entry
+number, and is answered after two wait states without an SRAM write. The high
+word carries entry bits 63:32. If it matches the held entry, it writes the
+whole entry in one SRAM write and clears the valid bit. A high word without a
+matching valid low word gets ERROR and writes nothing. A stop of the channel
+and ``por_n`` clear the valid bit.
 
 Wait bound
 ----------
@@ -431,18 +436,18 @@ cycles with ``ahb_hreadyout`` low.
    * - Bound
      - 14
 
-The bound of 14 leaves 2 cycles against the specification's 16. It holds only
-if the acknowledge toggles at the edge that captures the read data. An extra
-register stage on either side of the crossing, such as a ``mem_done`` raised
-only in the cycle after the capture edge, adds two fabric cycles and reaches
-16 with no margin left.
+In the third step the acknowledge toggles at the edge that captures the read
+data, because ``mem_done`` is high for the channel cycle that ends with that
+edge (section 6.2). The bound of 14 leaves 2 cycles against the specification's
+16. An extra register stage on either side of the crossing would add two fabric
+cycles and leave no margin.
 
 A CTRL write with ARM or DISARM set completes when the channel has acknowledged
 the command. It needs 1 cycle to launch, 4 to synchronize, 2 for the channel
 edge that applies the command and toggles its acknowledge, 2 to synchronize the
 acknowledge and 1 to respond, which is 10 wait states at 25 MHz. The testbench
 reports the largest wait of each run with AHB traffic as
-``ahb_wait_max_cycles``.
+``ahb_wait_max_cycles``, and the run table (runs/README.rst) records it.
 
 Clocks and modes
 ================
@@ -538,19 +543,19 @@ capture register do not share.
      - 0.80
      - 0.70
      - E2
-   * - 1P 256x48, A_DOUT
-     - 5.33, 5.35
-     - 5.61
-     - 2.15
-     - 1.84
-     - 1.74
-     - E4
-   * - 1P 256x64, A_DOUT (``TAPS`` = 5)
+   * - 1P 256x64, A_DOUT
      - 5.23, 5.24
      - 5.50
      - 2.26
      - 1.95
      - 1.85
+     - E4
+   * - 1P 256x48, A_DOUT (``TAPS`` 3 or 4)
+     - 5.33, 5.35
+     - 5.61
+     - 2.15
+     - 1.84
+     - 1.74
      - E4
 
 The last column is what remains for the wire from DOUT to the capture register
@@ -962,74 +967,91 @@ shows.
      - 45,309
      - 2
      - 90,619
-   * - RM_IHPSG13_1P_256x48_c2_bm_bist
-     - 596.48 x 118.78
-     - 70,850
-     - 2
-     - 141,700
-   * - Macros at ``TAPS`` 3 or 4
-     -
-     -
-     - 8
-     - 834,919
-   * - RM_IHPSG13_1P_256x64_c2_bm_bist (``TAPS`` = 5)
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
      - 784.48 x 118.78
      - 93,181
      - 2
      - 186,361
+   * - All macros
+     -
+     -
+     - 8
+     - 879,580
 
-The macros take 0.835 mm2, or 0.880 mm2 at ``TAPS`` = 5. With the planned
-0.61 mm2 of standard cells the block holds 1.445 mm2, and a 52% utilization of
-cells plus macros needs a core of 2.779 mm2. At 1.4:1 in landscape that is
-1,972 x 1,409 um, rounded up to a planned core of 1,980 x 1,415 um (2.802 mm2,
-51.6%). The flow sizes the core from the synthesized area at 52%, so the final
-outline follows the first synthesis, and its figures are recorded in the run
-table (runs/README.rst).
+The macros take 0.88 mm2. The netlist synthesized at ``TAPS`` = 5 holds
+349,537 um2 (0.35 mm2) of standard cells, well below the 0.61 mm2 first
+planned, so cells and macros together take 1,229,117 um2. A utilization of 52%
+of cells plus macros needs a core of 2,363,687 um2. The flow takes the core
+height for an aspect of 1.4:1 in landscape (1,299.36 um) and rounds it to the
+nearest whole number of 3.78 um rows, which gives 344 rows or 1,300.32 um. It
+then divides the area by this height (1,817.77 um) and rounds the width to the
+nearest whole number of 0.48 um sites, which gives 3,787 sites or 1,817.76 um.
+The core is therefore 1,817.76 x 1,300.32 um, with an aspect of 1.398 and a
+utilization of 52.0%. A margin of 30.24 um on each side gives a die of
+1,878.24 x 1,360.80 um. These are the figures of the ``TAPS`` = 5 trial
+(runs/taps_trial.rst). The flow repeats this sizing from the cell area of each
+netlist, so the final outline follows the final netlist and is recorded in the
+run table (runs/README.rst).
 
 Placement
 ---------
 
 Channel A occupies the north half of the core and channel B the mirrored south
 half. The fabric logic sits in the west part of the middle band, near its pins.
-The macros are placed on the row and site grid as follows.
+The macros are placed on the row and site grid as follows. The lower-left
+corners are those of the flow's floorplan report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 18 36 20 26
 
    * - Macro
      - Place
+     - Lower-left corner (um)
      - Orientation
    * - A ``u_wave0``
      - north edge, against the west edge
+     - 30.24, 1,107.54
      - R0, pins face south
    * - A ``u_wave1``
      - north edge, 20.16 um east of A ``u_wave0``
+     - 736.32, 1,107.54
      - R0, pins face south
    * - A ``u_cal``
      - north edge, against the east edge
+     - 1,611.36, 1,137.78
      - R0, pins face south
    * - A ``u_coef``
      - above the centre line, against the east edge
+     - 1,063.68, 680.40
      - MX, pins face north
    * - B ``u_coef``
      - below the centre line, against the east edge
+     - 1,063.68, 559.44
      - R0, pins face south
    * - B ``u_wave0``
      - south edge, against the west edge
+     - 30.24, 30.24
      - MX, pins face north
    * - B ``u_wave1``
      - south edge, 20.16 um east of B ``u_wave0``
+     - 736.32, 30.24
      - MX, pins face north
    * - B ``u_cal``
      - south edge, against the east edge
+     - 1,611.36, 30.24
      - MX, pins face north
+
+The report comes from a later netlist with 349,691 um2 of standard cells,
+which rounds to one site more than the trial, a core 1,818.24 um wide. The
+macros against the east edge therefore lie 0.48 um further east than the
+outline above gives.
 
 All signal pins of these macros lie on the bottom edge of their LEF view, so
 the orientation turns them toward the channel's logic. Each macro has a halo
 of 10.08 um on all sides in which no standard cell is placed, and rows narrower
-than 14 um beside a macro are removed. At the planned core width the gap
-between wave bank 1 and the calibration macro of a row is about 350 um.
+than 14 um beside a macro are removed. The gap between wave bank 1 and the
+calibration macro of a row is about 190 um wide.
 
 Each filter lies between its waveform banks and its coefficient macro, toward
 the east edge. The east pins of a channel face the stretch of the east edge
@@ -1117,12 +1139,15 @@ with each run's record.
      - section 9.1
    * - ``TAPS`` chosen, cell counts per unit, placed cell count
      - run
-     - first synthesis and placement
+     - trial synthesis and placement (runs/taps_trial.rst)
    * - Slack, skew, insertion delay, IR drop, chain lengths
      - run
      - sign-off and the project's own scripts
 
-``TAPS`` is chosen at the first synthesis as the value whose placed cell count
-comes nearest 32,000, counted after placement because the clock tree, hold and
-repair buffers add 15 to 20%. If ``TAPS`` = 5 still falls short, the planned
-size is corrected and no logic is added to reach it.
+``TAPS`` may be 3, 4 or 5, and it was chosen at the first synthesis as the
+value whose placed cell count comes nearest 32,000, counted after placement
+because the clock tree, hold and repair buffers add 15 to 20%. ``TAPS`` = 5
+comes nearest, with 24,348 synthesized cells and 28,102 placed cells before
+clock trees and hold repair, about 3,900 short of 32,000 at placement. The
+planned size is therefore corrected to about 29,000 placed cells, and no logic
+is added to reach the old figure.

@@ -48,6 +48,15 @@ name   = ["u_chan_a.u_dac_out.dac_*", "u_chan_b.u_dac_out.dac_*"]
 reason = "The DAC port registers take an early branch near each channel's clock pin, so that insertion, clock-to-output and route fit the 2.56 ns left by the pin-timed 5.2 ns output delay."
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "An AHB-Lite slave tells transfers from IDLE and BUSY by htrans[1] alone; SEQ and NONSEQ are served alike, so htrans[0] is not read."
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
