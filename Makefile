@@ -11,6 +11,7 @@ PYTHON     ?= python3
 # Tool commands live in tools/, flow settings in flow/
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan.mk
 include flow/flow.mk
 
 .PHONY: all cases sim synth equiv floorplan place early check-floorplan ci clean
@@ -33,9 +34,9 @@ CI_DIR         := $(BUILD)/ci
 PLACED_DEF     := $(PNR_RESULTS)/6_place.def
 PLACED_NETLIST := $(PNR_RESULTS)/6_place.v
 
-# Function group: lock, design, bench and mutants on the RTL
+# Function group: lock, design, bench, coverage and mutants on the RTL
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function
 
 # Constraints and exceptions on the placed design, every mode and corner
 early: $(PNR_RESULTS)/6_place.odb
@@ -46,7 +47,7 @@ equiv-placed: $(PNR_RESULTS)/6_place.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
 # Each step runs even when one before it failed; the last line counts them
-CI_STEPS := signoff-function synth place equiv-placed early check-floorplan
+CI_STEPS := signoff-function xcheck synth place equiv-placed early check-floorplan scan-shift
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -58,4 +59,62 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: signoff-function equiv-placed
+# ----------------------------------------------------------------------------
+# Full sign-off: the routed layout, the sign-off command, then own scripts
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
+ROUTED_NETLIST := $(PNR_FINAL).v
+ROUTED_DB      := $(PNR_RESULTS)/9_drt.odb
+
+# Skew, insertion, the DAC branch, SRAM clock leads and resets on the routed
+# layout; a missed target fails. The second run, with a skew target that no
+# tree meets, must fail.
+clock-report: $(ROUTED_DB)
+	@mkdir -p $(BUILD)/clock_report
+	PNR_STAGE=9_drt.clocks PNR_FROM=$(ROUTED_DB) PNR_PARASITICS=extracted PNR_REPORT_STRICT=1 \
+	  $(PNR) flow/report_layout.tcl > $(BUILD)/clock_report/clocks.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/clock_report/clocks.log; exit 1; }
+	@cat $(PNR_RESULTS)/reports/9_drt.clocks.rpt
+
+clock-report-bad: $(ROUTED_DB)
+	@mkdir -p $(BUILD)/clock_report
+	@if PNR_STAGE=9_drt.clocks_bad PNR_FROM=$(ROUTED_DB) PNR_PARASITICS=extracted PNR_REPORT_STRICT=1 \
+	  PNR_SKEW_TARGET=0.005 $(PNR) flow/report_layout.tcl > $(BUILD)/clock_report/clocks_bad.log 2>&1; then \
+	  echo "ERROR: the clock report passed a 5 ps skew target"; exit 1; fi
+	@grep -E 'MISSED|targets missed' $(BUILD)/clock_report/clocks_bad.log
+	@echo "clock report failed on an unreachable skew target, as it must"
+
+# Well rules of the kit's deck on the merged GDS with the SRAMs drawn in full,
+# standing in for the sign-off drc item that reads the SRAMs as black boxes;
+# the second target must see the deck flag two NWells 1 um apart
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+drc-wells: $(PNR_FINAL).gds
+	$(KLAYOUT_PYTHON) scripts/drc_wells.py --gds $(PNR_FINAL).gds --out $(BUILD)/drc_wells
+
+drc-wells-bad:
+	@if $(KLAYOUT_PYTHON) scripts/drc_wells.py --gds none --out $(BUILD)/drc_wells_bad --bad; then \
+	  echo "ERROR: the well check passed two NWells 1 um apart"; exit 1; fi
+	@echo "well check failed on two NWells 1 um apart, as it must"
+
+# The command's verdict comes first; the own scripts run whatever it says
+OWN_CHECKS := check-floorplan clock-report clock-report-bad scan-shift scan-shift-bad \
+              xcheck xcheck-netlist xcheck-bad equiv-routed drc-wells drc-wells-bad
+
+equiv-routed: $(ROUTED_DB)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_SCAN=1
+
+signoff: gds
+	@mkdir -p $(BUILD)/signoff
+	@passed=0; failed=0; \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
+	then passed=1; else failed=1; echo "=== sign-off command FAILED"; fi; \
+	for step in $(OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(ROUTED_NETLIST); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad drc-wells drc-wells-bad signoff

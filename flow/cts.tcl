@@ -241,7 +241,7 @@ proc build_tap {name net pin_iterm from to length} {
     lassign $place x y
     set inst [new_buffer $::sram_tap_buffer ${name}_$index $x $y]
     [$inst findITerm A] connect $input
-    set input [odb::dbNet_create $::block ${name}_$index]
+    set input [odb::dbNet_create $::block ${name}_net_$index]
     [$inst findITerm X] connect $input
     lappend insts $inst
     incr index

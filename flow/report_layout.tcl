@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir clocks.tcl]
 
+# A stricter skew target may be given to see the check fail
+if {[info exists ::env(PNR_SKEW_TARGET)]} {
+  set cts_skew_target $::env(PNR_SKEW_TARGET)
+}
+
 set ::clock_tree_built 1
 read_mode_constraints func
 set_propagated_clock [all_clocks]
@@ -330,3 +335,8 @@ line [format "cells: %d placed (%d buffers and inverters), %d fill, cell area %.
 
 close $report
 puts "layout report: $misses targets missed, see $report_file"
+
+# As a sign-off script of its own, a missed target fails the run
+if {$misses > 0 && [info exists ::env(PNR_REPORT_STRICT)]} {
+  fail "$misses layout targets missed"
+}

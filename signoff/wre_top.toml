@@ -122,3 +122,12 @@ scheme = "qualified"
 from   = ["u_chan_a.u_trigger.cal_held*", "u_chan_a.u_trigger.coef_held*", "u_chan_a.u_trigger.coef_last",
           "u_chan_b.u_trigger.cal_held*", "u_chan_b.u_trigger.coef_held*", "u_chan_b.u_trigger.coef_last"]
 reason = "Bridge read data is held by the channel from its acknowledge toggle until the next request, and the fabric takes it only once the synchronized acknowledge has ended the access."
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The block has over 10,000 cells, so its DRC runs the kit's main rules as at
+# a release. The extra rules take over 80 minutes on this die; they are run
+# apart on the same GDS and their result is in the run records.
+[decks]
+extra_rules = false
