@@ -82,7 +82,9 @@ foreach channel {a b} {
 # ----------------------------------------------------------------------------
 
 set fabric      [at_mean_arrival clk_fab]
-set ahb_inputs  [get_ports -filter "direction == input"  ahb_*]
+# htrans[0] tells SEQ from NONSEQ and BUSY from IDLE, which the slave
+# serves alike, so it is not read and takes no delay.
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans[1] ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
 
 set_input_delay  {*}$fabric -max 10.0 $ahb_inputs

@@ -66,7 +66,9 @@ foreach channel {a b} {
 
 # AHB-Lite ports, west
 set fabric      [at_mean_arrival clk_fab]
-set ahb_inputs  [get_ports -filter "direction == input"  ahb_*]
+# htrans[0] tells SEQ from NONSEQ and BUSY from IDLE, which the slave
+# serves alike, so it is not read and takes no delay.
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans[1] ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
 set_input_delay  {*}$fabric -max 16.0 $ahb_inputs
 set_input_delay  {*}$fabric -min  0.0 $ahb_inputs
