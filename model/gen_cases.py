@@ -152,6 +152,8 @@ def coef_image(channel, taps, rng):
             values = quantize(lagrange(taps, phase), 1.75)
         elif channel == "b" and phase % 16 == 3:
             values = quantize(lagrange(taps, phase), -1.25)
+        elif phase % 16 == 13:
+            values = [rng.randrange(-2048, 2048) for _ in range(taps)]
         else:
             values = quantize(lagrange(taps, phase))
         junk_bits = 64 - 12 * taps
@@ -220,9 +222,11 @@ def workload(images, rng):
 
 
 def trigger_sweep(images, rng):
-    """Slots, phases, start parity, the wrap, lengths and re-arming."""
+    """Slots, phases, start parity, the wrap, lengths and re-arming, and
+    longer bursts through the phases with random taps."""
     pool = {ch: images.codes(ch) for ch in CHANNELS}
     designed = list(range(4, 20))
+    random_taps = {ch: [c for c in pool[ch] if images.phase_of(ch, c) % 16 == 13] for ch in CHANNELS}
     return [
         Segment("a", 0, 5, -1, ARM_EACH, [0, 1, 2, 3]),
         Segment("a", 1, 6, 3, ARM_EACH | NOISE, [2, 3, 4, 5]),
@@ -243,6 +247,8 @@ def trigger_sweep(images, rng):
         Segment("b", 10, 700, -3000, ARM_EACH, [2]),
         Segment("b", 600, 33, 3000, AUTO_REARM, designed),
         Segment("b", 1998, 45, -1, AUTO_REARM | DISARM_MID, [0]),
+        Segment("a", 1300, 64, 0, AUTO_REARM, pick(rng, random_taps["a"], 8)),
+        Segment("b", 60, 64, 0, AUTO_REARM, pick(rng, random_taps["b"], 8)),
     ]
 
 
