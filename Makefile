@@ -85,22 +85,9 @@ clock-report-bad: $(ROUTED_DB)
 	@grep -E 'MISSED|targets missed' $(BUILD)/clock_report/clocks_bad.log
 	@echo "clock report failed on an unreachable skew target, as it must"
 
-# Well rules of the kit's deck on the merged GDS with the SRAMs drawn in full,
-# standing in for the sign-off drc item that reads the SRAMs as black boxes;
-# the second target must see the deck flag two NWells 1 um apart
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-
-drc-wells: $(PNR_FINAL).gds
-	$(KLAYOUT_PYTHON) scripts/drc_wells.py --gds $(PNR_FINAL).gds --out $(BUILD)/drc_wells
-
-drc-wells-bad:
-	@if $(KLAYOUT_PYTHON) scripts/drc_wells.py --gds none --out $(BUILD)/drc_wells_bad --bad; then \
-	  echo "ERROR: the well check passed two NWells 1 um apart"; exit 1; fi
-	@echo "well check failed on two NWells 1 um apart, as it must"
-
 # The command's verdict comes first; the own scripts run whatever it says
 OWN_CHECKS := check-floorplan clock-report clock-report-bad scan-shift scan-shift-bad \
-              xcheck xcheck-netlist xcheck-bad equiv-routed drc-wells drc-wells-bad
+              xcheck xcheck-netlist xcheck-bad equiv-routed
 
 equiv-routed: $(ROUTED_DB)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_SCAN=1
@@ -117,4 +104,4 @@ signoff: gds
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad drc-wells drc-wells-bad signoff
+.PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff

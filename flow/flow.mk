@@ -129,8 +129,9 @@ $(PNR_RESULTS)/reports/check_floorplan_bad.rpt: scripts/check_floorplan.tcl scri
 	@cat $@.faults; grep '^FAIL' $@.new; mv $@.new $@
 	@echo "floorplan check failed on the spoiled placement at every fault"
 
-$(PNR_RESULTS)/wre_top.png: scripts/layout_picture.tcl $(PNR_RESULTS)/6_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_RESULTS)/6_place.def PICTURE_PNG=$@ \
+# The picture shows the routed layout; doc/layout.png is a copy of it
+$(PNR_RESULTS)/wre_top.png: scripts/layout_picture.tcl $(PNR_RESULTS)/9_drt.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_FINAL).def PICTURE_PNG=$@ \
 	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(PNR_RESULTS)/logs/picture.log 2>&1
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ foreach lef [lsort [glob $sram_dir/lef/RM_IHPSG13_*.lef]] {
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins, without tracks and the grid
-save_image -width 800 \
+save_image -width 640 \
   -display_option [list Tracks/Pref false] \
   -display_option [list "Tracks/Non Pref" false] \
   -display_option [list Layers/Metal1 false] \
