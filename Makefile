@@ -92,7 +92,7 @@ OWN_CHECKS := check-floorplan clock-report clock-report-bad scan-shift scan-shif
 equiv-routed: $(ROUTED_DB)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_SCAN=1
 
-signoff: gds
+signoff: gds views
 	@mkdir -p $(BUILD)/signoff
 	@passed=0; failed=0; \
 	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \

@@ -107,6 +107,42 @@ $(PNR_FINAL).gds: scripts/merge_gds.py $(PNR_RESULTS)/9_drt.odb
 	  cat $(PNR_RESULTS)/reports/gds.time
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner's timing model and parasitics come from a session that loads
+# that corner alone, and the slow session also writes the abstract. The
+# model's constraints leave out the input driving cells, which the model
+# writer would otherwise add to every arc.
+PNR_VIEWS        := $(PNR_RESULTS)/views
+PNR_VIEW_CORNERS := slow fast
+PNR_VIEW_SDC     := $(PNR_RESULTS)/wre_top.views.sdc
+PNR_VIEW_THREADS ?= 4
+
+$(PNR_VIEW_SDC): $(PNR_SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell ' $< > $@
+
+$(foreach corner,$(PNR_VIEW_CORNERS), \
+  $(eval $(call pnr_step,views.$(corner),flow/views.tcl,9_drt, \
+    $(PNR_VIEWS)/wre_top_$(corner).lib,$(PNR_VIEW_SDC), \
+    PNR_VIEWS=$(PNR_VIEWS) PNR_VIEW_CORNER=$(corner) PNR_VIEW_SDC=$(PNR_VIEW_SDC) \
+    PNR_THREADS=$(PNR_VIEW_THREADS))))
+
+# Netlist, GDS and the constraints of both modes go along as copies
+define pnr_view_copy
+$(PNR_VIEWS)/$(notdir $(1)): $(1) $(2)
+	@mkdir -p $$(@D)
+	cp $(1) $$@
+endef
+$(eval $(call pnr_view_copy,$(PNR_FINAL).v,$(PNR_RESULTS)/9_drt.odb))
+$(eval $(call pnr_view_copy,$(PNR_FINAL).gds))
+$(foreach mode,$(PNR_MODES),$(eval $(call pnr_view_copy,$(PNR_SDC_$(mode)))))
+
+PNR_VIEW_FILES   := $(PNR_VIEWS)/wre_top.lef \
+                    $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/wre_top_$(corner).lib $(PNR_VIEWS)/wre_top_$(corner).spef) \
+                    $(addprefix $(PNR_VIEWS)/,$(notdir $(PNR_FINAL).v $(PNR_FINAL).gds $(foreach mode,$(PNR_MODES),$(PNR_SDC_$(mode)))))
+
+# ----------------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------------
 PNR_CHECK      = $(PNR) scripts/check_floorplan.tcl
@@ -137,7 +173,7 @@ $(PNR_RESULTS)/wre_top.png: scripts/layout_picture.tcl $(PNR_RESULTS)/9_drt.odb
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: floorplan pdn gplace stitch place cts grt route gds check-floorplan picture FORCE
+.PHONY: floorplan pdn gplace stitch place cts grt route gds check-floorplan picture views FORCE
 
 floorplan: $(PNR_RESULTS)/1_floorplan.odb
 pdn: $(PNR_RESULTS)/3_pdn.odb
@@ -150,5 +186,9 @@ route: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/9_
 gds: $(PNR_FINAL).gds
 check-floorplan: $(PNR_RESULTS)/reports/check_floorplan.rpt $(PNR_RESULTS)/reports/check_floorplan_bad.rpt
 picture: $(PNR_RESULTS)/wre_top.png
+
+# A file that a session failed to write stops the target here
+views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/wre_top_$(corner).lib) $(filter-out %.lef %.lib %.spef,$(PNR_VIEW_FILES))
+	@ls -l $(PNR_VIEW_FILES)
 
 FORCE:
