@@ -979,19 +979,19 @@ shows.
      - 879,580
 
 The macros take 0.88 mm2. The netlist synthesized at ``TAPS`` = 5 holds
-349,537 um2 (0.35 mm2) of standard cells, well below the 0.61 mm2 first
-planned, so cells and macros together take 1,229,117 um2. A utilization of 52%
-of cells plus macros needs a core of 2,363,687 um2. The flow takes the core
-height for an aspect of 1.4:1 in landscape (1,299.36 um) and rounds it to the
+349,691 um2 (0.35 mm2) of standard cells, well below the 0.61 mm2 first
+planned, so cells and macros together take 1,229,271 um2. A utilization of 52%
+of cells plus macros needs a core of 2,363,983 um2. The flow takes the core
+height for an aspect of 1.4:1 in landscape (1,299.43 um) and rounds it to the
 nearest whole number of 3.78 um rows, which gives 344 rows or 1,300.32 um. It
-then divides the area by this height (1,817.77 um) and rounds the width to the
-nearest whole number of 0.48 um sites, which gives 3,787 sites or 1,817.76 um.
-The core is therefore 1,817.76 x 1,300.32 um, with an aspect of 1.398 and a
+then divides the area by this height (1,818.00 um) and rounds the width to the
+nearest whole number of 0.48 um sites, which gives 3,788 sites or 1,818.24 um.
+The core is therefore 1,818.24 x 1,300.32 um, with an aspect of 1.398 and a
 utilization of 52.0%. A margin of 30.24 um on each side gives a die of
-1,878.24 x 1,360.80 um. These are the figures of the ``TAPS`` = 5 trial
-(runs/taps_trial.rst). The flow repeats this sizing from the cell area of each
-netlist, so the final outline follows the final netlist and is recorded in the
-run table (runs/README.rst).
+1,878.72 x 1,360.80 um. These are the figures of the signed-off layout
+(runs/signoff_1.rst). The flow repeats this sizing from the cell area of each
+netlist, so the outline follows the netlist; the trial placements of
+runs/taps_trial.rst came out one site narrower.
 
 Placement
 ---------
@@ -1041,11 +1041,6 @@ corners are those of the flow's floorplan report.
      - south edge, against the east edge
      - 1,611.36, 30.24
      - MX, pins face north
-
-The report comes from a later netlist with 349,691 um2 of standard cells,
-which rounds to one site more than the trial, a core 1,818.24 um wide. The
-macros against the east edge therefore lie 0.48 um further east than the
-outline above gives.
 
 All signal pins of these macros lie on the bottom edge of their LEF view, so
 the orientation turns them toward the channel's logic. Each macro has a halo

@@ -39,6 +39,6 @@ hold stage existed; its failing hold is the one that stage was added for.
 A partial sign-off run with the kit's extra DRC rules (``--only`` with every
 layout, timing, logic and deck check) was started on the same routed layout
 as ``signoff_1``. Its main-rule, LVS, timing and layout checks passed, and
-the extra-rule decks that finished found no marker; two of the six extra
-decks had not finished after more than two hours on one core each when this
-list was written, so the extra rules are not reported as passed.
+the five extra-rule decks that finished found no marker; the sixth had not
+finished after more than two hours on one core when this list was written,
+so the extra rules are not reported as passed.
