@@ -72,8 +72,9 @@ utilization (command)            55.4% (cells, taps and macros over core)
 wire length, vias                1.789 m, 207,079
 router violations, DRC markers   0, 0
 power (workload, typical)        11.67 mW (clock 3.23, macros 2.69)
-static IR drop                   0.035% (0.42 mV), fed over the 50 TopMetal1
-                                 pin shapes of each rail
+static IR drop                   VDD 0.033% (0.40 mV), VSS 0.035% (0.42 mV),
+                                 fed over the 50 TopMetal1 pin shapes of each
+                                 rail
 clock slew at registers          63.7 ps (typical)
 port skew                        0.102 ns
 lines, branches covered          100%, 100%

@@ -35,7 +35,7 @@ row names another run (runs/README.rst lists them).
 | Throughput | 250 MS/s per channel | 250 MS/s | signoff_1 (bench) |
 | Longest AHB wait | <= 16 fabric cycles | 13 | signoff_1 (bench) |
 | Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on RTL, synthesized and routed netlists | signoff_1 (bench, gatesim) |
-| Static IR drop per rail | <= 3% | 0.035% (0.42 mV), fed at the block's TopMetal1 pins | signoff_1 |
+| Static IR drop per rail | <= 3% | VDD 0.033% (0.40 mV), VSS 0.035% (0.42 mV), fed at the block's TopMetal1 pins | signoff_1 |
 | Placed cells | about 32,000 planned | 28,984 at `TAPS` = 5, planned size corrected to about 29,000 | signoff_1, taps_trial |
 | Utilization at the floorplan | 52% | 52.0% (cells plus macros over the core) | floorplan check, route_main |
 | Outline | about 1.4:1 | core 1,818.24 x 1,300.32 um (1.398), die 1,878.72 x 1,360.80 um | signoff_1 |
