@@ -25,6 +25,7 @@ route_dev       before    routed       +0.546    0      -0.34     1         0   
                 flow                   (func)           (shift)
 route_main      9b0c435   routed       +0.537    0      +0.052    2         0      430,305    first_route.rst
 signoff_1       ad66c0b   sign-off     +0.538    0      +0.053    n/a       0      430,305    signoff_1.rst
+signoff_2       1f468fd   sign-off     +0.538    0      +0.053    n/a       0      430,305    signoff_1.rst
 mutants         ad66c0b   bench        n/a       n/a    n/a       n/a       n/a    n/a        mutants.rst
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
@@ -32,6 +33,10 @@ mutants         ad66c0b   bench        n/a       n/a    n/a       n/a       n/a 
 hold stage existed; its failing hold is the one that stage was added for.
 ``signoff_1`` is the whole sign-off run; its figures are in
 ``runs/signoff.csv``, which the command wrote with ``--record``.
+``signoff_2`` is ``make signoff`` in a fresh clone of the repository: the
+flow rebuilt the layout from the RTL, the command gave ``SIGNOFF PASS`` with
+its record check within 2% of ``runs/signoff.csv`` (the same figures to the
+last digit), and the own scripts ended ``signoff: 10 passed, 0 failed``.
 
 2. Extra DRC rules
 ==================

@@ -110,3 +110,17 @@ and each failed on its deliberately bad input.
 - Four-state run after reset on the RTL and the routed netlist: no output
   unknown.
 - Equivalence of the routed netlist with the RTL, scan held off: EQUIVALENT.
+
+6. Repeat from a fresh clone
+============================
+
+``make signoff`` was run in a fresh clone of commit ``1f468fd``, whose RTL,
+constraints and stage scripts equal those of ``ad66c0b``. Synthesis, the layout and
+the GDS were rebuilt from nothing in the clone's own build folder. The
+command ended::
+
+    SIGNOFF PASS wre_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures as above, so its record check passed, and the own
+scripts ended ``signoff: 10 passed, 0 failed``. The whole target took 16
+minutes on 8 threads.

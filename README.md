@@ -47,7 +47,9 @@ row names another run (runs/README.rst lists them).
 
 The block is **signed off**: sign-off run `signoff_1` ended `SIGNOFF PASS`,
 and the project's own scripts passed on the same layout (runs/signoff_1.rst).
-Nothing stands in signoff/pending.
+`make signoff` in a fresh clone rebuilt the layout from the RTL and gave the
+same verdict and figures (run `signoff_2`). Nothing stands in
+signoff/pending.
 
 RTL freeze: the RTL is frozen at commit `7af9d49`. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
