@@ -65,21 +65,21 @@ ci:
 
 SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
 ROUTED_NETLIST := $(PNR_FINAL).v
-ROUTED_DB      := $(PNR_RESULTS)/9_drt.odb
+ROUTED_DB      := $(PNR_ROUTED)
 
 # Skew, insertion, the DAC branch, SRAM clock leads and resets on the routed
 # layout; a missed target fails. The second run, with a skew target that no
 # tree meets, must fail.
 clock-report: $(ROUTED_DB)
 	@mkdir -p $(BUILD)/clock_report
-	PNR_STAGE=9_drt.clocks PNR_FROM=$(ROUTED_DB) PNR_PARASITICS=extracted PNR_REPORT_STRICT=1 \
+	PNR_STAGE=10_eco_func.clocks PNR_FROM=$(ROUTED_DB) PNR_PARASITICS=extracted PNR_REPORT_STRICT=1 \
 	  $(PNR) flow/report_layout.tcl > $(BUILD)/clock_report/clocks.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/clock_report/clocks.log; exit 1; }
-	@cat $(PNR_RESULTS)/reports/9_drt.clocks.rpt
+	@cat $(PNR_RESULTS)/reports/10_eco_func.clocks.rpt
 
 clock-report-bad: $(ROUTED_DB)
 	@mkdir -p $(BUILD)/clock_report
-	@if PNR_STAGE=9_drt.clocks_bad PNR_FROM=$(ROUTED_DB) PNR_PARASITICS=extracted PNR_REPORT_STRICT=1 \
+	@if PNR_STAGE=10_eco_func.clocks_bad PNR_FROM=$(ROUTED_DB) PNR_PARASITICS=extracted PNR_REPORT_STRICT=1 \
 	  PNR_SKEW_TARGET=0.005 $(PNR) flow/report_layout.tcl > $(BUILD)/clock_report/clocks_bad.log 2>&1; then \
 	  echo "ERROR: the clock report passed a 5 ps skew target"; exit 1; fi
 	@grep -E 'MISSED|targets missed' $(BUILD)/clock_report/clocks_bad.log

@@ -62,7 +62,14 @@ $(eval $(call pnr_step,6_place,flow/place.tcl,5_scan_stitch,$(PNR_RESULTS)/6_pla
 $(eval $(call pnr_step,7_cts,flow/cts.tcl,6_place,$(PNR_RESULTS)/7_cts.odb,flow/clocks.tcl $(PNR_HOOKS) $(PNR_SDC_FUNC)))
 $(eval $(call pnr_step,7_1_shift_hold,flow/shift_hold.tcl,7_cts,$(PNR_RESULTS)/7_1_shift_hold.odb,flow/clocks.tcl $(PNR_HOOKS) $(PNR_SDC_SHIFT)))
 $(eval $(call pnr_step,8_grt,flow/global_route.tcl,7_1_shift_hold,$(PNR_RESULTS)/8_grt.odb,flow/clocks.tcl $(PNR_HOOKS) $(PNR_SDC_FUNC)))
-$(eval $(call pnr_step,9_drt,flow/detail_route.tcl,8_grt,$(PNR_RESULTS)/9_drt.odb,flow/clocks.tcl $(PNR_HOOKS) $(PNR_SDC_FUNC)))
+$(eval $(call pnr_step,9_drt,flow/detail_route.tcl,8_grt,$(PNR_RESULTS)/9_drt.odb,flow/clocks.tcl flow/routing.tcl $(PNR_HOOKS) $(PNR_SDC_FUNC)))
+
+# ECO on the routed layout, one mode a session: shift first, then the
+# functional mode, whose session writes the final DEF, netlist and SDC.
+PNR_ECO_INPUTS := flow/clocks.tcl flow/routing.tcl $(PNR_HOOKS)
+$(eval $(call pnr_step,10_eco_shift,flow/eco.tcl,9_drt,$(PNR_RESULTS)/10_eco_shift.odb,$(PNR_ECO_INPUTS) $(PNR_SDC_SHIFT),PNR_MODE=shift))
+$(eval $(call pnr_step,10_eco_func,flow/eco.tcl,10_eco_shift,$(PNR_RESULTS)/10_eco_func.odb,$(PNR_ECO_INPUTS) $(PNR_SDC_FUNC),PNR_MODE=func PNR_FINAL_VIEWS=1))
+PNR_ROUTED    := $(PNR_RESULTS)/10_eco_func.odb
 
 # Constraint checks and timing by mode. The stitched design is checked before
 # any repair, and only the placed one is held to the slack targets.
@@ -80,11 +87,14 @@ $(foreach stage,5_scan_stitch 6_place,$(foreach mode,$(PNR_MODES), \
 PNR_PARASITICS_7_cts := placement
 PNR_PARASITICS_8_grt := global_routing
 PNR_PARASITICS_9_drt := extracted
-PNR_LAYOUT_STAGES    := 7_cts 8_grt 9_drt
+PNR_PARASITICS_10_eco_func := extracted
+PNR_LAYOUT_STAGES    := 7_cts 8_grt 9_drt 10_eco_func
+# The final layout's reports fail on any negative slack in either mode.
+PNR_STRICT_10_eco_func := PNR_SLACK_STRICT=1
 $(foreach stage,$(PNR_LAYOUT_STAGES),$(foreach mode,$(PNR_MODES), \
   $(eval $(call pnr_step,$(stage).$(mode),flow/report_modes.tcl,$(stage), \
     $(PNR_RESULTS)/reports/$(stage).$(mode).timing.rpt,$(PNR_SDC_$(mode)) flow/clocks.tcl $(PNR_HOOKS), \
-    PNR_MODE=$(mode) PNR_PARASITICS=$(PNR_PARASITICS_$(stage))))))
+    PNR_MODE=$(mode) PNR_PARASITICS=$(PNR_PARASITICS_$(stage)) $(PNR_STRICT_$(stage))))))
 $(foreach stage,$(PNR_LAYOUT_STAGES), \
   $(eval $(call pnr_step,$(stage).layout,flow/report_layout.tcl,$(stage), \
     $(PNR_RESULTS)/reports/$(stage).layout.rpt,$(PNR_SDC_FUNC) flow/clocks.tcl $(PNR_HOOKS), \
@@ -93,11 +103,11 @@ $(foreach stage,$(PNR_LAYOUT_STAGES), \
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
-# The routed stage writes the DEF, the netlist and the SDC under these names,
+# The last ECO stage writes the DEF, the netlist and the SDC under these names,
 # and the GDS is streamed from that DEF with every cell's own layout.
 PNR_FINAL     := $(PNR_RESULTS)/wre_top
 
-$(PNR_FINAL).gds: scripts/merge_gds.py $(PNR_RESULTS)/9_drt.odb
+$(PNR_FINAL).gds: scripts/merge_gds.py $(PNR_ROUTED)
 	@mkdir -p $(PNR_RESULTS)/logs $(PNR_RESULTS)/reports
 	@echo "layout step gds"
 	@set -o pipefail; start=$$(date +%s); \
@@ -123,7 +133,7 @@ $(PNR_VIEW_SDC): $(PNR_SDC_FUNC)
 	grep -v '^ *set_driving_cell ' $< > $@
 
 $(foreach corner,$(PNR_VIEW_CORNERS), \
-  $(eval $(call pnr_step,views.$(corner),flow/views.tcl,9_drt, \
+  $(eval $(call pnr_step,views.$(corner),flow/views.tcl,10_eco_func, \
     $(PNR_VIEWS)/wre_top_$(corner).lib,$(PNR_VIEW_SDC), \
     PNR_VIEWS=$(PNR_VIEWS) PNR_VIEW_CORNER=$(corner) PNR_VIEW_SDC=$(PNR_VIEW_SDC) \
     PNR_THREADS=$(PNR_VIEW_THREADS))))
@@ -134,7 +144,7 @@ $(PNR_VIEWS)/$(notdir $(1)): $(1) $(2)
 	@mkdir -p $$(@D)
 	cp $(1) $$@
 endef
-$(eval $(call pnr_view_copy,$(PNR_FINAL).v,$(PNR_RESULTS)/9_drt.odb))
+$(eval $(call pnr_view_copy,$(PNR_FINAL).v,$(PNR_ROUTED)))
 $(eval $(call pnr_view_copy,$(PNR_FINAL).gds))
 $(foreach mode,$(PNR_MODES),$(eval $(call pnr_view_copy,$(PNR_SDC_$(mode)))))
 
@@ -166,14 +176,14 @@ $(PNR_RESULTS)/reports/check_floorplan_bad.rpt: scripts/check_floorplan.tcl scri
 	@echo "floorplan check failed on the spoiled placement at every fault"
 
 # The picture shows the routed layout; doc/layout.png is a copy of it
-$(PNR_RESULTS)/wre_top.png: scripts/layout_picture.tcl $(PNR_RESULTS)/9_drt.odb
+$(PNR_RESULTS)/wre_top.png: scripts/layout_picture.tcl $(PNR_ROUTED)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_FINAL).def PICTURE_PNG=$@ \
 	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(PNR_RESULTS)/logs/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: floorplan pdn gplace stitch place cts grt route gds check-floorplan picture views FORCE
+.PHONY: floorplan pdn gplace stitch place cts grt route eco gds check-floorplan picture views FORCE
 
 floorplan: $(PNR_RESULTS)/1_floorplan.odb
 pdn: $(PNR_RESULTS)/3_pdn.odb
@@ -183,6 +193,7 @@ place: $(foreach mode,$(PNR_MODES),$(PNR_RESULTS)/reports/6_place.$(mode).timing
 cts: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/7_cts.$(report).rpt)
 grt: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/8_grt.$(report).rpt)
 route: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/9_drt.$(report).rpt)
+eco: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/10_eco_func.$(report).rpt)
 gds: $(PNR_FINAL).gds
 check-floorplan: $(PNR_RESULTS)/reports/check_floorplan.rpt $(PNR_RESULTS)/reports/check_floorplan_bad.rpt
 picture: $(PNR_RESULTS)/wre_top.png

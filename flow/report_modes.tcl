@@ -56,6 +56,7 @@ puts $report [format "%-10s %28s  %28s  %28s" "" "setup, slow corner" "hold, slo
 puts $report [format "%-10s %9s %10s %7s  %9s %10s %7s  %9s %10s %7s  %s" \
   clock WNS TNS failing WNS TNS failing WNS TNS failing target]
 
+set missed {}
 set clocks {}
 foreach clock [all_clocks] {
   lappend clocks [get_name $clock]
@@ -74,8 +75,17 @@ foreach clock [lsort $clocks] {
     $clock {*}$setup {*}$hold_slow {*}$hold_fast $target]
   puts $report $line
   puts "timing $mode: $line"
+  foreach slacks [list $setup $hold_slow $hold_fast] {
+    if {[lindex $slacks 0] ne "-" && [lindex $slacks 0] < 0} {
+      lappend missed $clock
+    }
+  }
 }
 close $report
 
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {fanout capacitance slew} -digits 3 >> $report_file
+
+if {[info exists ::env(PNR_SLACK_STRICT)] && $::env(PNR_SLACK_STRICT) && [llength $missed] > 0} {
+  fail "mode $mode: negative slack at clocks [lsort -unique $missed], see $report_file"
+}

@@ -199,6 +199,11 @@ set sram_tap_repeater_step 400.0
 set repair_setup_margin   0.05
 set repair_hold_margin    0.10
 
+# ECO on the routed layout. It repairs only what fails, with small margins,
+# since each round reroutes every net that it touches.
+set eco_setup_margin      0.02
+set eco_hold_margin       0.02
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
