@@ -87,7 +87,7 @@ clock-report-bad: $(ROUTED_DB)
 
 # The command's verdict comes first; the own scripts run whatever it says
 OWN_CHECKS := check-floorplan clock-report clock-report-bad scan-shift scan-shift-bad \
-              xcheck xcheck-netlist xcheck-bad equiv-routed
+              xcheck xcheck-netlist xcheck-bad equiv-routed check-views check-views-bad
 
 equiv-routed: $(ROUTED_DB)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_SCAN=1

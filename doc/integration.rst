@@ -55,9 +55,11 @@ Clocks
 
 ``clk_a`` and ``clk_b`` come from the dividers of DAC A and DAC B at half the
 sample rate, 25 to 125 MHz, and are asynchronous to each other. ``clk_fab`` is
-the 50 MHz fabric clock. The DAC and TDC ports are timed against the channel
-clock at the block's pin, so the analog neighbours and the block see the same
-clock at the boundary. A channel clock may stop only while that channel's
+the 50 MHz fabric clock. The DAC outputs are timed against the channel clock
+at the block's pin, so the DAC and the block see the same clock at the
+boundary. The budgets of the TDC, AHB and scan ports count from the clock's
+mean arrival at the block's registers, which the standalone constraints give
+as numbers (section 7). A channel clock may stop only while that channel's
 ``clkctl_*_stop_ack`` is high. ``clk_fab`` must run whenever ``por_n`` is high,
 because the stop sequencers run on it.
 
@@ -99,31 +101,175 @@ those pins needs a share of its own, since the drops add.
 Hand-off views
 ==============
 
-The Makefile builds the views below from a clean checkout and the routed
-database.
+``make views`` builds the views below into ``build/pnr/views/`` from the
+routed database, and ``make check-views`` holds them to the layout. Each file
+is a make target of its own under its path, for example
+``make build/pnr/views/wre_top_func_slow.lib``. The corners are those of the
+kit's Liberty: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
+at -40 C for the cells and -55 C for the SRAMs). In the table, MODE is
+``func`` or ``shift`` and CORNER is ``slow``, ``typ`` or ``fast``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 16 36 16 32
 
    * - View
+     - Make target in ``build/pnr/views/``
+     - Corners
      - Contents
    * - GDS
+     - ``wre_top.gds``
+     - all
      - Routed layout of the block with its macros
-   * - LEF
-     - Abstract with the outline, pins and obstructions
-   * - Liberty
-     - Timing model per corner, slow (1.08 V, 125 C) and fast (1.32 V, at
-       the kit's fast temperatures of -40 C for the cells and -55 C for the
-       SRAMs)
    * - Netlist
-     - Routed gate-level Verilog with the scan chains
+     - ``wre_top.v``
+     - all
+     - Routed gate-level Verilog with the scan chains, without fill cells
+   * - LEF
+     - ``wre_top.lef``
+     - all
+     - Abstract with the outline, pins and obstructions
    * - SPEF
+     - ``wre_top_CORNER.spef``
+     - each
      - Extracted parasitics of the routed block
+   * - Liberty
+     - ``wre_top_MODE_slow.lib``, ``wre_top_MODE_fast.lib``
+     - slow, fast
+     - Timing model of one mode, library ``wre_top_MODE_CORNER``
    * - SDC
-     - Constraints for ``func`` and for ``shift``
+     - ``wre_top_MODE_CORNER.sdc``
+     - each
+     - Standalone constraints of one mode
 
-The sign-off status of the views is stated in the repository's README.
+Every LEF, SPEF, Liberty and SDC file is written in a session of its own
+that loads the routed database and one corner alone, since with two corners
+loaded the fast model takes the slow clock-to-output. The parasitics come
+from the flow's one set of extraction rules, so the three SPEF files hold
+the same nominal wiring and differ only in rounding. The sign-off status of
+the views is stated in the repository's README.
+
+Constraints
+===========
+
+The standalone constraints are the project's constraints of one mode, with
+their comments, in a form that any SDC reader takes. In the project files
+the port budgets of the TDC, AHB, scan and clock controller ports count from
+the clock's arrival at the register nearest its mean arrival, which a helper
+of the sign-off command finds in the timer. The standalone files write that
+arrival for the routed block as numbers, one file for each corner, and list
+the reference register with its early and late arrival at the top. An input
+delay holds the budget plus the late arrival in its ``-max`` value and plus
+the early arrival in its ``-min`` value, and an output delay holds the budget
+less them. This is how OpenSTA reads a ``-reference_pin``. The clocks are
+propagated, and every exception keeps its reason as a comment.
+
+``make check-views`` times each mode and corner in OpenSTA twice, on the
+routed netlist and the SPEF of the corner, once with the project constraints
+and once with the standalone ones. The worst setup and hold slacks agree to
+the picosecond. A port's slack may differ by up to 1 ps, because the
+arrivals are taken from the router's timer, whose clock-tree delays at the
+slow corner lie up to 0.8 ps from OpenSTA's.
+
+Timing models
+=============
+
+Each model holds the block as one cell for one mode at one corner. Inputs
+have setup and hold arcs to their clock, and outputs have clock-to-output
+arcs with a late table and an early one, the latter in the group with an
+``sdf_cond``. Each clock pin has its insertion delay (``min_clock_tree_path``
+and ``max_clock_tree_path``), its minimum pulse width and the minimum period
+of the mode. The clock-to-output arcs hold no derate, while the setup and
+hold arcs include the block's 5% early and late derates. The chip must
+therefore time the model with 5% cell derates, as the block's constraints
+do. The models take ``scan_en`` and ``scan_mode`` as the
+constants of their mode, so these pins have no arcs.
+
+``make check-views`` times a one-instance wrapper of each model with the
+standalone constraints of its mode and corner, and compares each DAC, TDC
+and AHB port with the flat block under the same constraints. The model may
+read a port up to 50 ps more pessimistic and up to 5 ps more optimistic.
+The model writer's timer takes gate inputs that carry one signal as
+switching together, which hastens early edges, so its hold arcs read up to
+36 ps more pessimistic than OpenSTA's flat timing at the slow corner
+(``ahb_hready``) and 16 ps at the fast corner. Setup differs by 8 ps at most.
+
+The model writer keeps the hold false paths that start at a port. It leaves
+out every ``set_max_delay -ignore_clock_latency`` and every exception given
+with ``-to`` or ``-through``, the false paths between the clocks among them.
+No port path crosses between clocks, so the latter change no arc. The table
+below gives what this leaves at the asynchronous pins and what the chip
+must add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Pins
+     - In the model
+     - At the chip
+   * - ``por_n``
+     - Setup arcs to ``clk_a``, ``clk_b`` and ``clk_fab`` from the recovery
+       checks of the registers that it resets (the reset synchronizers in
+       ``func``, every register in ``shift``), with the block's clock
+       insertion taken off. No hold or removal arc. The bound of 8 ns
+       (40 ns in ``shift``) is dropped.
+     - ``set_false_path -hold`` to the pin, and a bound by
+       ``set_max_delay -ignore_clock_latency`` that is reduced by the related
+       clock's ``max_clock_tree_path``
+   * - ``clkctl_*_stop_req``, ``clkctl_*_clock_good``
+     - Setup arcs to ``clk_fab`` from the synchronizers' first stages. No
+       hold arc. The bound of 20 ns (40 ns in ``shift``) is dropped.
+     - As ``por_n``, reduced by the insertion of ``clk_fab``
+   * - ``clkctl_*_stop_ack``
+     - Clock-to-output arcs from ``clk_fab``, early and late. The bound of
+       20 ns (40 ns) and the hold false path, both set with ``-to``, are
+       dropped.
+     - ``set_false_path -hold`` and ``set_max_delay -ignore_clock_latency``
+       through the pin toward the controller's synchronizer
+   * - Crossings between ``clk_fab`` and the channel clocks
+     - No arc. These paths lie inside the block and are closed there.
+     - Nothing
+   * - ``scan_en``, ``scan_mode``
+     - No arc in either mode
+     - Case analysis of each mode. Their switching is timed in neither mode.
+
+A chip bound with ``-ignore_clock_latency`` that ends at ``por_n`` or at a
+clock controller input reads the block's part of the path shorter than flat
+timing does, by the insertion that the setup arcs have taken off. This was
+0.9 to 1.1 ns at the slow corner against the flat block, and the models give
+an insertion of 1.0 to 1.2 ns there and about 0.5 ns at the fast corner. At
+``clkctl_*_stop_ack`` the same insertion stands in the clock-to-output arc,
+so a bound there reads pessimistic by as much.
+
+Fill and density
+================
+
+The block's GDS holds no metal fill, and the kit's density rules are the
+chip's to meet, over the block's area too. The block draws cell pins and
+rails on Metal1, signal routes on Metal2 to Metal5, Metal5 straps over the
+SRAMs and in the supply ring, and VDD and VSS straps on TopMetal1, which are
+also its supply pins. TopMetal2 is free over the whole block. The abstract
+obstructs Metal1 to TopMetal1 over the whole outline, so a fill step that
+reads the abstract leaves the block's area empty. That area must be filled
+on the merged GDS.
+
+The chip's fill must keep clear of the following:
+
+- The eight SRAM macros. Their own layout draws Metal1 to Metal4 inside
+  their outlines, and their Liberty holds no fill, but their GDS carries no
+  nofill marker. The fill step must exclude their outlines, which the DEF
+  places, on Metal1 to Metal5, so that no fill lies on or just above the
+  arrays.
+- The block's pins and the chip's wires to them. The signal pins sit on the
+  east and west edges on Metal3 and on the north edge on Metal2, and the
+  chip joins the TopMetal1 straps from TopMetal2. Fill that follows the
+  kit's spacing rules after the chip is routed keeps their access.
+
+The block was timed without fill. Fill beside its wires adds coupling
+capacitance, so the chip's final timing must extract the block with the
+fill in place. The block leaves 0.54 ns of setup slack at the slow corner
+and 0.07 ns of hold slack at the fast corner.
 
 Scan
 ====

@@ -293,9 +293,10 @@ outside, and the timing column gives the ``func`` budget.
      - 40% of the period
      - Chain outputs, bits as ``scan_in``
 
-The DAC and TDC ports are timed against their channel clock at the block's
-pin. That clock is the output of the DAC's divider, so both sides of the
-boundary use the same clock.
+The DAC outputs are timed against their channel clock at the block's pin.
+That clock is the output of the DAC's divider, so both sides of the boundary
+use the same clock. The TDC, AHB and scan budgets count from the clock's mean
+arrival at the block's registers.
 
 Pin order
 =========

@@ -119,26 +119,52 @@ $(PNR_FINAL).gds: scripts/merge_gds.py $(PNR_ROUTED)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner's timing model and parasitics come from a session that loads
-# that corner alone, and the slow session also writes the abstract. The
-# model's constraints leave out the input driving cells, which the model
-# writer would otherwise add to every arc.
-PNR_VIEWS        := $(PNR_RESULTS)/views
-PNR_VIEW_CORNERS := slow fast
-PNR_VIEW_SDC     := $(PNR_RESULTS)/wre_top.views.sdc
-PNR_VIEW_THREADS ?= 4
+# The abstract, the parasitics of each corner, and each mode's timing model
+# and standalone constraints at each corner are written in sessions of their
+# own, each of which loads one corner alone. The models' constraints leave out
+# the input driving cells, which the model writer would otherwise add to
+# every arc. The standalone constraints are the project's, with the clock
+# arrival that each port budget counts from written as numbers.
+PNR_VIEWS         := $(PNR_RESULTS)/views
+PNR_VIEW_CORNERS  := slow typ fast
+PNR_MODEL_CORNERS := slow fast
+PNR_VIEW_THREADS  ?= 4
+PNR_VIEW_ENV      := PNR_VIEWS=$(PNR_VIEWS) PNR_THREADS=$(PNR_VIEW_THREADS)
 
-$(PNR_VIEW_SDC): $(PNR_SDC_FUNC)
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell ' $< > $@
+# Abstract
+$(eval $(call pnr_step,views.abstract,flow/views.tcl,10_eco_func,$(PNR_VIEWS)/wre_top.lef,, \
+  $(PNR_VIEW_ENV) PNR_VIEW=abstract PNR_VIEW_CORNER=slow))
 
+# Parasitics by corner
 $(foreach corner,$(PNR_VIEW_CORNERS), \
-  $(eval $(call pnr_step,views.$(corner),flow/views.tcl,10_eco_func, \
-    $(PNR_VIEWS)/wre_top_$(corner).lib,$(PNR_VIEW_SDC), \
-    PNR_VIEWS=$(PNR_VIEWS) PNR_VIEW_CORNER=$(corner) PNR_VIEW_SDC=$(PNR_VIEW_SDC) \
-    PNR_THREADS=$(PNR_VIEW_THREADS))))
+  $(eval $(call pnr_step,views.parasitics.$(corner),flow/views.tcl,10_eco_func, \
+    $(PNR_VIEWS)/wre_top_$(corner).spef,, \
+    $(PNR_VIEW_ENV) PNR_VIEW=parasitics PNR_VIEW_CORNER=$(corner))))
 
-# Netlist, GDS and the constraints of both modes go along as copies
+# Timing models by mode and corner
+define pnr_model_sdc
+$(PNR_RESULTS)/wre_top.$(1).model.sdc: $(PNR_SDC_$(1))
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell ' $$< > $$@
+endef
+$(foreach mode,$(PNR_MODES),$(eval $(call pnr_model_sdc,$(mode))))
+
+$(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_MODEL_CORNERS), \
+  $(eval $(call pnr_step,views.model.$(mode).$(corner),flow/views.tcl,10_eco_func, \
+    $(PNR_VIEWS)/wre_top_$(mode)_$(corner).lib, \
+    $(PNR_VIEWS)/wre_top_$(corner).spef $(PNR_RESULTS)/wre_top.$(mode).model.sdc, \
+    $(PNR_VIEW_ENV) PNR_VIEW=model PNR_VIEW_CORNER=$(corner) PNR_VIEW_MODE=$(mode) \
+    PNR_VIEW_SDC=$(PNR_RESULTS)/wre_top.$(mode).model.sdc))))
+
+# Standalone constraints by mode and corner
+$(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_VIEW_CORNERS), \
+  $(eval $(call pnr_step,views.sdc.$(mode).$(corner),flow/views.tcl,10_eco_func, \
+    $(PNR_VIEWS)/wre_top_$(mode)_$(corner).sdc, \
+    $(PNR_VIEWS)/wre_top_$(corner).spef flow/views_sdc.tcl $(PNR_SDC_$(mode)), \
+    $(PNR_VIEW_ENV) PNR_VIEW=constraints PNR_VIEW_CORNER=$(corner) PNR_VIEW_MODE=$(mode) \
+    PNR_VIEW_SDC=$(PNR_SDC_$(mode))))))
+
+# Netlist and GDS go along as copies
 define pnr_view_copy
 $(PNR_VIEWS)/$(notdir $(1)): $(1) $(2)
 	@mkdir -p $$(@D)
@@ -146,11 +172,11 @@ $(PNR_VIEWS)/$(notdir $(1)): $(1) $(2)
 endef
 $(eval $(call pnr_view_copy,$(PNR_FINAL).v,$(PNR_ROUTED)))
 $(eval $(call pnr_view_copy,$(PNR_FINAL).gds))
-$(foreach mode,$(PNR_MODES),$(eval $(call pnr_view_copy,$(PNR_SDC_$(mode)))))
 
-PNR_VIEW_FILES   := $(PNR_VIEWS)/wre_top.lef \
-                    $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/wre_top_$(corner).lib $(PNR_VIEWS)/wre_top_$(corner).spef) \
-                    $(addprefix $(PNR_VIEWS)/,$(notdir $(PNR_FINAL).v $(PNR_FINAL).gds $(foreach mode,$(PNR_MODES),$(PNR_SDC_$(mode)))))
+PNR_VIEW_FILES    := $(addprefix $(PNR_VIEWS)/,wre_top.lef wre_top.v wre_top.gds \
+                       $(foreach corner,$(PNR_VIEW_CORNERS),wre_top_$(corner).spef) \
+                       $(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_MODEL_CORNERS),wre_top_$(mode)_$(corner).lib)) \
+                       $(foreach mode,$(PNR_MODES),$(foreach corner,$(PNR_VIEW_CORNERS),wre_top_$(mode)_$(corner).sdc)))
 
 # ----------------------------------------------------------------------------
 # Checks and picture
@@ -175,6 +201,24 @@ $(PNR_RESULTS)/reports/check_floorplan_bad.rpt: scripts/check_floorplan.tcl scri
 	@cat $@.faults; grep '^FAIL' $@.new; mv $@.new $@
 	@echo "floorplan check failed on the spoiled placement at every fault"
 
+# The views are held to the routed layout and the project constraints. The
+# check must also fail on a copy of the views spoiled in each of its parts.
+PNR_VIEW_CHECK = $(PYTHON) scripts/check_views.py --views $(PNR_VIEWS) --def $(PNR_FINAL).def \
+                   --netlist $(PNR_FINAL).v $(foreach mode,$(PNR_MODES),--sdc $(mode)=$(PNR_SDC_$(mode))) \
+                   --sessions $(PNR_VIEW_THREADS)
+
+$(PNR_RESULTS)/reports/check_views.rpt: scripts/check_views.py scripts/check_views.tcl \
+    $(PNR_VIEW_FILES) $(PNR_SDC_FUNC) $(PNR_SDC_SHIFT)
+	@mkdir -p $(@D)
+	@set -o pipefail; $(PNR_VIEW_CHECK) --work $(PNR_RESULTS)/check_views 2>&1 | tee $@.new
+	@mv $@.new $@
+
+$(PNR_RESULTS)/reports/check_views_bad.rpt: scripts/check_views.py scripts/check_views.tcl \
+    $(PNR_VIEW_FILES) $(PNR_SDC_FUNC) $(PNR_SDC_SHIFT)
+	@mkdir -p $(@D)
+	@set -o pipefail; $(PNR_VIEW_CHECK) --work $(PNR_RESULTS)/check_views_bad --spoil 2>&1 | tee $@.new
+	@mv $@.new $@
+
 # The picture shows the routed layout; doc/layout.png is a copy of it
 $(PNR_RESULTS)/wre_top.png: scripts/layout_picture.tcl $(PNR_ROUTED)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_FINAL).def PICTURE_PNG=$@ \
@@ -183,7 +227,8 @@ $(PNR_RESULTS)/wre_top.png: scripts/layout_picture.tcl $(PNR_ROUTED)
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: floorplan pdn gplace stitch place cts grt route eco gds check-floorplan picture views FORCE
+.PHONY: floorplan pdn gplace stitch place cts grt route eco gds check-floorplan picture views \
+        check-views check-views-bad FORCE
 
 floorplan: $(PNR_RESULTS)/1_floorplan.odb
 pdn: $(PNR_RESULTS)/3_pdn.odb
@@ -198,8 +243,10 @@ gds: $(PNR_FINAL).gds
 check-floorplan: $(PNR_RESULTS)/reports/check_floorplan.rpt $(PNR_RESULTS)/reports/check_floorplan_bad.rpt
 picture: $(PNR_RESULTS)/wre_top.png
 
-# A file that a session failed to write stops the target here
-views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/wre_top_$(corner).lib) $(filter-out %.lef %.lib %.spef,$(PNR_VIEW_FILES))
+views: $(PNR_VIEW_FILES)
 	@ls -l $(PNR_VIEW_FILES)
+
+check-views: $(PNR_RESULTS)/reports/check_views.rpt
+check-views-bad: $(PNR_RESULTS)/reports/check_views_bad.rpt
 
 FORCE:

@@ -1,16 +1,17 @@
 # ============================================================================
-# views.tcl          Abstract, timing model and parasitics of one corner
+# views.tcl          Hand-off views of one corner and mode
 # ============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 
-foreach name {PNR_FROM PNR_VIEWS PNR_VIEW_CORNER PNR_VIEW_SDC PNR_THREADS} {
+foreach name {PNR_FROM PNR_VIEWS PNR_VIEW PNR_VIEW_CORNER PNR_THREADS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "ERROR: $name is not set; the views are made by flow/flow.mk"
     exit 1
   }
 }
+set view      $::env(PNR_VIEW)
 set corner    $::env(PNR_VIEW_CORNER)
 set views_dir $::env(PNR_VIEWS)
 file mkdir $views_dir
@@ -20,7 +21,7 @@ set_thread_count $::env(PNR_THREADS)
 # ----------------------------------------------------------------------------
 # Libraries of the corner
 # ----------------------------------------------------------------------------
-# Only this corner is loaded. With both corners in one session the fast
+# Only this corner is loaded. With two corners in one session the fast
 # model takes the slow clock-to-output.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -28,6 +29,7 @@ set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 #   corner   standard cells        SRAMs
 set corner_libraries {
   slow       slow_1p08V_125C       slow_1p08V_125C
+  typ        typ_1p20V_25C         typ_1p20V_25C
   fast       fast_1p32V_m40C       fast_1p32V_m55C
 }
 set sram_macros {
@@ -57,33 +59,36 @@ foreach file $liberty { read_liberty -corner $corner $file }
 read_db $::env(PNR_FROM)
 source $platform_dir/setRC.tcl
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
 set spef [file join $views_dir ${design_top}_$corner.spef]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef -corner $corner $spef
 
 # ----------------------------------------------------------------------------
-# Constraints
+# Views
 # ----------------------------------------------------------------------------
-# The port budgets take their reference pins from the extracted tree, so the
-# constraints are read after the parasitics.
-set ::clock_tree_built 1
-read_sdc $::env(PNR_VIEW_SDC)
-set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
-# Timing model
-# ----------------------------------------------------------------------------
-write_timing_model -corner $corner -library_name ${design_top}_$corner \
-  -cell_name $design_top [file join $views_dir ${design_top}_$corner.lib]
-
-# ----------------------------------------------------------------------------
-# Abstract
-# ----------------------------------------------------------------------------
-# The abstract does not depend on the corner, so the slow session writes it.
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $views_dir $design_top.lef]
+# The port budgets take their reference pins from the extracted tree, so
+# the constraints are read after the parasitics.
+switch $view {
+  abstract {
+    write_abstract_lef -bloat_occupied_layers [file join $views_dir $design_top.lef]
+  }
+  parasitics {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+  }
+  model {
+    set mode $::env(PNR_VIEW_MODE)
+    read_spef -corner $corner $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(PNR_VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    write_timing_model -corner $corner -library_name ${design_top}_${mode}_$corner \
+      -cell_name $design_top [file join $views_dir ${design_top}_${mode}_$corner.lib]
+  }
+  constraints {
+    read_spef -corner $corner $spef
+    source [file join $flow_dir views_sdc.tcl]
+  }
+  default {
+    puts "ERROR: unknown view $view"
+    exit 1
+  }
 }
