@@ -257,8 +257,7 @@ on the merged GDS.
 The chip's fill must keep clear of the following:
 
 - The eight SRAM macros. Their own layout draws Metal1 to Metal4 inside
-  their outlines, and their Liberty holds no fill, but their GDS carries no
-  nofill marker. The fill step must exclude their outlines, which the DEF
+  their outlines, but their GDS carries no nofill marker. The fill step must exclude their outlines, which the DEF
   places, on Metal1 to Metal5, so that no fill lies on or just above the
   arrays.
 - The block's pins and the chip's wires to them. The signal pins sit on the
