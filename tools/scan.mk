@@ -23,14 +23,18 @@ XCHECK_TOP          := wre_xcheck_tb
 XCHECK_BENCH        := tb/wre_xcheck_tb.sv
 
 # Faults that the checks must catch. The scan shift check gets a cut chain,
-# two swapped links and a shift with scan_mode low, and the four-state check
-# an unknown write and a register without its reset.
+# two swapped links and a shift with scan_mode low, the four-state check an
+# unknown write and a register without its reset, and the macro enable check
+# an enable pin tied high.
 SCAN_FAULTS         := cut swap mode
 XCHECK_SIGNAL_INPUT := dac_a_sample0
 XCHECK_REGISTER     := ^u_stop_a\.stop_ack\$$
 XCHECK_SIGNAL_RESET := clkctl_a_stop_ack
+MACRO_INSTANCE      := ^u_chan_a\.u_cal\.u_macro$$
+MACRO_PIN           := A_MEN
+MACRO_REPORT        := ^XCHECK MACRO u_chan_a\.u_cal\.u_macro\.A_MEN armed [1-9][0-9]* high [1-9]
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-netlist xcheck-bad \
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-netlist xcheck-bad macro-enable-bad \
         $(addprefix scan-shift-fault-,$(SCAN_FAULTS))
 
 # ----------------------------------------------------------------------------
@@ -75,14 +79,14 @@ $(addprefix scan-shift-fault-,$(SCAN_FAULTS)): scan-shift-fault-%:
 # Four-state outputs after reset
 # ----------------------------------------------------------------------------
 
-# $(1) run name, $(2) sources, $(3) options, $(4) signal that must be unknown
-# for a fault run, empty for a clean one
+# $(1) run name, $(2) sources, $(3) options, $(4) for a fault run the pattern
+# of a line that the failing bench must print, empty for a clean run
 define xcheck_run
 	@mkdir -p $(SCAN_DIR)/xcheck
 	@printf '%s\n' +define+FUNCTIONAL $(2) > $(SCAN_DIR)/xcheck/$(1).f
 	@start=$$(date +%s.%N); \
 	  log=$(SCAN_DIR)/xcheck/$(1).log; \
-	  unknown='$(4)'; \
+	  expected='$(4)'; \
 	  $(3) -f $(SCAN_DIR)/xcheck/$(1).f --top $(XCHECK_TOP) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
@@ -90,10 +94,10 @@ define xcheck_run
 	  printf '$(1): simulator exit %d, %.1f s wall\n' $$status $$seconds; \
 	  if ! grep -q '^XCHECK END$$' $$log; then \
 	    echo "$(1): FAIL: the bench did not finish, see $$log"; exit 1; \
-	  elif [ -n "$$unknown" ]; then \
-	    if grep -q '^XCHECK FAIL' $$log && grep -q "^XCHECK UNKNOWN $$unknown " $$log; then \
-	      echo "$(1): pass: the check failed with $$unknown unknown"; \
-	    else echo "$(1): FAIL: the check did not report $$unknown unknown, see $$log"; exit 1; fi; \
+	  elif [ -n "$$expected" ]; then \
+	    if grep -q '^XCHECK FAIL' $$log && grep -qE "$$expected" $$log; then \
+	      echo "$(1): pass: the check failed with: $$(grep -m 1 -E "$$expected" $$log)"; \
+	    else echo "$(1): FAIL: no line matches '$$expected', see $$log"; exit 1; fi; \
 	  elif [ $$status -eq 0 ] && grep -q '^XCHECK PASS$$' $$log && ! grep -qiE '^XCHECK FAIL|error' $$log; then \
 	    echo "$(1): pass"; \
 	  else echo "$(1): FAIL: see $$log"; exit 1; fi
@@ -110,8 +114,21 @@ xcheck-netlist:
 	$(call xcheck_run,netlist,$(call XCHECK_GATES,$(SCAN_NETLIST)),$(GATE_SIM),)
 
 xcheck-bad:
-	$(call xcheck_run,rtl_x_input,$(XCHECK_RTL),$(SIM) -G TAPS=$(TAPS) +x_input,$(XCHECK_SIGNAL_INPUT))
+	$(call xcheck_run,rtl_x_input,$(XCHECK_RTL),$(SIM) -G TAPS=$(TAPS) +x_input,^XCHECK UNKNOWN $(XCHECK_SIGNAL_INPUT) [0-9])
 	@mkdir -p $(SCAN_DIR)/xcheck
 	@$(PYTHON) scripts/remove_reset.py --netlist $(SCAN_NETLIST) --register '$(XCHECK_REGISTER)' \
 	  --out $(SCAN_DIR)/xcheck/no_reset.v
-	$(call xcheck_run,netlist_no_reset,$(call XCHECK_GATES,$(SCAN_DIR)/xcheck/no_reset.v),$(GATE_SIM),$(XCHECK_SIGNAL_RESET))
+	$(call xcheck_run,netlist_no_reset,$(call XCHECK_GATES,$(SCAN_DIR)/xcheck/no_reset.v),$(GATE_SIM),^XCHECK UNKNOWN $(XCHECK_SIGNAL_RESET) [0-9])
+
+# ----------------------------------------------------------------------------
+# Macro enables while a channel is stopped
+# ----------------------------------------------------------------------------
+
+# The four-state runs also stop and restart each channel, and the SRAM models
+# check every macro enable pin from quiesce_ack to the reset release. This
+# netlist copy has one enable tied high, which the check must report.
+macro-enable-bad:
+	@mkdir -p $(SCAN_DIR)/xcheck
+	@$(PYTHON) scripts/remove_reset.py --netlist $(SCAN_NETLIST) --register '$(MACRO_INSTANCE)' \
+	  --pin $(MACRO_PIN) --inactive "1'b1" --out $(SCAN_DIR)/xcheck/enable_high.v
+	$(call xcheck_run,netlist_enable_high,$(call XCHECK_GATES,$(SCAN_DIR)/xcheck/enable_high.v),$(GATE_SIM),$(MACRO_REPORT))

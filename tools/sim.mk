@@ -21,9 +21,12 @@ SIM_PERIOD   := +period_ns=8
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-# The kit's SRAM models are behavioral only with FUNCTIONAL defined. The
-# cell models supply the clock gate cell that the RTL instantiates.
-SIM_MODELS   := $(foreach macro,$(SRAM_MACROS),$(SRAM_VERILOG)/$(macro).v) \
+# The SRAM models in tb/ take the place of the kit's wrappers. They hold the
+# kit's behavioral cores and check every macro enable at its pin while a
+# channel is stopped. The cell models supply the clock gate cell that the
+# RTL instantiates.
+SRAM_MODELS  := tb/wre_macro_check_pkg.sv tb/wre_macro_enable_check.sv tb/wre_sram_models.sv
+SIM_MODELS   := $(SRAM_MODELS) \
                 $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(CELL_VERILOG)/sg13g2_stdcell.v \
@@ -52,7 +55,7 @@ sim_judge = if [ $(3) -eq 0 ] && [ "$$(grep '^BENCH \(PASS\|FAIL\)$$' $(1) | tai
 
 $(SIM_LIST): $(SIM_SOURCES) $(SIM_HEADERS) $(SIM_MODELS) tools/sim.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' +define+FUNCTIONAL +incdir+$(abspath tb) $(abspath $(SIM_SOURCES) $(SIM_MODELS)) > $@
+	@printf '%s\n' +define+FUNCTIONAL +incdir+$(abspath tb) $(abspath $(SIM_MODELS) $(SIM_SOURCES)) > $@
 
 # ----------------------------------------------------------------------------
 # Simulator (four-state)
