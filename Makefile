@@ -47,7 +47,7 @@ equiv-placed: $(PNR_RESULTS)/6_place.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
 # Each step runs even when one before it failed; the last line counts them
-CI_STEPS := signoff-function xcheck synth place equiv-placed early check-floorplan scan-shift
+CI_STEPS := signoff-function xcheck synth place equiv-placed early check-floorplan scan-shift macro-enable-bad
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -87,7 +87,7 @@ clock-report-bad: $(ROUTED_DB)
 
 # The command's verdict comes first; the own scripts run whatever it says
 OWN_CHECKS := check-floorplan clock-report clock-report-bad scan-shift scan-shift-bad \
-              xcheck xcheck-netlist xcheck-bad equiv-routed check-views check-views-bad
+              xcheck xcheck-netlist xcheck-bad macro-enable-bad equiv-routed check-views check-views-bad
 
 equiv-routed: $(ROUTED_DB)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_SCAN=1

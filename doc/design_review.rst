@@ -157,8 +157,11 @@ cases were fixed in the same way.
        all macro enables low and acknowledges only after a full cycle with
        all enables low.
      - RTL assertion that all macro enables have been low for a full cycle
-       when the channel reset asserts, and the stop_restart run reading the
-       waveform memory back after each restart
+       when the channel reset asserts, a check in the testbench's SRAM
+       models that no enable pin of any macro port is high at that port's
+       clock edge from the quiesce acknowledge until the reset releases (RTL
+       and netlist runs), and the stop_restart run reading the waveform
+       memory back after each restart
    * - S2
      - After an odd number of bridge accesses both toggles rest at 1.
        Clearing the fabric side before the channel reset makes the channel

@@ -704,7 +704,11 @@ A stop from the ready state runs through the following steps.
 
 Two RTL assertions check this order. In ``wre_channel`` no macro may be
 active while ``quiesce_ack`` is high, and in ``wre_stop_seq`` the reset
-register may be set only after the synchronized ``quiesce_ack``.
+register may be set only after the synchronized ``quiesce_ack``. The
+testbench also checks the macro pins themselves. Its SRAM models fail a run
+when the enable of any macro port is high at that port's clock edge from the
+quiesce acknowledge until the channel reset releases, the edge at which the
+reset asserts included, in RTL and netlist runs alike.
 
 The stop latency at the slowest channel clock is estimated in the next table,
 in ``clk_fab`` cycles.

@@ -12,18 +12,25 @@ run after each change of the testbench; the draws of ``--seed 2`` and
 draw does not hit.
 
 The table below gives the caught share for each draw before and after the
-bench gained legal AHB noise and the directed cases listed in section 2.
+macro enable check of section 3. Both columns are from this run, with the RTL
+unchanged: the draws were repeated on the bench as committed and then on the
+bench with the check.
 
 =========  ==============  ==============  =======================================
 Draw       Before          After           Survivors after
 =========  ==============  ==============  =======================================
-default    29/30, 18/20    29/30, 18/20    7, 92, 108
-seed 2     27/30, 18/20    28/30, 20/20    17, 18
-seed 3     22/30, 18/20    26/30, 18/20    0, 17, 23, 31, 91, 107
+default    29/30, 18/20    30/30, 18/20    92, 108
+seed 2     28/30, 20/20    30/30, 20/20    none
+seed 3     26/30, 18/20    27/30, 18/20    0, 23, 31, 91, 107
 =========  ==============  ==============  =======================================
 
-The default draw's result is the one that sign-off run ``signoff_1`` judged
-(96.7% of all, 90% of control mutants).
+The survivors before were those of the after column plus 7 (default), 17
+and 18 (seed 2), and 17 (seed 3), which is the same change as seed 2's 17.
+Sign-off run ``signoff_1`` judged the default draw at 96.7% of all and 90% of
+control mutants, and this run gives 100% and 90%. Four mutants (default 13,
+seed 2's 97 and 102, seed 3's 25) were counted as hung before and as caught
+after, because their workload run now reached the bench's own watchdog
+before the command's time-out. The command counts both verdicts as caught.
 
 2. Tests added for survivors
 ============================
@@ -38,14 +45,72 @@ stop aimed at the armed tail of a burst, the release lower bound at
 settle counts, an abort of the power-on settle count, ``por_n`` in test
 mode, bridge traffic with a trigger every third cycle, and random full-range
 coefficient taps. Each new test was seen to kill the mutant it was written
-for, by rebuilding that mutant's bench.
+for, by rebuilding that mutant's bench. Before these tests the draws caught
+29/30 and 18/20 (default), 27/30 and 18/20 (seed 2), and 22/30 and 18/20
+(seed 3).
 
-3. Survivors that no legal stimulus shows
+3. Macro enables while a channel is stopped
+===========================================
+
+Default 7 and seed 2's 17 hold the ``A_MEN`` pin of the calibration macro at 1,
+in channel B and channel A. Seed 2's 18 holds the ``B_MEN`` pin of channel B's
+wave bank 1 at 1. The earlier record called these extra reads that nobody
+uses. That misses the hazard of design review case S1. The channel reset
+asserts asynchronously and clears the address registers in front of the
+macros, so a macro that is enabled and clocked at that time can take an
+address that changes inside its setup window. The word it then reads or
+writes is undefined, and the memories must survive the stop. For this reason
+every macro enable must be low from ``quiesce_ack`` until the channel reset
+releases. The RTL assertion in ``wre_channel`` checks ``active`` ahead of the
+SRAM wrappers and cannot see a fault between that signal and the macro pin,
+and the behavioral SRAM models corrupt nothing, so no port showed these
+mutants.
+
+The enable pins are now checked where the macro sees them. The SRAM models in
+tb/wre_sram_models.sv hold the kit's behavioral cores and a checker on the
+enable of every port, twelve ports in all. They are the sign-off command's
+macro models, so the check runs on the RTL, on the mutated designs, whose
+other names are gone, and on the gate-level netlists. The sign-off bench
+sees neither ``quiesce_ack`` nor the channel reset, and takes the window
+from the clock controller ports instead. It opens at the
+third ``clk_fab`` edge before the edge that raised ``stop_ack``, at which the
+sequencer's synchronizer has already taken ``quiesce_ack``, and closes when
+``stop_ack`` falls, after the reset release. Edges from the stop request on
+are held and judged when the window opens. An instrumented build of this run
+compared that start with ``quiesce_ack`` in every stop of the ten runs, and
+it followed ``quiesce_ack`` by 0.14 ns at the least. The four-state runs take
+the window from ``quiesce_ack`` and the reset pin of its register, in the RTL
+and in the netlist, and now stop and restart each channel. A run that stops
+a channel fails if a port of that channel saw no edge in the window.
+
+With the check all four are caught. The command named the trigger_sweep
+run of seed 2 as the failing run, and an earlier repeat of this run named
+the resets runs. On the unmutated design the sign-off bench of this run
+printed lines such as the following, from the stop_restart and
+trigger_sweep runs.
+
+::
+
+    macro enables of channel a: 20 stops, 6 ports, at least 2429 armed edges each, 0 with the enable high
+    macro enables of channel a: 1 stop, 6 ports, at least 40 armed edges each, 0 with the enable high
+
+``make macro-enable-bad`` ties ``A_MEN`` of ``u_chan_a.u_cal.u_macro`` to 1 in a
+copy of the placed netlist and passes only if the check reports that pin. In
+this run it reported all 84 edges of the window.
+
+::
+
+    XCHECK MACRO u_chan_a.u_cal.u_macro.A_MEN armed 84 high 84
+    XCHECK FAIL 0 unknown samples, 0 other failures, 84 macro enable faults
+    netlist_enable_high: pass: the check failed with: XCHECK MACRO u_chan_a.u_cal.u_macro.A_MEN armed 84 high 84
+
+4. Survivors that no legal stimulus shows
 =========================================
 
 The remaining survivors were worked through against the specification. None
-can change what the ports show under the AHB-Lite protocol and the clock
-controller's handshake, so the RTL and the draw were left as they are.
+can change what the ports or the macro pins show under the AHB-Lite protocol
+and the clock controller's handshake, so the RTL and the draw were left as
+they are.
 
 - Default 92, the ``S_IDLE`` case match stuck in the logic of
   ``u_ahb.write_q``: the slave's ``hreadyout`` is low in every state but
@@ -55,11 +120,6 @@ controller's handshake, so the RTL and the draw were left as they are.
   only the waveform macros' write data, which a macro takes only in the
   cycle after a waveform write, when both versions hold the same
   ``ahb_hwdata``.
-- Default 7 and seed 2's 17 (calibration macro enable stuck at 1) and
-  seed 2's 18 (wave bank enable stuck at 1): writes are unchanged, and the
-  extra reads change the macro outputs only in cycles in which no register
-  that anything reads loads them. The command's "unused reads" rule
-  describes these, but its analysis did not finish on this design.
 - Seed 3's 0: ``stop_ack`` rises one fabric cycle later, and only for a
   stop that aborts the power-on settle count. The specification gives no
   cycle count for that acknowledge.

@@ -29,15 +29,25 @@ sdc  = ["constraints/wre_top.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The models are the kit's behavioral cores with a check on every enable pin
+# while a channel is stopped. The testbench cannot reach inside the design,
+# and the mutated and gate-level designs keep no names but the macros' own,
+# so the check rides in the macro models.
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/wre_macro_check_pkg.sv", "tb/wre_macro_enable_check.sv", "tb/wre_sram_models.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/wre_macro_check_pkg.sv", "tb/wre_macro_enable_check.sv", "tb/wre_sram_models.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/wre_macro_check_pkg.sv", "tb/wre_macro_enable_check.sv", "tb/wre_sram_models.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # ----------------------------------------------------------------------------
 # Port registers clocked apart
