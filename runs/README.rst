@@ -27,12 +27,19 @@ route_main      9b0c435   routed       +0.537    0      +0.052    2         0   
 signoff_1       ad66c0b   sign-off     +0.538    0      +0.053    n/a       0      430,305    signoff_1.rst
 signoff_2       1f468fd   sign-off     +0.538    0      +0.053    n/a       0      430,305    signoff_1.rst
 mutants         ad66c0b   bench        n/a       n/a    n/a       n/a       n/a    n/a        mutants.rst
+eco             925e6b1   ECO          +0.537    0      +0.071    n/a       0      430,305    eco.rst
+mutants_2       849818f   bench        n/a       n/a    n/a       n/a       n/a    n/a        mutants.rst
+signoff_3       849818f   sign-off     +0.538    0      +0.053    n/a       0      430,305    signoff_3.rst
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``route_dev`` ran on a development copy of the constraints before the shift
 hold stage existed; its failing hold is the one that stage was added for.
 ``signoff_1`` is the whole sign-off run; its figures are in
 ``runs/signoff.csv``, which the command wrote with ``--record``.
+``eco`` is the ECO stage on the routed layout, which found nothing to
+repair in either mode. ``mutants_2`` repeats the three draws with the macro
+enable check. ``signoff_3`` is ``make signoff`` with the ECO stage, the
+views and their check, on the die-area goal.
 ``signoff_2`` is ``make signoff`` in a fresh clone of the repository: the
 flow rebuilt the layout from the RTL, the command gave ``SIGNOFF PASS`` with
 its record check within 2% of ``runs/signoff.csv`` (the same figures to the

@@ -18,56 +18,68 @@ line, DAC and TDC pins east, AHB and scan pins west.
 
 ## Targets and results
 
-Figures come from sign-off run `signoff_1` on commit `ad66c0b` unless the
-row names another run (runs/README.rst lists them).
+Figures come from sign-off run `signoff_3` on commit `849818f` (the whole
+sign-off command and the own scripts of `make signoff`) unless the row names
+another run. runs/README.rst lists every run with its commit and record.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, `func`, slow corner (8 ns channel, 20 ns fabric) | slack >= 0 | +0.538 ns (SRAM read into its capture register) | signoff_1 |
-| Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.505 ns | signoff_1 |
-| Hold, both modes, fast corner | slack >= 0 | +0.053 ns | signoff_1 |
-| Recovery and removal, both corners | slack >= 0 | +2.07 / +0.83 ns slow, +5.41 / +0.30 ns fast | clock report, route_main |
-| Skew per domain (DAC port registers apart) | <= 0.6 ns | 0.103, 0.047, 0.103 ns (clk_a, clk_b, clk_fab, slow) | clock report, route_main |
-| Insertion delay | <= 2.7 ns | 1.242 ns at most | clock report, route_main |
-| DAC port budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.635 ns; DAC branch at 0.36 to 0.39 ns | clock report, route_main |
-| SRAM clock pin no later than its capture registers | lead 0 to 0.3 ns | 0.08 to 0.27 ns ahead (slow) | clock report, route_main |
-| Trigger to first sample | <= 10 cycles, constant | 9 cycles, minimum and maximum | signoff_1 (bench) |
-| Throughput | 250 MS/s per channel | 250 MS/s | signoff_1 (bench) |
-| Longest AHB wait | <= 16 fabric cycles | 13 | signoff_1 (bench) |
-| Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on RTL, synthesized and routed netlists | signoff_1 (bench, gatesim) |
-| Static IR drop per rail | <= 3% | VDD 0.033% (0.40 mV), VSS 0.035% (0.42 mV), fed at the block's TopMetal1 pins | signoff_1 |
-| Placed cells | about 32,000 planned | 28,984 at `TAPS` = 5, planned size corrected to about 29,000 | signoff_1, taps_trial |
-| Utilization at the floorplan | 52% | 52.0% (cells plus macros over the core) | floorplan check, route_main |
-| Outline | about 1.4:1 | core 1,818.24 x 1,300.32 um (1.398), die 1,878.72 x 1,360.80 um | signoff_1 |
-| Area | | standard cells 430,305 um2, macros 879,580 um2 | signoff_1 |
-| Routing | no overflow, no DRC | 2 edges over derated capacity (none short of tracks), 0 router violations, 0 DRC markers, LVS clean | route_main, signoff_1 |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7% and 90% | signoff_1 |
+| Setup, `func`, slow corner (8 ns channel, 20 ns fabric) | slack >= 0 | +0.538 ns (SRAM read into its capture register) | signoff_3 |
+| Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.505 ns | signoff_3 |
+| Hold, both modes, fast corner | slack >= 0 | +0.053 ns | signoff_3 |
+| Recovery and removal, both corners | slack >= 0 | +2.07 / +0.83 ns slow, +5.41 / +0.30 ns fast | clock report, signoff_3 |
+| Skew per domain (DAC port registers apart) | <= 0.6 ns | 0.103, 0.047, 0.103 ns (clk_a, clk_b, clk_fab, slow) | clock report, signoff_3 |
+| Insertion delay | <= 2.7 ns | 1.242 ns at most | clock report, signoff_3 |
+| DAC port budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.635 ns; DAC branch at 0.36 to 0.39 ns | clock report, signoff_3 |
+| SRAM clock pin no later than its capture registers | lead 0 to 0.3 ns | 0.08 to 0.27 ns ahead (slow) | clock report, signoff_3 |
+| ECO on the routed layout | nothing left failing | nothing to repair in either mode; final DEF equal to the routed one | eco (runs/eco.rst) |
+| Trigger to first sample | <= 10 cycles, constant | 9 cycles, minimum and maximum over all bench runs | signoff_3 (bench) |
+| Throughput | 250 MS/s per channel | 250 MS/s | signoff_3 (bench) |
+| Longest AHB wait, over all bench runs (`bench_max_ahb_wait_max_cycles`, which the goal judges) | <= 16 fabric cycles | 13 (the workload run alone gives 5, the `bench_ahb_wait_max_cycles` of runs/signoff.csv) | signoff_3 (bench) |
+| Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on RTL, synthesized and routed netlists | signoff_3 (bench, gatesim) |
+| Macro enables from quiesce acknowledge to reset release | low at every macro clock edge | 0 high of every armed edge, 12 macro ports, RTL and routed netlist | signoff_3 (bench), xcheck-netlist |
+| Static IR drop per rail | <= 3% | VDD 0.033% (0.40 mV), VSS 0.035% (0.42 mV), fed at the block's TopMetal1 pins | signoff_3 |
+| Placed cells | about 32,000 planned | 28,984 at `TAPS` = 5, planned size corrected to about 29,000 | signoff_3, taps_trial |
+| Utilization at the floorplan | 52% | 52.0% (cells plus macros over the core) | floorplan check, signoff_3 |
+| Die area | <= 2,570,000 um2 | 2,556,562 um2 (die 1,878.72 x 1,360.80 um, core 1,818.24 x 1,300.32 um, 1.398) | signoff_3 |
+| Area | | standard cells 430,305 um2, macros 879,580 um2 | signoff_3 |
+| Routing | no overflow, no DRC | 2 edges over derated capacity (none short of tracks), 0 router violations, 0 DRC markers (main rules), LVS clean | route_main, signoff_3 |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw) | signoff_3, mutants |
+| Hand-off views | standalone, held to the layout | standalone SDC equal to the project's worst slack per mode and corner, model arcs within +5 / -50 ps of flat timing | check-views, signoff_3 |
 
 ## Status
 
-The block is **signed off**: sign-off run `signoff_1` ended `SIGNOFF PASS`,
-and the project's own scripts passed on the same layout (runs/signoff_1.rst).
-`make signoff` in a fresh clone rebuilt the layout from the RTL and gave the
-same verdict and figures (run `signoff_2`). Nothing stands in
-signoff/pending.
+The block is **signed off**: sign-off run `signoff_3` ended `SIGNOFF PASS`
+(30 checks passed; frozen, rebuilt, levels and faults not applicable), and
+the project's own scripts ended `signoff: 13 passed, 0 failed` on the same
+layout. Nothing stands in signoff/pending.
 
-RTL freeze: the RTL is frozen at commit `7af9d49`. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+RTL freeze: the RTL is frozen at commit `7af9d49` and has not changed since.
+A later RTL change needs a reason from a failing test, named in its commit.
 
 What is not closed, or was not run:
 
-- The kit's extra DRC rules were left out of the whole run, as the command
-  does at a release of over 10,000 cells. A partial run on the same GDS found
-  no marker in the five extra decks that finished; the sixth had not
-  finished after more than two hours (runs/README.rst).
-- Metal density rules were not run, and the block has no metal fill.
-- Three mutants of the default draw survive; each changes nothing that a
-  legal stimulus can show at the ports (runs/mutants.rst).
-- `make views` writes the hand-off views (abstract LEF, Liberty and SPEF per
-  corner, netlist, GDS, SDC of both modes) into build/pnr/views/. The timing
-  models cover `func` only, and the model writer drops the crossing
-  exceptions that use `-to`, so a model can be tighter than the block. No
-  own check holds the views to the layout yet.
+- The kit's extra DRC rules are left out of the whole run, as the command
+  does at a release of over 10,000 cells. A run with them on the same GDS is
+  recorded in runs/README.rst, section 2.
+- Metal density rules were not run, and the block has no metal fill. Fill
+  and density are the chip's, over this block too (doc/integration.rst).
+- Two control mutants of the default draw survive (92 and 108), and five of
+  the draw of seed 3; each changes nothing that a legal stimulus can show at
+  the ports or the macro pins (runs/mutants.rst).
+- The sign-off bench cannot see the quiesce acknowledge, so its macro
+  enable check opens its window from the clock controller ports, three
+  fabric edges before `stop_ack` rises. The four-state runs use the exact
+  window (runs/mutants.rst, section 3).
+- The standalone SDC reproduces the project constraints' worst slack to the
+  picosecond; single ports differ by up to 0.73 ps, because the arrivals are
+  written from the flow's timer (doc/integration.rst).
+- The timing models drop `set_max_delay -ignore_clock_latency` and the
+  exceptions given with `-to`, so the chip bounds `por_n` and the clock
+  controller pins itself (doc/integration.rst).
+- The ECO stage's setup repair has not been exercised: it had nothing to do
+  on the release layout, and a spoiled trial failed only hold and limits
+  (runs/eco.rst).
 - The planned size of about 32,000 placed cells is not reached: `TAPS` = 5,
   the largest the specification allows, gives 28,984 (R9).
 
@@ -80,15 +92,19 @@ with scan, equivalence of the placed netlist with the RTL, the early sign-off
 of the placed layout, the floorplan and scan check, and a scan shift
 simulation of every chain. It ends with one line `ci: N passed, M failed`.
 
-`make signoff` rebuilds the block from this checkout to GDS, runs the
-sign-off command on it, and then the project's own scripts: the floorplan
-check, the clock report, the scan shift simulation, the four-state runs,
-equivalence of the routed netlist and the well-rule stand-in. Each own script
-is also run once on a deliberately bad input, where it must fail.
+`make signoff` rebuilds the block from this checkout to GDS and the
+hand-off views, runs the sign-off command on it, and then the project's own
+scripts: the floorplan and scan check, the clock report, the scan shift
+simulation, the four-state runs on the RTL and the routed netlist (with the
+macro enable check), equivalence of the routed netlist with the RTL, and the
+check of the hand-off views against the layout. Each own script is also run
+once on a deliberately bad input, where it must fail. The last line is
+`signoff: N passed, M failed`.
 
 Other targets: `make cases` (reference model and test data), `make sim`
 (all testbench runs in the simulator), `make synth`, `make place`,
-`make route`, `make gds`, `make views`, `make picture`.
+`make route`, `make eco`, `make gds`, `make views`, `make check-views`,
+`make picture`.
 
 The project needs the `signoff` command, OpenROAD, KLayout and Verilator as
 installed on the build machine, and the four tools that tools/README.rst
@@ -101,11 +117,11 @@ not part of the repository.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | Self-checking testbench and the four-state bench |
+| tb/ | Self-checking testbench, the four-state bench and the SRAM models with the macro enable check |
 | model/ | Bit-exact reference model and the test-case generator |
 | tests/cases/ | Generated test inputs and expected streams |
 | constraints/ | SDC for the modes `func` and `shift` |
-| flow/ | Layout flow, one script per stage, settings by stage |
+| flow/ | Layout flow, one script per stage up to the ECO and the views, settings by stage |
 | scripts/ | Own checks, picture, GDS merge |
 | tools/ | Everything that names the four tools |
 | signoff/ | Sign-off configuration, locked limits, open items |
