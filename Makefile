@@ -104,4 +104,26 @@ signoff: gds views
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-.PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff
+# ----------------------------------------------------------------------------
+# The kit's extra DRC rules
+# ----------------------------------------------------------------------------
+# The whole run leaves them out at this size, since one of their decks runs
+# for hours on one core. They run apart on copies of the DEF, GDS and netlist,
+# so that a later build cannot change the files under the run, with a
+# configuration that differs from the project's only in its paths, the extra
+# rules and a longer time-out.
+DRC_EXTRA_DIR := $(BUILD)/drc_extra
+
+drc-extra: gds
+	@rm -rf $(DRC_EXTRA_DIR) && mkdir -p $(DRC_EXTRA_DIR)
+	cp $(PNR_FINAL).def $(PNR_FINAL).gds $(DRC_EXTRA_DIR)/
+	cp $(SYNTH_DIR)/$(TOP).v $(DRC_EXTRA_DIR)/$(TOP).synth.v
+	sed -e 's|^synth = .*|synth = "$(DRC_EXTRA_DIR)/$(TOP).synth.v"|' \
+	    -e 's|^def   = .*|def   = "$(DRC_EXTRA_DIR)/$(TOP).def"|' \
+	    -e 's|^gds   = .*|gds   = "$(DRC_EXTRA_DIR)/$(TOP).gds"|' \
+	    -e 's|^extra_rules = false|extra_rules = true|' \
+	    -e 's|^design  = "design.json"|&\npatience = 20|' \
+	    $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/$(TOP).toml
+	signoff run $(DRC_EXTRA_DIR)/$(TOP).toml --only drc -j 4 -v --out $(DRC_EXTRA_DIR)/run
+
+.PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff drc-extra
