@@ -30,6 +30,8 @@ mutants         ad66c0b   bench        n/a       n/a    n/a       n/a       n/a 
 eco             925e6b1   ECO          +0.537    0      +0.071    n/a       0      430,305    eco.rst
 mutants_2       849818f   bench        n/a       n/a    n/a       n/a       n/a    n/a        mutants.rst
 signoff_3       849818f   sign-off     +0.538    0      +0.053    n/a       0      430,305    signoff_3.rst
+release_1_0     94dbf9c   sign-off     +0.538    0      +0.053    n/a       0      430,305    release_1_0.rst
+drc_extra       925e6b1   DRC, extra   n/a       n/a    n/a       n/a       see 2  n/a        this file, 2
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``route_dev`` ran on a development copy of the constraints before the shift
@@ -39,7 +41,8 @@ hold stage existed; its failing hold is the one that stage was added for.
 ``eco`` is the ECO stage on the routed layout, which found nothing to
 repair in either mode. ``mutants_2`` repeats the three draws with the macro
 enable check. ``signoff_3`` is ``make signoff`` with the ECO stage, the
-views and their check, on the die-area goal.
+views and their check, on the die-area goal. ``release_1_0`` is the same
+target with the release bars in a fresh clone of the release commit.
 ``signoff_2`` is ``make signoff`` in a fresh clone of the repository: the
 flow rebuilt the layout from the RTL, the command gave ``SIGNOFF PASS`` with
 its record check within 2% of ``runs/signoff.csv`` (the same figures to the
@@ -48,9 +51,31 @@ last digit), and the own scripts ended ``signoff: 10 passed, 0 failed``.
 2. Extra DRC rules
 ==================
 
-A partial sign-off run with the kit's extra DRC rules (``--only`` with every
-layout, timing, logic and deck check) was started on the same routed layout
-as ``signoff_1``. Its main-rule, LVS, timing and layout checks passed, and
-the five extra-rule decks that finished found no marker; the sixth had not
-finished after more than two hours on one core when this list was written,
-so the extra rules are not reported as passed.
+The whole sign-off run leaves the kit's extra DRC rules out at this size.
+``make drc-extra`` runs the command's drc check alone with them, on copies
+of the routed DEF, GDS and netlist and with the time-out multiplied by 20.
+It was started at 10:27 UTC on the layout of commit ``925e6b1`` (stage
+``9_drt``), whose DEF is identical to the ECO stage's and whose GDS has the
+same geometry as the release GDS (KLayout's layout comparison), with 4
+threads for the decks that run side by side.
+
+The main-rule decks finished by 10:55 with no marker but the 516 ``NW.b1``
+markers inside the black-boxed 256x64 SRAMs that the command does not
+count. The table below gives the extra-rule decks, each of which runs on
+one core.
+
+=====  ======================================================  ===========  =======
+Deck   Rules                                                   Finished     Markers
+=====  ======================================================  ===========  =======
+0      Gat.c, pSD.g, Sal.c, Sal.d, CntB.a, Rppd.c, Rhi.d,      11:29        0
+       Pad.jR, Seal.*
+1      LU.a (latch-up)                                         10:41        0
+2      LU.d (latch-up)                                         10:39        0
+3      LU.d1 (latch-up)                                        10:47        0
+4      LU.c, LU.c1 (latch-up: tie reach beyond a contact)      not yet      n/a
+5      Metal enclosures, endcaps, areas, fill shapes, slots    10:46        0
+       (M1.c to M5.d, M*Fil, TM*Fil, Slt.*, V*.b1, V*.c1)
+=====  ======================================================  ===========  =======
+
+Deck 4 had run for 1 hour 44 minutes of one core at 12:15 UTC and had not
+finished, so the extra rules are not reported as passed.

@@ -109,7 +109,7 @@ and each failed on its deliberately bad input.
   shifting through the sequencers' reset registers.
 - Four-state run after reset on the RTL and the routed netlist: no output
   unknown.
-- Equivalence of the routed netlist with the RTL, scan held off: EQUIVALENT.
+- Equivalence of the routed netlist with the RTL, scan held off: passed.
 
 6. Repeat from a fresh clone
 ============================

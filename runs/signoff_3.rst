@@ -39,7 +39,7 @@ scan check and its spoiled placement, the clock report and its unreachable
 skew target, the scan shift of all 10 chains (2,859 flops) and its three
 faults, the four-state runs on the RTL and the routed netlist and their two
 faults, the macro enable fault (84 of 84 armed edges high), equivalence of
-the routed netlist (``EQUIVALENT``), and the check of the views and its
+the routed netlist with the RTL (passed), and the check of the views and its
 spoiled copy. The check of the views gave, in ns::
 
     mode   corner  setup project  setup standalone  hold project  hold standalone  ports, largest diff
