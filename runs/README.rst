@@ -31,7 +31,7 @@ eco             925e6b1   ECO          +0.537    0      +0.071    n/a       0   
 mutants_2       849818f   bench        n/a       n/a    n/a       n/a       n/a    n/a        mutants.rst
 signoff_3       849818f   sign-off     +0.538    0      +0.053    n/a       0      430,305    signoff_3.rst
 release_1_0     94dbf9c   sign-off     +0.538    0      +0.053    n/a       0      430,305    release_1_0.rst
-drc_extra       925e6b1   DRC, extra   n/a       n/a    n/a       n/a       see 2  n/a        this file, 2
+drc_extra       925e6b1   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``route_dev`` ran on a development copy of the constraints before the shift
@@ -54,15 +54,23 @@ last digit), and the own scripts ended ``signoff: 10 passed, 0 failed``.
 The whole sign-off run leaves the kit's extra DRC rules out at this size.
 ``make drc-extra`` runs the command's drc check alone with them, on copies
 of the routed DEF, GDS and netlist and with the time-out multiplied by 20.
-It was started at 10:27 UTC on the layout of commit ``925e6b1`` (stage
+It ran from 10:27 to 12:25 UTC on the layout of commit ``925e6b1`` (stage
 ``9_drt``), whose DEF is identical to the ECO stage's and whose GDS has the
 same geometry as the release GDS (KLayout's layout comparison), with 4
-threads for the decks that run side by side.
+threads for the decks that run side by side. The command passed::
 
-The main-rule decks finished by 10:55 with no marker but the 516 ``NW.b1``
-markers inside the black-boxed 256x64 SRAMs that the command does not
-count. The table below gives the extra-rule decks, each of which runs on
-one core.
+    PASS  drc          3 of 3 items passed, 7052 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in .../drc_extra/run/drc
+            note: density was not checked
+    figures: drc_violations=0
+
+The whole run of the release ran 590 rules, so the extra decks added 272.
+The main-rule decks finished by 10:55. Besides them, the wells deck wrote
+516 ``NW.b1`` markers inside the black-boxed 256x64 SRAMs, which the command
+does not count. The table below gives the extra-rule decks, each of which
+runs on one core, and when each finished.
 
 =====  ======================================================  ===========  =======
 Deck   Rules                                                   Finished     Markers
@@ -72,10 +80,11 @@ Deck   Rules                                                   Finished     Mark
 1      LU.a (latch-up)                                         10:41        0
 2      LU.d (latch-up)                                         10:39        0
 3      LU.d1 (latch-up)                                        10:47        0
-4      LU.c, LU.c1 (latch-up: tie reach beyond a contact)      not yet      n/a
+4      LU.c, LU.c1 (latch-up: tie reach beyond a contact)      12:25        0
 5      Metal enclosures, endcaps, areas, fill shapes, slots    10:46        0
        (M1.c to M5.d, M*Fil, TM*Fil, Slt.*, V*.b1, V*.c1)
 =====  ======================================================  ===========  =======
 
-Deck 4 had run for 1 hour 44 minutes of one core at 12:15 UTC and had not
-finished, so the extra rules are not reported as passed.
+The latch-up deck 4 took 1 hour 54 minutes, which is why the earlier
+attempt, cut off after two hours, never saw it end. The metal density rules
+were not run.

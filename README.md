@@ -43,7 +43,7 @@ another run. runs/README.rst lists every run with its commit and record.
 | Utilization at the floorplan | 52% | 52.0% (cells plus macros over the core) | floorplan check, release_1_0 |
 | Die area | <= 2,570,000 um2 | 2,556,562 um2 (die 1,878.72 x 1,360.80 um, core 1,818.24 x 1,300.32 um, 1.398) | release_1_0 |
 | Area | | standard cells 430,305 um2, macros 879,580 um2 | release_1_0 |
-| Routing | no overflow, no DRC | 2 edges over derated capacity (none short of tracks), 0 router violations, 0 DRC markers (main rules), LVS clean | route_main, release_1_0 |
+| Routing | no overflow, no DRC | 2 edges over derated capacity (none short of tracks), 0 router violations, 0 DRC markers with the main rules and with the extra rules, LVS clean | route_main, release_1_0, drc_extra |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw) | release_1_0, mutants_2 |
 | Hand-off views | standalone, held to the layout | standalone SDC equal to the project's worst slack per mode and corner, model arcs within +5 / -50 ps of flat timing | check-views, release_1_0 |
 
@@ -80,8 +80,10 @@ A later RTL change needs a reason from a failing test, named in its commit.
 What is not closed, or was not run:
 
 - The kit's extra DRC rules are left out of the whole run, as the command
-  does at a release of over 10,000 cells. A run with them on the same GDS is
-  recorded in runs/README.rst, section 2.
+  does at a release of over 10,000 cells. `make drc-extra` ran them apart on
+  a GDS of the same geometry: the drc check passed with 862 rules and no
+  marker in 1 hour 58 minutes (run `drc_extra`, runs/README.rst, section 2).
+  That run is the command's drc check alone, not a whole sign-off run.
 - Metal density rules were not run, and the block has no metal fill. Fill
   and density are the chip's, over this block too (doc/integration.rst).
 - Two control mutants of the default draw survive (92 and 108), and five of
