@@ -62,7 +62,24 @@ func   after   0.515   1.733   0.183   0.048   0      0    0       29,012
 =====  ======  ======  ======  ======  ======  =====  ===  ======  ======
 
 The stage added 20 cells, resized or moved 15, routed 62 nets again and
-ended with 0 router markers and 0 antenna violations. The setup branch was
-not exercised: the worst setup path is the SRAM read, which the smaller
-cells did not slow below zero. The trial's layout went no further than
-this stage.
+ended with 0 router markers and 0 antenna violations. Setup did not fail in
+this trial: the worst setup path is the SRAM read, which the smaller cells
+did not slow.
+
+A second scratch script exercised the setup branch. It put
+``sg13g2_dlygate4sd3_1`` in place of the 111 buffers on the 600 worst
+paths into channel A's filter registers, legalized the placement and routed
+the whole layout again, which ended with no router marker. The ECO then
+swapped two cells back to faster ones and routed four nets again.
+
+=====  ======  ======  ======  ======  ======  =====  ===  ======  ======
+Mode   When    Setup   Setup   Hold    Hold    Slew   Cap  Fanout  Cells
+               slow    fast    slow    fast
+=====  ======  ======  ======  ======  ======  =====  ===  ======  ======
+func   before  -0.595  1.757   0.079   0.029   0      0    0       28,993
+func   after   0.343   1.757   0.079   0.029   0      0    0       28,993
+=====  ======  ======  ======  ======  ======  =====  ===  ======  ======
+
+It ended with 0 router markers and 0 antenna violations. Neither trial's
+layout went further than this stage, and neither scratch script is part of
+the flow.

@@ -99,9 +99,9 @@ What is not closed, or was not run:
 - The timing models drop `set_max_delay -ignore_clock_latency` and the
   exceptions given with `-to`, so the chip bounds `por_n` and the clock
   controller pins itself (doc/integration.rst).
-- The ECO stage's setup repair has not been exercised: it had nothing to do
-  on the release layout, and a spoiled trial failed only hold and limits
-  (runs/eco.rst).
+- The ECO stage had nothing to repair on the release layout. Its repair
+  was seen to work only on copies spoiled by hand for a trial (hold, slew,
+  capacitance and setup, runs/eco.rst).
 - The planned size of about 32,000 placed cells is not reached: `TAPS` = 5,
   the largest the specification allows, gives 28,984 (R9).
 
