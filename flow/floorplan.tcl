@@ -117,19 +117,25 @@ foreach entry $macro_table {
     centre_below { set y [snap_down [expr {$centre_y - $height}] $core_y0 $row_height] }
     default      { fail "macro $path: unknown row $row" }
   }
-  switch $anchor {
+  # An anchor is an edge of the core, or a neighbour placed before this macro,
+  # which it follows at the gap to the east (east_of) or to the west (west_of).
+  lassign $anchor side neighbour
+  if {$side in {east_of west_of}} {
+    if {![dict exists $placed $neighbour]} {
+      fail "macro $path: neighbour $neighbour is not placed before it"
+    }
+    lassign [dict get $placed $neighbour] neighbour_x0 neighbour_x1
+  }
+  switch $side {
     west    { set x $core_x0 }
     east    { set x [snap_down [expr {$core_x1 - $width}] $core_x0 $site_width] }
-    default {
-      if {![dict exists $placed $anchor]} {
-        fail "macro $path: neighbour $anchor is not placed before it"
-      }
-      set x [snap_up [expr {[dict get $placed $anchor] + $macro_gap}] $core_x0 $site_width]
-    }
+    east_of { set x [snap_up [expr {$neighbour_x1 + $macro_gap}] $core_x0 $site_width] }
+    west_of { set x [snap_down [expr {$neighbour_x0 - $macro_gap - $width}] $core_x0 $site_width] }
+    default { fail "macro $path: unknown anchor $anchor" }
   }
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  dict set placed $path [expr {$x + $width}]
+  dict set placed $path [list $x [expr {$x + $width}]]
   note [format "macro %-18s %-34s %-3s at %9.2f %9.2f" $path $master $orientation $x $y]
 }
 
@@ -193,6 +199,14 @@ foreach inst $macros {
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+note [format "rows %d, free row area %.0f um2, netlist cells over the free rows %.1f %%" \
+  [llength [$block getRows]] $row_area [expr {100.0 * $cell_area / $row_area}]]
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -330,8 +330,26 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 line [format "cells: %d placed (%d buffers and inverters), %d fill, cell area %.0f um2, core %.0f um2" \
-  $cells $buffers $fill $cell_area [expr {[microns [$core dx]] * [microns [$core dy]]}]]
+  $cells $buffers $fill $cell_area $core_area]
+
+# Utilization both ways: cells and macros over the core, and standard cells
+# over the rows that the macros, their halos and the cut rows leave.
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+line [format "utilization: %.1f %% cells and macros over the core, %.1f %% cells over %.0f um2 of free rows" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / $row_area}] $row_area]
 
 close $report
 puts "layout report: $misses targets missed, see $report_file"

@@ -41,12 +41,12 @@ set track_pitch_y         0.42
 #   instance path      master pattern               row           x anchor        orientation
 set macro_table {
   {u_chan_a.u_wave0  RM_IHPSG13_2P_512x32_*        north         west             R0}
-  {u_chan_a.u_wave1  RM_IHPSG13_2P_512x32_*        north         u_chan_a.u_wave0 R0}
+  {u_chan_a.u_wave1  RM_IHPSG13_2P_512x32_*        north         {east_of u_chan_a.u_wave0} R0}
   {u_chan_a.u_cal    RM_IHPSG13_1P_512x16_*        north         east             R0}
   {u_chan_a.u_coef   RM_IHPSG13_1P_256x*_*         centre_above  east             MX}
   {u_chan_b.u_coef   RM_IHPSG13_1P_256x*_*         centre_below  east             R0}
   {u_chan_b.u_wave0  RM_IHPSG13_2P_512x32_*        south         west             MX}
-  {u_chan_b.u_wave1  RM_IHPSG13_2P_512x32_*        south         u_chan_b.u_wave0 MX}
+  {u_chan_b.u_wave1  RM_IHPSG13_2P_512x32_*        south         {east_of u_chan_b.u_wave0} MX}
   {u_chan_b.u_cal    RM_IHPSG13_1P_512x16_*        south         east             MX}
 }
 
