@@ -186,13 +186,7 @@ proc stage_parasitics {} {
   switch [parasitics_source] {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extracted {
-      # The timer sees the extracted wires only through a SPEF file.
-      set spef [file join $::results_dir $::stage.spef]
-      extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-      write_spef $spef
-      read_spef $spef
-    }
+    extracted      { read_extracted_parasitics [file join $::results_dir $::stage.spef] }
     default        { fail "unknown parasitics source [parasitics_source]" }
   }
 }

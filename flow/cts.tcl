@@ -78,6 +78,46 @@ if {[info commands tree_limits] ne ""} {
   lappend tree_options {*}[tree_limits $cts_max_skew]
 }
 clock_tree_synthesis {*}$tree_options
+
+# ----------------------------------------------------------------------------
+# Root delays
+# ----------------------------------------------------------------------------
+# A chain of buffers at the clock pin, between the pin and the root of the
+# tree, delays every register of the domain alike. The SRAM taps below may
+# start ahead of it, on the pin's net or within the chain.
+set branch_insts {}
+foreach entry $cts_root_delays {
+  lassign $entry clock master count
+  set port_term [$block findBTerm $clock]
+  if {$port_term eq "NULL"} {
+    fail "root delay: no clock port $clock"
+  }
+  set port_net [$port_term getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [term_centre $port_term] port_x port_y
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax], $port_x))}]
+  set y [expr {max([$core yMin], min([$core yMax], $port_y))}]
+  set input $port_net
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [new_buffer $master ${clock}_root_delay_$index $x $y]
+    [$inst findITerm A] connect $input
+    set input [odb::dbNet_create $block ${clock}_root_delay_net_$index]
+    [$inst findITerm X] connect $input
+    lappend branch_insts $inst
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts "root delay of $clock: $count x $master ahead of [llength $loads] loads"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -101,7 +141,6 @@ proc split_sinks {sinks count} {
     [split_sinks [lrange $sorted $cut end] [expr {$count - $first_count}]]]
 }
 
-set branch_insts {}
 foreach branch $port_branches {
   lassign $branch clock pattern root_master leaf_master
 
@@ -259,27 +298,29 @@ proc remove_tap {insts pin_iterm} {
   }
 }
 
-set tap_index 0
-set tap_insts {}
-foreach entry $sram_ports {
+# Fits the tap of one SRAM clock pin, replacing the one it has, if any, and
+# returns its buffers and its leads at the slow and fast corners.
+proc fit_sram_tap {entry tap_name old_insts} {
   lassign $entry inst port
-  set clock [dict get $sram_clocks $entry]
+  set clock [dict get $::sram_clocks $entry]
   set pin_iterm [$inst findITerm ${port}_CLK]
   set name [clean_name $inst]/${port}_CLK
-  set tap_name ${clock}_sram_tap_$tap_index
-  incr tap_index
+  if {[llength $old_insts] > 0} {
+    remove_tap $old_insts $pin_iterm
+    estimate_parasitics -placement
+  }
 
   set captures [sram_capture_pins $inst $port]
   if {[llength $captures] == 0} {
     fail "$name: no register captures its read data"
   }
   set capture_slow [lmap pin $captures {clock_arrival $pin slow}]
-  set target [expr {[tcl::mathfunc::min {*}$capture_slow] - $sram_lead_target}]
+  set target [expr {[tcl::mathfunc::min {*}$capture_slow] - $::sram_lead_target}]
   set pin_place [term_centre $pin_iterm]
 
   set candidates {}
   foreach net [ungated_tree_nets $clock] {
-    if {[net_loads $net] >= $cts_max_fanout} {
+    if {[net_loads $net] >= $::cts_max_fanout} {
       continue
     }
     set port_terms [$net getBTerms]
@@ -296,8 +337,8 @@ foreach entry $sram_ports {
       set place [term_centre $driver]
     }
     set reach [expr {(abs([lindex $place 0] - [lindex $pin_place 0]) +
-                      abs([lindex $place 1] - [lindex $pin_place 1])) / double($dbu)}]
-    if {$reach <= $sram_tap_reach} {
+                      abs([lindex $place 1] - [lindex $pin_place 1])) / double($::dbu)}]
+    if {$reach <= $::sram_tap_reach} {
       lappend candidates [list $net [clock_arrival $driver_pin slow] $reach $place]
     }
   }
@@ -305,17 +346,17 @@ foreach entry $sram_ports {
   set best {}
   set tried {}
   set insts {}
-  for {set trial 0} {$trial < $tap_trials} {incr trial} {
-    lassign [fit_tap_model $tap_samples] base per_buffer per_micron
+  for {set trial 0} {$trial < $::tap_trials} {incr trial} {
+    lassign [fit_tap_model $::tap_samples] base per_buffer per_micron
     set ranked {}
     foreach candidate $candidates {
       lassign $candidate net arrival reach place
-      for {set length 1} {$length <= $tap_length} {incr length} {
+      for {set length 1} {$length <= $::tap_length} {incr length} {
         if {[list $net $length] in $tried} {
           continue
         }
         set estimate [expr {$arrival + $base + $length * $per_buffer + $reach * $per_micron}]
-        set cost [expr {abs($estimate - $target) + $tap_reach_cost * $reach + 0.01 * $length}]
+        set cost [expr {abs($estimate - $target) + $::tap_reach_cost * $reach + 0.01 * $length}]
         lappend ranked [list $cost $net $length $estimate $place $arrival $reach]
       }
     }
@@ -333,15 +374,15 @@ foreach entry $sram_ports {
     set slow [sram_leads $inst $port $captures slow]
     set fast [sram_leads $inst $port $captures fast]
     set error [expr {[lead_error $slow] + [lead_error $fast]}]
-    set miss [expr {abs(([lindex $slow 0] + [lindex $slow 1]) / 2.0 - $sram_lead_target)}]
-    lappend tap_samples [list $length $reach [expr {[lindex $slow 2] - $arrival}]]
+    set miss [expr {abs(([lindex $slow 0] + [lindex $slow 1]) / 2.0 - $::sram_lead_target)}]
+    lappend ::tap_samples [list $length $reach [expr {[lindex $slow 2] - $arrival}]]
     puts [format "  trial %d: %-26s by %d over %4.0f um, estimate %.3f, arrival %.3f, lead slow %.3f..%.3f" \
       $trial [$net getName] $length $reach $estimate [lindex $slow 2] [lindex $slow 0] [lindex $slow 1]]
     if {$best eq "" || $error < [lindex $best 0] ||
         ($error == [lindex $best 0] && $miss < [lindex $best 1])} {
       set best [list $error $miss $net $length $place $slow $fast]
     }
-    if {$error == 0.0 && $miss <= $sram_lead_tolerance} {
+    if {$error == 0.0 && $miss <= $::sram_lead_tolerance} {
       break
     }
   }
@@ -353,10 +394,46 @@ foreach entry $sram_ports {
   if {[list $net $length] ne [lindex $tried end]} {
     remove_tap $insts $pin_iterm
     set insts [build_tap $tap_name $net $pin_iterm $place $pin_place $length]
+    estimate_parasitics -placement
   }
-  lappend tap_insts {*}$insts
   puts [format "SRAM clock %-40s from %-26s by %d buffers, lead slow %.3f..%.3f fast %.3f..%.3f" \
     $name [$net getName] $length [lindex $slow 0] [lindex $slow 1] [lindex $fast 0] [lindex $fast 1]]
+  return $insts
+}
+
+# Each tap loads the tree nets that later taps hang on, and so moves the
+# arrivals at capture registers that earlier taps were fitted to. Once all
+# pins have a tap, every pin whose leads left the guarded window is fitted
+# again, for up to the given number of passes.
+set tap_passes 3
+set taps {}
+set tap_index 0
+foreach entry $sram_ports {
+  set tap_name [dict get $sram_clocks $entry]_sram_tap_$tap_index
+  dict set taps $entry [list $tap_name [fit_sram_tap $entry $tap_name {}]]
+  incr tap_index
+}
+for {set pass 1} {$pass < $tap_passes} {incr pass} {
+  set refitted 0
+  foreach entry $sram_ports {
+    lassign $entry inst port
+    lassign [dict get $taps $entry] tap_name insts
+    set captures [sram_capture_pins $inst $port]
+    set error [expr {[lead_error [sram_leads $inst $port $captures slow]] +
+                     [lead_error [sram_leads $inst $port $captures fast]]}]
+    if {$error > 0.0} {
+      puts "pass $pass: [clean_name $inst]/${port}_CLK left its window, fitted again"
+      dict set taps $entry [list $tap_name [fit_sram_tap $entry $tap_name $insts]]
+      incr refitted
+    }
+  }
+  if {$refitted == 0} {
+    break
+  }
+}
+set tap_insts {}
+foreach entry $sram_ports {
+  lappend tap_insts {*}[lindex [dict get $taps $entry] 1]
 }
 lappend branch_insts {*}$tap_insts
 

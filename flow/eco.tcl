@@ -15,10 +15,7 @@ set eco_file [file join $reports_dir $stage.eco.rpt]
 # The port budgets take their reference pins from the extracted tree, so the
 # constraints are read once the parasitics are in.
 proc extracted_timing {} {
-  set spef [file join $::results_dir $::stage.spef]
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  read_extracted_parasitics [file join $::results_dir $::stage.spef]
 }
 
 proc worst_slack {corner delay} {
@@ -45,12 +42,14 @@ proc findings {} {
   return $result
 }
 
+# A slack within the repair margin counts as failing, since sign-off extracts
+# and times the layout on its own and may read a few ps less.
 proc setup_fails {result} {
-  expr {min([dict get $result setup_slow], [dict get $result setup_fast]) < 0}
+  expr {min([dict get $result setup_slow], [dict get $result setup_fast]) < $::eco_setup_margin}
 }
 
 proc hold_fails {result} {
-  expr {min([dict get $result hold_slow], [dict get $result hold_fast]) < 0}
+  expr {min([dict get $result hold_slow], [dict get $result hold_fast]) < $::eco_hold_margin}
 }
 
 proc limits_fail {result} {
@@ -134,6 +133,7 @@ if {$repair} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }
   if {[hold_fails [findings]]} {
+    set_dont_use $eco_hold_dont_use
     repair_timing -hold -hold_margin $eco_hold_margin
   }
 
@@ -215,7 +215,7 @@ if {$repair} {
   extracted_timing
   set after [findings]
 } else {
-  puts "ECO, mode $mode: nothing fails at either corner, so the layout is left as routed"
+  puts "ECO, mode $mode: nothing fails or comes within the margins at either corner, so the layout is left as routed"
 }
 
 # ----------------------------------------------------------------------------

@@ -48,8 +48,12 @@ initialize_floorplan \
                    [expr {$floorplan_margin + $core_width}] [expr {$floorplan_margin + $core_height}]] \
   -site $floorplan_site
 
-note [format "core %.2f x %.2f um, die %.2f x %.2f um" \
-  $core_width $core_height $die_width $die_height]
+note [format "core %.2f x %.2f um, die %.2f x %.2f um, %.0f um2" \
+  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
+if {$die_width * $die_height > $floorplan_die_area_max} {
+  fail [format "die area %.0f um2 over the %.0f um2 allowed" \
+    [expr {$die_width * $die_height}] $floorplan_die_area_max]
+}
 note [format "cells %.0f um2, macros %.0f um2, utilization %.1f %%" \
   $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -19,7 +19,7 @@ PNR_HOOKS     ?= tools/pnr_hooks.tcl
 
 export PNR_RESULTS PNR_NETLIST PNR_SDC_FUNC PNR_SDC_SHIFT PNR_THREADS PNR_HOOKS
 
-PNR_COMMON    := flow/flow.mk flow/setup.tcl flow/settings.tcl
+PNR_COMMON    := flow/flow.mk flow/setup.tcl flow/settings.tcl scripts/scale_spef.py
 
 # ----------------------------------------------------------------------------
 # Content stamps

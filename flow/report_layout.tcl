@@ -10,10 +10,12 @@ if {[info exists ::env(PNR_SKEW_TARGET)]} {
   set cts_skew_target $::env(PNR_SKEW_TARGET)
 }
 
+# Parasitics first, since the port budgets take their reference pins from
+# the tree's wires
 set ::clock_tree_built 1
+stage_parasitics
 read_mode_constraints func
 set_propagated_clock [all_clocks]
-stage_parasitics
 
 set report_file [file join $reports_dir $stage.rpt]
 set report [open $report_file w]
@@ -126,6 +128,54 @@ foreach branch $port_branches {
     line [format "%-8s %-5s %6d %7.3f %7.3f  %.3f" $clock $corner [llength $values] \
       [tcl::mathfunc::min {*}$values] $largest [expr {$port_branch_budget - $largest}]]
   }
+}
+line ""
+
+# Register to pin, through the buffers and delay cells of the port path
+proc port_of_register {inst} {
+  set queue [list [[output_iterm $inst] getNet]]
+  for {set depth 0} {$depth < 8 && [llength $queue] > 0} {incr depth} {
+    set next {}
+    foreach net $queue {
+      foreach bterm [$net getBTerms] {
+        return $bterm
+      }
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {[$iterm isInputSignal] && ([is_buffer $cell] || [string match sg13g2_dlygate* $master])} {
+          lappend next [[output_iterm $cell] getNet]
+        }
+      }
+    }
+    set queue $next
+  }
+  return ""
+}
+
+line "DAC port registers to their pins, Manhattan distance in um"
+line [format "%-8s %6s %8s %8s" clock count mean largest]
+foreach branch $port_branches {
+  lassign $branch clock pattern
+  set distances {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set bterm [port_of_register $inst]
+    if {$bterm eq ""} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    lappend distances [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2) +
+                                      abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
+  }
+  if {[llength $distances] == 0} {
+    fail "no DAC port register of $clock reaches a port"
+  }
+  line [format "%-8s %6d %8.1f %8.1f" $clock [llength $distances] \
+    [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances]]
 }
 line ""
 

@@ -13,14 +13,17 @@ if {$tree_built} {
   source [file join $flow_dir clocks.tcl]
   set ::clock_tree_built 1
 }
-read_mode_constraints $mode
-check_mode_constraints $mode
+# The port budgets take their reference pins from the tree's wires, so
+# behind the tree the constraints are read once the parasitics are in.
 if {$tree_built} {
-  set_propagated_clock [all_clocks]
   stage_parasitics
+  read_mode_constraints $mode
+  set_propagated_clock [all_clocks]
 } else {
+  read_mode_constraints $mode
   estimate_parasitics -placement
 }
+check_mode_constraints $mode
 
 # Worst and total slack of the endpoints that a clock captures, in ns
 proc clock_slacks {clock corner delay} {

@@ -17,9 +17,13 @@ set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_df
 # Floorplan
 # ----------------------------------------------------------------------------
 set floorplan_site        CoreSite
-set floorplan_utilization 0.52
-set floorplan_aspect      1.4
+set floorplan_utilization 0.639
+set floorplan_aspect      1.465
 set floorplan_margin      30.24
+
+# The chip floorplan holds the block to this die area. The outline follows
+# the netlist's area, so a larger netlist stops the floorplan here.
+set floorplan_die_area_max 2100000.0
 
 # Signal layers: Metal1 holds the cell pins and rails, so the router starts
 # on Metal2. TopMetal1 carries the grid, TopMetal2 belongs to the chip.
@@ -132,6 +136,18 @@ set scan_sync_first_stage {[./]stage1(_reg)?(\$\S*)?(\\?\[\d+\\?\])?$}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density_first   0.55
+
+# The first placement holds each channel, with its reset synchronizer, to its
+# half of the core, and leaves a block at the west edge, over the west pins
+# and this far beyond them, to the fabric. The placement that follows has no
+# regions.
+#   half    units
+set place_unit_regions {
+  {north   u_chan_a u_reset_a}
+  {south   u_chan_b u_reset_b}
+}
+set place_fabric_width    240.0
+set place_fabric_reach    20.0
 set place_density         0.60
 set place_utilization_max 0.70
 
@@ -178,6 +194,16 @@ set port_branches {
 }
 set port_branch_budget    2.56
 
+# The fabric registers sit at the west edge, beside their pins, but the
+# port A clock pins of the waveform banks lie up to 1,680 um away, and a tap
+# over that reach arrives about 0.85 ns after the clock pin, later than the
+# 0.70 ns of the fabric tree's registers. A delay at the fabric tree's root
+# brings its registers to about 1.1 ns, and the far taps start within it.
+#   clock    buffer          count
+set cts_root_delays {
+  {clk_fab   sg13g2_buf_4    3}
+}
+
 # Each SRAM clock pin hangs on the finished tree through a chain of buffers
 # of its own, from the point whose arrival leads its capture registers by
 # the target. The window holds for every capture register at each corner.
@@ -187,7 +213,7 @@ set sram_lead_min         0.0
 set sram_lead_max         0.30
 set sram_lead_guard       0.03
 set sram_lead_tolerance   0.05
-set sram_tap_reach        1400.0
+set sram_tap_reach        1800.0
 set sram_tap_repeater_step 400.0
 
 # ----------------------------------------------------------------------------
@@ -199,10 +225,27 @@ set sram_tap_repeater_step 400.0
 set repair_setup_margin   0.05
 set repair_hold_margin    0.10
 
-# ECO on the routed layout. It repairs only what fails, with small margins,
-# since each round reroutes every net that it touches.
+# ECO on the routed layout. It repairs only what fails or comes within these
+# small margins, since each round reroutes every net that it touches.
 set eco_setup_margin      0.02
 set eco_hold_margin       0.02
+
+# The ECO's hold misses are a few ps, and a delay cell there costs up to
+# 0.7 ns of setup at the slow corner, so it pads with buffers alone.
+set eco_hold_dont_use     {sg13g2_dlygate*}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The kit's extraction rules are nominal. The slow corner is timed with 12%
+# more capacitance and the fast one with 12% less, which are the factors
+# that sign-off derives its max and min RC corners by.
+#   corner  factor
+set extraction_corner_scale {
+  slow    1.12
+  typ     1.00
+  fast    0.88
+}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -185,6 +185,19 @@ proc save_stage {} {
   write_def [file join $::results_dir $::stage.def]
 }
 
+# Extracted wires for the timer: a nominal SPEF, and a copy of it for each
+# loaded corner with that corner's capacitance factor
+proc read_extracted_parasitics {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    set copy [file rootname $spef]_$corner.spef
+    exec python3 [file join $::flow_dir .. scripts scale_spef.py] \
+      --factor [dict get $::extraction_corner_scale $corner] $spef $copy
+    read_spef -corner $corner $copy
+  }
+}
+
 proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }

@@ -71,8 +71,12 @@ switch $view {
     write_abstract_lef -bloat_occupied_layers [file join $views_dir $design_top.lef]
   }
   parasitics {
+    set nominal [file rootname $spef]_nominal.spef
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
+    write_spef $nominal
+    exec python3 [file join $flow_dir .. scripts scale_spef.py] \
+      --factor [dict get $extraction_corner_scale $corner] $nominal $spef
+    file delete $nominal
   }
   model {
     set mode $::env(PNR_VIEW_MODE)

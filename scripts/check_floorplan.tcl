@@ -73,6 +73,10 @@ figure core_um        [format "%.2f x %.2f" $core_width $core_height]
 figure core_aspect    [format "%.3f" [expr {$core_width / $core_height}]]
 verdict outline [expr {abs($core_width / $core_height - $floorplan_aspect) < 0.02}] \
   [format "core width over height %.3f, target %.2f" [expr {$core_width / $core_height}] $floorplan_aspect]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+figure die_area_um2   [format "%.0f" $die_area]
+verdict die_area [expr {$die_area <= $floorplan_die_area_max}] \
+  [format "%.0f um2, at most %.0f" $die_area $floorplan_die_area_max]
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
                   [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 verdict margin [expr {[tcl::mathfunc::min {*}$margins] >= 20.0}] \

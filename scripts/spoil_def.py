@@ -2,7 +2,7 @@
 # ============================================================================
 # spoil_def.py       Placed DEF with known faults, for the floorplan check
 # ============================================================================
-"""Writes a copy of a placed DEF with five faults that the floorplan check
+"""Writes a copy of a placed DEF with six faults that the floorplan check
 must report, and prints the name of the check that each one must fail."""
 
 import re
@@ -60,6 +60,15 @@ def main():
     start = text.index("\nNETS ") + link.start()
     text = text[:start] + text[start + len(link.group(0)):]
     faults.append(("scan_coverage", f"scan link{link.group(0)} removed"))
+
+    # Die widened past the allowed area
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not die:
+        sys.exit("spoil_def.py: no DIEAREA found")
+    x1 = int(die.group(3)) + 200000
+    text = (text[:die.start()] + f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {x1} {die.group(4)} ) ;"
+            + text[die.end():])
+    faults.append(("die_area", "die widened by 200 um"))
 
     with open(sys.argv[2], "w") as handle:
         handle.write(text)
