@@ -15,6 +15,16 @@ def   = "build/pnr/wre_top.def"
 gds   = "build/pnr/wre_top.gds"
 
 # ----------------------------------------------------------------------------
+# Goals of the block's own
+# ----------------------------------------------------------------------------
+# The chip floorplan needs the block in at most 2,100,000 um2 (release 1.1),
+# within the specification's 2,570,000.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 2100000
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
