@@ -3,17 +3,17 @@ wre_top,bench_ahb_wait_max_cycles,5
 wre_top,bench_msps_per_channel,250
 wre_top,bench_trigger_latency_max_cycles,9
 wre_top,bench_trigger_latency_min_cycles,9
-wre_top,cell_area_um2,430305
-wre_top,core_area_um2,2.36429e+06
-wre_top,die_area_um2,2.55656e+06
+wre_top,cell_area_um2,430809
+wre_top,core_area_um2,1.92362e+06
+wre_top,die_area_um2,2.09813e+06
 wre_top,excepted_endpoints,7800
 wre_top,exceptions,24
-wre_top,hold_slack_ns,0.052592
+wre_top,hold_slack_ns,0.076545
 wre_top,max_delays_ns,68
 wre_top,period_ns,8
-wre_top,power_mw,11.6719
-wre_top,setup_slack_ns,0.538034
+wre_top,power_mw,11.0647
+wre_top,setup_slack_ns,0.42331
 wre_top,synth_cells,24340
 wre_top,timed_endpoints,17971
 wre_top,trigger_latency_spread_cycles,0
-wre_top,wire_length_um,1.78933e+06
+wre_top,wire_length_um,1.88046e+06
