@@ -195,3 +195,84 @@ cases were fixed in the same way.
        a stop. A high word without a matching valid low word gets ERROR and
        writes nothing.
      - ahb and stop_restart runs
+
+Area recovery review
+====================
+
+The floorplan of release 1.1 (specification, section 12) puts the frozen
+netlist into a die of at most 2,100,000 um2. The plan was reviewed by
+reading it with only the requirements beside it. The review recomputed the
+outline, the channel capacities, the pin stretches, the IR drop, the DAC
+budget and the fabric root delay from the kit's LEF views, the RTL port
+lists and the flow settings, and it read the stage reports and the routed
+DEF of the first layout built to the plan. It kept only faults that a case
+could show. The table lists them with the fix and the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 25 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The outline follows the netlist's cell area. At 1% less area the
+       north pin gap shrinks to 25.87 um, under the 28.8 um that the seven
+       pins need, and at 0.33% more the die reaches 2,100,442 um2. Nothing
+       before a whole sign-off run judged the die area, and the least core
+       width was stated as 1,676.90 um where the site grid makes it
+       1,678.08 um.
+     - moderate
+     - The floorplan stops above 2,100,000 um2 (it already stops when the
+       north pins do not fit), the floorplan check gives a die-area
+       verdict on the floorplan and the placed design, and the
+       specification states the window of -0.37% to +0.33% and the
+       corrected width.
+     - floorplan check in CI and in ``make signoff``, whose spoiled DEF
+       has its die widened by 200 um and must fail ``die_area``; the
+       ``die_area_um2`` goal of 2,100,000 um2 at sign-off (``signoff_6``)
+   * - A2
+     - The DAC budget assumed 0.48 ns of clock-to-output and 0.05 ns of
+       route, and so allowed the port registers 1.9 ns of insertion. The
+       layout's DAC path also carries the hold padding of the ``shift``
+       mode, whose outputs are timed from the main tree's mean arrival, and
+       a 200 to 300 um route, so after the clock pin it takes about 1.65
+       ns and the branch may reach about 1.0 ns only.
+     - moderate
+     - Budget restated in section 7.3 with the routed path. The layout
+       report gives the registers' distance to their pins. The ECO pads
+       hold with buffers alone, which cost far less setup than a delay
+       cell.
+     - DAC port slack in the clock report and at sign-off (``signoff_6``:
+       +0.464 ns in the clock report, +0.468 ns at sign-off), and the
+       distance table of the clock report
+   * - A3
+     - Only the channels had placement regions, so the channel reset
+       synchronizers stood at the west edge, not in the middle of their
+       channel, and the reset's tree spent 5.1 ns of the 8 ns cycle.
+     - minor
+     - The synchronizers join their channel's region in the first
+       placement. The timing-driven placement keeps them at the west end of
+       their half, beside the stop sequencers, and section 7.1 says so.
+     - recovery and removal in the clock report and at sign-off (recovery
+       +1.491 ns slow, removal +0.308 ns fast, ``signoff_6``)
+   * - A4
+     - Several figures of the plan were wrong: the reach of port A from the
+       ``clk_fab`` pin (1,680 um, not 1,600), the fabric tree's latency in
+       two places, which taps start within the root delay, the strap and
+       via current increase (9% and 23%, not 7% and 22%), and the share of
+       channel tracks left (about half, not two thirds).
+     - minor
+     - Figures corrected in the specification and the settings' comments.
+     - the run figures in runs/area_recovery.rst
+
+The review also recomputed the following and found them sound: the outline
+arithmetic (core 1,679.52 x 1,145.34 um, die 2,098,127 um2, free rows
+960,496 um2), the channel heights and tracks against the 300 fabric signals
+of each channel, the pin stretches of all four groups, the IR drop at about
+0.043%, the root delay's effect on the AHB budgets, on hold and on the
+crossings, the room in each unit region, the scan chain lengths and the SRAM
+lead window.

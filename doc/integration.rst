@@ -10,9 +10,10 @@ Block
 
 Herne-WRE (``wre_top``) is a flat hard block holding the sample path of both
 generator channels, with eight SRAM macros. Its outline is a landscape
-rectangle of about 1.4:1, sized from the synthesized area as the specification
-describes (Herne-WRE specification, section 12.1). The final size is in the
-hand-off LEF. Signals use Metal1 to Metal5 inside the block.
+rectangle of 1,740.00 x 1,205.82 um (2,098,127 um2) since release 1.1,
+sized from the synthesized area as the specification describes (Herne-WRE
+specification, section 12.1). The hand-off LEF holds the outline. Signals
+use Metal1 to Metal5 inside the block.
 
 Pins
 ====
@@ -145,9 +146,11 @@ at -40 C for the cells and -55 C for the SRAMs). In the table, MODE is
 Every LEF, SPEF, Liberty and SDC file is written in a session of its own
 that loads the routed database and one corner alone, since with two corners
 loaded the fast model takes the slow clock-to-output. The parasitics come
-from the flow's one set of extraction rules, so the three SPEF files hold
-the same nominal wiring and differ only in rounding. The sign-off status of
-the views is stated in the repository's README.
+from the kit's extraction rules, which are nominal. The typical SPEF holds
+them as extracted, and the slow and fast files hold 1.12 and 0.88 times
+each capacitance, the factors by which sign-off derives its max and min RC
+corners. Resistance is the same in all three. The sign-off status of the
+views is stated in the repository's README.
 
 Constraints
 ===========
@@ -169,7 +172,7 @@ routed netlist and the SPEF of the corner, once with the project constraints
 and once with the standalone ones. The worst setup and hold slacks agree to
 the picosecond. A port's slack may differ by up to 1 ps, because the
 arrivals are taken from the router's timer, whose clock-tree delays at the
-slow corner lie up to 0.8 ps from OpenSTA's.
+slow corner lie up to 0.3 ps from OpenSTA's on the layout of release 1.1.
 
 Timing models
 =============
@@ -191,8 +194,9 @@ and AHB port with the flat block under the same constraints. The model may
 read a port up to 50 ps more pessimistic and up to 5 ps more optimistic.
 The model writer's timer takes gate inputs that carry one signal as
 switching together, which hastens early edges, so its hold arcs read up to
-36 ps more pessimistic than OpenSTA's flat timing at the slow corner
-(``ahb_hready``) and 16 ps at the fast corner. Setup differs by 8 ps at most.
+19 ps more pessimistic than OpenSTA's flat timing at the slow corner and
+4 ps at the fast corner on the layout of release 1.1 (36 and 16 ps on that of
+release 1.0). Setup differs by 12 ps at most.
 
 The model writer keeps the hold false paths that start at a port. It leaves
 out every ``set_max_delay -ignore_clock_latency`` and every exception given

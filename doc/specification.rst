@@ -499,9 +499,19 @@ most 2.7 ns at the slow corner, except the DAC port registers, which take an
 early clock (section 7.3) and are listed as clocked apart in the skew check.
 Each macro's clock pin must arrive no later than its capture registers
 (section 7.2). A channel's synchronized reset must reach all flops of the
-channel and the enables of its four macros within one 8 ns cycle, so it drives
-a buffered tree from the middle of the channel's area. Recovery and removal are
+channel and the enables of its four macros within one 8 ns cycle. Its
+synchronizer sits at the west end of the channel's half, beside the stop
+sequencer that drives it, and a buffered tree carries it over the channel. Recovery and removal are
 checked at sign-off in both modes.
+
+The fabric registers sit at the west edge beside their pins, where the fabric
+tree alone reaches them in about 0.70 ns at the slow corner. Port A of the
+waveform banks lies up to 1,680 um from the ``clk_fab`` pin, and a clock
+branch over that reach arrives at about 0.85 ns, after the registers that
+capture its read data. Three buffers at the root of the fabric tree
+therefore delay every fabric register alike, to about 1.1 ns, and the port A
+clocks of the second banks branch off within that chain. The AHB port
+budgets follow the tree's mean arrival, so they move with it.
 
 SRAM read budget
 ----------------
@@ -582,16 +592,42 @@ Port budgets
 
 The DAC's retiming latch keeps 65% of the cycle, so the output delay of the DAC
 ports is 5.2 ns, timed from the channel clock at its pin. That leaves
-8.0 - 5.2 - 0.24 = 2.56 ns for the clock insertion delay, the port register's
-clock-to-output and the route to the pin. The port register (sg13g2_sdfrbpq_1)
-has a slow-corner clock-to-output of 0.46 ns at 20 fF and 0.19 ns clock slew,
-0.48 ns derated. With about 0.05 ns for the route from a register placed near
-its pin, the insertion delay of the port registers must stay below about
-1.9 ns, which is 2.0 ns once derated by 5%. This is an estimate. Since the
-domain may reach 2.7 ns, the DAC port registers take an early clock from a
-short branch that starts near the channel's clock pin, and they are listed as
-clocked apart. All other registers of the domain stay within the domain's skew
-and insertion targets.
+8.0 - 5.2 - 0.24 = 2.56 ns for the clock insertion delay of the port
+register, its clock-to-output, the route to the pin and any hold padding.
+
+In the ``shift`` mode the same outputs are timed from the mean arrival of the
+channel's main tree, which at the fast corner is about 0.35 ns later than an
+early branch. The port path is therefore padded for hold by that much at the
+fast corner, and the padding takes 1.0 to 1.3 ns of the budget at the slow
+corner. The table gives the worst DAC path of the routed layout at the slow
+corner (stage ``10_eco_func``, run ``signoff_6``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part of the path
+     - Delay (ns)
+     - Arrival (ns)
+   * - Early branch, buf_8 root and buf_4 leaf
+     - 0.40
+     - 0.40
+   * - Clock-to-output of sg13g2_sdfrbpq_2, 21 fF
+     - 0.43
+     - 0.83
+   * - Hold padding, one delay cell and five buffers
+     - 1.27
+     - 2.10
+   * - Required, 8.0 - 5.2 - 0.24
+     -
+     - 2.56
+
+The port registers lie 200 to 300 um from their pins, so their route adds
+up to 40 fF. The insertion delay of the port registers must stay below about
+1.0 ns. Since the domain may reach 2.7 ns, the DAC port registers take an
+early clock from a short branch that starts near the channel's clock pin, and
+they are listed as clocked apart. All other registers of the domain stay
+within the domain's skew and insertion targets.
 
 The other ports have ample budgets. The TDC and AHB budgets are taken from
 the mean arrival of their clock, so the insertion delay does not consume them.
@@ -982,28 +1018,77 @@ shows.
      - 8
      - 879,580
 
-The macros take 0.88 mm2. The netlist synthesized at ``TAPS`` = 5 holds
-349,691 um2 (0.35 mm2) of standard cells, well below the 0.61 mm2 first
-planned, so cells and macros together take 1,229,271 um2. A utilization of 52%
-of cells plus macros needs a core of 2,363,983 um2. The flow takes the core
-height for an aspect of 1.4:1 in landscape (1,299.43 um) and rounds it to the
-nearest whole number of 3.78 um rows, which gives 344 rows or 1,300.32 um. It
-then divides the area by this height (1,818.00 um) and rounds the width to the
-nearest whole number of 0.48 um sites, which gives 3,788 sites or 1,818.24 um.
-The core is therefore 1,818.24 x 1,300.32 um, with an aspect of 1.398 and a
-utilization of 52.0%. A margin of 30.24 um on each side gives a die of
-1,878.72 x 1,360.80 um. These are the figures of the signed-off layout
-(runs/signoff_1.rst). The flow repeats this sizing from the cell area of each
-netlist, so the outline follows the netlist; the trial placements of
-runs/taps_trial.rst came out one site narrower.
+The netlist synthesized at ``TAPS`` = 5 holds 349,691 um2 of standard cells,
+so cells and macros together take 1,229,271 um2. The die must not exceed
+2,100,000 um2, so that the block fits the chip floorplan, and it keeps a
+landscape outline near 1.4:1.
 
-Placement
----------
+The north macro row sets the least core width. It holds both waveform banks
+of channel A, 20.16 um apart (two halos), and the calibration macro at the
+east edge. The seven north pins lie between the second bank and the
+calibration macro, and their 28.8 um at a 4.8 um pitch must clear both halos,
+so that gap is at least 48.96 um. The row therefore needs 2 x 685.49 + 236.80
++ 20.16 + 48.96 = 1,676.90 um of core width, and 1,678.08 um (3,496 sites)
+once the second bank and the calibration macro stand on the site grid. With
+the 30.24 um margin on each side the die is then at least 1,738.56 um wide,
+so its height may not exceed 1,207.89 um, and the core height 1,147.41 um,
+which is 303 rows of 3.78 um.
+
+The flow sizes the core from the netlist's cell area with two settings,
+utilization and aspect. It divides the area of cells and macros by the
+utilization, takes the core height for the aspect and rounds it to whole
+rows, then divides the area by that height and rounds the width to whole
+0.48 um sites. A utilization of 63.9% and an aspect of 1.465 give a core
+area of 1,923,742 um2, 303 rows and 3,499 sites. The table compares the
+result with release 1.0, whose outline came from 52% and 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - Core (um)
+     - 1,679.52 x 1,145.34
+     - 1,818.24 x 1,300.32
+   * - Die (um)
+     - 1,740.00 x 1,205.82
+     - 1,878.72 x 1,360.80
+   * - Die area (um2)
+     - 2,098,127
+     - 2,556,562
+   * - Die aspect
+     - 1.443
+     - 1.381
+   * - Netlist cells and macros over the core
+     - 63.9%
+     - 52.0%
+   * - Free rows, after macros, halos and cut rows (um2)
+     - 960,496
+     - 1,401,169
+   * - Netlist cells over the free rows
+     - 36.4%
+     - 25.0%
+
+The free rows are what the flow's floorplan report gives. Scan, clock trees
+and repair add about 80,000 um2 of cells, so the routed layout fills its free
+rows to about 45% (run table). The calibration macro then stands 50.83 um
+from the second bank, which leaves 30.67 um between their halos for the
+north pins.
+
+The outline holds for a netlist within -0.37% and +0.33% of this cell area.
+A smaller netlist closes the north pin gap and a larger one exceeds the die
+area, and the flow's floorplan stops with an error in either case. The
+floorplan check repeats the die-area limit on the floorplan and the placed
+design.
+
+Macro rows and channels
+-----------------------
 
 Channel A occupies the north half of the core and channel B the mirrored south
-half. The fabric logic sits in the west part of the middle band, near its pins.
-The macros are placed on the row and site grid as follows. The lower-left
-corners are those of the flow's floorplan report.
+half. The macros are placed on the row and site grid as follows. The
+lower-left corners are those of the flow's floorplan report.
 
 .. list-table::
    :header-rows: 1
@@ -1015,23 +1100,23 @@ corners are those of the flow's floorplan report.
      - Orientation
    * - A ``u_wave0``
      - north edge, against the west edge
-     - 30.24, 1,107.54
+     - 30.24, 952.56
      - R0, pins face south
    * - A ``u_wave1``
      - north edge, 20.16 um east of A ``u_wave0``
-     - 736.32, 1,107.54
+     - 736.32, 952.56
      - R0, pins face south
    * - A ``u_cal``
      - north edge, against the east edge
-     - 1,611.36, 1,137.78
+     - 1,472.64, 982.80
      - R0, pins face south
    * - A ``u_coef``
      - above the centre line, against the east edge
-     - 1,063.68, 680.40
+     - 924.96, 601.02
      - MX, pins face north
    * - B ``u_coef``
      - below the centre line, against the east edge
-     - 1,063.68, 559.44
+     - 924.96, 480.06
      - R0, pins face south
    * - B ``u_wave0``
      - south edge, against the west edge
@@ -1043,50 +1128,108 @@ corners are those of the flow's floorplan report.
      - MX, pins face north
    * - B ``u_cal``
      - south edge, against the east edge
-     - 1,611.36, 30.24
+     - 1,472.64, 30.24
      - MX, pins face north
 
 All signal pins of these macros lie on the bottom edge of their LEF view, so
 the orientation turns them toward the channel's logic. Each macro has a halo
-of 10.08 um on all sides in which no standard cell is placed, and rows narrower
-than 14 um beside a macro are removed. The gap between wave bank 1 and the
-calibration macro of a row is about 190 um wide.
+of 10.08 um on all sides in which no standard cell is placed, and rows
+narrower than 14 um beside a macro are removed.
 
-Each filter lies between its waveform banks and its coefficient macro, toward
-the east edge. The east pins of a channel face the stretch of the east edge
-between its calibration and coefficient macros, so the TDC capture registers,
-the DAC port registers and the early clock branch sit in that stretch, next to
-the calibration lookup and the filter output.
+Each channel's logic lies in the channel between its wave-bank row and its
+coefficient macro, and west of the coefficient macro down to the centre line.
+The channel between the halos is 212.6 um high in the north (729.88 to
+942.48 um) and 209.9 um in the south (260.09 to 469.98 um), against about
+289 um in release 1.0. Its horizontal layers, Metal3 and Metal5, have 506
+tracks each at the 0.42 um pitch. After the router's capacity adjustments of
+0.20 on Metal3 and 0.05 on Metal5, 886 of them are usable. The signals
+between the fabric and one channel are 300 (configuration 42, command and
+status 7, quiesce 2, bridge 141, waveform port A 108), and not all of them
+run the length of the channel. The longest such run feeds port A of the
+second bank, whose pins lie 700 to 1,400 um from the west edge. At the
+channel's west end the routed layout uses about 450 of the 886 tracks, so
+about half remain.
+
+The west part of the middle band, between the two wave-bank rows and west of
+the coefficient macros, is 682 um high and holds the fabric beside its pins.
+The placer is started with each channel held to its half of the core, less a
+block 240 um wide at the west edge over the west pins, so that channel B
+cannot settle in the roomy middle band and leave its DAC registers 1,000 um
+from their pins (runs/area_recovery.rst). The regions apply to that first
+placement only, and the timing-driven placement, the repair buffers and the
+clock trees go on from it without them.
+
+The DAC port registers, the TDC capture registers and the early clock branch
+sit in the channel's stretch of the east edge, between its calibration and
+coefficient macros, next to the calibration lookup and the filter output.
 
 The sketch shows the arrangement, not to scale.
 
 ::
 
-                       north: pins over the gap
-    +------------------------------------------------------+
-    | A u_wave0      | A u_wave1      |   gap   | A u_cal  |
-    |                                                      |  east:
-    |      channel A read path and filter                  |  A TDC,
-    |                                +---------------------+  clk_a,
-    |  fabric (AHB, registers,       | A u_coef            |  A DAC
-    |  sequencers, bridges)  - - - - +---------------------+ - centre
-    |                                | B u_coef            |  east:
-    |                                +---------------------+  B DAC,
-    |      channel B read path and filter                  |  clk_b,
-    |                                                      |  B TDC
-    | B u_wave0      | B u_wave1      |   gap   | B u_cal  |
-    +------------------------------------------------------+
+                     north: pins between A u_wave1 and A u_cal
+    +--------------------------------------------------------+
+    | A u_wave0       | A u_wave1        |   | A u_cal       |
+    |                                                        |  east:
+    |      channel A read path and filter                    |  A TDC,
+    |                             +--------------------------+  clk_a,
+    |  fabric (AHB, registers,    | A u_coef                 |  A DAC
+    |  sequencers, bridges) - - - +--------------------------+ - centre
+    |                             | B u_coef                 |  east:
+    |                             +--------------------------+  B DAC,
+    |      channel B read path and filter                    |  clk_b,
+    |                                                        |  B TDC
+    | B u_wave0       | B u_wave1        |   | B u_cal       |
+    +--------------------------------------------------------+
     west: clk_fab, AHB, scan
 
 Pins
 ----
 
-Each pin group is centred on the longest stretch of its edge that faces no
-macro. Channel A's east pins lie in the upper half of the east edge and
-channel B's in the lower half, mirrored about the centre line. The AHB and
-scan pins and ``clk_fab`` are on the west edge between the two wave-bank rows,
-and the clock controller pins and ``por_n`` on the north edge. The pin order is
+Each pin group is centred on the longest stretch of its edge, or of its half
+of the edge, that faces no macro halo. The table gives the length that each
+group needs at its pitch and the free stretch of the edge. The pin order is
 given in the interface description (Herne-WRE interface, section 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 16 26 14
+
+   * - Group
+     - Pins
+     - Pitch (um)
+     - Length (um)
+     - Free stretch (um)
+     - Spare (um)
+   * - West
+     - 113
+     - 4.20
+     - 470.4
+     - 682.4, 260.09 to 942.48
+     - 212.0
+   * - East, channel A
+     - 45
+     - 4.20
+     - 184.8
+     - 242.8, 729.88 to 972.72
+     - 58.0
+   * - East, channel B
+     - 45
+     - 4.20
+     - 184.8
+     - 238.3, 231.66 to 469.98
+     - 53.5
+   * - North
+     - 7
+     - 4.80
+     - 28.8
+     - 30.67, 1,431.89 to 1,462.56
+     - 1.87
+
+The east edge is the shorter one. Its 90 pins need 369.6 um of its 1,145.34
+um, and the calibration and coefficient macros against it, with their halos,
+leave the two stretches above. The north group has the least spare, so the
+flow's floorplan stops with an error if a change of outline closes the gap.
 
 Power grid
 ----------
@@ -1096,10 +1239,14 @@ TopMetal1 around the core, Metal1 rails along the rows and vertical TopMetal1
 straps that carry the block's VDD and VSS pins. Metal5 runs parallel to the
 rails, so its straps are kept to the macros, where they cross the SRAMs'
 vertical Metal4 supply pins. The macros' VDD and VDDARRAY pins both connect to
-VDD. TopMetal2 is left to the
-chip. Static IR drop must stay within 3% on VDD and on VSS, checked at sign-off
-with the activity of the workload run. Strap widths and pitches are settings of
-the power-grid script.
+VDD. TopMetal2 is left to the chip.
+
+Static IR drop must stay within 3% on VDD and on VSS, checked at sign-off with
+the activity of the workload run. The TopMetal1 strap pitch stays at 37.8 um,
+so each strap still feeds the same width of rails. The same power on 18% less
+area spreads over 46 straps of each net instead of 50, which raises the
+current of each strap by about 9% and that of each row's vias by about 23%.
+Release 1.0 dropped 0.035%, so the drop stays far below 3% (run table).
 
 Figures and their sources
 =========================
@@ -1130,9 +1277,12 @@ with each run's record.
    * - SRAM read budget
      - estimate
      - section 7.2
-   * - DAC port insertion limit of about 1.9 ns
-     - estimate
-     - section 7.3
+   * - DAC port insertion limit of about 1.0 ns
+     - run
+     - section 7.3, from the routed DAC path
+   * - Die area, channel heights, free rows, pin stretches
+     - derived
+     - section 12, from the flow's floorplan report
    * - Stop latency of about 31 fabric cycles
      - estimate
      - section 9.1

@@ -32,8 +32,35 @@ mutants_2       849818f   bench        n/a       n/a    n/a       n/a       n/a 
 signoff_3       849818f   sign-off     +0.538    0      +0.053    n/a       0      430,305    signoff_3.rst
 release_1_0     94dbf9c   sign-off     +0.538    0      +0.053    n/a       0      430,305    release_1_0.rst
 drc_extra       925e6b1   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
+fp_1            664a24a   global       +0.210    0      n/a       1         n/a    349,691    area_recovery.rst
+                (trial)   route
+fp_2            664a24a   global       failed    n/a    n/a       236       n/a    349,691    area_recovery.rst
+                (trial)   route
+fp_3            664a24a   global       +0.542    0      n/a       1         n/a    349,691    area_recovery.rst
+                (trial)   route
+fp_4            664a24a   global       +0.182    0      n/a       1         n/a    349,691    area_recovery.rst
+                (trial)   route
+fp_5            7d43db3   routed       +0.542    0      +0.034    n/a       0      428,407    area_recovery.rst
+                (part)                                   (shift)
+fp_6            7d43db3   routed       +0.532    0      +0.030    n/a       0      428,534    area_recovery.rst
+                (part)                                   (shift)
+signoff_4       7d43db3   sign-off     +0.541    0      +0.043    n/a       0      428,534    area_recovery.rst
+                (part)
+signoff_5       7d43db3   sign-off     n/a       n/a    n/a       n/a       n/a    n/a        area_recovery.rst
+                (part)    (stopped)
+signoff_6       7d43db3   sign-off     +0.423    0      +0.077    0         0      430,809    area_recovery.rst
+r10             94dbf9c   sign-off     +0.538    0      +0.053    2         0      430,305    area_recovery.rst
+                          (part)
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
+The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
+area recovery for release 1.1. A trial ran on commit ``664a24a`` with the
+settings that its record gives, and a run marked part ran on the working
+copy that became ``7d43db3`` before all of its changes were in.
+``signoff_4`` failed only ``record``, since the figures moved with the
+outline. ``signoff_5`` failed ``electrical`` and was stopped. ``signoff_6``
+passed and wrote ``runs/signoff.csv``. ``r10`` times a rebuild of release
+1.0 for the comparison in runs/area_recovery.rst.
 ``route_dev`` ran on a development copy of the constraints before the shift
 hold stage existed; its failing hold is the one that stage was added for.
 ``signoff_1`` is the whole sign-off run; its figures are in

@@ -12,51 +12,61 @@ with the chip clock controller.
 
 ![Routed layout](doc/layout.png)
 
-The routed block: channel A's waveform and calibration SRAMs along the north
-edge, channel B's along the south edge, both coefficient SRAMs on the centre
-line, DAC and TDC pins east, AHB and scan pins west.
+The routed block of release 1.1: channel A's waveform and calibration SRAMs
+along the north edge, channel B's along the south edge, both coefficient
+SRAMs on the centre line at the east edge, DAC and TDC pins east, AHB and
+scan pins west, the clock controller pins north.
 
 ## Targets and results
 
-Figures come from the release run `release_1_0`, `make signoff` with the
-release bars in a fresh clone of commit `94dbf9c`, unless the row names
-another run. runs/README.rst lists every run with its commit and record.
+Figures come from `signoff_6`, `make signoff` on commit `7d43db3`, whose
+layout the release commit rebuilds unchanged, unless the row names another
+run. runs/README.rst lists every run with its commit and record, and
+runs/area_recovery.rst compares release 1.1 with release 1.0.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, `func`, slow corner (8 ns channel, 20 ns fabric) | slack >= 0 | +0.538 ns (SRAM read into its capture register) | release_1_0 |
-| Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.505 ns | release_1_0 |
-| Hold, both modes, fast corner | slack >= 0 | +0.053 ns | release_1_0 |
-| Recovery and removal, both corners | slack >= 0 | +2.07 / +0.83 ns slow, +5.41 / +0.30 ns fast | clock report, release_1_0 |
-| Skew per domain (DAC port registers apart) | <= 0.6 ns | 0.103, 0.047, 0.103 ns (clk_a, clk_b, clk_fab, slow) | clock report, release_1_0 |
-| Insertion delay | <= 2.7 ns | 1.242 ns at most | clock report, release_1_0 |
-| DAC port budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.635 ns; DAC branch at 0.36 to 0.39 ns | clock report, release_1_0 |
-| SRAM clock pin no later than its capture registers | lead 0 to 0.3 ns | 0.08 to 0.27 ns ahead (slow) | clock report, release_1_0 |
-| ECO on the routed layout | nothing left failing | nothing to repair in either mode; final DEF equal to the routed one | eco (runs/eco.rst) |
-| Trigger to first sample | <= 10 cycles, constant | 9 cycles, minimum and maximum over all bench runs | release_1_0 (bench) |
-| Throughput | 250 MS/s per channel | 250 MS/s | release_1_0 (bench) |
-| Longest AHB wait, over all bench runs (`bench_max_ahb_wait_max_cycles`, which the goal judges) | <= 16 fabric cycles | 13 (the workload run alone gives 5, the `bench_ahb_wait_max_cycles` of runs/signoff.csv) | release_1_0 (bench) |
-| Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on RTL, synthesized and routed netlists | release_1_0 (bench, gatesim) |
-| Macro enables from quiesce acknowledge to reset release | low at every macro clock edge | 0 high of every armed edge, 12 macro ports, RTL and routed netlist | release_1_0 (bench, xcheck-netlist) |
-| Static IR drop per rail | <= 3% | VDD 0.033% (0.40 mV), VSS 0.035% (0.42 mV), fed at the block's TopMetal1 pins | release_1_0 |
-| Placed cells | about 32,000 planned | 28,984 at `TAPS` = 5, planned size corrected to about 29,000 | release_1_0, taps_trial |
-| Utilization at the floorplan | 52% | 52.0% (cells plus macros over the core) | floorplan check, release_1_0 |
-| Die area | <= 2,570,000 um2 | 2,556,562 um2 (die 1,878.72 x 1,360.80 um, core 1,818.24 x 1,300.32 um, 1.398) | release_1_0 |
-| Area | | standard cells 430,305 um2, macros 879,580 um2 | release_1_0 |
-| Routing | no overflow, no DRC | 2 edges over derated capacity (none short of tracks), 0 router violations, 0 DRC markers with the main rules and with the extra rules, LVS clean | route_main, release_1_0, drc_extra |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw) | release_1_0, mutants_2 |
-| Hand-off views | standalone, held to the layout | standalone SDC equal to the project's worst slack per mode and corner, model arcs within +5 / -50 ps of flat timing | check-views, release_1_0 |
+| Setup, `func`, slow corner (8 ns channel, 20 ns fabric) | slack >= 0 | +0.423 ns (filter adder of channel A into its result register) | signoff_6 |
+| Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.531 ns | signoff_6 |
+| Hold, both modes, fast corner | slack >= 0 | +0.077 ns | signoff_6 |
+| Recovery and removal, both corners | slack >= 0 | +1.49 / +0.88 ns slow, +5.26 / +0.31 ns fast | clock report, signoff_6 |
+| Skew per domain (DAC port registers apart) | <= 0.6 ns | 0.132, 0.064, 0.015 ns (clk_a, clk_b, clk_fab, slow) | clock report, signoff_6 |
+| Insertion delay | <= 2.7 ns | 1.319 ns at most | clock report, signoff_6 |
+| DAC port budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.468 ns at sign-off; DAC branch at 0.34 to 0.39 ns | signoff_6, clock report |
+| SRAM clock pin no later than its capture registers | lead 0 to 0.3 ns | 0.095 to 0.245 ns ahead (slow) | clock report, signoff_6 |
+| ECO on the routed layout | nothing left failing | `shift`: 2 slew pins and the DAC hold (+0.011 ns) repaired with 209 buffers, 284 nets routed again, 0 router markers; `func`: nothing to repair | signoff_6 (runs/area_recovery.rst) |
+| Trigger to first sample | <= 10 cycles, constant | 9 cycles, minimum and maximum over all bench runs | signoff_6 (bench) |
+| Throughput | 250 MS/s per channel | 250 MS/s | signoff_6 (bench) |
+| Longest AHB wait, over all bench runs (`bench_max_ahb_wait_max_cycles`, which the goal judges) | <= 16 fabric cycles | 13 (the workload run alone gives 5, the `bench_ahb_wait_max_cycles` of runs/signoff.csv) | signoff_6 (bench) |
+| Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on RTL, synthesized and routed netlists | signoff_6 (bench, gatesim) |
+| Macro enables from quiesce acknowledge to reset release | low at every macro clock edge | 0 high of every armed edge, 12 macro ports, RTL and routed netlist | signoff_6 (bench, xcheck-netlist) |
+| Static IR drop per rail | <= 3% | VDD 0.025% (0.31 mV), VSS 0.043% (0.51 mV), fed at the block's TopMetal1 pins | signoff_6 |
+| Placed cells | about 32,000 planned | 29,165 at `TAPS` = 5, planned size corrected to about 29,000 | signoff_6, taps_trial |
+| Die area | <= 2,570,000 um2 (specification), <= 2,100,000 um2 (release 1.1) | 2,098,127 um2 (die 1,740.00 x 1,205.82 um, core 1,679.52 x 1,145.34 um) | signoff_6 |
+| Utilization | | 63.9% of the netlist at the floorplan; routed 68.1% cells and macros over the core, 44.9% cells over the free rows | floorplan check, signoff_6 |
+| Area | | standard cells 430,809 um2, macros 879,580 um2 | signoff_6 |
+| Routing | no overflow, no DRC | 0 edges over derated capacity, 0 router violations, 0 DRC markers with the main rules, LVS clean | signoff_6 |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw) | signoff_6, mutants_2 |
+| Hand-off views | standalone, held to the layout | standalone SDC equal to the project's worst slack per mode and corner, model arcs within +5 / -50 ps of flat timing | check-views, signoff_6 |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `94dbf9c`. `make signoff` with the sign-off command's
-release bars (`SIGNOFF_ARGS=--release`) rebuilt it from a fresh clone,
-views included, and ended `SIGNOFF PASS wre_top: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`, with the own scripts at `signoff: 13
-passed, 0 failed` (run `release_1_0`, runs/release_1_0.rst). Nothing stands
-in signoff/pending.
+Release 1.0 is commit `94dbf9c`, in a die of 2,556,562 um2 (1,878.72 x
+1,360.80 um). `make signoff` with the sign-off command's release bars
+(`SIGNOFF_ARGS=--release`) rebuilt it from a fresh clone, views included,
+and ended `SIGNOFF PASS wre_top: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`, with the own scripts at `signoff: 13 passed, 0
+failed` (run `release_1_0`, runs/release_1_0.rst). `git checkout 94dbf9c`
+and `make signoff` rebuild it.
 
-The release delivers these views, which `make views` builds into
+Release 1.1 puts the same frozen netlist into 2,098,127 um2 (1,740.00 x
+1,205.82 um), 18% less, with every result of release 1.0 held. The
+floorplan is derived in the specification, section 12, and the trials that
+decided it are in runs/area_recovery.rst.
+
+## Hand-off views
+
+A release delivers these views, which `make views` builds into
 build/pnr/views/ and `make check-views` holds to the layout. Each file is
 also a make target of its own under that path.
 
@@ -70,7 +80,9 @@ also a make target of its own under that path.
 | Standalone constraints | `wre_top_MODE_CORNER.sdc` | func and shift at slow, typ and fast |
 
 doc/integration.rst tells the chip how to use them: clocks, supplies, the
-exceptions that the timing models drop, scan, fill and density.
+exceptions that the timing models drop, scan, fill and density. Since
+release 1.1 the slow and fast parasitics carry 1.12 and 0.88 times the
+nominal capacitance, the corners that sign-off times.
 
 ## Open items
 
@@ -80,10 +92,11 @@ A later RTL change needs a reason from a failing test, named in its commit.
 What is not closed, or was not run:
 
 - The kit's extra DRC rules are left out of the whole run, as the command
-  does at a release of over 10,000 cells. `make drc-extra` ran them apart on
-  a GDS of the same geometry: the drc check passed with 862 rules and no
-  marker in 1 hour 58 minutes (run `drc_extra`, runs/README.rst, section 2).
-  That run is the command's drc check alone, not a whole sign-off run.
+  does at a release of over 10,000 cells. `make drc-extra` runs them apart,
+  the command's drc check alone, not a whole sign-off run. On release 1.0 it
+  passed with 862 rules and no marker in 1 hour 58 minutes (run
+  `drc_extra`, runs/README.rst, section 2). Its run on the GDS of release
+  1.1 (`drc_extra_1_1`) had not ended when this commit was made.
 - Metal density rules were not run, and the block has no metal fill. Fill
   and density are the chip's, over this block too (doc/integration.rst).
 - Two control mutants of the default draw survive (92 and 108), and five of
@@ -94,16 +107,19 @@ What is not closed, or was not run:
   fabric edges before `stop_ack` rises. The four-state runs use the exact
   window (runs/mutants.rst, section 3).
 - The standalone SDC reproduces the project constraints' worst slack to the
-  picosecond; single ports differ by up to 0.73 ps, because the arrivals are
+  picosecond; single ports differ by up to 0.24 ps, because the arrivals are
   written from the flow's timer (doc/integration.rst).
 - The timing models drop `set_max_delay -ignore_clock_latency` and the
   exceptions given with `-to`, so the chip bounds `por_n` and the clock
   controller pins itself (doc/integration.rst).
-- The ECO stage had nothing to repair on the release layout. Its repair
-  was seen to work only on copies spoiled by hand for a trial (hold, slew,
-  capacitance and setup, runs/eco.rst).
+- The floorplan holds only for a netlist within -0.37% and +0.33% of the
+  frozen cell area. Outside that window the flow's floorplan stops, and the
+  outline must be derived again (design review A1).
+- The flow's own timing reads setup up to 0.08 ns below sign-off's on this
+  layout (+0.343 against +0.423 ns), which errs on the safe side; its
+  extraction is scaled to sign-off's corners, but is not the same.
 - The planned size of about 32,000 placed cells is not reached: `TAPS` = 5,
-  the largest the specification allows, gives 28,984 (R9).
+  the largest the specification allows, gives 29,165 (R9).
 
 ## Building and testing
 
