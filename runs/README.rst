@@ -51,6 +51,7 @@ signoff_5       7d43db3   sign-off     n/a       n/a    n/a       n/a       n/a 
 signoff_6       7d43db3   sign-off     +0.423    0      +0.077    0         0      430,809    area_recovery.rst
 r10             94dbf9c   sign-off     +0.538    0      +0.053    2         0      430,305    area_recovery.rst
                           (part)
+release_1_1     107d028   sign-off     +0.423    0      +0.077    0         0      430,809    release_1_1.rst
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
@@ -60,7 +61,9 @@ copy that became ``7d43db3`` before all of its changes were in.
 ``signoff_4`` failed only ``record``, since the figures moved with the
 outline. ``signoff_5`` failed ``electrical`` and was stopped. ``signoff_6``
 passed and wrote ``runs/signoff.csv``. ``r10`` times a rebuild of release
-1.0 for the comparison in runs/area_recovery.rst.
+1.0 for the comparison in runs/area_recovery.rst. ``release_1_1`` is
+``make signoff`` with the release bars in a fresh clone of the release 1.1
+commit.
 ``route_dev`` ran on a development copy of the constraints before the shift
 hold stage existed; its failing hold is the one that stage was added for.
 ``signoff_1`` is the whole sign-off run; its figures are in

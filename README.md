@@ -19,35 +19,36 @@ scan pins west, the clock controller pins north.
 
 ## Targets and results
 
-Figures come from `signoff_6`, `make signoff` on commit `7d43db3`, whose
-layout the release commit rebuilds unchanged, unless the row names another
-run. runs/README.rst lists every run with its commit and record, and
-runs/area_recovery.rst compares release 1.1 with release 1.0.
+Figures come from the release run `release_1_1`, `make signoff` with the
+release bars in a fresh clone of commit `107d028`, unless the row names
+another run. Its figures equal those of `signoff_6`, which recorded
+runs/signoff.csv. runs/README.rst lists every run with its commit and
+record, and runs/area_recovery.rst compares release 1.1 with release 1.0.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, `func`, slow corner (8 ns channel, 20 ns fabric) | slack >= 0 | +0.423 ns (filter adder of channel A into its result register) | signoff_6 |
-| Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.531 ns | signoff_6 |
-| Hold, both modes, fast corner | slack >= 0 | +0.077 ns | signoff_6 |
-| Recovery and removal, both corners | slack >= 0 | +1.49 / +0.88 ns slow, +5.26 / +0.31 ns fast | clock report, signoff_6 |
-| Skew per domain (DAC port registers apart) | <= 0.6 ns | 0.132, 0.064, 0.015 ns (clk_a, clk_b, clk_fab, slow) | clock report, signoff_6 |
-| Insertion delay | <= 2.7 ns | 1.319 ns at most | clock report, signoff_6 |
-| DAC port budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.468 ns at sign-off; DAC branch at 0.34 to 0.39 ns | signoff_6, clock report |
-| SRAM clock pin no later than its capture registers | lead 0 to 0.3 ns | 0.095 to 0.245 ns ahead (slow) | clock report, signoff_6 |
-| ECO on the routed layout | nothing left failing | `shift`: 2 slew pins and the DAC hold (+0.011 ns) repaired with 209 buffers, 284 nets routed again, 0 router markers; `func`: nothing to repair | signoff_6 (runs/area_recovery.rst) |
-| Trigger to first sample | <= 10 cycles, constant | 9 cycles, minimum and maximum over all bench runs | signoff_6 (bench) |
-| Throughput | 250 MS/s per channel | 250 MS/s | signoff_6 (bench) |
-| Longest AHB wait, over all bench runs (`bench_max_ahb_wait_max_cycles`, which the goal judges) | <= 16 fabric cycles | 13 (the workload run alone gives 5, the `bench_ahb_wait_max_cycles` of runs/signoff.csv) | signoff_6 (bench) |
-| Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on RTL, synthesized and routed netlists | signoff_6 (bench, gatesim) |
-| Macro enables from quiesce acknowledge to reset release | low at every macro clock edge | 0 high of every armed edge, 12 macro ports, RTL and routed netlist | signoff_6 (bench, xcheck-netlist) |
-| Static IR drop per rail | <= 3% | VDD 0.025% (0.31 mV), VSS 0.043% (0.51 mV), fed at the block's TopMetal1 pins | signoff_6 |
-| Placed cells | about 32,000 planned | 29,165 at `TAPS` = 5, planned size corrected to about 29,000 | signoff_6, taps_trial |
-| Die area | <= 2,570,000 um2 (specification), <= 2,100,000 um2 (release 1.1) | 2,098,127 um2 (die 1,740.00 x 1,205.82 um, core 1,679.52 x 1,145.34 um) | signoff_6 |
-| Utilization | | 63.9% of the netlist at the floorplan; routed 68.1% cells and macros over the core, 44.9% cells over the free rows | floorplan check, signoff_6 |
-| Area | | standard cells 430,809 um2, macros 879,580 um2 | signoff_6 |
-| Routing | no overflow, no DRC | 0 edges over derated capacity, 0 router violations, 0 DRC markers with the main rules, LVS clean | signoff_6 |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw) | signoff_6, mutants_2 |
-| Hand-off views | standalone, held to the layout | standalone SDC equal to the project's worst slack per mode and corner, model arcs within +5 / -50 ps of flat timing | check-views, signoff_6 |
+| Setup, `func`, slow corner (8 ns channel, 20 ns fabric) | slack >= 0 | +0.423 ns (filter adder of channel A into its result register) | release_1_1 |
+| Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.531 ns | release_1_1 |
+| Hold, both modes, fast corner | slack >= 0 | +0.077 ns | release_1_1 |
+| Recovery and removal, both corners | slack >= 0 | +1.49 / +0.88 ns slow, +5.26 / +0.31 ns fast | clock report, release_1_1 |
+| Skew per domain (DAC port registers apart) | <= 0.6 ns | 0.132, 0.064, 0.015 ns (clk_a, clk_b, clk_fab, slow) | clock report, release_1_1 |
+| Insertion delay | <= 2.7 ns | 1.319 ns at most | clock report, release_1_1 |
+| DAC port budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.468 ns at sign-off; DAC branch at 0.34 to 0.39 ns | release_1_1, clock report |
+| SRAM clock pin no later than its capture registers | lead 0 to 0.3 ns | 0.095 to 0.245 ns ahead (slow) | clock report, release_1_1 |
+| ECO on the routed layout | nothing left failing | `shift`: 2 slew pins and the DAC hold (+0.011 ns) repaired with 209 buffers, 284 nets routed again, 0 router markers; `func`: nothing to repair | release_1_1 (runs/area_recovery.rst) |
+| Trigger to first sample | <= 10 cycles, constant | 9 cycles, minimum and maximum over all bench runs | release_1_1 (bench) |
+| Throughput | 250 MS/s per channel | 250 MS/s | release_1_1 (bench) |
+| Longest AHB wait, over all bench runs (`bench_max_ahb_wait_max_cycles`, which the goal judges) | <= 16 fabric cycles | 13 (the workload run alone gives 5, the `bench_ahb_wait_max_cycles` of runs/signoff.csv) | release_1_1 (bench) |
+| Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on RTL, synthesized and routed netlists | release_1_1 (bench, gatesim) |
+| Macro enables from quiesce acknowledge to reset release | low at every macro clock edge | 0 high of every armed edge, 12 macro ports, RTL and routed netlist | release_1_1 (bench, xcheck-netlist) |
+| Static IR drop per rail | <= 3% | VDD 0.025% (0.31 mV), VSS 0.043% (0.51 mV), fed at the block's TopMetal1 pins | release_1_1 |
+| Placed cells | about 32,000 planned | 29,165 at `TAPS` = 5, planned size corrected to about 29,000 | release_1_1, taps_trial |
+| Die area | <= 2,570,000 um2 (specification), <= 2,100,000 um2 (release 1.1) | 2,098,127 um2 (die 1,740.00 x 1,205.82 um, core 1,679.52 x 1,145.34 um) | release_1_1 |
+| Utilization | | 63.9% of the netlist at the floorplan; routed 68.1% cells and macros over the core, 44.9% cells over the free rows | floorplan check, release_1_1 |
+| Area | | standard cells 430,809 um2, macros 879,580 um2 | release_1_1 |
+| Routing | no overflow, no DRC | 0 edges over derated capacity, 0 router violations, 0 DRC markers with the main rules, LVS clean | release_1_1 |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw) | release_1_1, mutants_2 |
+| Hand-off views | standalone, held to the layout | standalone SDC equal to the project's worst slack per mode and corner, model arcs within +5 / -50 ps of flat timing | check-views, release_1_1 |
 
 ## Releases
 
@@ -59,10 +60,16 @@ rebuilt, levels, faults`, with the own scripts at `signoff: 13 passed, 0
 failed` (run `release_1_0`, runs/release_1_0.rst). `git checkout 94dbf9c`
 and `make signoff` rebuild it.
 
-Release 1.1 puts the same frozen netlist into 2,098,127 um2 (1,740.00 x
-1,205.82 um), 18% less, with every result of release 1.0 held. The
-floorplan is derived in the specification, section 12, and the trials that
-decided it are in runs/area_recovery.rst.
+Release 1.1 is commit `107d028`. It puts the same frozen netlist into
+2,098,127 um2 (1,740.00 x 1,205.82 um), 18% less than release 1.0, with
+every result of release 1.0 held. `make signoff` with the release bars
+rebuilt it from a fresh clone and ended `SIGNOFF PASS wre_top: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`, with all six goals
+passed, the die-area goal of 2,100,000 um2 among them, and the own scripts
+at `signoff: 13 passed, 0 failed` (run `release_1_1`,
+runs/release_1_1.rst). Nothing stands in signoff/pending. The floorplan is
+derived in the specification, section 12, and the trials that decided it
+are in runs/area_recovery.rst.
 
 ## Hand-off views
 
