@@ -168,7 +168,7 @@ not part of the repository.
 | tests/cases/ | Generated test inputs and expected streams |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | Layout flow, one script per stage up to the ECO and the views, settings by stage |
-| scripts/ | Own checks, picture, GDS merge |
+| scripts/ | Own checks, pictures, GDS merge, corner copies of the SPEF |
 | tools/ | Everything that names the four tools |
 | signoff/ | Sign-off configuration, locked limits, open items |
 | doc/ | Specification, interface, design review, integration notes |
