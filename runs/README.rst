@@ -52,6 +52,7 @@ signoff_6       7d43db3   sign-off     +0.423    0      +0.077    0         0   
 r10             94dbf9c   sign-off     +0.538    0      +0.053    2         0      430,305    area_recovery.rst
                           (part)
 release_1_1     107d028   sign-off     +0.423    0      +0.077    0         0      430,809    release_1_1.rst
+drc_extra_1_1   7d43db3   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
@@ -118,3 +119,38 @@ Deck   Rules                                                   Finished     Mark
 The latch-up deck 4 took 1 hour 54 minutes, which is why the earlier
 attempt, cut off after two hours, never saw it end. The metal density rules
 were not run.
+
+Release 1.1 (``drc_extra_1_1``)
+-------------------------------
+
+``make drc-extra`` ran again from 13:52 to 14:36 UTC on the layout of the
+release 1.1 floorplan, whose DEF is identical to the one that the release
+run rebuilt from ``107d028`` and whose GDS has the same geometry as that
+run's (KLayout's layout comparison). It used 4 threads and passed::
+
+    PASS  drc          3 of 3 items passed, 2631 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in .../drc_extra/run/drc
+            note: density was not checked
+    figures: drc_violations=0
+
+Every deck wrote no marker but the wells deck, which again wrote 516
+``NW.b1`` markers inside the black-boxed 256x64 SRAMs that the command does
+not count. The table gives when each extra deck finished.
+
+=====  ======================================================  ===========  =======
+Deck   Rules                                                   Finished     Markers
+=====  ======================================================  ===========  =======
+0      Gat.c, pSD.g, Sal.c, Sal.d, CntB.a, Rppd.c, Rhi.d,      14:27        0
+       Pad.jR, Seal.*
+1      LU.a (latch-up)                                         14:00        0
+2      LU.d (latch-up)                                         14:01        0
+3      LU.d1 (latch-up)                                        14:06        0
+4      LU.c, LU.c1 (latch-up: tie reach beyond a contact)      14:36        0
+5      Metal enclosures, endcaps, areas, fill shapes, slots    14:04        0
+       (M1.c to M5.d, M*Fil, TM*Fil, Slt.*, V*.b1, V*.c1)
+=====  ======================================================  ===========  =======
+
+The latch-up deck 4 took 41 minutes here, against 1 hour 54 minutes on
+release 1.0's larger core. The metal density rules were not run.

@@ -147,7 +147,7 @@ Setup ``shift`` slow, fast                     +19.505 +21.525        +19.531 +2
 Hold ``func`` slow, fast                       +0.258 +0.053          +0.317 +0.077
 Hold ``shift`` slow, fast                      +0.258 +0.053          +0.317 +0.077
 Global-route edges over derated capacity       2                      0
-Router markers, DRC markers (main rules)       0, 0                   0, 0
+Router markers, DRC markers (main, extra)      0, 0, 0                0, 0, 0
 Skew per domain, slow (clock report)           0.103 0.047 0.103      0.132 0.064 0.015
 Largest insertion delay, slow (clock report)   1.242                  1.319
 Static IR drop, worst rail                     0.035% (0.42 mV)       0.043% (0.51 mV)
@@ -163,8 +163,9 @@ by 5%, a rise whose cause was not analysed.
 5. Not run or open
 ==================
 
-- The extra DRC rules ran apart on the final GDS (runs/README.rst,
-  section 2), not inside ``signoff_6``.
+- The extra DRC rules ran apart on the final GDS and passed with no
+  marker (``drc_extra_1_1``, runs/README.rst, section 2), not inside
+  ``signoff_6``.
 - The trials ran with 7 threads and the flow with 8, so a trial's figures
   repeat only at 7 threads on its commit and settings.
 - Metal density was not run, as for release 1.0.

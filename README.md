@@ -46,7 +46,7 @@ record, and runs/area_recovery.rst compares release 1.1 with release 1.0.
 | Die area | <= 2,570,000 um2 (specification), <= 2,100,000 um2 (release 1.1) | 2,098,127 um2 (die 1,740.00 x 1,205.82 um, core 1,679.52 x 1,145.34 um) | release_1_1 |
 | Utilization | | 63.9% of the netlist at the floorplan; routed 68.1% cells and macros over the core, 44.9% cells over the free rows | floorplan check, release_1_1 |
 | Area | | standard cells 430,809 um2, macros 879,580 um2 | release_1_1 |
-| Routing | no overflow, no DRC | 0 edges over derated capacity, 0 router violations, 0 DRC markers with the main rules, LVS clean | release_1_1 |
+| Routing | no overflow, no DRC | 0 edges over derated capacity, 0 router violations, 0 DRC markers with the main rules and with the extra rules, LVS clean | release_1_1, drc_extra_1_1 |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw) | release_1_1, mutants_2 |
 | Hand-off views | standalone, held to the layout | standalone SDC equal to the project's worst slack per mode and corner, model arcs within +5 / -50 ps of flat timing | check-views, release_1_1 |
 
@@ -102,8 +102,9 @@ What is not closed, or was not run:
   does at a release of over 10,000 cells. `make drc-extra` runs them apart,
   the command's drc check alone, not a whole sign-off run. On release 1.0 it
   passed with 862 rules and no marker in 1 hour 58 minutes (run
-  `drc_extra`, runs/README.rst, section 2). Its run on the GDS of release
-  1.1 (`drc_extra_1_1`) had not ended when this commit was made.
+  `drc_extra`, runs/README.rst, section 2), and on release 1.1 with the
+  same 862 rules and no marker in 44 minutes (run `drc_extra_1_1`). Both
+  ran on a GDS of the release's geometry.
 - Metal density rules were not run, and the block has no metal fill. Fill
   and density are the chip's, over this block too (doc/integration.rst).
 - Two control mutants of the default draw survive (92 and 108), and five of
