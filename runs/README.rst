@@ -53,6 +53,8 @@ r10             94dbf9c   sign-off     +0.538    0      +0.053    2         0   
                           (part)
 release_1_1     107d028   sign-off     +0.423    0      +0.077    0         0      430,809    release_1_1.rst
 drc_extra_1_1   7d43db3   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
+fp_7            e1211bc   routed       +0.261    0      +0.065    0         0      428,763    area_recovery.rst
+                (trial)
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
@@ -64,7 +66,8 @@ outline. ``signoff_5`` failed ``electrical`` and was stopped. ``signoff_6``
 passed and wrote ``runs/signoff.csv``. ``r10`` times a rebuild of release
 1.0 for the comparison in runs/area_recovery.rst. ``release_1_1`` is
 ``make signoff`` with the release bars in a fresh clone of the release 1.1
-commit.
+commit. ``fp_7`` is a routed trial after the release, with each bridge held
+to its channel's half in the first placement, which was not taken.
 ``route_dev`` ran on a development copy of the constraints before the shift
 hold stage existed; its failing hold is the one that stage was added for.
 ``signoff_1`` is the whole sign-off run; its figures are in

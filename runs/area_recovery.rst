@@ -158,16 +158,95 @@ The worst setup moved from the waveform read of release 1.0 (+0.538 ns) to a
 filter path of channel A (``g_lane[0].g_tap[1]`` into ``g_lane[0].result``),
 +0.423 ns at sign-off. The DAC ports, with their hold padding, follow at
 +0.468 ns. Clock power fell from 3.23 to 2.70 mW, and the wire length rose
-by 5%, a rise whose cause was not analysed.
+by 5%, for the reasons of section 5.
 
-5. Not run or open
+5. Wire length
+==============
+
+The routed wire length rose from 1,789,332 um (``r10``) to 1,880,458 um
+(``signoff_6``), 5%, in a smaller die. ``scripts/wire_by_unit.py`` sums
+each net's routed segments from the two DEFs by the unit that holds most of
+its cells; nets that join only top-level repair buffers, and the clock nets,
+count apart. Its totals equal the sign-off figures. Its table, for
+``r10``'s routed DEF against ``signoff_6``'s::
+
+    ====================  ======  =========  ======  =========  ===========
+    Unit                    Nets  Wire (um)    Nets  Wire (um)  Change (um)
+    ====================  ======  =========  ======  =========  ===========
+    top-level buffers        771    106,533     946    165,553      +59,020
+    u_chan_a.u_filter      9,956    350,605   9,968    386,738      +36,133
+    u_chan_b.u_filter      9,946    338,452   9,887    355,878      +17,427
+    u_bridge_b               536     93,866     522     76,570      -17,296
+    u_chan_a.u_wave_read     417     63,712     464     79,849      +16,137
+    u_chan_b.u_coef          307     13,352     351     27,982      +14,629
+    u_chan_a.u_coef          306     10,761     365     25,270      +14,509
+    u_chan_a.u_dac_out       122     25,958     122     13,538      -12,420
+    u_chan_a.u_trigger       429     61,989     445     50,390      -11,599
+    u_ahb                  1,045    242,170   1,070    230,948      -11,222
+    u_bridge_a               547     73,869     515     66,142       -7,727
+    clock nets               697     83,555     569     76,342       -7,213
+    other units            4,414    324,510   4,453    325,258         +748
+    total                 29,493  1,789,332  29,677  1,880,458      +91,126
+    ====================  ======  =========  ======  =========  ===========
+
+Two causes make up the rise:
+
+- The two AHB-to-channel bridges moved. In release 1.0 the placer put them
+  beside the coefficient macros (median x of about 1,500 um); in release 1.1
+  the first placement, whose channel regions leave the bridges free, put
+  them beside the AHB slave in the fabric block (median x of about 370 um).
+  The writes to the coefficient and calibration macros, 64 and 16 bits wide
+  with their addresses, now cross about 1,000 um of the core on repair
+  buffer chains. Traced back to their drivers, the top-level buffer nets
+  driven from the bridges grew from 2,319 um to 49,893 um, and the
+  coefficient units' own nets by 29,138 um. The bridges' own nets, whose
+  fabric-side inputs are now short, fell by 25,023 um.
+- Channel A's filter spread along the lower core: the middle 90% of its
+  cells span x = 480 to 1,420 um, against 626 to 1,346 um in release 1.0,
+  for +36,133 um, and channel A's waveform read +16,137 um. The core is
+  155 um lower than in release 1.0.
+
+Trial ``fp_7`` (routed, part) tested the first cause: the flow of commit
+``e1211bc`` with each bridge added to its channel's region in the first
+placement (``place_unit_regions``), taken through routing, the ECO stage and
+``signoff run --only slack,clocks,power,ir,routing,placement,electrical``.
+The bridges then lay beside their channels' macros again.
+
+==========================================  =======================  =====================
+Figure                                      Release 1.1 (signoff_6)  fp_7
+==========================================  =======================  =====================
+Global-route wire length (um)               2,387,987                2,311,449
+Routed wire length (um), vias               1,880,458, 211,895       1,804,896, 209,329
+Placed cells, cell area (um2)               29,165, 430,809          28,801, 428,763
+Setup ``func`` slow, between registers      +0.423                   +0.568
+Setup ``func`` slow, DAC output ports       +0.468                   +0.261
+Hold ``func`` fast                          +0.077                   +0.065
+Router markers, overflow                    0, 0                     0, 0
+Static IR drop, worst rail                  0.043% (VSS)             0.048% (VDD)
+Power, typical (mW)                         11.06                    11.09
+==========================================  =======================  =====================
+
+The wire length fell by 4.0%, to within 1% of release 1.0's, but power did
+not move, and the DAC output margin fell by 0.21 ns: the south region now
+also held bridge B, and channel B's DAC registers ended 30 um further from
+their pins (largest 326.5 um against 296.4 um at global route), with
+``dac_b_marker[0]`` the worst path. Since the DAC budget (specification,
+section 7.3) matters more to the block than wire length, and release 1.1
+was signed off, the change was not taken. A later floorplan could hold the
+bridges beside the coefficient macros without moving the DAC registers; it
+was not tried.
+
+6. Not run or open
 ==================
 
 - The extra DRC rules ran apart on the final GDS and passed with no
   marker (``drc_extra_1_1``, runs/README.rst, section 2), not inside
   ``signoff_6``.
-- The trials ran with 7 threads and the flow with 8, so a trial's figures
-  repeat only at 7 threads on its commit and settings.
+- The trials ``fp_1`` to ``fp_4`` ran with 7 threads and the flow with 8, so
+  their figures repeat only at 7 threads on their commit and settings.
+  ``fp_7`` ran with 8.
 - Metal density was not run, as for release 1.0.
+- The bridges stay beside the AHB slave, 1,000 um from the macros that
+  they write (section 5); ``fp_7``'s change was not taken.
 - The outline holds only for a netlist within -0.37% and +0.33% of the
   frozen cell area (design review A1). The floorplan stops outside it.

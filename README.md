@@ -126,6 +126,12 @@ What is not closed, or was not run:
 - The flow's own timing reads setup up to 0.08 ns below sign-off's on this
   layout (+0.343 against +0.423 ns), which errs on the safe side; its
   extraction is scaled to sign-off's corners, but is not the same.
+- The routed wire length of release 1.1 is 5% above release 1.0's. Most of
+  the rise comes from the two bridges, which the first placement put beside
+  the AHB slave, about 1,000 um from the coefficient and calibration macros
+  that they write. A trial with each bridge held to its channel's half
+  (`fp_7`) cut the wire length by 4.0% but took 0.21 ns from the DAC output
+  margin, and was not taken (runs/area_recovery.rst, section 5).
 - The planned size of about 32,000 placed cells is not reached: `TAPS` = 5,
   the largest the specification allows, gives 29,165 (R9).
 
@@ -169,7 +175,7 @@ not part of the repository.
 | tests/cases/ | Generated test inputs and expected streams |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | Layout flow, one script per stage up to the ECO and the views, settings by stage |
-| scripts/ | Own checks, pictures, GDS merge, corner copies of the SPEF |
+| scripts/ | Own checks, pictures, GDS merge, corner copies of the SPEF, wire length by unit |
 | tools/ | Everything that names the four tools |
 | signoff/ | Sign-off configuration, locked limits, open items |
 | doc/ | Specification, interface, design review, integration notes |
