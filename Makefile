@@ -126,4 +126,28 @@ drc-extra: gds
 	    $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/$(TOP).toml
 	signoff run $(DRC_EXTRA_DIR)/$(TOP).toml --only drc -j 4 -v --out $(DRC_EXTRA_DIR)/run
 
-.PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff drc-extra
+# ----------------------------------------------------------------------------
+# Stricter antenna check
+# ----------------------------------------------------------------------------
+# A variant of the kit's antenna deck, built at run time, that clears a net
+# only by a diode on the net itself (scripts/antenna_strict.py). It runs on
+# a copy of the GDS, on one core, apart from the whole run; the bad case is
+# one inverter whose input carries a 1,000 um Metal1 wire, and must fail.
+ANTENNA_DIR := $(BUILD)/antenna_strict
+
+antenna-strict: gds
+	@rm -rf $(ANTENNA_DIR)/run && mkdir -p $(ANTENNA_DIR)/run
+	cp $(PNR_FINAL).gds $(ANTENNA_DIR)/run/$(TOP).gds
+	$(PYTHON) scripts/antenna_strict.py run --gds $(ANTENNA_DIR)/run/$(TOP).gds --top $(TOP) --out $(ANTENNA_DIR)/run
+
+antenna-strict-bad: gds
+	@rm -rf $(ANTENNA_DIR)/bad && mkdir -p $(ANTENNA_DIR)/bad
+	$(PYTHON) scripts/antenna_strict.py bad --gds $(PNR_FINAL).gds --out $(ANTENNA_DIR)/bad
+	@if $(PYTHON) scripts/antenna_strict.py run --gds $(ANTENNA_DIR)/bad/antenna_bad.gds --top antenna_bad \
+	    --out $(ANTENNA_DIR)/bad > $(ANTENNA_DIR)/bad/run.log 2>&1; \
+	then cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check passed a wire of 1,000 um on a gate"; exit 1; \
+	elif grep -q "FAIL: [0-9]* antenna markers" $(ANTENNA_DIR)/bad/run.log; \
+	then cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check failed on its markers, as it must"; \
+	else cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check failed for another reason than markers"; exit 1; fi
+
+.PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff drc-extra antenna-strict antenna-strict-bad

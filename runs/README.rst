@@ -55,6 +55,8 @@ release_1_1     107d028   sign-off     +0.423    0      +0.077    0         0   
 drc_extra_1_1   7d43db3   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
 fp_7            e1211bc   routed       +0.261    0      +0.065    0         0      428,763    area_recovery.rst
                 (trial)
+ant_strict_1_1  7bef3cb   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
+                          strict
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
@@ -157,3 +159,31 @@ Deck   Rules                                                   Finished     Mark
 
 The latch-up deck 4 took 41 minutes here, against 1 hour 54 minutes on
 release 1.0's larger core. The metal density rules were not run.
+
+3. Stricter antenna check
+=========================
+
+The kit's antenna deck gives a net that has a diode a relaxed ratio, and it
+counts as a net's protection a diode that only a higher metal joins, so it
+can pass a gate that is exposed while its lower metals are etched.
+``make antenna-strict`` (``scripts/antenna_strict.py``) builds at run time,
+from the installed deck, a variant in which a net is cleared only by a
+diode of more than 0.16 um2 on the net itself and every other net is held to
+the plain ratio of its metal to its gate area at each layer. It runs on one
+core, apart from the whole run, and fails on any marker, on a missing
+report or category, and on a deck that ends with an error.
+
+Run ``ant_strict_1_1`` checked the GDS of the release 1.1 layout, built
+by the working copy of commit ``7bef3cb`` and byte-identical to the GDS that
+``drc_extra_1_1`` checked, from 15:15 to 15:25 UTC. It ran the script and
+targets that the commit after ``7bef3cb`` adds, as they were committed::
+
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../wre_top.gds (wre_top)
+    antenna_strict: PASS
+
+``make antenna-strict-bad`` runs the same check on a layout of one inverter
+of that GDS whose input carries a 1,000 um Metal1 wire, and must see it
+fail on its markers. It did, with 14 markers (``Ant.b`` at every layer from
+Metal1 to TopMetal2, two each). The check is not part of ``make signoff`` or
+CI.
+

@@ -47,6 +47,7 @@ record, and runs/area_recovery.rst compares release 1.1 with release 1.0.
 | Utilization | | 63.9% of the netlist at the floorplan; routed 68.1% cells and macros over the core, 44.9% cells over the free rows | floorplan check, release_1_1 |
 | Area | | standard cells 430,809 um2, macros 879,580 um2 | release_1_1 |
 | Routing | no overflow, no DRC | 0 edges over derated capacity, 0 router violations, 0 DRC markers with the main rules and with the extra rules, LVS clean | release_1_1, drc_extra_1_1 |
+| Antennas | no violation | the sign-off command's antenna check passes; 0 markers from a stricter variant of the kit's antenna deck, which clears a net only by a diode on the net itself | release_1_1, ant_strict_1_1 |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw) | release_1_1, mutants_2 |
 | Hand-off views | standalone, held to the layout | standalone SDC equal to the project's worst slack per mode and corner, model arcs within +5 / -50 ps of flat timing | check-views, release_1_1 |
 
@@ -157,7 +158,9 @@ once on a deliberately bad input, where it must fail. The last line is
 Other targets: `make cases` (reference model and test data), `make sim`
 (all testbench runs in the simulator), `make synth`, `make place`,
 `make route`, `make eco`, `make gds`, `make views`, `make check-views`,
-`make picture`.
+`make picture`, `make drc-extra` (the kit's extra DRC rules, about 45
+minutes) and `make antenna-strict` (the stricter antenna deck, about 10
+minutes on one core, with `make antenna-strict-bad`, which must fail).
 
 The project needs the `signoff` command, OpenROAD, KLayout and Verilator as
 installed on the build machine, and the four tools that tools/README.rst
