@@ -152,6 +152,27 @@ each capacitance, the factors by which sign-off derives its max and min RC
 corners. Resistance is the same in all three. The sign-off status of the
 views is stated in the repository's README.
 
+Release 1.2
+-----------
+
+Release 1.2 adds two status bits, A_TRIG_LOST and B_TRIG_LOST in STATUS
+(Herne-WRE interface, section 4.1), as an ECO on the routed layout of release
+1.1. No port, pin or timing budget changes. The views are built from the
+ECO's routed database under the file names of the table above, and the chip
+must take the following ones again:
+
+- the netlist ``wre_top.v`` and the GDS ``wre_top.gds``, which hold the new
+  flops and the cells that the ECO placed and routed,
+- the parasitics ``wre_top_CORNER.spef`` of each corner,
+- the timing models ``wre_top_MODE_slow.lib`` and ``wre_top_MODE_fast.lib``
+  and the standalone constraints ``wre_top_MODE_CORNER.sdc``, whose arcs and
+  clock arrivals are written from the ECO's layout.
+
+The abstract ``wre_top.lef`` must equal that of release 1.1 in its pins and
+outline, so that the chip floorplan and its routes to the block stay as they
+are. ``make signoff`` compares the two abstracts (``make eco-compare-lef``),
+and where they agree the chip may keep the abstract of release 1.1.
+
 Constraints
 ===========
 
@@ -182,11 +203,18 @@ have setup and hold arcs to their clock, and outputs have clock-to-output
 arcs with a late table and an early one, the latter in the group with an
 ``sdf_cond``. Each clock pin has its insertion delay (``min_clock_tree_path``
 and ``max_clock_tree_path``), its minimum pulse width and the minimum period
-of the mode. The clock-to-output arcs hold no derate, while the setup and
-hold arcs include the block's 5% early and late derates. The chip must
-therefore time the model with 5% cell derates, as the block's constraints
-do. The models take ``scan_en`` and ``scan_mode`` as the
-constants of their mode, so these pins have no arcs.
+of the mode. Every output is driven by a register, so the models have no
+combinational arc. The setup and hold arcs already include the block's 5%
+early and late derates, and the clock-to-output arcs hold none. The models
+take ``scan_en`` and ``scan_mode`` as the constants of their mode, so these
+pins have no arcs.
+
+The chip's 5% derates therefore apply to the models' delay arcs only, which
+here are the clock-to-output arcs. A cell-delay derate
+(``set_timing_derate -cell_delay``), as in the block's constraints, acts on
+delay arcs and not on timing checks, so it needs no exception for the
+models. A derate on timing checks (``-cell_check``) must not reach the
+models, because it would derate their setup and hold arcs a second time.
 
 ``make check-views`` times a one-instance wrapper of each model with the
 standalone constraints of its mode and corner, and compares each DAC, TDC

@@ -469,8 +469,8 @@ The global page holds the following registers, at offsets from 0x0000.
      - STATUS
      - RO
      - 0
-     - 0 A_READY, 1 A_STOP_ACK, 2 A_ARMED, 3 A_PLAYING, 8 B_READY,
-       9 B_STOP_ACK, 10 B_ARMED, 11 B_PLAYING
+     - 0 A_READY, 1 A_STOP_ACK, 2 A_ARMED, 3 A_PLAYING, 4 A_TRIG_LOST,
+       8 B_READY, 9 B_STOP_ACK, 10 B_ARMED, 11 B_PLAYING, 12 B_TRIG_LOST
    * - 0x0C
      - SETTLE_A
      - RW
@@ -484,10 +484,23 @@ The global page holds the following registers, at offsets from 0x0000.
 
 A write to ID, BUILD or STATUS completes with OKAY and changes nothing. Other
 offsets get ERROR. A_READY is high while the sequencer of channel A is ready,
-and A_STOP_ACK follows ``clkctl_a_stop_ack``. A_ARMED and A_PLAYING are
-synchronized from the channel and read 0 while the channel is not ready. The
-sequencer loads SETTLE_A or SETTLE_B when a settle count starts, so a write
-during a count takes effect at the next one.
+and A_STOP_ACK follows ``clkctl_a_stop_ack``. A_ARMED, A_PLAYING and
+A_TRIG_LOST are synchronized from the channel and read 0 while the channel is
+not ready. The B bits do the same for channel B. The sequencer loads SETTLE_A
+or SETTLE_B when a settle count starts, so a write during a count takes
+effect at the next one.
+
+A_TRIG_LOST reports a lost trigger of channel A. Its source is the sticky flag
+``u_chan_a.u_trigger.trig_lost`` on ``clk_a``, which is set at a ``clk_a``
+edge that samples ``tdc_a_valid`` high while channel A is out of reset and
+``tdc_a_arm`` is low. The next accepted ARM, the one that loads the shadow
+configuration, and channel A's reset clear it, and an automatic re-arm does
+not. The flag is defined in the specification (Herne-WRE specification,
+section 5.1). It reaches STATUS through the two-flop synchronizer
+``u_regs.g_channel[0].u_sync_trig_lost`` on ``clk_fab``. A STATUS read
+returns the synchronizer output at the edge at which the read data is
+loaded, which is the edge after the one that takes the transfer. B_TRIG_LOST
+does the same for channel B, through ``u_regs.g_channel[1].u_sync_trig_lost``.
 
 Channel registers
 -----------------
@@ -602,16 +615,40 @@ resource.
      - Stored at once in the fabric register. The burst in progress and the
        armed state keep the shadow values, and the write takes effect at the
        next ARM.
-   * - ``tdc_*_valid`` while not armed, during a burst or in reset
-     - Ignored. With AUTO_REARM set, edge E0 + N is the first that can accept
-       the next trigger.
+   * - ``tdc_*_valid`` at an edge that samples ``tdc_*_arm`` low (idle,
+       disarmed, during a burst before the re-arm, quiescing for a stop), or
+       in reset
+     - Not accepted, and no burst starts. Out of reset the edge sets the
+       channel's TRIG_LOST flag. In reset it has no effect. With AUTO_REARM
+       set, edge E0 + N is the first that can accept the next trigger, and a
+       ``tdc_*_valid`` at edges E0 + 1 to E0 + N - 1 sets the flag.
+   * - ``tdc_*_valid`` at the edge at which an accepted ARM takes effect
+     - Not accepted, since ``tdc_*_arm`` is still low before that edge. The
+       flag is set after the edge whatever its value before, because setting
+       wins over the clear by the ARM. The ARM still loads the shadow
+       configuration and arms the channel, so the next edge can accept a
+       trigger.
    * - ARM while armed or playing
      - Ignored. The CTRL write completes with OKAY.
+   * - ARM while playing, with TRIG_LOST set
+     - The ARM is ignored, so the flag stays set. Only an ARM accepted while
+       the channel is neither armed nor playing, or the channel reset, clears
+       it.
    * - DISARM during a burst
      - Armed is cleared and the burst plays to its end with no re-arm. A
        trigger at the edge at which DISARM takes effect is accepted and plays.
    * - DISARM and ARM in one write
      - DISARM wins. The shadow configuration is not loaded.
+   * - DISARM, and ``tdc_*_valid`` at or after the edge at which it takes
+       effect
+     - DISARM leaves TRIG_LOST as it is. A trigger at the edge at which
+       DISARM takes effect while the channel is armed is accepted and plays,
+       and does not set the flag. A ``tdc_*_valid`` at any later edge, with
+       ``tdc_*_arm`` low, sets it.
+   * - STATUS read in the cycle in which a synchronized TRIG_LOST changes
+     - Returns the value before or after the change. The next STATUS read
+       returns the new value, unless the flag or the channel's ready state
+       has changed again.
    * - Coefficient high word without its low word, or with the low word of
        another entry
      - ERROR, nothing is written and a held low word stays held.
@@ -623,6 +660,12 @@ resource.
    * - Access to a stopping, stopped, restarting or powering-on channel
      - ERROR, with no effect. The global page and the other channel answer
        normally.
+   * - Stop mid-burst, with ``tdc_*_valid`` during the drain, and the restart
+     - The quiesce clears ``tdc_*_arm``, so a ``tdc_*_valid`` during the
+       drain sets the channel's flag, and the channel reset clears it
+       together with a flag set before the stop. The channel's TRIG_LOST
+       bit reads 0 while its sequencer is not ready, from the stop until the
+       restart ends, and after that until the channel loses another trigger.
    * - AHB transfer during the fabric reset
      - Ignored, with ``ahb_hreadyout`` 1, ``ahb_hresp`` 0 and ``ahb_hrdata``
        0.
@@ -631,6 +674,17 @@ resource.
        ERROR until their sequencers reach the ready state.
    * - Access in the first cycle after a channel's sequencer becomes ready
      - Served normally.
+   * - ``por_n`` while a TRIG_LOST flag is set
+     - Both channel flags are cleared by the channel resets and both
+       synchronizers by the fabric reset. Each TRIG_LOST bit reads 0 from
+       the end of the fabric reset until its channel's sequencer is ready
+       and the channel loses a trigger.
+   * - STATUS read in the first cycle after the fabric reset ends
+     - A_TRIG_LOST and B_TRIG_LOST read 0, since the synchronizers restart at
+       0 and both sequencers are in the power-on state.
+   * - STATUS read in the first cycle after a channel reset ends
+     - That channel's TRIG_LOST bit reads 0, since its sequencer is not yet
+       ready. The other channel's bit is unaffected.
    * - SETTLE_x written during a settle count
      - Takes effect at the next count.
    * - ``stop_req`` in the power-on state
@@ -664,7 +718,8 @@ after it.
      - ERROR until the sequencer is ready, then served
    * - ``tdc_*_code``, ``tdc_*_valid``
      - Ignored
-     - Ignored until ARM
+     - Not accepted until ARM, but ``tdc_*_valid`` sets the channel's
+       TRIG_LOST flag
    * - ``tdc_*_arm``
      - 0
      - 0 until ARM

@@ -85,7 +85,8 @@ lists them in data-flow order.
    * - ``wre_trigger``
      - 2
      - channel
-     - ``tdc_*_arm``, TDC capture and calibration lookup into slot and phase
+     - ``tdc_*_arm``, TDC capture, lost-trigger flag and calibration lookup
+       into slot and phase
    * - ``wre_burst``
      - 2
      - channel
@@ -338,9 +339,10 @@ through a command handshake (section 10).
   automatic re-arm follows it.
 * ARM and DISARM in the same write act as DISARM alone.
 * A trigger is accepted only at an edge that samples ``tdc_*_valid`` and
-  ``tdc_*_arm`` both high. ``tdc_*_valid`` is ignored while ``tdc_*_arm`` is
-  low, that is while the channel is idle, during a burst until the re-arm and
-  in reset.
+  ``tdc_*_arm`` both high. While ``tdc_*_arm`` is low, that is while the
+  channel is idle or disarmed, during a burst until the re-arm, while it
+  quiesces for a stop and in reset, ``tdc_*_valid`` starts nothing. Out of
+  reset it sets the channel's lost-trigger flag (section 5.1).
 * ``tdc_*_arm`` falls at E0. With the shadow AUTO_REARM set, ``tdc_*_arm`` is
   high again in time for edge E0 + N to accept the next trigger, whose first
   output cycle then directly follows the last one of the current burst.
@@ -356,6 +358,45 @@ because ``tdc_*_arm`` was still high before that edge. Its burst plays to the
 end and the channel is idle afterwards. With AUTO_REARM set, the shadow
 configuration stays in force until software disarms the channel, lets the
 burst end and arms it again.
+
+Lost triggers
+-------------
+
+Each channel records a trigger that it did not accept in a sticky flag,
+the register ``trig_lost`` in ``u_chan_a.u_trigger`` and
+``u_chan_b.u_trigger``. The flag is kept in the channel's clock domain and
+behaves as follows.
+
+* It is set at a rising channel-clock edge that samples ``tdc_*_valid`` high
+  while the channel is out of reset and ``tdc_*_arm`` is low.
+* It is cleared by the channel's next accepted ARM, the one that loads the
+  shadow configuration, and by the channel reset. An automatic re-arm does
+  not clear it.
+* Setting wins over clearing. A ``tdc_*_valid`` at the edge at which an
+  accepted ARM takes effect still samples ``tdc_*_arm`` low, so the flag is
+  set after that edge. The ARM still loads the shadow configuration and arms
+  the channel.
+* An ARM while armed or playing is ignored, so the flag keeps its value.
+* DISARM does not clear the flag, and a ``tdc_*_valid`` at a later edge sets
+  it. A trigger at the edge at which DISARM takes effect while the channel
+  is armed is accepted, as above, and does not set the flag.
+* The quiesce of a stop clears ``tdc_*_arm``, so a ``tdc_*_valid`` during the
+  drain sets the flag, and the channel reset that follows clears it
+  (section 9.1).
+
+The flag reaches STATUS as A_TRIG_LOST (bit 4) and B_TRIG_LOST (bit 12)
+through a two-flop synchronizer on ``clk_fab``,
+``u_regs.g_channel[0].u_sync_trig_lost`` for channel A and
+``u_regs.g_channel[1].u_sync_trig_lost`` for channel B, in the same way as
+A_ARMED. Like the other synchronized status bits it reads 0 while the
+channel's sequencer is not ready. The outcome of a STATUS read that meets a
+change of the flag, a stop or a reset is given in the interface description
+(Herne-WRE interface, section 5).
+
+The flag is part of the design from release 1.2. It is added as an ECO on
+the routed layout of release 1.1, so rtl/ and tb/ stay as released, and the
+change is a patch in eco/trigger_lost/ that the build applies to a copy of
+the sources. The ECO run is recorded in the run table (runs/README.rst).
 
 Fabric access
 =============
@@ -679,13 +720,15 @@ listed below.
      - ``por_n``
      - AHB slave, all registers to their reset values, both stop sequencers to
        the power-on state with the channel resets held, fabric sides of the
-       bridges and command handshakes, coefficient low-word valid bits
+       bridges and command handshakes, status synchronizers (the lost-trigger
+       ones included), coefficient low-word valid bits
      - macro contents
    * - channel A (``clk_a``)
      - ``por_n`` low, or channel A's sequencer reset register set
      - all channel A flops: shadow configuration (idle level 0), armed and
-       burst state, pipeline, DAC port registers (outputs 0),
-       ``tdc_a_arm``, channel sides of the bridge and command handshake
+       burst state, lost-trigger flag, pipeline, DAC port registers
+       (outputs 0), ``tdc_a_arm``, channel sides of the bridge and command
+       handshake
      - contents of channel A's four macros, fabric registers, channel B
    * - channel B (``clk_b``)
      - ``por_n`` low, or channel B's sequencer reset register set
@@ -731,7 +774,8 @@ A stop from the ready state runs through the following steps.
    aborts a burst (valid low, outputs to the idle level), clears its armed
    state, ignores bridge requests, drives all macro enables low and turns its
    clock gates off. After at least one full cycle with all enables low it sets
-   ``quiesce_ack``.
+   ``quiesce_ack``. A ``tdc_*_valid`` from the quiesce on sets the
+   lost-trigger flag, which the channel reset of step 4 clears.
 4. On the synchronized ``quiesce_ack`` the sequencer sets the channel's reset
    register. The fabric sides of the bridge and command handshake are held
    clear while the register is set, so both toggles rest at 0 together. The
@@ -821,11 +865,11 @@ States
 
 The sequencer states and their outputs are summarized below. STOPPING covers
 the drain of the access in flight and the quiesce. The clamp forces the
-synchronized status of the channel (armed, playing) to 0 whenever the
-sequencer is not ready. The bridge and command handshakes need no clamp,
-because their fabric sides are held at 0 while the reset register is set,
-their channel sides reset to 0, and an access in flight at a stop completes
-before the quiesce.
+synchronized status of the channel (armed, playing, trigger lost) to 0
+whenever the sequencer is not ready. The bridge and command handshakes need
+no clamp, because their fabric sides are held at 0 while the reset register
+is set, their channel sides reset to 0, and an access in flight at a stop
+completes before the quiesce.
 
 .. list-table::
    :header-rows: 1
@@ -911,6 +955,12 @@ qualifier is seen. The crossing check of sign-off covers all of them.
      - channel, ``clk_fab``
      - ``wre_sync`` on each level, independent status bits, clamped while not
        ready
+   * - ``u_chan_*.u_trigger.trig_lost``
+     - channel, ``clk_fab``
+     - ``wre_sync`` (``u_regs.g_channel[c].u_sync_trig_lost``, c = 0 for A
+       and 1 for B) on a level that changes at most once between two clears,
+       an accepted ARM or the channel reset (section 5.1), clamped while not
+       ready
    * - ``cmd_toggle`` with ``cmd_arm``, ``cmd_disarm`` and ``cfg_*``
      - ``clk_fab``, channel
      - toggle through ``wre_sync``, data held from the toggle until the fabric
@@ -975,6 +1025,12 @@ A chain step from the early branch to the late one is a hold check in
 ``shift`` across up to the difference in insertion delay, and hold repair in
 ``shift`` must cover it. A step in the other direction costs setup in a 40 ns
 cycle only.
+
+The lost-trigger flag of each channel is a scan flop on one of its
+channel's chains. Its two synchronizer flops are scan flops on a ``clk_fab``
+chain, the first stage followed directly by the second. In release 1.2 the
+flag of channel A is on chain 0 and that of channel B on chain 4, and the
+synchronizers of channels A and B are on chains 9 and 8.
 
 The scan shift simulation drives alternating patterns through every chain of
 the netlist and compares what comes out.
@@ -1143,8 +1199,8 @@ The channel between the halos is 212.6 um high in the north (729.88 to
 289 um in release 1.0. Its horizontal layers, Metal3 and Metal5, have 506
 tracks each at the 0.42 um pitch. After the router's capacity adjustments of
 0.20 on Metal3 and 0.05 on Metal5, 886 of them are usable. The signals
-between the fabric and one channel are 300 (configuration 42, command and
-status 7, quiesce 2, bridge 141, waveform port A 108), and not all of them
+between the fabric and one channel are 301 (configuration 42, command and
+status 8, quiesce 2, bridge 141, waveform port A 108), and not all of them
 run the length of the channel. The longest such run feeds port A of the
 second bank, whose pins lie 700 to 1,400 um from the west edge. At the
 channel's west end the routed layout uses about 450 of the 886 tracks, so
@@ -1289,6 +1345,10 @@ with each run's record.
    * - ``TAPS`` chosen, cell counts per unit, placed cell count
      - run
      - trial synthesis and placement (runs/taps_trial.rst)
+   * - Cells added and nets routed again by the lost-trigger ECO, chains of
+       its flops
+     - run
+     - ECO run of release 1.2 (sections 5.1 and 11, run table)
    * - Slack, skew, insertion delay, IR drop, chain lengths
      - run
      - sign-off and the project's own scripts
