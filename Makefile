@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: all cases sim synth equiv floorplan place early check-floorplan ci clean
 
@@ -46,8 +47,13 @@ early: $(PNR_RESULTS)/6_place.odb
 equiv-placed: $(PNR_RESULTS)/6_place.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
+# Lock, design and bench of the trigger-lost ECO on its patched sources
+eco-signoff-function: eco-sources
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/eco_function
+
 # Each step runs even when one before it failed; the last line counts them
-CI_STEPS := signoff-function xcheck synth place equiv-placed early check-floorplan scan-shift macro-enable-bad
+CI_STEPS := signoff-function eco-signoff-function xcheck synth place equiv-placed early check-floorplan \
+            scan-shift macro-enable-bad
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -92,17 +98,36 @@ OWN_CHECKS := check-floorplan clock-report clock-report-bad scan-shift scan-shif
 equiv-routed: $(ROUTED_DB)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_SCAN=1
 
-signoff: gds views
+# Release 1.1 and the trigger-lost ECO on it are both judged by the command,
+# each on its own configuration, and the own scripts run on the ECO layout,
+# which is the one handed off.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)_eco
+
+signoff: gds views eco-gds eco-views
 	@mkdir -p $(BUILD)/signoff
 	@passed=0; failed=0; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
-	then passed=1; else failed=1; echo "=== sign-off command FAILED"; fi; \
+	for config in $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(ECO_SIGNOFF_CONFIG):$(ECO_SIGNOFF_OUT); do \
+	  echo "=== sign-off command on $${config%%:*}"; \
+	  if signoff run $${config%%:*} -j $(THREADS) $(SIGNOFF_ARGS) --out $${config#*:}; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== sign-off command on $${config%%:*} FAILED"; fi; \
+	done; \
+	for step in $(ECO_OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The release's own scripts on release 1.1 alone
+signoff-release-own:
+	@passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(ROUTED_NETLIST); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "release own scripts: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # The kit's extra DRC rules
@@ -150,4 +175,5 @@ antenna-strict-bad: gds
 	then cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check failed on its markers, as it must"; \
 	else cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check failed for another reason than markers"; exit 1; fi
 
-.PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff drc-extra antenna-strict antenna-strict-bad
+.PHONY: signoff-function eco-signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff signoff-release-own \
+        drc-extra antenna-strict antenna-strict-bad

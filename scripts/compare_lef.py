@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# ============================================================================
+# compare_lef.py     Outline and pins of two abstracts compared
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+# Exit codes
+SAME = 0
+DIFFERENT = 1
+NOT_RUN = 2
+
+
+def fail_run(message):
+    print(f"compare lef: cannot run: {message}")
+    sys.exit(NOT_RUN)
+
+
+def read_macro(path, top):
+    try:
+        with open(path) as handle:
+            lines = [line.strip() for line in handle]
+    except OSError as error:
+        fail_run(f"{path}: {error.strerror}")
+
+    outline = {}
+    pins = {}
+    inside = False
+    pin = None
+    for number, line in enumerate(lines, 1):
+        words = line.rstrip(";").split()
+        if not words:
+            continue
+        if words[:2] == ["MACRO", top]:
+            inside = True
+            continue
+        if not inside:
+            continue
+        if words[:2] == ["END", top]:
+            inside = False
+            break
+        if pin is None:
+            if words[0] in ("CLASS", "ORIGIN", "SIZE", "SYMMETRY", "FOREIGN"):
+                outline[words[0]] = " ".join(words[1:])
+            elif words[0] == "PIN":
+                pin = words[1]
+                if pin in pins:
+                    fail_run(f"{path}:{number}: pin {pin} listed twice")
+                pins[pin] = []
+        elif words[:2] == ["END", pin]:
+            pin = None
+        else:
+            pins[pin].append(" ".join(words))
+    if not outline or not pins:
+        fail_run(f"{path}: macro {top} with outline and pins not found")
+    if pin is not None or inside:
+        fail_run(f"{path}: macro {top} does not end")
+    return outline, pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the outline and pins of two LEF abstracts.")
+    parser.add_argument("--top", default="wre_top")
+    parser.add_argument("reference")
+    parser.add_argument("candidate")
+    args = parser.parse_args()
+
+    reference_outline, reference_pins = read_macro(args.reference, args.top)
+    outline, pins = read_macro(args.candidate, args.top)
+
+    differences = []
+    for key in sorted(set(reference_outline) | set(outline)):
+        if reference_outline.get(key) != outline.get(key):
+            differences.append(f"outline {key}: {reference_outline.get(key)} against {outline.get(key)}")
+    for name in sorted(set(reference_pins) - set(pins)):
+        differences.append(f"pin {name} missing")
+    for name in sorted(set(pins) - set(reference_pins)):
+        differences.append(f"pin {name} added")
+    for name in sorted(set(pins) & set(reference_pins)):
+        if pins[name] != reference_pins[name]:
+            changed = [line for line in pins[name] if line not in reference_pins[name]]
+            differences.append(f"pin {name} differs: {changed[:2] or pins[name][:2]}")
+
+    print(f"compare lef: {len(reference_pins)} pins and outline of {args.reference}")
+    print(f"compare lef: against {args.candidate}")
+    if differences:
+        for line in differences[:20]:
+            print(f"DIFFERS {line}")
+        print(f"compare lef: FAIL, {len(differences)} differences")
+        return DIFFERENT
+    print(f"compare lef: PASS, outline and {len(pins)} pins equal")
+    return SAME
+
+
+if __name__ == "__main__":
+    sys.exit(main())
