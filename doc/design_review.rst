@@ -276,3 +276,137 @@ of each channel, the pin stretches of all four groups, the IR drop at about
 0.043%, the root delay's effect on the AHB budgets, on hold and on the
 crossings, the room in each unit region, the scan chain lengths and the SRAM
 lead window.
+
+Trigger-lost ECO review
+=======================
+
+The ECO plan for the trigger-lost flags (runs/eco_trigger_lost.rst, section
+1) was reviewed before its layout script was written, by a reviewer who had
+no part in it and was given only the requirements, the change and the plan.
+The review worked cases through the new crossing, scan, the room beside each
+anchor, hold on the new paths and the size figures, and queried the routed
+database of release 1.1 and both synthesized netlists. It proved the
+hand-written read and flag logic against the patched netlist with a SAT
+miter over every register state, unreachable codes included. The table
+lists its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 25 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan edited cells and nets first and only then opened an
+       incremental global route. OpenROAD's incremental router routes only
+       what changed after it is opened, so in a trial on the release DEF a
+       new net and a net with a new load got no guides at all and would
+       have stayed open.
+     - blocking
+     - The ECO stage opens the incremental route right after reading the
+       database, before any edit, and fails if any changed net with a
+       driver and a load has no wires after detailed routing. That check
+       failed as it must on a scratch copy of the stage that removed the
+       wires of one new net.
+     - ``11_trigger_lost`` change report (0 router and antenna violations),
+       LVS and routing at sign-off, equivalence of the routed netlist
+   * - E2
+     - Seven nets that the plan joined already carried the fanout limit of
+       8 (channel A's reset and scan enable at ``tdc_arm``, the fabric reset
+       and scan enable at channel A's synchronizer, channel B's ``arm`` copy,
+       ``address_q[13]`` and ``u_stop_b.state[0]``), so the repair stage
+       would have split routed nets and could have resized start cells.
+     - moderate
+     - Each input joins the nearest copy of its signal, through buffers and
+       inverters of the right parity, that has room for another load. Where
+       every copy is full (``address_q[13]`` and ``u_stop_b.state[0]``), a
+       new buffer takes two of the loads and feeds the new gate. The stage
+       fails on any touched net with more than 8 loads.
+     - the stage's own check, fanout at sign-off, the repair stage's
+       report (0 fanout, slew and capacitance pins)
+   * - E3
+     - The size goals stood at 400 cells and 800 nets in the sign-off
+       configuration against 40 cells in the plan, and the plan meant to
+       take the rerouted-net goal from the first run, so neither goal could
+       fail.
+     - moderate
+     - Both goals are derived item by item in the run record, with an
+       allowance for repair cells and for neighbours that the router moves,
+       and the configuration carries the same figures (40 cells, 120 nets).
+     - ``cells_added`` and ``nets_rerouted`` goals at sign-off
+   * - E4
+     - The plan wrote the two ``nor2b`` gates with their inputs in pin order
+       reversed, which in this kit (Y = !A & B_N) builds the complement of
+       the set and hold terms.
+     - minor
+     - The script names every pin (A = ``tdc_arm``, B_N = valid; A = ARM,
+       B_N = flag).
+     - equivalence of the ECO's routed netlist with the patched RTL, at
+       sign-off and by the own script
+   * - E5
+     - The plan gave every new flop a new leaf buffer, but a leaf of
+       channel B's tree 29 um from ``tdc_arm`` had room for one more sink.
+     - minor
+     - A new flop joins a leaf of its neighbour's tree within 60 um that has
+       room, and only otherwise gets a new leaf buffer on the parent of its
+       neighbour's leaf.
+     - clock report of the ECO layout (skew and insertion per domain)
+   * - E6
+     - A 16.8 um wide scan flop needs 35 free sites in one row, and beside
+       channel A's synchronizer the nearest such gap was 19.4 um away,
+       outside the small fill window of the plan.
+     - minor
+     - Fill is removed within 40 um across and 8 um up and down of each new
+       cell's place, and the stage fails if a new cell lands more than
+       60 um from its place.
+     - the stage's change report (largest move 23.3 um)
+   * - E7
+     - The released repair stage connects supplies only when it repairs, so
+       with nothing to repair the new cells would keep loose supply pins.
+     - minor
+     - The ECO stage connects and checks every supply pin after routing.
+     - LVS at sign-off
+   * - E8
+     - 171 chain links pass through buffers or inverters and a chain can
+       end at a port, and the scan shift check would still have read the
+       release's chain report.
+     - minor
+     - The chain walk follows buffers and inverters, a flop followed by a
+       port is never an insertion point, and the stage writes a chain
+       report that make passes to the scan shift check.
+     - ``make eco-scan-shift`` and ``eco-scan-shift-bad``
+   * - E9
+     - The sign-off configuration named a synthesized netlist that no rule
+       built.
+     - minor
+     - ``make eco-synth`` builds it from the patched copy with the released
+       synthesis script.
+     - equivalence at sign-off
+   * - E10
+     - Some figures of the plan were wrong: the flow's worst release setup
+       is +0.343 ns (sign-off reads +0.423 ns), the new valid path is one
+       gate shorter than the existing one, 25 new nets, and clock parents
+       hold 1 to 7 loads.
+     - minor
+     - Figures corrected in the run record.
+     - the run record
+   * - E11
+     - The plan left out the interface's STATUS table, the read latency and
+       the rule that a set wins over the clear at one edge.
+     - minor
+     - The interface and the specification define them (interface,
+       sections 4.1 and 5; specification, section 5.1).
+     - ``+test=trig_lost`` runs
+
+The review also found the following sound: the hand-written STATUS read term
+and flag logic, equal to the patched netlist for every register state; the
+polarity of the ARM net that the query finds, in both channels; the crossing
+cases (a clear by ARM while the synchronizer holds 1, the channel reset
+against the fabric synchronizer, the clamp after a restart); chain lengths
+far below 699, rising edges only and the first-stage rule; hold at the fast
+corner on the port-to-flag path (+0.34 ns on the existing three-gate path),
+the read path (+0.40 ns) and the candidate scan links (+0.18 to +0.31 ns);
+and the unchanged DAC branch, SRAM clock leads, die and IR drop.
