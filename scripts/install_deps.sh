@@ -13,6 +13,7 @@ declare -A packages=(
   [awk]=gawk
   [sed]=sed
   [git]=git
+  [patch]=patch
 )
 
 missing=()
