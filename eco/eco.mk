@@ -247,3 +247,29 @@ $(foreach mode,$(PNR_MODES), \
 eco-new-paths: $(foreach mode,$(PNR_MODES),$(ECO_RESULTS)/reports/13_eco_func.paths.$(mode).new_paths.rpt)
 
 .PHONY: eco-new-paths
+
+# ----------------------------------------------------------------------------
+# Extra DRC rules and the stricter antenna check on the ECO's GDS
+# ----------------------------------------------------------------------------
+# As for release 1.1, both run apart from the whole run, on copies.
+ECO_DRC_EXTRA_DIR := $(ECO_BUILD)/drc_extra
+ECO_ANTENNA_DIR   := $(ECO_BUILD)/antenna_strict
+
+eco-drc-extra: $(ECO_FINAL).gds
+	@rm -rf $(ECO_DRC_EXTRA_DIR) && mkdir -p $(ECO_DRC_EXTRA_DIR)
+	cp $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO_DRC_EXTRA_DIR)/
+	cp $(ECO_SYNTH_NETLIST) $(ECO_DRC_EXTRA_DIR)/$(TOP).synth.v
+	sed -e 's|^synth = .*|synth = "$(ECO_DRC_EXTRA_DIR)/$(TOP).synth.v"|' \
+	    -e 's|^def   = .*|def   = "$(ECO_DRC_EXTRA_DIR)/$(TOP).def"|' \
+	    -e 's|^gds   = .*|gds   = "$(ECO_DRC_EXTRA_DIR)/$(TOP).gds"|' \
+	    -e 's|^extra_rules = false|extra_rules = true|' \
+	    -e 's|^design  = .*|&\npatience = 20|' \
+	    $(ECO_SIGNOFF_CONFIG) > $(ECO_DRC_EXTRA_DIR)/$(TOP).toml
+	signoff run $(ECO_DRC_EXTRA_DIR)/$(TOP).toml --only drc -j 4 -v --out $(ECO_DRC_EXTRA_DIR)/run
+
+eco-antenna-strict: $(ECO_FINAL).gds
+	@rm -rf $(ECO_ANTENNA_DIR) && mkdir -p $(ECO_ANTENNA_DIR)
+	cp $(ECO_FINAL).gds $(ECO_ANTENNA_DIR)/$(TOP).gds
+	$(PYTHON) scripts/antenna_strict.py run --gds $(ECO_ANTENNA_DIR)/$(TOP).gds --top $(TOP) --out $(ECO_ANTENNA_DIR)
+
+.PHONY: eco-drc-extra eco-antenna-strict

@@ -62,5 +62,5 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -area $area -width 900 {*}$arguments $::env(PICTURE_PNG)
+save_image -area $area -width 600 {*}$arguments $::env(PICTURE_PNG)
 exit
