@@ -704,7 +704,11 @@ dict for {bit flops} [lsort -integer -stride 2 -index 0 $chains] {
     [clean_name [[lindex $flops 0] getName]] [clean_name [[lindex $flops end] getName]]]
   puts "scan chain $bit: $count flops before, [llength $flops] after"
 }
-puts $report ""
+close $report
+
+# Where the new flops sit in their chains, apart from the chain report that
+# the scan shift check reads
+set report [open [file join $reports_dir $stage.new_flops.rpt] w]
 puts $report [format "%-56s %6s %9s" "new flop" chain position]
 foreach inst $new_insts {
   dict for {bit flops} $chains {
