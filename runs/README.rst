@@ -57,7 +57,21 @@ fp_7            e1211bc   routed       +0.261    0      +0.065    0         0   
                 (trial)
 ant_strict_1_1  7bef3cb   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
                           strict
+eco_trial1      7d494b9   ECO,         +0.423    0      +0.077    n/a       n/a    431,392    eco_trigger_lost.rst
+                (part)    sign-off
+signoff_7       6f7160a   sign-off,    +0.423    0      +0.077    n/a       0      431,392    eco_trigger_lost.rst
+                          both
+drc_extra_1_2   7d494b9   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
+ant_strict_1_2  7d494b9   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
+                          strict
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
+
+``eco_trial1`` ran the command's logic, timing and layout groups on the
+first layout of the trigger-lost ECO, before its testbench patch existed.
+``signoff_7`` is ``make signoff`` with ``--record`` on the working copy of
+``6f7160a``: the command passed on release 1.1 and on the ECO, and two own
+scripts failed on a chain report that the next commit mends
+(runs/eco_trigger_lost.rst, section 7). Its figures are the ECO's.
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
 area recovery for release 1.1. A trial ran on commit ``664a24a`` with the
@@ -160,6 +174,21 @@ Deck   Rules                                                   Finished     Mark
 The latch-up deck 4 took 41 minutes here, against 1 hour 54 minutes on
 release 1.0's larger core. The metal density rules were not run.
 
+Release 1.2 (``drc_extra_1_2``)
+-------------------------------
+
+``make eco-drc-extra`` ran the same check on the GDS of the trigger-lost
+ECO from 17:02 to 17:47 UTC, on the layout of commit ``7d494b9`` with the
+rule that commit ``d6d2485`` adds. The GDS is byte-identical to the one
+that every later build of the ECO wrote, and the DEF is the final ECO DEF.
+It used 4 threads and passed::
+
+    PASS  drc          3 of 3 items passed, 2683 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in .../drc_extra/run/drc
+            note: density was not checked
+
 3. Stricter antenna check
 =========================
 
@@ -186,4 +215,11 @@ of that GDS whose input carries a 1,000 um Metal1 wire, and must see it
 fail on its markers. It did, with 14 markers (``Ant.b`` at every layer from
 Metal1 to TopMetal2, two each). The check is not part of ``make signoff`` or
 CI.
+
+Run ``ant_strict_1_2`` checked the same GDS as ``drc_extra_1_2``, the
+trigger-lost ECO's, with ``make eco-antenna-strict`` from 17:13 to 17:24
+UTC::
+
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../wre_top.gds (wre_top)
+    antenna_strict: PASS
 
