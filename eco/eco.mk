@@ -273,3 +273,11 @@ eco-antenna-strict: $(ECO_FINAL).gds
 	$(PYTHON) scripts/antenna_strict.py run --gds $(ECO_ANTENNA_DIR)/$(TOP).gds --top $(TOP) --out $(ECO_ANTENNA_DIR)
 
 .PHONY: eco-drc-extra eco-antenna-strict
+
+# Picture of the whole routed block, as for release 1.1; doc/layout.png is a
+# copy of it
+$(ECO_RESULTS)/wre_top.png: scripts/layout_picture.tcl $(ECO_ROUTED)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL).def PICTURE_PNG=$@ \
+	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(ECO_RESULTS)/logs/layout_picture.log 2>&1
+
+eco-picture: $(ECO_RESULTS)/wre_top.png
