@@ -770,6 +770,9 @@ A stop from the ready state runs through the following steps.
    state counts as in flight.
 2. The sequencer waits until the channel's bridge and command handshake are
    idle, so an access in flight completes normally and no SRAM write is cut.
+   The AHB slave marks a transfer as the channel's by address bit 14, so a
+   global-page transfer in flight, whose bit 14 is 0, also delays a stop of
+   channel A, by two fabric cycles at most.
 3. The sequencer raises ``quiesce_req``. The channel stops accepting triggers,
    aborts a burst (valid low, outputs to the idle level), clears its armed
    state, ignores bridge requests, drives all macro enables low and turns its

@@ -133,3 +133,54 @@ they are.
 These are weaknesses of the bench's reach, listed here rather than hidden:
 the last two groups rest on assumptions (a reset of at least two edges, a
 legal clock controller) that the bench does not break on purpose.
+
+5. Patched design of release 1.2
+================================
+
+The trigger-lost ECO's patched RTL and testbench (eco/trigger_lost/) were
+drawn again with the ECO's sign-off configuration. The first extra draws,
+on the patched bench before the tests below, left five survivors outside
+the new logic: seed 4's 22 (a LENGTH write also loads AUTO_REARM from data
+bit 4) and 105 (AUTO_REARM's held value stuck at 0 while other channel
+registers are written), seed 4's 108 and seed 5's 21 (the channel select of
+the AHB slave's busy output, which holds off a channel's stop), and seed
+5's 94 (``align_valid`` without its reset). The patched bench gained two
+checks for them, written from the specification:
+
+- In the ``ahb`` run, each channel writes CTRL with AUTO_REARM at 1 and
+  then at 0, then START, LENGTH and IDLE with data bit 4 the opposite, and
+  reads CTRL back after each write. This catches 22 and 105.
+- In the ``stop_restart`` run, channel A is armed and stopped while a
+  calibration read of channel B is taken one edge before A's sequencer
+  leaves the ready state, and ``tdc_a_arm`` must fall within 132 ns of
+  ``stop_req`` (the stop's steps plus an edge of each clock). The design
+  takes 89 to 95 ns; with either mutant the stop waits for B's read and
+  takes 170 to 175 ns. This catches 108 and 21.
+
+Seed 5's 94 is the case of seed 3's 31 and 91 in section 4: ``align_valid``
+loads from a register that the same channel reset clears, at every edge, so
+a reset of two or more edges leaves both versions at 0.
+
+The draws on the final bench gave the following (the mutant draws ran one
+edit before the final file, which changed the wording of one comment):
+
+=========  ==============  ==============  =======================================
+Draw       All             Control         Survivors
+=========  ==============  ==============  =======================================
+default    30 of 30        18 of 20        92, 108 (section 4)
+seed 3     27 of 30        18 of 20        0, 23, 31, 91, 107 (section 4)
+seed 4     30 of 30        20 of 20        none
+seed 5     30 of 30        19 of 20        94 (above)
+=========  ==============  ==============  =======================================
+
+No mutant of the new logic (the flags, their synchronizers and STATUS bits
+4 and 12) survived any draw; the only one drawn in the first extra draws,
+``tdc_valid`` stuck at 0 in seed 2, was caught by ``+test=trig_lost``. Seed
+2 was not drawn again on the final bench.
+
+While building the stop check, the bench showed that the AHB slave's busy
+output for channel A is also raised by a global-page access, whose address
+bit 14 is 0, so an ID or STATUS read holds off channel A's stop, and not
+B's, by up to two fabric cycles. The specification's stop step 2 now says
+so. The check keeps global traffic off the bus during the stop it measures,
+so it does not test this.

@@ -331,7 +331,127 @@ diff -ru a/tb/wre_tb_runs.svh b/tb/wre_tb_runs.svh
      end
      while (!ack_fell[ch] && !failed) begin
        fab_tick();
-@@ -1389,6 +1397,627 @@
+@@ -892,6 +900,66 @@
+   // Run: stop_restart
+   // ==========================================================================
+ 
++  // A stop waits only for an access to its own channel. A bridge read of
++  // the other channel is taken just before the sequencer leaves the ready
++  // state, and the armed channel must quiesce as on an idle bus, which shows
++  // as the fall of tdc_arm. The limit counts the two clk_fab flops of the
++  // stop_req synchronizer, the edges that leave the ready state and raise
++  // quiesce_req, two channel flops and the channel edge that clears
++  // tdc_arm, plus one edge of each clock for the phase.
++  task automatic stop_beside_access(int ch);
++    int          other;
++    int          id;
++    int unsigned from;
++    real         requested;
++    real         deadline;
++    real         edge_at;
++
++    other = 1 - ch;
++    ahb_drain();
++    traffic_hold = 1'b1;
++    command(ch, CTRL_ARM);
++    wait_armed(ch);
++    wait_chan(ch, 2);
++    if (arm_seen[ch] !== 1'b1)
++      fail($sformatf("bench: channel %s not armed before its stop", chan_name(ch)));
++
++    id = -1;
++    fork
++      stop_channel(ch);
++      begin
++        wait (stop_req[ch] === 1'b1);
++        requested = $realtime;
++        from = fab_cycle;
++        deadline = requested + 5.0 * fab_period + 4.0 * chan_period[ch];
++        id = ahb_push(cal_address(other, known_cal(other, 0)), 1'b0, '0);
++        forever begin
++          chan_edges(ch, 1);
++          edge_at = $realtime;
++          #(CHANNEL_STEP + 0.5);
++          if (arm_seen[ch] !== 1'b1) begin
++            $display("stop of channel %s beside a read of channel %s: tdc_%s_arm fell %0.1f ns after stop_req, limit %0.1f ns",
++                     chan_name(ch), chan_name(other), chan_name(ch), edge_at - requested, deadline - requested);
++            break;
++          end
++          if (failed)
++            break;
++          if (edge_at > deadline) begin
++            fail($sformatf("tdc_%s_arm still high %0.1f ns after stop_req (limit %0.1f ns), with a read of channel %s in flight",
++                           chan_name(ch), edge_at - requested, deadline - requested, chan_name(other)));
++            break;
++          end
++        end
++      end
++    join
++    ahb_wait(id);
++    if (!tx_accepted[id % TXN] || tx_accept[id % TXN] > from + 3
++        || tx_accept[id % TXN] + 32'(tx_waits[id % TXN]) < from + 4)
++      fail($sformatf("bench: the read of channel %s was not in flight when channel %s left the ready state",
++                     chan_name(other), chan_name(ch)));
++    traffic_hold = 1'b0;
++  endtask
++
+   task automatic run_stop_restart();
+     int          segments_a [$];
+     int          segment_b;
+@@ -921,6 +989,11 @@
+       play_segment(segment_b);
+     join_none
+ 
++    // A stop beside a bridge read of channel B, at the first rate
++    wait_started(1, 2);
++    stop_beside_access(0);
++    restart(0, R_PLAIN, chan_period[0], 1'b1);
++
+     for (int i = 0; i < 20 && !failed; i++) begin
+       write_settle(0, random_range(4, 40));
+       configure(segments_a[i]);
+@@ -1023,6 +1096,31 @@
+     check_registers(1);
+   endtask
+ 
++  // Every channel register holds its own field, so AUTO_REARM keeps its
++  // value through writes of START, LENGTH and IDLE whose bit 4 is the
++  // opposite. The last writes restore the reset values.
++  task automatic auto_rearm_kept(int ch);
++    int          id;
++    logic [7:0]  others [3];
++    logic [31:0] control;
++    logic [31:0] data;
++    others = '{R_START, R_LENGTH, R_IDLE};
++    for (int value = 1; value >= 0; value--) begin
++      control = value == 1 ? 32'hFFFF_FFFC : 32'hFFFF_FFEC;
++      data = value == 1 ? 32'hFFFF_FFEF : 32'h0000_0010;
++      id = ahb_push(register_address(ch, R_CTRL), 1'b1, control);
++      foreach (others[r]) begin
++        id = ahb_push(register_address(ch, others[r]), 1'b1, data);
++        id = ahb_push(register_address(ch, R_CTRL), 1'b0, '0);
++      end
++    end
++    id = ahb_push(register_address(ch, R_START), 1'b1, 32'h0);
++    id = ahb_push(register_address(ch, R_LENGTH), 1'b1, 32'h2);
++    id = ahb_push(register_address(ch, R_IDLE), 1'b1, 32'h0);
++    ahb_drain();
++    check_registers(ch);
++  endtask
++
+   task automatic run_probes();
+     int          id;
+     logic [63:0] row;
+@@ -1118,6 +1216,8 @@
+     id = ahb_push(register_address(0, R_START), 1'b1, 32'h0000_0555, RESP_AUTO, 3'b010, K_NOREADY);
+     ahb_drain();
+     check_all_registers();
++    auto_rearm_kept(0);
++    auto_rearm_kept(1);
+     write_settle(0, 12);
+     write_settle(1, 14);
+ 
+@@ -1389,6 +1489,627 @@
      join
    endtask
  
@@ -959,7 +1079,7 @@ diff -ru a/tb/wre_tb_runs.svh b/tb/wre_tb_runs.svh
    task automatic main();
      watchdog_ns = 3.0e6;
      case (test_name)
-@@ -1397,6 +2026,10 @@
+@@ -1397,6 +2118,10 @@
        "stop_restart": run_stop_restart();
        "ahb": run_ahb();
        "resets": run_resets();
