@@ -64,6 +64,8 @@ signoff_7       6f7160a   sign-off,    +0.423    0      +0.077    n/a       0   
 drc_extra_1_2   7d494b9   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
 ant_strict_1_2  7d494b9   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
                           strict
+release_1_2     f524880   sign-off,    +0.423    0      +0.077    n/a       0      431,392    release_1_2.rst
+                          both
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -72,6 +74,8 @@ first layout of the trigger-lost ECO, before its testbench patch existed.
 ``6f7160a``: the command passed on release 1.1 and on the ECO, and two own
 scripts failed on a chain report that the next commit mends
 (runs/eco_trigger_lost.rst, section 7). Its figures are the ECO's.
+``release_1_2`` is ``make signoff`` with the release bars in a fresh clone
+of the release 1.2 commit, which judged release 1.1 and the ECO.
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
 area recovery for release 1.1. A trial ran on commit ``664a24a`` with the

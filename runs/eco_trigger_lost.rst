@@ -196,6 +196,9 @@ release 1.1::
           cells_added 26 (at most 40), nets_rerouted 75 (at most 120),
           die_area_um2 2.0981e+06 (at most 2.1e+06)
 
+The release run ``release_1_2`` (runs/release_1_2.rst), in a fresh clone of
+``f524880``, gave the same figures and verdicts.
+
 The abstract written from the ECO database is identical to release 1.1's,
 byte for byte, and ``make eco-compare-lef`` passes on its outline and 212
 pins, while its bad case, with one pin shape moved by 5 nm, fails.
