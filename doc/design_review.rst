@@ -281,8 +281,10 @@ Trigger-lost ECO review
 =======================
 
 The ECO plan for the trigger-lost flags (runs/eco_trigger_lost.rst, section
-1) was reviewed before its layout script was written, by a reviewer who had
-no part in it and was given only the requirements, the change and the plan.
+1) was reviewed by a reviewer who had no part in it and was given only the
+requirements, the change and the plan. The layout script was drafted while
+the review ran, and every finding below was put into it before its first
+complete run.
 The review worked cases through the new crossing, scan, the room beside each
 anchor, hold on the new paths and the size figures, and queried the routed
 database of release 1.1 and both synthesized netlists. It proved the
