@@ -13,7 +13,6 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
-include eco/eco.mk
 
 .PHONY: all cases sim synth equiv floorplan place early check-floorplan ci clean
 
@@ -47,13 +46,8 @@ early: $(PNR_RESULTS)/6_place.odb
 equiv-placed: $(PNR_RESULTS)/6_place.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
-# Lock, design and bench of the trigger-lost ECO on its patched sources
-eco-signoff-function: eco-sources
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/eco_function
-
 # Each step runs even when one before it failed; the last line counts them
-CI_STEPS := signoff-function eco-signoff-function xcheck synth place equiv-placed early check-floorplan \
-            scan-shift macro-enable-bad
+CI_STEPS := signoff-function xcheck synth place equiv-placed early check-floorplan scan-shift macro-enable-bad
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -91,43 +85,54 @@ clock-report-bad: $(ROUTED_DB)
 	@grep -E 'MISSED|targets missed' $(BUILD)/clock_report/clocks_bad.log
 	@echo "clock report failed on an unreachable skew target, as it must"
 
-# The command's verdict comes first; the own scripts run whatever it says
-OWN_CHECKS := check-floorplan clock-report clock-report-bad scan-shift scan-shift-bad \
-              xcheck xcheck-netlist xcheck-bad macro-enable-bad equiv-routed check-views check-views-bad
-
 equiv-routed: $(ROUTED_DB)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_SCAN=1
 
-# Release 1.1 and the trigger-lost ECO on it are both judged by the command,
-# each on its own configuration, and the own scripts run on the ECO layout,
-# which is the one handed off.
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-ECO_SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)_eco
+# The abstract keeps release 1.2's outline and pins. Its LEF is built from a
+# clean clone of that release's commit, in a build folder of its own, and a
+# copy of the new abstract with one pin shape moved by one manufacturing grid
+# must fail the comparison.
+REFERENCE_COMMIT := f524880
+REFERENCE_DIR    := $(BUILD)/release_1_2
+REFERENCE_LEF    := $(REFERENCE_DIR)/wre_top.lef
 
-signoff: gds views eco-gds eco-views
+$(REFERENCE_LEF):
+	rm -rf $(REFERENCE_DIR) && mkdir -p $(REFERENCE_DIR)
+	git clone -q . $(REFERENCE_DIR)/source
+	cd $(REFERENCE_DIR)/source && git checkout -q $(REFERENCE_COMMIT) && git log -1 --format='%h %s' \
+	  && MAKEFLAGS= MAKELEVEL= make --no-print-directory build/eco/pnr/views/wre_top.lef THREADS=$(THREADS) \
+	     > ../build.log 2>&1 \
+	  || { tail -n 30 $(REFERENCE_DIR)/build.log; exit 1; }
+	cp $(REFERENCE_DIR)/source/build/eco/pnr/views/wre_top.lef $@
+
+compare-lef: $(PNR_VIEWS)/wre_top.lef $(REFERENCE_LEF)
+	$(PYTHON) scripts/compare_lef.py $(REFERENCE_LEF) $(PNR_VIEWS)/wre_top.lef
+
+compare-lef-bad: $(PNR_VIEWS)/wre_top.lef $(REFERENCE_LEF)
+	@awk '!moved && /^ *RECT/ { $$2 = sprintf("%.3f", $$2 + 0.005); moved = 1 } { print }' \
+	  $(PNR_VIEWS)/wre_top.lef > $(PNR_RESULTS)/wre_top_bad.lef
+	@$(PYTHON) scripts/compare_lef.py $(REFERENCE_LEF) $(PNR_RESULTS)/wre_top_bad.lef; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "LEF comparison failed on a moved pin shape, as it must"; \
+	  else echo "ERROR: LEF comparison ended with $$status on a moved pin shape"; exit 1; fi
+
+# The command's verdict comes first; the own scripts run whatever it says,
+# the scan and four-state runs on the routed netlist.
+OWN_CHECKS := check-floorplan clock-report clock-report-bad scan-shift scan-shift-bad \
+              xcheck xcheck-netlist xcheck-bad macro-enable-bad equiv-routed check-views check-views-bad \
+              compare-lef compare-lef-bad
+
+signoff: gds views
 	@mkdir -p $(BUILD)/signoff
 	@passed=0; failed=0; \
-	for config in $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(ECO_SIGNOFF_CONFIG):$(ECO_SIGNOFF_OUT); do \
-	  echo "=== sign-off command on $${config%%:*}"; \
-	  if signoff run $${config%%:*} -j $(THREADS) $(SIGNOFF_ARGS) --out $${config#*:}; \
-	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== sign-off command on $${config%%:*} FAILED"; fi; \
-	done; \
-	for step in $(ECO_OWN_CHECKS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
-
-# The release's own scripts on release 1.1 alone
-signoff-release-own:
-	@passed=0; failed=0; \
+	echo "=== sign-off command on $(SIGNOFF_CONFIG)"; \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== sign-off command FAILED"; fi; \
 	for step in $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(ROUTED_NETLIST); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "release own scripts: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # The kit's extra DRC rules
@@ -175,5 +180,5 @@ antenna-strict-bad: gds
 	then cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check failed on its markers, as it must"; \
 	else cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check failed for another reason than markers"; exit 1; fi
 
-.PHONY: signoff-function eco-signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff signoff-release-own \
+.PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff compare-lef compare-lef-bad \
         drc-extra antenna-strict antenna-strict-bad

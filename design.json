@@ -44,7 +44,9 @@
       "+test=stop_restart +seed=2",
       "+test=stop_restart +seed=3",
       "+test=resets",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=trig_lost",
+      "+test=trig_lost +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -391,12 +391,8 @@ through a two-flop synchronizer on ``clk_fab``,
 A_ARMED. Like the other synchronized status bits it reads 0 while the
 channel's sequencer is not ready. The outcome of a STATUS read that meets a
 change of the flag, a stop or a reset is given in the interface description
-(Herne-WRE interface, section 5).
-
-The flag is part of the design from release 1.2. It is added as an ECO on
-the routed layout of release 1.1, so rtl/ and tb/ stay as released, and the
-change is a patch in eco/trigger_lost/ that the build applies to a copy of
-the sources. The ECO run is recorded in the run table (runs/README.rst).
+(Herne-WRE interface, section 5). The flags were first delivered in
+release 1.2.
 
 Fabric access
 =============
@@ -1031,9 +1027,7 @@ cycle only.
 
 The lost-trigger flag of each channel is a scan flop on one of its
 channel's chains. Its two synchronizer flops are scan flops on a ``clk_fab``
-chain, the first stage followed directly by the second. In release 1.2 the
-flag of channel A is on chain 0 and that of channel B on chain 4, and the
-synchronizers of channels A and B are on chains 9 and 8.
+chain, the first stage followed directly by the second.
 
 The scan shift simulation drives alternating patterns through every chain of
 the netlist and compares what comes out.
@@ -1348,10 +1342,6 @@ with each run's record.
    * - ``TAPS`` chosen, cell counts per unit, placed cell count
      - run
      - trial synthesis and placement (runs/taps_trial.rst)
-   * - Cells added and nets routed again by the lost-trigger ECO, chains of
-       its flops
-     - run
-     - ECO run of release 1.2 (sections 5.1 and 11, run table)
    * - Slack, skew, insertion delay, IR drop, chain lengths
      - run
      - sign-off and the project's own scripts

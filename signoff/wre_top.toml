@@ -138,6 +138,11 @@ from   = ["u_chan_a.u_regs.cmd_ack_toggle", "u_chan_a.u_regs.status_playing", "u
 reason = "Acknowledge toggles and channel status levels, each into a two-flop synchronizer on the fabric clock."
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_chan_a.u_trigger.trig_lost", "u_chan_b.u_trigger.trig_lost"]
+reason = "The sticky trigger-lost flag of each channel is a level that changes at most once between two clears (an accepted ARM or the channel reset), into a two-flop synchronizer on the fabric clock that STATUS reads."
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_chan_a.u_trigger.cal_held*", "u_chan_a.u_trigger.coef_held*", "u_chan_a.u_trigger.coef_last",
           "u_chan_b.u_trigger.cal_held*", "u_chan_b.u_trigger.coef_held*", "u_chan_b.u_trigger.coef_last"]
