@@ -117,7 +117,7 @@ compare-lef-bad: $(PNR_VIEWS)/wre_top.lef $(REFERENCE_LEF)
 
 # The command's verdict comes first; the own scripts run whatever it says,
 # the scan and four-state runs on the routed netlist.
-OWN_CHECKS := check-floorplan clock-report clock-report-bad scan-shift scan-shift-bad \
+OWN_CHECKS := check-floorplan check-routed clock-report clock-report-bad scan-shift scan-shift-bad \
               xcheck xcheck-netlist xcheck-bad macro-enable-bad equiv-routed check-views check-views-bad \
               compare-lef compare-lef-bad
 

@@ -14,6 +14,16 @@ set_propagated_clock [all_clocks]
 # Fill
 # ----------------------------------------------------------------------------
 # The gaps are filled before routing, so the router sees the final rows.
+# The blockages that kept other cells out of the spare clusters go first,
+# so that fill closes the gaps between the spares too.
+set cluster_blockages 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getInstance] eq "NULL"} {
+    odb::dbBlockage_destroy $blockage
+    incr cluster_blockages
+  }
+}
+puts "fill: $cluster_blockages spare cluster blockages removed"
 filler_placement $fill_cells
 check_placement -verbose
 check_supply_pins

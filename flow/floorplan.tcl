@@ -11,7 +11,7 @@ proc note {line} {
 }
 
 # ----------------------------------------------------------------------------
-# Outline from the netlist's area
+# Outline
 # ----------------------------------------------------------------------------
 set cell_area  0.0
 set macro_area 0.0
@@ -34,13 +34,17 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-set core_area   [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set row_count   [expr {int(round(sqrt($core_area / $floorplan_aspect) / $row_height))}]
+# The chip holds the outline, so the core follows from the die and the
+# netlist must fit it within the utilization window.
+lassign $floorplan_die die_width die_height
+set row_count   [expr {int(round(($die_height - 2 * $floorplan_margin) / $row_height))}]
 set core_height [expr {$row_count * $row_height}]
-set site_count  [expr {int(round($core_area / $core_height / $site_width))}]
+set site_count  [expr {int(round(($die_width - 2 * $floorplan_margin) / $site_width))}]
 set core_width  [expr {$site_count * $site_width}]
-set die_width   [expr {$core_width  + 2 * $floorplan_margin}]
-set die_height  [expr {$core_height + 2 * $floorplan_margin}]
+if {abs($core_height + 2 * $floorplan_margin - $die_height) > 1e-6 ||
+    abs($core_width + 2 * $floorplan_margin - $die_width) > 1e-6} {
+  fail "die $die_width x $die_height um is not a whole number of rows and sites inside the margin"
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -54,8 +58,13 @@ if {$die_width * $die_height > $floorplan_die_area_max} {
   fail [format "die area %.0f um2 over the %.0f um2 allowed" \
     [expr {$die_width * $die_height}] $floorplan_die_area_max]
 }
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 note [format "cells %.0f um2, macros %.0f um2, utilization %.1f %%" \
-  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $cell_area $macro_area [expr {100.0 * $utilization}]]
+if {abs($utilization - $floorplan_utilization) > $floorplan_utilization_window} {
+  fail [format "utilization %.1f %% outside %.1f %% +- %.1f points" [expr {100.0 * $utilization}] \
+    [expr {100.0 * $floorplan_utilization}] [expr {100.0 * $floorplan_utilization_window}]]
+}
 
 # ----------------------------------------------------------------------------
 # Tracks

@@ -57,7 +57,8 @@ $(eval $(call pnr_step,1_floorplan,flow/floorplan.tcl,,$(PNR_RESULTS)/1_floorpla
 $(eval $(call pnr_step,2_scan_swap,flow/scan_swap.tcl,1_floorplan,$(PNR_RESULTS)/2_scan_swap.odb))
 $(eval $(call pnr_step,3_pdn,flow/pdn.tcl,2_scan_swap,$(PNR_RESULTS)/3_pdn.odb))
 $(eval $(call pnr_step,4_gplace,flow/global_place.tcl,3_pdn,$(PNR_RESULTS)/4_gplace.odb))
-$(eval $(call pnr_step,5_scan_stitch,flow/scan_stitch.tcl,4_gplace,$(PNR_RESULTS)/5_scan_stitch.odb,$(PNR_SDC_FUNC)))
+$(eval $(call pnr_step,4_1_spares,flow/spares.tcl,4_gplace,$(PNR_RESULTS)/4_1_spares.odb))
+$(eval $(call pnr_step,5_scan_stitch,flow/scan_stitch.tcl,4_1_spares,$(PNR_RESULTS)/5_scan_stitch.odb,$(PNR_SDC_FUNC)))
 $(eval $(call pnr_step,6_place,flow/place.tcl,5_scan_stitch,$(PNR_RESULTS)/6_place.odb,$(PNR_SDC_FUNC)))
 $(eval $(call pnr_step,7_cts,flow/cts.tcl,6_place,$(PNR_RESULTS)/7_cts.odb,flow/clocks.tcl $(PNR_HOOKS) $(PNR_SDC_FUNC)))
 $(eval $(call pnr_step,7_1_shift_hold,flow/shift_hold.tcl,7_cts,$(PNR_RESULTS)/7_1_shift_hold.odb,flow/clocks.tcl $(PNR_HOOKS) $(PNR_SDC_SHIFT)))
@@ -201,6 +202,11 @@ $(PNR_RESULTS)/reports/check_floorplan_bad.rpt: scripts/check_floorplan.tcl scri
 	@cat $@.faults; grep '^FAIL' $@.new; mv $@.new $@
 	@echo "floorplan check failed on the spoiled placement at every fault"
 
+# The spare cells and the outline again on the routed layout
+$(PNR_RESULTS)/reports/check_routed.rpt: scripts/check_floorplan.tcl $(PNR_COMMON) $(PNR_ROUTED)
+	@set -o pipefail; \
+	  CHECK_DEF=$(PNR_FINAL).def CHECK_STAGE=routed $(PNR_CHECK) 2>&1 | tee $@.new && mv $@.new $@
+
 # The views are held to the routed layout and the project constraints. The
 # check must also fail on a copy of the views spoiled in each of its parts.
 PNR_VIEW_CHECK = $(PYTHON) scripts/check_views.py --views $(PNR_VIEWS) --def $(PNR_FINAL).def \
@@ -224,15 +230,24 @@ $(PNR_RESULTS)/wre_top.png: scripts/layout_picture.tcl $(PNR_ROUTED)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_FINAL).def PICTURE_PNG=$@ \
 	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(PNR_RESULTS)/logs/picture.log 2>&1
 
+# Spare clusters highlighted over the routed layout; doc/spare_cells.png is a
+# copy of it. Highlighting needs the viewer's window, drawn off screen.
+$(PNR_RESULTS)/spare_cells.png: scripts/spare_picture.tcl $(PNR_ROUTED)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_FINAL).def PICTURE_PNG=$@ PICTURE_PATTERN='$(SPARE_PATTERN)' \
+	  $(OPENROAD) -gui -no_init scripts/spare_picture.tcl > $(PNR_RESULTS)/logs/spare_picture.log 2>&1
+
+SPARE_PATTERN := spare_*
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: floorplan pdn gplace stitch place cts grt route eco gds check-floorplan picture views \
+.PHONY: floorplan pdn gplace spares stitch place cts grt route eco gds check-floorplan check-routed picture spare-picture views \
         check-views check-views-bad FORCE
 
 floorplan: $(PNR_RESULTS)/1_floorplan.odb
 pdn: $(PNR_RESULTS)/3_pdn.odb
 gplace: $(PNR_RESULTS)/4_gplace.odb
+spares: $(PNR_RESULTS)/4_1_spares.odb
 stitch: $(foreach mode,$(PNR_MODES),$(PNR_RESULTS)/reports/5_scan_stitch.$(mode).timing.rpt)
 place: $(foreach mode,$(PNR_MODES),$(PNR_RESULTS)/reports/6_place.$(mode).timing.rpt)
 cts: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/7_cts.$(report).rpt)
@@ -241,7 +256,9 @@ route: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/9_
 eco: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/10_eco_func.$(report).rpt)
 gds: $(PNR_FINAL).gds
 check-floorplan: $(PNR_RESULTS)/reports/check_floorplan.rpt $(PNR_RESULTS)/reports/check_floorplan_bad.rpt
+check-routed: $(PNR_RESULTS)/reports/check_routed.rpt
 picture: $(PNR_RESULTS)/wre_top.png
+spare-picture: $(PNR_RESULTS)/spare_cells.png
 
 views: $(PNR_VIEW_FILES)
 	@ls -l $(PNR_VIEW_FILES)

@@ -43,12 +43,20 @@ foreach entry $scan_domains {
   }
 }
 
+# Spare flops have no clock and join no chain.
 set orphans {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $domain_of $inst]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [dict exists $domain_of $inst]} {
+    continue
+  }
+  if {[string match $spare_name_pattern [$inst getName]]} {
+    incr spare_flops
+  } else {
     lappend orphans [clean_name $inst]
   }
 }
+puts "scan: $spare_flops spare flops left out of the chains"
 if {[llength $orphans] > 0} {
   fail "[llength $orphans] scan flops in no scan domain, first [lrange $orphans 0 9]"
 }

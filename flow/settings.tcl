@@ -17,9 +17,14 @@ set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_df
 # Floorplan
 # ----------------------------------------------------------------------------
 set floorplan_site        CoreSite
-set floorplan_utilization 0.639
-set floorplan_aspect      1.465
 set floorplan_margin      30.24
+
+# The outline is the chip's since release 1.1, with the pins of release 1.2.
+# The netlist's cells and macros must fill its core to the utilization that
+# the area recovery chose, within the window.
+set floorplan_die         {1740.00 1205.82}
+set floorplan_utilization 0.639
+set floorplan_utilization_window 0.01
 
 # The chip floorplan holds the block to this die area. The outline follows
 # the netlist's area, so a larger netlist stops the floorplan here.
@@ -169,6 +174,39 @@ set place_wns_target {
   clk_b   -0.4
   clk_fab -1.0
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each cluster holds a whole change of the size of release 1.2's, and every
+# logic cell of a region lies within the reach of a cluster of that region.
+# The gates are those that release 1.2's fifteen map onto, and every input
+# is tied low, so a spare flop is held in reset with no clock.
+#   kind     cell                count
+set spare_cluster {
+  flop       sg13g2_sdfrbpq_1    6
+  nand2      sg13g2_nand2_1      2
+  nor2       sg13g2_nor2_1       4
+  nand4      sg13g2_nand4_1      2
+  nor4       sg13g2_nor4_1       2
+  and4       sg13g2_and4_1       1
+  or2        sg13g2_or2_1        2
+  mux2       sg13g2_mux2_1       2
+  inv        sg13g2_inv_1        6
+  buf        sg13g2_buf_2        2
+  clkbuf     sg13g2_buf_4        3
+}
+set spare_tie             sg13g2_tielo
+set spare_tie_pin         L_LO
+set spare_tie_fanout      8
+set spare_name_pattern    {spare_*}
+set spare_reach           200.0
+set spare_sample_step     10.0
+set spare_cluster_widths  {40.0 30.0}
+set spare_gap_sites       1
+set spare_blockage_sites  2
+set spare_dac_keepout     20.0
+set spare_sram_keepout    30.0
 
 # ----------------------------------------------------------------------------
 # Clock trees
