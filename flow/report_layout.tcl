@@ -78,12 +78,23 @@ line ""
 # ----------------------------------------------------------------------------
 # Latency is the rising arrival at each register clock pin, midway between
 # early and late. The DAC port registers are clocked apart and counted alone.
+# Spare flops have their clock pins tied, so they are no sinks and are left
+# out by name.
+proc spare_pin {pin_name} {
+  return [string match $::spare_name_pattern [string range $pin_name 0 [string last / $pin_name]-1]]
+}
+
 line "Register clock latency by domain, ns (skew target $cts_skew_target, insertion at most $cts_insertion_max)"
 line [format "%-8s %-5s %6s %7s %7s %7s %7s  %s" clock corner count least mean largest spread verdict]
 set clocks {clk_a clk_b clk_fab}
 foreach clock $clocks {
   foreach corner {slow fast} {
-    set values [dict values [register_latencies $clock $corner]]
+    set values {}
+    dict for {pin arrival} [register_latencies $clock $corner] {
+      if {![spare_pin $pin]} {
+        lappend values $arrival
+      }
+    }
     if {[llength $values] == 0} {
       fail "no register latencies for $clock at $corner"
     }
@@ -96,11 +107,35 @@ foreach clock $clocks {
       $clock $corner [llength $values] $least $mean $largest $spread [verdict $ok]]
   }
 }
+
+# Spare cells on clock nets
+set spare_flops 0
+set spares_clocked {}
+foreach inst [$block getInsts] {
+  if {![string match $spare_name_pattern [clean_name $inst]]} {
+    continue
+  }
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr spare_flops
+  }
+  foreach pin [get_pins -of_objects [get_cells [clean_name $inst]]] {
+    if {[sta::is_clock $pin]} {
+      lappend spares_clocked [get_full_name $pin]
+    }
+  }
+}
+line [format "spare flops: %d by pattern %s left out of the sinks, %s on a clock net  %s" \
+  $spare_flops $spare_name_pattern \
+  [expr {[llength $spares_clocked] ? "[llength $spares_clocked] spare pins ([lrange $spares_clocked 0 2])" : "none"}] \
+  [verdict [expr {[llength $spares_clocked] == 0}]]]
 line ""
 
 set worst 0.0
 set worst_pin ""
 foreach pin [all_registers -clock_pins] {
+  if {[spare_pin [get_full_name $pin]]} {
+    continue
+  }
   set slew [get_property $pin slew_max_rise]
   if {$slew > $worst} {
     set worst $slew
@@ -403,6 +438,11 @@ line [format "utilization: %.1f %% cells and macros over the core, %.1f %% cells
 
 close $report
 puts "layout report: $misses targets missed, see $report_file"
+
+# A spare on a clock net fails every run, not only the strict one
+if {[llength $spares_clocked] > 0} {
+  fail "[llength $spares_clocked] spare cell pins on a clock net"
+}
 
 # As a sign-off script of its own, a missed target fails the run
 if {$misses > 0 && [info exists ::env(PNR_REPORT_STRICT)]} {

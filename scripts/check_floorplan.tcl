@@ -2,8 +2,8 @@
 # check_floorplan.tcl Floorplan and scan targets of a placed DEF
 # ============================================================================
 
-# CHECK_DEF names the DEF, CHECK_STAGE is floorplan or placed. The targets
-# come from the flow's settings. Exit status 1 on any violation.
+# CHECK_DEF names the DEF, CHECK_STAGE is floorplan, placed or routed. The
+# targets come from the flow's settings. Exit status 1 on any violation.
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. flow settings.tcl]
@@ -15,8 +15,8 @@ foreach name {CHECK_DEF CHECK_STAGE FLOW_HOME PDK_ROOT} {
   }
 }
 set check_stage $::env(CHECK_STAGE)
-if {$check_stage ni {floorplan placed}} {
-  puts "FAIL setup: CHECK_STAGE must be floorplan or placed, not $check_stage"
+if {$check_stage ni {floorplan placed routed}} {
+  puts "FAIL setup: CHECK_STAGE must be floorplan, placed or routed, not $check_stage"
   exit 1
 }
 
@@ -71,8 +71,9 @@ set core_height [um [$core dy]]
 figure die_um         [format "%.2f x %.2f" [um [$die dx]] [um [$die dy]]]
 figure core_um        [format "%.2f x %.2f" $core_width $core_height]
 figure core_aspect    [format "%.3f" [expr {$core_width / $core_height}]]
-verdict outline [expr {abs($core_width / $core_height - $floorplan_aspect) < 0.02}] \
-  [format "core width over height %.3f, target %.2f" [expr {$core_width / $core_height}] $floorplan_aspect]
+lassign $floorplan_die die_width die_height
+verdict outline [expr {abs([um [$die dx]] - $die_width) < 1e-6 && abs([um [$die dy]] - $die_height) < 1e-6}] \
+  [format "die %.2f x %.2f um, the chip's outline %.2f x %.2f" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
 figure die_area_um2   [format "%.0f" $die_area]
 verdict die_area [expr {$die_area <= $floorplan_die_area_max}] \
@@ -102,11 +103,15 @@ figure cells          $cell_count
 figure cell_area_um2  [format "%.0f" $cell_area]
 figure macro_area_um2 [format "%.0f" $macro_area]
 figure utilization_pct [format "%.1f" [expr {100 * $utilization}]]
+
+# The routed layout only reports utilization, because the clock trees and
+# timing repair add cells after the placement that the window holds.
 if {$check_stage eq "floorplan"} {
-  verdict utilization [expr {abs($utilization - $floorplan_utilization) <= 0.01}] \
-    [format "%.1f %%, target %.0f %% within 1 point" [expr {100 * $utilization}] [expr {100 * $floorplan_utilization}]]
-} else {
-  verdict utilization [expr {$utilization >= $floorplan_utilization - 0.01 && $utilization <= $place_utilization_max}] \
+  verdict utilization [expr {abs($utilization - $floorplan_utilization) <= $floorplan_utilization_window}] \
+    [format "%.1f %%, target %.1f %% within %.0f point" [expr {100 * $utilization}] [expr {100 * $floorplan_utilization}] \
+      [expr {100 * $floorplan_utilization_window}]]
+} elseif {$check_stage eq "placed"} {
+  verdict utilization [expr {$utilization >= $floorplan_utilization - $floorplan_utilization_window && $utilization <= $place_utilization_max}] \
     [format "%.1f %%, from the floorplan's %.0f %% to at most %.0f %%" [expr {100 * $utilization}] \
       [expr {100 * $floorplan_utilization}] [expr {100 * $place_utilization_max}]]
 }
@@ -186,6 +191,14 @@ foreach inst $macros {
         ![$blockage isSoft]} {
       set covered 1
     }
+  }
+
+  # The hard blockages only steer the placer, so the routed layout is held
+  # to the halos and to the cells inside them.
+  if {$check_stage eq "routed"} {
+    verdict "keep-out [clean_name $inst]" $halo_ok \
+      "halo [expr {$halo_ok ? "at least $macro_halo um" : "missing or short"}]"
+    continue
   }
   verdict "keep-out [clean_name $inst]" [expr {$halo_ok && $covered}] \
     [format "halo %s, hard blockage over macro and halo %s" \
@@ -350,7 +363,7 @@ figure supply_layers [lsort [dict keys $supply_layers]]
 figure supply_pin_layers [lsort [dict keys $supply_pin_layers]]
 verdict signal_layers [expr {$signal_layer_top eq "Metal5" && [llength $high] == 0 && $high_wires == 0}] \
   "signal layers up to $signal_layer_top, [llength $high] pins and $high_wires wires above it"
-if {$check_stage eq "placed"} {
+if {$check_stage in {placed routed}} {
   verdict supply_layers [expr {![dict exists $supply_layers TopMetal2] && [dict keys $supply_pin_layers] eq $supply_layer_top}] \
     "grid on [lsort [dict keys $supply_layers]], supply pins on [dict keys $supply_pin_layers]"
 }
@@ -442,11 +455,16 @@ proc scan_successors {net port} {
   return [list $flops $ended]
 }
 
-if {$check_stage eq "placed"} {
+if {$check_stage in {placed routed}} {
   set scan_flops {}
   set plain_flops {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+
+    # Spare flops are tied off and join no chain, which the spare checks hold
+    if {[string match $spare_name_pattern [clean_name $inst]]} {
+      continue
+    }
     if {[string match sg13g2_sdf* $master]} {
       dict set scan_flops $inst 1
     } elseif {[string match sg13g2_df* $master]} {
@@ -570,6 +588,463 @@ if {$check_stage eq "placed"} {
   figure scan_enable_widest_fanout $widest
   verdict scan_enable [expr {[llength $stray] == 0 && $direct == 0 && $widest <= $scan_enable_fanout}] \
     "[llength $stray] SE pins not driven from $scan_enable_port, $direct on the port's own net, [dict size $tree_nets] tree nets of fanout up to $widest (limit $scan_enable_fanout)"
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Regions as in the first placement: the fabric column at the west edge, and
+# each channel's half of the core east of it, split at the centre line.
+if {$check_stage in {placed routed}} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set row_count  [expr {[$core dy] / $row_height}]
+  set centre_y   [expr {[$core yMin] + ($row_count / 2) * $row_height}]
+  set fabric_x1  [expr {[$core xMin] + int(round($place_fabric_width * $dbu))}]
+
+  #   region  box
+  set spare_regions [dict create \
+    f [list [$core xMin] [$core yMin] $fabric_x1   [$core yMax]] \
+    a [list $fabric_x1   $centre_y    [$core xMax] [$core yMax]] \
+    b [list $fabric_x1   [$core yMin] [$core xMax] $centre_y]]
+
+  proc region_of {x y} {
+    if {$x < $::fabric_x1} {
+      return f
+    }
+    return [expr {$y >= $::centre_y ? "a" : "b"}]
+  }
+
+  proc centre_of {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+
+  # Cluster contents, with enough tie cells for every input
+  set kind_cells  [dict create]
+  set kind_counts [dict create]
+  set spare_input_count 0
+  foreach {kind cell count} $spare_cluster {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      puts "FAIL setup: spare cell $cell not in the libraries"
+      exit 1
+    }
+    dict set kind_cells  $kind $cell
+    dict set kind_counts $kind $count
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+        incr spare_input_count $count
+      }
+    }
+  }
+  dict set kind_cells  tie $spare_tie
+  dict set kind_counts tie [expr {($spare_input_count + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  set tie_masters {sg13g2_tielo sg13g2_tiehi}
+
+  # Names of the form spare_<region>_<NN>_<kind>_<n>
+  set spare_prefix [string trimright $spare_name_pattern *]
+  set name_format "^[string map {. \\.} $spare_prefix]([join [dict keys $spare_regions] |])_(\\d\\d)_(\[a-z0-9\]+)_(\\d+)\$"
+  set spare_of  [dict create]
+  set clusters  [dict create]
+  set bad_names {}
+  set found 0
+  foreach inst [$block getInsts] {
+    set name [clean_name $inst]
+    if {![string match $spare_name_pattern $name]} {
+      continue
+    }
+    incr found
+    if {![regexp $name_format $name -> region number kind index] || $number eq "00" ||
+        ![dict exists $kind_cells $kind]} {
+      lappend bad_names $name
+      continue
+    }
+    if {[[$inst getMaster] getName] ne [dict get $kind_cells $kind]} {
+      lappend bad_names "$name is a [[$inst getMaster] getName]"
+      continue
+    }
+    set cluster ${region}_$number
+    dict set spare_of $inst [list $cluster $kind]
+    dict lappend clusters $cluster $inst
+  }
+  figure spare_cells $found
+  verdict spare_names [expr {[llength $bad_names] == 0}] \
+    [expr {[llength $bad_names] ? "[llength $bad_names] names out of the pattern, first [lrange $bad_names 0 4]" \
+           : "$found cells named ${spare_prefix}<region>_<NN>_<kind>_<n>"}]
+
+  # Table of kinds by cluster
+  set kinds [dict keys $kind_counts]
+  figure spare_cluster_kinds [join [lmap kind $kinds {format %7s $kind}] ""]
+  set ordered {}
+  set cluster_counts [dict create]
+  foreach region [dict keys $spare_regions] {
+    lappend ordered {*}[lsort [lsearch -all -inline -glob [dict keys $clusters] ${region}_*]]
+  }
+  foreach cluster $ordered {
+    set counts [dict create]
+    foreach inst [dict get $clusters $cluster] {
+      dict incr counts [lindex [dict get $spare_of $inst] 1]
+    }
+    dict set cluster_counts $cluster $counts
+    figure "spare_$cluster" [join [lmap kind $kinds {
+      format %7d [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    }] ""]
+  }
+  figure spare_cluster_expected [join [lmap kind $kinds {format %7d [dict get $kind_counts $kind]}] ""]
+
+  # Clusters numbered 01..N in every region, each with the whole mix
+  set faults {}
+  set summary {}
+  dict for {region box} $spare_regions {
+    set numbers [lsort -integer [lmap cluster [dict keys $clusters] {
+      if {![string match ${region}_* $cluster]} {
+        continue
+      }
+      scan [string range $cluster 2 end] %d
+    }]]
+    set last [expr {[llength $numbers] ? [lindex $numbers end] : 0}]
+    if {$last == 0} {
+      lappend faults "region $region has no cluster"
+    }
+    for {set number 1} {$number <= $last} {incr number} {
+      if {$number ni $numbers} {
+        lappend faults [format "cluster %s_%02d missing" $region $number]
+      }
+    }
+    lappend summary "$region [llength $numbers]"
+  }
+  dict for {cluster counts} $cluster_counts {
+    foreach kind $kinds {
+      set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      if {$count != [dict get $kind_counts $kind]} {
+        lappend faults "cluster $cluster has $count $kind, expected [dict get $kind_counts $kind]"
+      }
+    }
+  }
+  figure spare_clusters_by_region [join $summary ", "]
+  verdict spare_clusters [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] \
+           : "[dict size $clusters] clusters ([join $summary {, }]), each [join [lmap kind $kinds {format {%d %s} [dict get $kind_counts $kind] $kind}] {, }]"}]
+
+  # Location against the region in the name
+  set strays {}
+  foreach inst [dict keys $spare_of] {
+    lassign [centre_of [$inst getBBox]] x y
+    set region [string index [lindex [dict get $spare_of $inst] 0] 0]
+    lassign [dict get $spare_regions $region] x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      lappend strays [format "%s at %.2f %.2f" [clean_name $inst] [um $x] [um $y]]
+    }
+  }
+  verdict spare_regions [expr {[llength $strays] == 0}] \
+    [expr {[llength $strays] ? "[llength $strays] spares outside their region, first [join [lrange $strays 0 2] {; }]" \
+           : [format "every spare in its region, centre line at %.2f um, fabric column to %.2f um" \
+               [um $centre_y] [um $fabric_x1]]}]
+
+  # The spare tie cell of the net's only driver, or nothing
+  proc spare_tie_of {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    set tie [lindex $drivers 0]
+    if {[llength $drivers] != 1 || ![dict exists $::spare_of $tie] ||
+        [[$tie getMaster] getName] ni $::tie_masters} {
+      return ""
+    }
+    return $tie
+  }
+
+  proc cluster_of {inst} {
+    return [lindex [dict get $::spare_of $inst] 0]
+  }
+
+  proc signal_iterms {inst direction} {
+    set iterms {}
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq $direction} {
+        lappend iterms $iterm
+      }
+    }
+    return $iterms
+  }
+
+  proc pin_name {iterm} {
+    return "[clean_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+  }
+
+  # A spare flop's scan input stays on its own tie net and its output joins
+  # nothing
+  set chained {}
+  set spare_flops 0
+  foreach inst [dict keys $spare_of] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr spare_flops
+    set tie [spare_tie_of [[$inst findITerm SCD] getNet]]
+    if {$tie eq "" || [cluster_of $tie] ne [cluster_of $inst]} {
+      lappend chained "[clean_name $inst]/SCD off its tie net"
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      lappend chained "[clean_name $inst]/Q on [clean_name $net]"
+    }
+  }
+  figure spare_flops $spare_flops
+  verdict spare_chains [expr {[llength $chained] == 0}] \
+    [expr {[llength $chained] ? "[llength $chained] spare flops on a chain, first [join [lrange $chained 0 2] {; }]" \
+           : "$spare_flops spare flops, none on a scan chain"}]
+
+  # Every output open, but for tie cells driving inputs of their own cluster
+  set loaded {}
+  set outputs 0
+  foreach inst [dict keys $spare_of] {
+    set tie [expr {[[$inst getMaster] getName] in $tie_masters}]
+    foreach iterm [signal_iterms $inst OUTPUT] {
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} {
+          continue
+        }
+        set load [$other getInst]
+        if {!$tie || ![dict exists $spare_of $load] || [cluster_of $load] ne [cluster_of $inst] ||
+            ![$other isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        lappend loaded "[pin_name $iterm] drives $loads loads on [clean_name $net]"
+      }
+    }
+  }
+  verdict spare_outputs [expr {[llength $loaded] == 0}] \
+    [expr {[llength $loaded] ? "[llength $loaded] spare outputs with loads, first [join [lrange $loaded 0 2] {; }]" \
+           : "$outputs spare outputs, open or tying spares of their own cluster"}]
+
+  # Inputs on a tie net of the own cluster, within the fanout limit
+  set untied {}
+  set inputs 0
+  foreach inst [dict keys $spare_of] {
+    if {[[$inst getMaster] getName] in $tie_masters} {
+      set net [[lindex [signal_iterms $inst OUTPUT] 0] getNet]
+      if {$net ne "NULL"} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+          incr loads [$iterm isInputSignal]
+        }
+        if {$loads > $spare_tie_fanout} {
+          lappend untied "[clean_name $net] carries $loads loads"
+        }
+      }
+      continue
+    }
+    foreach iterm [signal_iterms $inst INPUT] {
+      incr inputs
+      set net [$iterm getNet]
+      set tie [spare_tie_of $net]
+      if {$net eq "NULL"} {
+        lappend untied "[pin_name $iterm] unconnected"
+      } elseif {$tie eq ""} {
+        lappend untied "[pin_name $iterm] on [clean_name $net], not driven by a spare tie cell"
+      } elseif {[cluster_of $tie] ne [cluster_of $inst]} {
+        lappend untied "[pin_name $iterm] tied from cluster [cluster_of $tie]"
+      }
+    }
+  }
+  verdict spare_inputs [expr {[llength $untied] == 0}] \
+    [expr {[llength $untied] ? "[llength $untied] faults, first [join [lrange $untied 0 2] {; }]" \
+           : "$inputs spare inputs on tie nets of their own cluster, at most $spare_tie_fanout on each"}]
+
+  # Clock nets reached from the clock ports through buffers, inverters and
+  # clock gates, and every net at the clock pin of a register that is no spare
+  set clock_nets {}
+  set queue {}
+  foreach entry $scan_domains {
+    set bterm [$block findBTerm [lindex $entry 0]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $clock_nets $net]} {
+      continue
+    }
+    dict set clock_nets $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $spare_of $inst]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        set output [lindex [signal_iterms $inst OUTPUT] 0]
+      } elseif {$pin eq "CLK" && [$inst findITerm GCLK] ne "NULL"} {
+        set output [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $spare_of $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set clock_nets [$iterm getNet] 1
+    }
+  }
+  set clocked {}
+  foreach inst [dict keys $spare_of] {
+    foreach iterm [concat [signal_iterms $inst INPUT] [signal_iterms $inst OUTPUT]] {
+      if {[$iterm getNet] ne "NULL" && [dict exists $clock_nets [$iterm getNet]]} {
+        lappend clocked "[pin_name $iterm] on [clean_name [$iterm getNet]]"
+      }
+    }
+  }
+  figure clock_nets [dict size $clock_nets]
+  verdict spare_clocks [expr {[llength $clocked] == 0}] \
+    [expr {[llength $clocked] ? "[llength $clocked] spare pins on clock nets, first [join [lrange $clocked 0 2] {; }]" \
+           : "no spare pin on any of [dict size $clock_nets] clock nets"}]
+
+  # Placement status
+  set loose {}
+  foreach inst [dict keys $spare_of] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend loose "[clean_name $inst] [$inst getPlacementStatus]"
+    }
+  }
+  verdict spare_fixed [expr {[llength $loose] == 0}] \
+    [expr {[llength $loose] ? "[llength $loose] spares not fixed, first [join [lrange $loose 0 2] {; }]" \
+           : "every spare fixed"}]
+
+  # Keep-outs around the DAC port registers with their clock and data pins, and around
+  # each SRAM's read data pins
+  set faults {}
+  set spare_keepouts {}
+  foreach entry $port_branches {
+    lassign $entry clock pattern
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [clean_name $inst]]} {
+        lappend boxes [$inst getBBox]
+      }
+    }
+    set pin [$block findBTerm $clock]
+    if {[llength $boxes] == 0 || $pin eq "NULL"} {
+      lappend faults "DAC port registers $pattern or clock pin $clock not found"
+      continue
+    }
+    lappend boxes [$pin getBBox]
+    foreach bterm [$block getBTerms] {
+      if {[string match [dict get $spare_dac_ports $clock] [$bterm getName]]} {
+        lappend boxes [$bterm getBBox]
+      }
+    }
+    lappend spare_keepouts [list "dac_$clock" $boxes [expr {int(round($spare_dac_keepout * $dbu))}]]
+  }
+  foreach inst $macros {
+    set boxes {}
+    foreach iterm [$inst getITerms] {
+      if {[string match *_DOUT* [[$iterm getMTerm] getName]]} {
+        lappend boxes [$iterm getBBox]
+      }
+    }
+    if {[llength $boxes] == 0} {
+      lappend faults "[clean_name $inst] has no read data pins"
+      continue
+    }
+    set unit [join [lrange [split [clean_name $inst] .] 0 1] .]
+    lappend spare_keepouts [list "dout_$unit" $boxes [expr {int(round($spare_sram_keepout * $dbu))}]]
+  }
+  set keepout_boxes {}
+  foreach entry $spare_keepouts {
+    lassign $entry name boxes margin
+    set box [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \
+                  [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}] \
+                  [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}] \
+                  [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]]
+    figure "spare_keepout_$name" [join [lmap value $box {format %.2f [um $value]}] " "]
+    lappend keepout_boxes $box
+  }
+
+  # Cluster centres by region
+  set centres [dict create f {} a {} b {}]
+  dict for {cluster members} $clusters {
+    set x0 [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] yMax}]]
+    dict lappend centres [string index $cluster 0] [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+
+  # Every logic cell within reach of a cluster of its region
+  set reach [expr {$spare_reach * $dbu}]
+  set logic 0
+  set exempt 0
+  set beyond {}
+  set worst 0.0
+  set worst_cell ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $spare_of $inst] || [$master isBlock] || ![$inst isPlaced] ||
+        [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} ||
+        [$master getName] eq $antenna_diode} {
+      continue
+    }
+    incr logic
+    lassign [centre_of [$inst getBBox]] x y
+    set inside 0
+    foreach box $keepout_boxes {
+      lassign $box kx0 ky0 kx1 ky1
+      if {$x >= $kx0 && $x <= $kx1 && $y >= $ky0 && $y <= $ky1} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      incr exempt
+      continue
+    }
+    set region [region_of $x $y]
+    set nearest Inf
+    foreach centre [dict get $centres $region] {
+      set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell "[clean_name $inst] in region $region"
+    }
+    if {$nearest > $reach} {
+      lappend beyond [format "%s (%s) %s" [clean_name $inst] $region \
+        [expr {$nearest eq "Inf" ? "no cluster" : [format "%.1f um" [um $nearest]]}]]
+    }
+  }
+  set worst_text [expr {$worst eq "Inf" ? "no cluster" : [format "%.1f um" [um $worst]]}]
+  figure spare_logic_cells $logic
+  figure spare_keepout_cells $exempt
+  figure spare_reach_worst "$worst_text, $worst_cell"
+  if {[llength $beyond] > 0} {
+    lappend faults "[llength $beyond] logic cells beyond $spare_reach um, first [join [lrange $beyond 0 2] {; }]"
+  }
+  verdict spare_reach [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join $faults "; "] \
+           : "$logic logic cells, worst $worst_text from a cluster of its region (limit $spare_reach um), $exempt cells in keep-outs exempted"}]
 }
 
 # ----------------------------------------------------------------------------

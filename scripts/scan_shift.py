@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import json
 import os
 import random
@@ -15,6 +16,7 @@ import gate_netlist  # noqa: E402
 
 BENCH_TOP = "scan_shift_tb"
 PERIOD_NS = 40
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
 
 # Exit codes of both steps
 PASS = 0
@@ -41,6 +43,17 @@ def kind_of(cell):
 
 def clean(name):
     return name[1:] if name.startswith("\\") else name
+
+
+def spare_pattern_setting():
+    try:
+        with open(SETTINGS) as handle:
+            match = re.search(r"^set spare_name_pattern\s+\{?([^}\s]+)\}?", handle.read(), re.M)
+    except OSError as error:
+        fail_run(str(error))
+    if not match:
+        fail_run(f"spare_name_pattern not in {SETTINGS}")
+    return match.group(1)
 
 
 # ============================================================================
@@ -131,11 +144,20 @@ class Tracer:
         return root if root is not None else f"none ({start})"
 
 
-def trace_chains(netlist, drivers, report, scan_in, scan_out, scan_enable):
-    """Chains from each scan output back to its scan input, with the structural findings."""
+def trace_chains(netlist, drivers, report, scan_in, scan_out, scan_enable, spare_pattern):
+    """Chains from each scan output back to its scan input, with the structural findings.
+    Spare flops are tied off, so they are kept apart and must stay off every chain."""
     tracer = Tracer(netlist, drivers)
     findings = []
-    flops = {name: inst for name, inst in netlist.instances.items() if kind_of(inst.cell) == "scan_flop"}
+    flops = {}
+    spares = {}
+    for name, inst in netlist.instances.items():
+        if kind_of(inst.cell) == "scan_flop":
+            if fnmatch.fnmatchcase(clean(name), spare_pattern):
+                spares[name] = inst
+            else:
+                flops[name] = inst
+    spares_on_chains = {}
     owner = {}
     chains = {}
 
@@ -152,6 +174,10 @@ def trace_chains(netlist, drivers, report, scan_in, scan_out, scan_enable):
             inverters += inverted
             if driver[0] == "port":
                 start = driver[2]
+                break
+            if driver[0] == "cell" and driver[1] in spares:
+                spares_on_chains[driver[1]] = f"chain {bit}"
+                findings.append(f"chain {bit}: {net} comes from spare flop {clean(driver[1])}")
                 break
             if driver[0] != "cell" or driver[1] not in flops:
                 findings.append(f"chain {bit}: {net} comes from {driver}, not a scan flop or {scan_in}")
@@ -193,7 +219,23 @@ def trace_chains(netlist, drivers, report, scan_in, scan_out, scan_enable):
         if driver[0] != "port" or driver[2] != scan_enable or inverted:
             findings.append(f"{clean(name)}: scan enable from {driver}{' inverted' if inverted else ''}")
             break
-    return chains, findings, flops
+
+    # A spare flop joins a chain when its scan input comes from a scan port or
+    # a scan flop, or when its output feeds a scan flop's scan input
+    for name, instance in spares.items():
+        scan_input = instance.pins.get("SCD", ["1'bz"])[0]
+        driver, _, _ = tracer.source(scan_input)
+        if driver[0] == "port":
+            spares_on_chains.setdefault(name, f"scan input from port {driver[2]}")
+        elif driver[0] == "cell" and (driver[1] in flops or driver[1] in spares):
+            spares_on_chains.setdefault(name, f"scan input from {clean(driver[1])}/{driver[2]}")
+    for name, instance in flops.items():
+        driver, _, _ = tracer.source(instance.pins["SCD"][0] if instance.pins.get("SCD") else "1'bz")
+        if driver[0] == "cell" and driver[1] in spares:
+            spares_on_chains.setdefault(driver[1], f"feeds the scan input of {clean(name)}")
+    for name, where in sorted(spares_on_chains.items()):
+        findings.append(f"spare flop {clean(name)} on a chain: {where}")
+    return chains, findings, flops, spares, spares_on_chains
 
 
 # ============================================================================
@@ -405,8 +447,9 @@ def prepare(options):
         if port not in netlist.directions:
             fail_run(f"port {port} not in the netlist")
 
-    chains, findings, flops = trace_chains(netlist, drivers, report, options.scan_in,
-                                           options.scan_out, options.scan_enable)
+    spare_pattern = options.spare_pattern or spare_pattern_setting()
+    chains, findings, flops, spares, spares_on_chains = trace_chains(
+        netlist, drivers, report, options.scan_in, options.scan_out, options.scan_enable, spare_pattern)
 
     # Sequencer reset registers decide which domain shifts while the others hold
     marks = []
@@ -434,6 +477,8 @@ def prepare(options):
     summary.append("")
     summary.append(f"scan flops in the netlist  {len(flops)}")
     summary.append(f"scan flops on chains       {sum(c['traced'] for c in chains.values())}")
+    summary.append(f"spare flops: {len(spares)} by pattern {spare_pattern}, "
+                   f"{len(spares_on_chains) or 'none'} on a chain")
     for finding in findings:
         summary.append(f"FAIL {finding}")
     with open(os.path.join(options.out, "chains.rpt"), "w") as handle:
@@ -656,6 +701,8 @@ def main():
     step.add_argument("--scan-mode", dest="scan_mode", default="scan_mode")
     step.add_argument("--reset", default="por_n")
     step.add_argument("--reset-register", dest="reset_register", default=r"^u_stop_[ab]\.channel_reset\b")
+    step.add_argument("--spare-pattern", dest="spare_pattern",
+                      help="name pattern of the spare flops, by default the layout settings' spare_name_pattern")
 
     step = commands.add_parser("judge")
     step.add_argument("--out", required=True)
