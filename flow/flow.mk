@@ -233,7 +233,7 @@ $(PNR_RESULTS)/wre_top.png: scripts/layout_picture.tcl $(PNR_ROUTED)
 # Spare clusters highlighted over the routed layout; doc/spare_cells.png is a
 # copy of it. Highlighting needs the viewer's window, drawn off screen.
 $(PNR_RESULTS)/spare_cells.png: scripts/spare_picture.tcl $(PNR_ROUTED)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_FINAL).def PICTURE_PNG=$@ PICTURE_PATTERN='$(SPARE_PATTERN)' \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_FINAL).def PICTURE_PNG=$(abspath $@) PICTURE_PATTERN='$(SPARE_PATTERN)' \
 	  $(OPENROAD) -gui -no_init scripts/spare_picture.tcl > $(PNR_RESULTS)/logs/spare_picture.log 2>&1
 
 SPARE_PATTERN := spare_*

@@ -206,6 +206,11 @@ set spare_cluster_widths  {40.0 30.0}
 set spare_gap_sites       1
 set spare_blockage_sites  2
 set spare_dac_keepout     20.0
+#   clock    DAC data pins
+set spare_dac_ports {
+  clk_a      dac_a_*
+  clk_b      dac_b_*
+}
 set spare_sram_keepout    30.0
 
 # ----------------------------------------------------------------------------

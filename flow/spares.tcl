@@ -43,7 +43,8 @@ set spare_regions [list \
 # ----------------------------------------------------------------------------
 # SRAMs with their halos shape the bands of free rows. The keep-outs only
 # move cells out of the way: the DAC port registers with their early clock
-# branch from the pin, and the capture registers at each SRAM's read data pins.
+# branch from the pin and their output buffers at the data pins, and the
+# capture registers at each SRAM's read data pins.
 set macro_boxes {}
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -85,6 +86,11 @@ foreach entry $port_branches {
     fail "DAC port registers $pattern or clock pin $clock not found"
   }
   lappend boxes [$pin getBBox]
+  foreach bterm [$block getBTerms] {
+    if {[string match [dict get $spare_dac_ports $clock] [$bterm getName]]} {
+      lappend boxes [$bterm getBBox]
+    }
+  }
   set margin [dbu $spare_dac_keepout]
   lappend keepouts [list dac_port $clock \
     [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \

@@ -37,5 +37,8 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width 900 {*}$arguments $::env(PICTURE_PNG)
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+save_image -area $area -width 900 {*}$arguments $::env(PICTURE_PNG)
 exit
