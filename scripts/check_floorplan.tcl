@@ -997,6 +997,7 @@ if {$check_stage in {placed routed}} {
   set reach [expr {$spare_reach * $dbu}]
   set logic 0
   set exempt 0
+  set keepout_worst 0.0
   set beyond {}
   set worst 0.0
   set worst_cell ""
@@ -1017,14 +1018,15 @@ if {$check_stage in {placed routed}} {
         break
       }
     }
-    if {$inside} {
-      incr exempt
-      continue
-    }
     set region [region_of $x $y]
     set nearest Inf
     foreach centre [dict get $centres $region] {
       set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    if {$inside} {
+      incr exempt
+      set keepout_worst [expr {max($keepout_worst, $nearest)}]
+      continue
     }
     if {$nearest > $worst} {
       set worst $nearest
@@ -1038,6 +1040,7 @@ if {$check_stage in {placed routed}} {
   set worst_text [expr {$worst eq "Inf" ? "no cluster" : [format "%.1f um" [um $worst]]}]
   figure spare_logic_cells $logic
   figure spare_keepout_cells $exempt
+  figure spare_keepout_reach_worst [expr {$keepout_worst eq "Inf" ? "no cluster" : [format "%.1f um" [um $keepout_worst]]}]
   figure spare_reach_worst "$worst_text, $worst_cell"
   if {[llength $beyond] > 0} {
     lappend faults "[llength $beyond] logic cells beyond $spare_reach um, first [join [lrange $beyond 0 2] {; }]"
