@@ -412,3 +412,98 @@ far below 699, rising edges only and the first-stage rule; hold at the fast
 corner on the port-to-flag path (+0.34 ns on the existing three-gate path),
 the read path (+0.40 ns) and the candidate scan links (+0.18 to +0.31 ns);
 and the unchanged DAC branch, SRAM clock leads, die and IR drop.
+
+Spare-cell review
+=================
+
+The plan of the spare-cell reserve was reviewed by a reviewer who had no part
+in it and was given only the requirements and the plan. The stage was drafted
+while the review ran, and its first complete layout run came after the
+findings below had been put into it. The review worked cases through the
+coverage geometry, the keep-outs, the gate mix against release 1.2's change,
+tie nets, leakage, scan, clock and four-state behaviour, and ran small
+OpenROAD sessions on a netlist of kit cells. The table lists its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 25 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan measured a band's height with the keep-outs taken off. The
+       read-data pins span nearly each SRAM's width, so channel A's west
+       band shrank to 299 um, its pitch grew to 266 um, and a capture
+       register at y 941 midway between two clusters lay 205 to 217 um
+       from both.
+     - major
+     - Bands are measured between the SRAM halos alone; a cluster in a
+       keep-out moves along its band; the stage tests the reach on a 10 um
+       grid and adds a cluster where points are out of reach.
+     - stage report of ``4_1_spares``; ``spare_reach`` of the floorplan
+       check on the placed and routed layouts
+   * - S2
+     - Fifteen gates of 2 to 4 inputs did not fit the planned mix of 18
+       mostly inverting cells: 4 NAND2, 3 NOR2, 4 OR2 and 4 AND4 need 21.
+     - major
+     - The gates are sized from release 1.2's 15 gates mapped onto spare
+       cells (and4 and or2 added, six inverters, the AND-OR dropped for the
+       mux); specification, section 12.5. A change richer in AND4 and OR2
+       than release 1.2's still draws on two clusters.
+     - specification, section 12.5; ``spare_clusters`` counts each
+       cluster's kinds
+   * - S3
+     - Dead-logic removal deleted a spare flop that had no dont_touch in a
+       small session.
+     - major
+     - None in the flow: no stage runs dead-logic removal, and the spare
+       flops stay free of dont_touch for the tree builder. A lost spare
+       fails the check.
+     - ``spare_clusters`` on the placed and routed layouts
+   * - S4
+     - A new flop on a full clock leaf makes nine loads, over the library's
+       fanout limit of 8.
+     - minor
+     - The change procedures take a leaf only where it keeps 8 loads or
+       fewer, and otherwise hang a leaf buffer on the leaf's parent; data,
+       reset and scan enable nets get the same test.
+     - ``clock_leaf`` and ``net_with_room`` in flow/eco_procs.tcl, which
+       fail on a net over 8 loads
+   * - S5
+     - The plan did not say which region a cell belongs to, and the free
+       placement after the first one moves cells across region lines: a
+       cell at y 595 lay 207 um from channel A's clusters.
+     - minor
+     - Regions are boxes of the core (the fabric column, and the halves
+       east of it split at the centre line), and any cluster serves any
+       clock domain. The check takes a cell's region from where it is
+       placed.
+     - ``spare_reach`` on the placed and routed layouts
+   * - S6
+     - Two figures were wrong: a 340 um pitch leaves the band edge 200.3 um
+       from a cluster, and channel B's west band is not 339 um tall.
+     - minor
+     - The stage rounds each band's cluster count up, so the pitch stays
+       under the limit, and measures each band from the layout (channel B
+       340.9 um).
+     - stage report of ``4_1_spares``
+   * - S7
+     - Static timing reports the spare clock pins (114 in the layout) as
+       unclocked register pins.
+     - minor
+     - Accepted, since the pins are tied low. The check compares the count
+       of spare flops with six for every cluster.
+     - ``spare_clusters``; the sign-off command's timing checks
+
+The review also found the following sound: the cluster's row length and
+area; tie nets without timing arcs and about 41 fF against the library's
+0.3 pF limit; a leakage of under 1 uW for the whole reserve, which does not
+move the IR drop; a four-state value of 0 at every spare flop output; room
+of about 95 tracks on Metal2 and Metal4 and 40 on Metal3 and Metal5 over a
+cluster for a change of six nets; the corner at the coefficient SRAM's edge,
+188 um from the nearest cluster; and an AND4, an OR2, a NOR2 with an
+inverted input, a two-flop synchronizer, a flop joining a chain and a clock
+leaf, each built from one cluster in metal alone.

@@ -10,8 +10,8 @@ Block
 
 Herne-WRE (``wre_top``) is a flat hard block holding the sample path of both
 generator channels, with eight SRAM macros. Its outline is a landscape
-rectangle of 1,740.00 x 1,205.82 um (2,098,127 um2) since release 1.1,
-sized from the synthesized area as the specification describes (Herne-WRE
+rectangle of 1,740.00 x 1,205.82 um (2,098,127 um2) since release 1.1, and
+from release 1.3 the flow takes that outline as given (Herne-WRE
 specification, section 12.1). The hand-off LEF holds the outline. Signals
 use Metal1 to Metal5 inside the block.
 
@@ -152,26 +152,43 @@ each capacitance, the factors by which sign-off derives its max and min RC
 corners. Resistance is the same in all three. The sign-off status of the
 views is stated in the repository's README.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds two status bits, A_TRIG_LOST and B_TRIG_LOST in STATUS
-(Herne-WRE interface, section 4.1), as an ECO on the routed layout of release
-1.1. No port, pin or timing budget changes. The views are built from the
-ECO's routed database under the file names of the table above, and the chip
-must take the following ones again:
+Release 1.3 is built again from the RTL, into which the trigger-lost flags
+of release 1.2 (STATUS bits A_TRIG_LOST and B_TRIG_LOST, Herne-WRE
+interface, section 4.1) are folded, and it adds a reserve of spare cells.
+Function, ports, pins, pin order and timing budgets are those of release
+1.2. Every cell has a new place, so the chip must take every view again:
 
-- the netlist ``wre_top.v`` and the GDS ``wre_top.gds``, which hold the new
-  flops and the cells that the ECO placed and routed,
+- the abstract ``wre_top.lef``, whose antenna areas follow the new routing,
+- the netlist ``wre_top.v`` and the GDS ``wre_top.gds``,
 - the parasitics ``wre_top_CORNER.spef`` of each corner,
 - the timing models ``wre_top_MODE_slow.lib`` and ``wre_top_MODE_fast.lib``
   and the standalone constraints ``wre_top_MODE_CORNER.sdc``, whose arcs and
-  clock arrivals are written from the ECO's layout.
+  clock arrivals are written from the new layout.
 
-The abstract ``wre_top.lef`` must equal that of release 1.1 in its pins and
-outline, so that the chip floorplan and its routes to the block stay as they
-are. ``make signoff`` compares the two abstracts (``make eco-compare-lef``),
-and where they agree the chip may keep the abstract of release 1.1.
+The abstract must equal that of release 1.2 in its outline and in the
+shape, layer, direction and use of every pin, so that the chip floorplan and
+its routes to the block stay as they are. ``make signoff`` compares it with
+an abstract built from a clean clone of release 1.2 (``make compare-lef``).
+The antenna areas of the pins are compared apart, since the wires inside the
+block set them, and they differ on 101 of the 212 pins (run
+``release_1_3``); the chip's antenna check must read them from the new
+abstract.
+
+Spare cells
+-----------
+
+The block holds 19 clusters of 43 spare cells (Herne-WRE specification,
+section 12.5) for a later change in metal alone: 3 in the fabric column at
+the west edge and 8 in each channel's half. Their names follow
+``spare_R_NN_KIND_N``, every input is tied low and every output is open, and
+the spare flops are held in reset with no clock. They appear in the netlist
+as cells without loads, which the chip's equivalence and timing tools see as
+such (114 spare flop clock pins are unclocked), and they leak about 0.7 uW
+in all at the slow corner. The stage report lists each cluster's place, and the picture
+doc/spare_cells.png shows them over the layout.
 
 Constraints
 ===========

@@ -1087,12 +1087,12 @@ the 30.24 um margin on each side the die is then at least 1,738.56 um wide,
 so its height may not exceed 1,207.89 um, and the core height 1,147.41 um,
 which is 303 rows of 3.78 um.
 
-The flow sizes the core from the netlist's cell area with two settings,
-utilization and aspect. It divides the area of cells and macros by the
-utilization, takes the core height for the aspect and rounds it to whole
-rows, then divides the area by that height and rounds the width to whole
-0.48 um sites. A utilization of 63.9% and an aspect of 1.465 give a core
-area of 1,923,742 um2, 303 rows and 3,499 sites. The table compares the
+Releases 1.0 to 1.2 sized the core from the netlist's cell area with two
+settings, utilization and aspect. The flow divided the area of cells and
+macros by the utilization, took the core height for the aspect and rounded
+it to whole rows, then divided the area by that height and rounded the width
+to whole 0.48 um sites. A utilization of 63.9% and an aspect of 1.465 gave a
+core area of 1,923,742 um2, 303 rows and 3,499 sites. The table compares the
 result with release 1.0, whose outline came from 52% and 1.4.
 
 .. list-table::
@@ -1130,10 +1130,17 @@ rows to about 45% (run table). The calibration macro then stands 50.83 um
 from the second bank, which leaves 30.67 um between their halos for the
 north pins.
 
-The outline holds for a netlist within -0.37% and +0.33% of this cell area.
-A smaller netlist closes the north pin gap and a larger one exceeds the die
-area, and the flow's floorplan stops with an error in either case. The
-floorplan check repeats the die-area limit on the floorplan and the placed
+From release 1.3 the outline is the chip's and the flow takes it as given:
+die 1,740.00 x 1,205.82 um, core 30.24 um inside it, 303 rows and 3,499
+sites. The trigger-lost logic adds 430 um2 to the synthesized netlist
+(350,121 um2 of standard cells), and sized from its area the core would have
+taken 3,500 sites and a die 1,740.48 um wide, which moves every east pin.
+The netlist must instead fill the fixed core to 63.9% within one point, and
+the flow's floorplan stops with an error outside that window. The window
+holds a netlist of 330,400 to 368,900 um2 of standard cells, and within it
+the macros, the 30.67 um north pin gap and the pins stand where the fixed
+core puts them. The floorplan check repeats the
+outline, the die-area limit and the window on the floorplan and the placed
 design.
 
 Macro rows and channels
@@ -1301,6 +1308,193 @@ area spreads over 46 straps of each net instead of 50, which raises the
 current of each strap by about 9% and that of each row's vias by about 23%.
 Release 1.0 dropped 0.035%, so the drop stays far below 3% (run table).
 
+Spare cells
+-----------
+
+The block carries a reserve of spare cells from which a later change can be
+wired in metal alone. The reserve is sized so that a change of the size and
+mix of release 1.2's trigger-lost change can be made in each of the three
+regions at once, channel A's half, channel B's half and the fabric column at
+the west edge, from spares within 200 um of the logic that it joins.
+
+Release 1.2's change took 26 cells: 6 scan flops with reset, 15 gates of 2 to
+4 inputs, 3 clock leaf buffers and 2 fanout buffers. Each cluster holds that
+whole change, so that a change draws on the one cluster nearest the logic it
+joins and its own nets stay within that cluster. Its gates are those that the
+15 gates of release 1.2 map onto, as the next table shows, and the spare
+inverters give the constant 1 that a change may need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Release 1.2 gates
+     - Count
+     - Spare cells used
+   * - NOR4, AND4, NAND4
+     - 2, 1, 2
+     - nor4 2, and4 1, nand4 2
+   * - NOR2
+     - 2
+     - nor2 2
+   * - OR2
+     - 4
+     - or2 2, nor2 and inv 2 each
+   * - NOR2 with one inverted input
+     - 4
+     - mux2 2 (select on the true input, the other data input tied low),
+       inv, nand2 and inv 2 each
+
+The cluster contents follow in the next table. Every input is tied low
+through a tie cell of the cluster with at most 8 loads, the library's fanout
+limit, and every output is open. A spare flop therefore has no clock and is
+held in reset. No spare is on a scan chain or on a clock net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 38
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - flop
+     - sg13g2_sdfrbpq_1
+     - 6
+     - scan flop with reset, as the chains use
+   * - nand2, nor2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2, 4
+     - gates of 2 inputs
+   * - nand4, nor4, and4
+     - sg13g2_nand4_1, sg13g2_nor4_1, sg13g2_and4_1
+     - 2, 2, 1
+     - gates of 4 inputs
+   * - or2, mux2
+     - sg13g2_or2_1, sg13g2_mux2_1
+     - 2, 2
+     - OR and multiplexer
+   * - inv
+     - sg13g2_inv_1
+     - 6
+     - inversion and the constant 1
+   * - buf
+     - sg13g2_buf_2
+     - 2
+     - fanout buffer
+   * - clkbuf
+     - sg13g2_buf_4
+     - 3
+     - clock leaf buffer, the tree's leaf kind
+   * - tie
+     - sg13g2_tielo
+     - 11
+     - 83 inputs at 8 loads each
+   * - Cluster
+     -
+     - 43
+     - 711 um2 of cells
+
+A spare's name is ``spare_R_NN_KIND_N``, with R the region (``f``, ``a`` or
+``b``) and NN the cluster, and its tie nets are ``spare_R_NN_tie_N_net``. The
+flow, the checks and a later change find the spares by the pattern
+``spare_*``. The spare gates, buffers and tie cells and the tie nets are set
+dont_touch, so that repair leaves them alone, and the spare flops are not,
+since the clock tree builder stops on a register that it may not touch. A
+change clears dont_touch on the spare and the tie net that it takes.
+
+The logic lies in bands of free rows between the SRAM rows. A line of
+clusters along the middle of a band, t um thick, reaches every point of the
+band within 200 um when the pitch along the line is at most
+2 x sqrt(200\ :sup:`2` - (t/2)\ :sup:`2`). A band taller than it is wide gets a
+column of clusters instead. The stage finds the bands of each region by query
+of its rows and the SRAM halos and places that many clusters evenly along
+each, as the table shows for channel A. Channel B is its mirror image, with
+bands of 340.9 and 209.9 um, and the fabric column is one band 240.0 um wide
+and 682.4 um tall, which takes 3 clusters at a pitch of up to 320 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 16 20
+
+   * - Band of channel A
+     - Size (um)
+     - Pitch limit (um)
+     - Clusters
+   * - West of the coefficient SRAM
+     - 644.6 x 341.5
+     - 208.4
+     - 4
+   * - Above the coefficient SRAM
+     - 517.0 x 212.6
+     - 338.8
+     - 2
+   * - North pin channel
+     - 30.7 x 445.7
+     - 398.8
+     - 2
+   * - East of the pin channel
+     - 247.2 x 242.8
+     - 317.8
+     - 1
+
+Two keep-outs bind where the clusters may stand, because the timing of what
+they hold binds: the DAC port registers with the line to their clock pin,
+which carries their early branch, plus 20 um, and the read data pins of each
+SRAM, where the capture registers sit, plus 30 um. A cluster whose place
+falls in a keep-out moves along its band to the nearest place where it fits.
+The stage then tests the reach on a 10 um grid of points over the bands,
+outside the keep-outs. A point out of reach gets a cluster at the free place
+that reaches most such points, and a cluster whose points are all reached
+from the others is dropped. Logic inside a keep-out is reached from the
+keep-out's edge.
+
+In each channel the cluster of the east band falls in the DAC keep-out and
+moves west, and the points that it then leaves at the corner by the
+calibration SRAM get a cluster of their own, after which one cluster of the
+pin channel and the moved one are dropped. The reserve then holds the
+clusters and cells of the next table (run ``spare_2``, runs/spare_cells.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Fabric
+     - Channel A
+     - Channel B
+     - Block
+   * - Clusters
+     - 3
+     - 8
+     - 8
+     - 19
+   * - Spare flops
+     - 18
+     - 48
+     - 48
+     - 114
+   * - Spare cells, ties included
+     - 129
+     - 344
+     - 344
+     - 817
+
+The 817 cells take 13,514 um2 and are 2.7% of the 29,822 placed cells, and
+the 608 spares other than tie cells are 2.0%. That is at the top of the 1 to
+2% that an open core would need, because the bands are thin. A cluster
+serves its pitch times the band's height, about 71,000 um2 of a 341 um band,
+where clusters on a hexagonal grid in an open core would each serve about
+104,000 um2.
+
+A cluster is packed into the rows nearest its place within a window 40 um
+wide, 30 um in the pin channels, with one empty site after every cell, so
+that its pins keep their access and its wires their room. It takes 6 rows
+when 40 um wide. The cells are fixed at the first global placement, before
+timing-driven placement, repair and the clock tree, and blockages over the
+free stretches of the cluster's rows, two sites and one row around it, keep
+other cells out of it until the fill step, which then closes the gaps.
+
 Figures and their sources
 =========================
 
@@ -1345,6 +1539,12 @@ with each run's record.
    * - Slack, skew, insertion delay, IR drop, chain lengths
      - run
      - sign-off and the project's own scripts
+   * - Spare cluster contents and pitch limits
+     - derived
+     - section 12.5
+   * - Spare cluster places, counts and reach
+     - run
+     - section 12.5, from the spare stage's report and the floorplan check
 
 ``TAPS`` may be 3, 4 or 5, and it was chosen at the first synthesis as the
 value whose placed cell count comes nearest 32,000, counted after placement

@@ -3,35 +3,17 @@ wre_top,bench_ahb_wait_max_cycles,5
 wre_top,bench_msps_per_channel,250
 wre_top,bench_trigger_latency_max_cycles,9
 wre_top,bench_trigger_latency_min_cycles,9
-wre_top,cell_area_um2,430809
+wre_top,cell_area_um2,443780
 wre_top,core_area_um2,1.92362e+06
 wre_top,die_area_um2,2.09813e+06
-wre_top,excepted_endpoints,7800
+wre_top,excepted_endpoints,7828
 wre_top,exceptions,24
-wre_top,hold_slack_ns,0.076545
+wre_top,hold_slack_ns,0.038949
 wre_top,max_delays_ns,68
 wre_top,period_ns,8
-wre_top,power_mw,11.0647
-wre_top,setup_slack_ns,0.42331
-wre_top,synth_cells,24340
-wre_top,timed_endpoints,17971
+wre_top,power_mw,11.076
+wre_top,setup_slack_ns,0.603545
+wre_top,synth_cells,24414
+wre_top,timed_endpoints,18007
 wre_top,trigger_latency_spread_cycles,0
-wre_top,wire_length_um,1.88046e+06
-wre_top_eco,bench_ahb_wait_max_cycles,5
-wre_top_eco,bench_msps_per_channel,250
-wre_top_eco,bench_trigger_latency_max_cycles,9
-wre_top_eco,bench_trigger_latency_min_cycles,9
-wre_top_eco,cell_area_um2,431392
-wre_top_eco,core_area_um2,1.92362e+06
-wre_top_eco,die_area_um2,2.09813e+06
-wre_top_eco,excepted_endpoints,7828
-wre_top_eco,exceptions,24
-wre_top_eco,hold_slack_ns,0.076717
-wre_top_eco,max_delays_ns,68
-wre_top_eco,period_ns,8
-wre_top_eco,power_mw,11.0976
-wre_top_eco,setup_slack_ns,0.42331
-wre_top_eco,synth_cells,24414
-wre_top_eco,timed_endpoints,18007
-wre_top_eco,trigger_latency_spread_cycles,0
-wre_top_eco,wire_length_um,1.88373e+06
+wre_top,wire_length_um,1.91624e+06

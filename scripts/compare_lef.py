@@ -78,10 +78,17 @@ def main():
         differences.append(f"pin {name} missing")
     for name in sorted(set(pins) - set(reference_pins)):
         differences.append(f"pin {name} added")
+    # Antenna areas follow the wires inside the block, so they are reported
+    # apart from the pins' shapes, layers, direction and use.
+    antenna_changed = []
     for name in sorted(set(pins) & set(reference_pins)):
-        if pins[name] != reference_pins[name]:
-            changed = [line for line in pins[name] if line not in reference_pins[name]]
-            differences.append(f"pin {name} differs: {changed[:2] or pins[name][:2]}")
+        shape = [line for line in pins[name] if not line.startswith("ANTENNA")]
+        reference_shape = [line for line in reference_pins[name] if not line.startswith("ANTENNA")]
+        if shape != reference_shape:
+            changed = [line for line in shape if line not in reference_shape]
+            differences.append(f"pin {name} differs: {changed[:2] or shape[:2]}")
+        elif pins[name] != reference_pins[name]:
+            antenna_changed.append(name)
 
     print(f"compare lef: {len(reference_pins)} pins and outline of {args.reference}")
     print(f"compare lef: against {args.candidate}")
@@ -90,7 +97,10 @@ def main():
             print(f"DIFFERS {line}")
         print(f"compare lef: FAIL, {len(differences)} differences")
         return DIFFERENT
-    print(f"compare lef: PASS, outline and {len(pins)} pins equal")
+    if antenna_changed:
+        print(f"compare lef: antenna areas differ on {len(antenna_changed)} pins, "
+              f"first {', '.join(antenna_changed[:3])}")
+    print(f"compare lef: PASS, outline and {len(pins)} pins equal in shape, layer, direction and use")
     return SAME
 
 
