@@ -1453,7 +1453,7 @@ In each channel the cluster of the east band falls in the DAC keep-out and
 moves west, and the points that it then leaves at the corner by the
 calibration SRAM get a cluster of their own, after which one cluster of the
 pin channel and the moved one are dropped. The reserve then holds the
-clusters and cells of the next table (run ``spare_2``, runs/spare_cells.rst).
+clusters and cells of the next table (run ``signoff_8``, runs/spare_cells.rst).
 
 .. list-table::
    :header-rows: 1

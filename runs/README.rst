@@ -66,6 +66,15 @@ ant_strict_1_2  7d494b9   antenna,     n/a       n/a    n/a       n/a       0   
                           strict
 release_1_2     f524880   sign-off,    +0.423    0      +0.077    n/a       0      431,392    release_1_2.rst
                           both
+lef_1_2         f524880   abstract     n/a       n/a    n/a       n/a       n/a    n/a        spare_cells.rst
+spare_1         676397e   sign-off     +0.387    0      +0.045    n/a       0      444,334    spare_cells.rst
+                (part)
+signoff_8       ef54847   sign-off     +0.604    0      +0.039    n/a       0      443,780    spare_cells.rst
+                (part)
+ant_strict_1_3  ef54847   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
+                          strict
+drc_extra_1_3   ef54847   DRC, extra   n/a       n/a    n/a       n/a       DRCX   n/a        this file, 2
+release_1_3     66903c5   sign-off     +0.604    0      +0.039    n/a       0      443,780    release_1_3.rst
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -76,6 +85,16 @@ scripts failed on a chain report that the next commit mends
 (runs/eco_trigger_lost.rst, section 7). Its figures are the ECO's.
 ``release_1_2`` is ``make signoff`` with the release bars in a fresh clone
 of the release 1.2 commit, which judged release 1.1 and the ECO.
+``lef_1_2`` built release 1.2's abstract in a clean clone of its commit
+for the comparison of release 1.3's. ``spare_1`` is the first layout with
+spare cells, judged by the command on the working copy of ``676397e``, whose
+only failing check was ``record``; the floorplan check then found 17 DAC
+output buffers out of reach. ``signoff_8`` is ``make signoff`` with
+``--record`` on the working copy of ``ef54847``, after the DAC keep-out took
+in the data pins: the command passed, and the abstract comparison failed on
+antenna areas until the next commit reported them apart
+(runs/spare_cells.rst, section 4). ``release_1_3`` is ``make signoff`` with
+the release bars in a fresh clone of the release 1.3 commit.
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
 area recovery for release 1.1. A trial ran on commit ``664a24a`` with the
@@ -227,3 +246,10 @@ UTC::
     antenna_strict: 5 rules, 31 report categories, 0 markers on .../wre_top.gds (wre_top)
     antenna_strict: PASS
 
+
+Run ``ant_strict_1_3`` checked the GDS of the release 1.3 layout, built by
+the working copy of ``ef54847``, with ``make antenna-strict`` from 20:49 to
+20:58 UTC::
+
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../wre_top.gds (wre_top)
+    antenna_strict: PASS

@@ -8,56 +8,55 @@ runs a five-tap polyphase fractional-delay filter over waveform memory, and
 delivers two 14-bit samples per 125 MHz channel clock to the DAC. A 32-bit
 AHB-Lite slave on the 50 MHz fabric clock holds configuration and loads the
 memories, and a sequencer per channel runs the stop and restart handshake
-with the chip clock controller. From release 1.2 the STATUS register also
-reports, for each channel, a trigger that the channel did not accept; this
-change was made as an ECO on the routed layout of release 1.1.
+with the chip clock controller. The STATUS register reports, for each
+channel, a trigger that the channel did not accept. The layout holds a
+reserve of spare cells, so that a later change can be made in metal alone.
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 1.2: channel A's waveform and calibration SRAMs
+The routed block of release 1.3: channel A's waveform and calibration SRAMs
 along the north edge, channel B's along the south edge, both coefficient
 SRAMs on the centre line at the east edge, DAC and TDC pins east, AHB and
-scan pins west, the clock controller pins north. The 26 cells of the ECO sit
-in the west part of the core, beside the logic they join
-([doc/eco_trigger_lost.png](doc/eco_trigger_lost.png) shows them).
+scan pins west, the clock controller pins north. The 19 spare-cell clusters
+stand in the bands of logic between the SRAM rows
+([doc/spare_cells.png](doc/spare_cells.png) shows them).
 
 ## Targets and results
 
-Figures are those of release 1.2, the trigger-lost ECO on release 1.1,
-from the release run `release_1_2`: `make signoff` with the release bars in
-a fresh clone of commit `f524880`, unless the row names another run.
-Its figures equal those of `signoff_7`, which recorded the ECO's rows of
-runs/signoff.csv. runs/README.rst lists every run with its commit and
-record, runs/eco_trigger_lost.rst compares the ECO with release 1.1, and
-runs/area_recovery.rst compares release 1.1 with release 1.0.
+Figures are those of release 1.3 from the release run `release_1_3`:
+`make signoff` with the release bars in a fresh clone of commit `66903c5`,
+unless the row names another run. Its figures equal those of `signoff_8`,
+which recorded runs/signoff.csv. runs/README.rst lists every run with its
+commit and record, and runs/spare_cells.rst compares release 1.3 with
+release 1.2.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, `func`, slow corner (8 ns channel, 20 ns fabric) | slack >= 0 | +0.423 ns (filter adder of channel A into its result register) | release_1_2 |
-| Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.399 ns (release 1.1: +19.531 ns; the `tdc_a_valid` input net now also feeds the flag) | release_1_2 |
-| Hold, both modes, fast corner | slack >= 0 | +0.077 ns | release_1_2 |
-| Recovery and removal, both corners | slack >= 0 | +1.49 / +0.88 ns slow, +5.26 / +0.31 ns fast | clock report, release_1_2 |
-| Skew per domain (DAC port registers apart) | <= 0.6 ns | 0.134, 0.064, 0.042 ns (clk_a, clk_b, clk_fab, slow), new sinks included | clock report, release_1_2 |
-| Insertion delay | <= 2.7 ns | 1.320 ns at most | clock report, release_1_2 |
-| DAC port budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.468 ns at sign-off; DAC branch at 0.34 to 0.39 ns | release_1_2, clock report |
-| SRAM clock pin no later than its capture registers | lead 0 to 0.3 ns | 0.095 to 0.252 ns ahead (slow) | clock report, release_1_2 |
-| Trigger-lost flags (STATUS bits 4 and 12) | as specified, every case that meets | `+test=trig_lost` passes, with a named check for each case, on the patched RTL, its synthesized netlist and the ECO's routed netlist | release_1_2 (bench, gatesim) |
-| ECO on the routed layout of release 1.1 | ports, pins, pin order, outline and placement frozen; at most 40 cells added and 120 nets rerouted | 0 changes to what is frozen; 26 cells added, none moved, resized or removed; 75 nets rerouted; nothing for the repair stage | release_1_2 (frozen, goals) |
-| Abstract against release 1.1 | equal in pins and outline | identical, byte for byte | eco-compare-lef, release_1_2 |
-| Trigger to first sample | <= 10 cycles, constant | 9 cycles, minimum and maximum over all bench runs | release_1_2 (bench) |
-| Throughput | 250 MS/s per channel | 250 MS/s | release_1_2 (bench) |
-| Longest AHB wait, over all bench runs (`bench_max_ahb_wait_max_cycles`, which the goal judges) | <= 16 fabric cycles | 13 (the workload run alone gives 5, the `bench_ahb_wait_max_cycles` of runs/signoff.csv) | release_1_2 (bench) |
-| Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on the patched RTL, its synthesized netlist and the ECO's routed netlist | release_1_2 (bench, gatesim) |
-| Macro enables from quiesce acknowledge to reset release | low at every macro clock edge | 0 high of every armed edge, 12 macro ports, RTL and routed netlist | release_1_2 (bench, xcheck-netlist) |
-| Static IR drop per rail | <= 3% | VDD 0.025% (0.31 mV), VSS 0.043% (0.51 mV), fed at the block's TopMetal1 pins | release_1_2 |
-| Placed cells | about 32,000 planned | 29,191 at `TAPS` = 5 (release 1.1: 29,165), planned size corrected to about 29,000 | release_1_2, taps_trial |
-| Die area | <= 2,570,000 um2 (specification), <= 2,100,000 um2 (from release 1.1) | 2,098,127 um2 (die 1,740.00 x 1,205.82 um, core 1,679.52 x 1,145.34 um), unchanged | release_1_2 |
-| Utilization | | 63.9% of the netlist at the floorplan; routed 68.2% cells and macros over the core, 44.9% cells over the free rows | floorplan check, release_1_2 |
-| Area | | standard cells 431,392 um2, macros 879,580 um2 | release_1_2 |
-| Routing | no overflow, no DRC | 0 router violations, 0 DRC markers with the main rules and with the extra rules, LVS clean | release_1_2, drc_extra_1_2 |
-| Antennas | no violation | the sign-off command's antenna check passes; 0 markers from a stricter variant of the kit's antenna deck, which clears a net only by a diode on the net itself | release_1_2, ant_strict_1_2 |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw of the patched design) | release_1_2, runs/mutants.rst |
-| Hand-off views | standalone, held to the layout | standalone SDC equal to the project's worst slack per mode and corner, model arcs -19.5 to +3.3 ps from flat timing (bounds +5 / -50 ps) | eco-check-views, release_1_2 |
+| Setup, `func`, slow corner (8 ns channel, 20 ns fabric) | slack >= 0 | +0.604 ns (release 1.2: +0.423 ns) | release_1_3 |
+| Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.730 ns | release_1_3 |
+| Hold, both modes, fast corner | slack >= 0 | +0.039 ns (AHB write data into a waveform SRAM input; release 1.2: +0.077 ns) | release_1_3 |
+| Recovery and removal, both corners | slack >= 0 | +0.79 / +0.94 ns slow, +5.01 / +0.33 ns fast | release_1_3 |
+| Skew per domain (DAC port registers apart) | <= 0.6 ns | 0.069, 0.050, 0.026 ns (clk_a, clk_b, clk_fab, slow) | clock report, release_1_3 |
+| Insertion delay | <= 2.7 ns | 1.272 ns at most | clock report, release_1_3 |
+| DAC port budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.605 ns at sign-off; DAC branch at 0.35 to 0.36 ns | release_1_3, clock report |
+| SRAM clock pin no later than its capture registers | lead 0 to 0.3 ns | 0.135 to 0.221 ns ahead (slow) | clock report, release_1_3 |
+| Trigger-lost flags (STATUS bits 4 and 12) | as specified, every case that meets | `+test=trig_lost` passes, with a named check for each case, on the RTL, its synthesized netlist and the routed netlist | release_1_3 (bench, gatesim) |
+| Trigger to first sample | <= 10 cycles, constant | 9 cycles, minimum and maximum over all bench runs | release_1_3 (bench) |
+| Throughput | 250 MS/s per channel | 250 MS/s | release_1_3 (bench) |
+| Longest AHB wait, over all bench runs (`bench_max_ahb_wait_max_cycles`, which the goal judges) | <= 16 fabric cycles | 13 (the workload run alone gives 5, the `bench_ahb_wait_max_cycles` of runs/signoff.csv) | release_1_3 (bench) |
+| Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on the RTL, its synthesized netlist and the routed netlist | release_1_3 (bench, gatesim) |
+| Macro enables from quiesce acknowledge to reset release | low at every macro clock edge | 0 high of every armed edge, 12 macro ports, RTL and routed netlist | release_1_3 (bench, xcheck-netlist) |
+| Static IR drop per rail | <= 3% | VDD 0.030% (0.36 mV), VSS 0.029% (0.35 mV), fed at the block's TopMetal1 pins | release_1_3 |
+| Spare-cell reserve | a change of release 1.2's size and mix in each region at once, from spares within 200 um | 19 clusters of 43 cells (3 fabric, 8 and 8 channel halves), each with release 1.2's whole mix; every logic cell within 191.8 um of a cluster of its region, but 4,204 cells inside keep-outs, which reach up to 273.1 um | floorplan check, release_1_3 |
+| Outline and pins against release 1.2 | equal | outline and all 212 pins equal in shape, layer, direction and use to an abstract built from a clean clone of `f524880`; antenna areas differ on 101 pins | compare-lef, release_1_3 |
+| Placed cells | about 32,000 planned | 29,005 logic and 817 spares (29,822) at `TAPS` = 5; planned size corrected to about 29,000 | release_1_3, taps_trial |
+| Die area | <= 2,570,000 um2 (specification), <= 2,100,000 um2 (from release 1.1) | 2,098,127 um2 (die 1,740.00 x 1,205.82 um, core 1,679.52 x 1,145.34 um), the chip's outline | release_1_3 |
+| Utilization | 63.9% within one point at the floorplan | 63.9% of the netlist at the floorplan; routed 68.8% cells and macros over the core, 46.2% cells over the free rows | floorplan check, release_1_3 |
+| Area | | standard cells 443,780 um2 (13,514 of them spares), macros 879,580 um2 | release_1_3 |
+| Routing | no overflow, no DRC | 0 router violations, 0 DRC markers with the main rules and with the extra rules, LVS clean | release_1_3, drc_extra_1_3 |
+| Antennas | no violation | the sign-off command's antenna check passes; 0 markers from a stricter variant of the kit's antenna deck, which clears a net only by a diode on the net itself | release_1_3, ant_strict_1_3 |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw) | release_1_3, runs/mutants.rst |
+| Hand-off views | standalone, held to the layout | standalone SDC within 0.12 ps of the project's worst slack per mode and corner, model arcs -10.1 to +2.3 ps from flat timing (bounds +5 / -50 ps) | check-views, release_1_3 |
 
 ## Releases
 
@@ -93,15 +92,26 @@ applicable: rebuilt, levels, faults` on the ECO, with the own scripts on
 the ECO layout at `signoff: 16 passed, 0 failed` (run `release_1_2`,
 runs/release_1_2.rst). Every target that release 1.1 met is met on the ECO
 layout; the figures that moved are in runs/eco_trigger_lost.rst, section 4.
-Nothing stands in signoff/pending.
+Nothing stood in signoff/pending. `git checkout f524880` and `make signoff`
+rebuild it, release 1.1 and the ECO on it.
+
+Release 1.3 is commit `66903c5`. It folds the trigger-lost change into
+rtl/ and tb/ (the RTL froze again at the fold commit `a2769da`), builds the
+block again from RTL in the chip's outline of release 1.2, and adds a
+reserve of 19 spare-cell clusters for metal-only changes (specification,
+section 12.5). `make signoff` with the release bars rebuilt it from a fresh
+clone and ended `SIGNOFF PASS wre_top: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, with the own scripts at `signoff: 16 passed, 0 failed`
+(run `release_1_3`, runs/release_1_3.rst). Every target of release 1.2
+holds; the figures that moved are in runs/spare_cells.rst, section 5.
+Nothing stands in signoff/pending. `git checkout 66903c5` and `make
+signoff` rebuild it.
 
 ## Hand-off views
 
-A release delivers these views. For release 1.2 `make eco-views` builds
-them from the ECO's database into build/eco/pnr/views/ and
-`make eco-check-views` holds them to that layout; `make views` and
-`make check-views` do the same for release 1.1 under build/pnr/views/. Each
-file is also a make target of its own under its path.
+A release delivers these views. `make views` builds them from the routed
+database into build/pnr/views/, and `make check-views` holds them to that
+layout. Each file is also a make target of its own under its path.
 
 | View | File | Modes and corners |
 |---|---|---|
@@ -113,111 +123,113 @@ file is also a make target of its own under its path.
 | Standalone constraints | `wre_top_MODE_CORNER.sdc` | func and shift at slow, typ and fast |
 
 doc/integration.rst tells the chip how to use them: clocks, supplies, the
-exceptions that the timing models drop, scan, fill and density, and which
-views of release 1.2 replace those of release 1.1 (all but the abstract,
-which is unchanged). Since
-release 1.1 the slow and fast parasitics carry 1.12 and 0.88 times the
-nominal capacitance, the corners that sign-off times.
+exceptions that the timing models drop, scan, fill and density, where the
+spare cells are, and that every view of release 1.3 replaces release 1.2's.
+The abstract keeps release 1.2's outline and pins, but its antenna areas
+follow the new routing. The slow and fast parasitics carry 1.12 and 0.88
+times the nominal capacitance, the corners that sign-off times.
 
 ## Open items
 
-RTL freeze: the RTL is frozen at commit `7af9d49` and has not changed since.
-The trigger-lost change of release 1.2 is a patch applied to a copy
-(eco/trigger_lost/rtl.patch), and the lock holds rtl/ and tb/ as released.
+RTL freeze: the RTL is frozen at commit `a2769da`, which folded the
+trigger-lost change of release 1.2 into rtl/ and tb/, and has not changed
+since. The lock holds the folded testbench.
 
 What is not closed, or was not run:
 
 - The kit's extra DRC rules are left out of the whole run, as the command
   does at a release of over 10,000 cells. `make drc-extra` runs them apart,
-  the command's drc check alone, not a whole sign-off run. On release 1.0 it
-  passed with 862 rules and no marker in 1 hour 58 minutes (run
-  `drc_extra`, runs/README.rst, section 2), on release 1.1 with the
-  same 862 rules and no marker in 44 minutes (run `drc_extra_1_1`), and on
-  the ECO of release 1.2 (`make eco-drc-extra`) in 45 minutes, again with
-  no marker (run `drc_extra_1_2`). Each ran on a GDS of the release's
-  geometry.
+  the command's drc check alone, not a whole sign-off run, on a copy of the
+  release's GDS. It passed with 862 rules and no marker on every release:
+  release 1.0 (`drc_extra`), 1.1 (`drc_extra_1_1`), 1.2 (`drc_extra_1_2`)
+  and 1.3 (`drc_extra_1_3`, runs/README.rst, section 2).
 - Metal density rules were not run, and the block has no metal fill. Fill
   and density are the chip's, over this block too (doc/integration.rst).
 - Two control mutants of the default draw survive (92 and 108), and five of
   the draw of seed 3; each changes nothing that a legal stimulus can show at
-  the ports or the macro pins (runs/mutants.rst). On the patched design of
-  release 1.2 the same survivors stand, and seed 5 leaves 94 (a register
-  without reset that a reset of two edges clears); no mutant of the new
-  logic survived. The draws of seeds 3 to 5 ran one edit before the final
-  bench, which changed one comment, and seed 2 was not drawn again on it
+  the ports or the macro pins (runs/mutants.rst). Seed 5 leaves 94 (a
+  register without reset that a reset of two edges clears). The draws of
+  seeds 3 to 5 ran on release 1.2's patched copy, which equals rtl/ and tb/
+  but for one comment of the bench, and seed 2 was not drawn again on it
   (runs/mutants.rst, section 5).
-- The ECO's size goals (40 cells, 120 nets) were derived item by item but
-  written after its first trial had given 26 cells and 75 nets
-  (runs/eco_trigger_lost.rst, section 1.3).
-- The ECO's flag hangs a load on the long `tdc_a_valid` input net, which
-  took 0.132 ns from the worst `shift` setup (+19.399 ns).
+- The spare-cell reach of 200 um holds for every logic cell outside the
+  keep-outs. The 4,204 cells inside them, by the DAC port and the SRAM read
+  data pins, are up to 273.1 um from a cluster of their region.
+- Each cluster carries release 1.2's gate mix, so a change richer in AND4
+  and OR2 gates draws on a second cluster (design review S2). The spare
+  flops carry no dont_touch, as the tree builder requires, and a dead-logic
+  removal would delete them; no stage runs one (design review S3).
+- No metal-only change has been made through a cluster yet, and the routing
+  room over the clusters was not measured on the routed layout
+  (runs/spare_cells.rst, section 6).
+- The spares are 2.7% of the placed cells with their tie cells and 2.0%
+  without, at the top of the usual range, because the logic lies in thin
+  bands between the SRAM rows (specification, section 12.5).
+- Hold at the fast corner is +0.039 ns, against +0.077 ns in release 1.2,
+  on the AHB write data into a waveform SRAM input.
 - A trigger at exactly the edge at which DISARM takes effect cannot be told
   apart at the ports from one an edge earlier, so the bench covers that case
   by its flag model only.
 - A global-page AHB access holds off a stop of channel A, not of B, by up
   to two fabric cycles, because the slave marks a transfer as a channel's by
-  address bit 14. The released RTL does this; the specification now says
-  so, and no test targets it.
+  address bit 14. The specification says so, and no test targets it.
 - The sign-off bench cannot see the quiesce acknowledge, so its macro
   enable check opens its window from the clock controller ports, three
   fabric edges before `stop_ack` rises. The four-state runs use the exact
   window (runs/mutants.rst, section 3).
-- The standalone SDC reproduces the project constraints' worst slack to the
-  picosecond; single ports differ by up to 0.24 ps, because the arrivals are
-  written from the flow's timer (doc/integration.rst).
+- The standalone SDC reproduces the project constraints' worst slack within
+  0.12 ps, because the arrivals are written from the flow's timer
+  (doc/integration.rst).
 - The timing models drop `set_max_delay -ignore_clock_latency` and the
   exceptions given with `-to`, so the chip bounds `por_n` and the clock
   controller pins itself (doc/integration.rst).
-- The floorplan holds only for a netlist within -0.37% and +0.33% of the
-  frozen cell area. Outside that window the flow's floorplan stops, and the
-  outline must be derived again (design review A1).
-- The flow's own timing reads setup up to 0.08 ns below sign-off's on this
-  layout (+0.343 against +0.423 ns), which errs on the safe side; its
-  extraction is scaled to sign-off's corners, but is not the same.
-- The routed wire length of release 1.1 is 5% above release 1.0's. Most of
-  the rise comes from the two bridges, which the first placement put beside
-  the AHB slave, about 1,000 um from the coefficient and calibration macros
-  that they write. A trial with each bridge held to its channel's half
-  (`fp_7`) cut the wire length by 4.0% but took 0.21 ns from the DAC output
-  margin, and was not taken (runs/area_recovery.rst, section 5).
+- The outline is now fixed, and the floorplan stops on a netlist that
+  fills its core outside 63.9% plus or minus one point (specification,
+  section 12.1).
+- The flow's own timing reads setup near sign-off's on this layout (+0.594
+  against +0.604 ns); its extraction is scaled to sign-off's corners, but
+  is not the same.
+- The routed wire length of release 1.1 was 5% above release 1.0's, mostly
+  from the two bridges, which the first placement puts beside the AHB
+  slave, about 1,000 um from the macros that they write; release 1.3 adds
+  1.7% more (runs/area_recovery.rst, section 5; runs/spare_cells.rst).
 - The planned size of about 32,000 placed cells is not reached: `TAPS` = 5,
-  the largest the specification allows, gives 29,165 (R9).
+  the largest the specification allows, gives 29,005 logic cells (R9).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks on the RTL, the
-lock, design and bench checks of the ECO's configuration on the patched
-sources, a
+command's lock, design, bench, coverage and mutant checks on the RTL, a
 four-state run after reset, synthesis, the layout flow through placement
-with scan, equivalence of the placed netlist with the RTL, the early sign-off
-of the placed layout, the floorplan and scan check, a scan shift simulation
-of every chain, and the macro enable check on a netlist with an enable tied
-high. It ends with one line `ci: N passed, M failed`.
+with scan and the spare cells, equivalence of the placed netlist with the
+RTL, the early sign-off of the placed layout, the floorplan, scan and spare
+check, a scan shift simulation of every chain, and the macro enable check on
+a netlist with an enable tied high. It ends with one line `ci: N passed, M
+failed`.
 
-`make signoff` rebuilds release 1.1 from this checkout to GDS and the
-hand-off views, then the ECO on its routed database, runs the sign-off
-command on both (signoff/wre_top.toml and signoff/wre_top_eco.toml), and
-then the project's own scripts on the ECO layout: the floorplan and scan
-check, the clock report, the scan shift simulation, the four-state runs on
-the patched RTL and the routed netlist (with the macro enable check),
-equivalence of the routed netlist with the patched RTL, the check of the
-hand-off views against the layout, and the comparison of the abstract with
-release 1.1's. Each own script but equivalence is also run once on a
-deliberately bad input, where it must fail. The last line is `signoff: N
-passed, M failed`. `make signoff-release-own` runs the own scripts on
-release 1.1 alone.
+`make signoff` rebuilds the block from this checkout to GDS and the
+hand-off views, runs the sign-off command (signoff/wre_top.toml), and then
+the project's own scripts: the floorplan, scan and spare check on the
+placed and the routed layout, the clock report, the scan shift simulation,
+the four-state runs on the RTL and the routed netlist (with the macro
+enable check), equivalence of the routed netlist with the RTL, the check of
+the hand-off views against the layout, and the comparison of the abstract
+with release 1.2's, which it builds from a clean clone of `f524880`. Each
+own script but equivalence and the routed spare check is also run once on a
+deliberately bad input, where it must fail; the spare check's bad run is
+that of the placed layout. The last line is `signoff: N passed, M failed`.
 
 Other targets: `make cases` (reference model and test data), `make sim`
 (all testbench runs in the simulator), `make synth`, `make place`,
-`make route`, `make eco`, `make gds`, `make views`, `make check-views`,
-`make picture`, `make drc-extra` (the kit's extra DRC rules, about 45
-minutes) and `make antenna-strict` (the stricter antenna deck, about 10
-minutes on one core, with `make antenna-strict-bad`, which must fail). The
-ECO has `make eco-sources` (the patched copy), `eco-synth`, `eco-layout`,
-`eco-gds`, `eco-views`, `eco-new-paths` (the worst paths through the new
-cells), `eco-picture`, `eco-drc-extra` and `eco-antenna-strict`, and each
-own script as `eco-` followed by its name.
+`make spares` (the spare stage), `make route`, `make eco`, `make gds`,
+`make views`, `make check-views`, `make picture`, `make spare-picture`,
+`make drc-extra` (the kit's extra DRC rules, about 45 minutes) and `make
+antenna-strict` (the stricter antenna deck, about 10 minutes on one core,
+with `make antenna-strict-bad`, which must fail).
+flow/eco_procs.tcl holds the queries and edits that a change on the routed
+layout uses: finding a free spare, taking it off its ties, joining nets
+with room under the fanout limit, clock leaves, scan-chain insertion and
+the incremental route.
 
 The project needs the `signoff` command, OpenROAD, KLayout and Verilator as
 installed on the build machine, and the four tools that tools/README.rst
@@ -231,11 +243,10 @@ not part of the repository.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | Self-checking testbench, the four-state bench and the SRAM models with the macro enable check |
-| eco/ | The trigger-lost ECO: RTL and testbench patches, its design file, layout stage, path report and picture, and its make rules |
 | model/ | Bit-exact reference model and the test-case generator |
 | tests/cases/ | Generated test inputs and expected streams |
 | constraints/ | SDC for the modes `func` and `shift` |
-| flow/ | Layout flow, one script per stage up to the ECO and the views, settings by stage |
+| flow/ | Layout flow, one script per stage up to the timing ECO and the views, settings by stage, and the procedures for changes on the routed layout |
 | scripts/ | Own checks, pictures, GDS merge, corner copies of the SPEF, wire length by unit |
 | tools/ | Everything that names the four tools |
 | signoff/ | Sign-off configuration, locked limits, open items |
