@@ -290,7 +290,9 @@ anchor, hold on the new paths and the size figures, and queried the routed
 database of release 1.1 and both synthesized netlists. It proved the
 hand-written read and flag logic against the patched netlist with a SAT
 miter over every register state, unreachable codes included. The table
-lists its findings.
+lists its findings. The ``eco-`` make targets that it names belong to
+release 1.2 (commit ``f524880``); release 1.3 folded the change into the
+RTL and dropped them.
 
 .. list-table::
    :header-rows: 1

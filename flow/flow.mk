@@ -238,10 +238,17 @@ $(PNR_RESULTS)/spare_cells.png: scripts/spare_picture.tcl $(PNR_ROUTED)
 
 SPARE_PATTERN := spare_*
 
+# Signal wire over each cluster, as a share of its tracks: the room that a
+# metal-only change through it has left
+$(PNR_RESULTS)/reports/spare_room.rpt: scripts/spare_room.py $(PNR_ROUTED)
+	@set -o pipefail; $(PYTHON) scripts/spare_room.py --def $(PNR_FINAL).def \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --pattern '$(SPARE_PATTERN)' | tee $@.new
+	@mv $@.new $@
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: floorplan pdn gplace spares stitch place cts grt route eco gds check-floorplan check-routed picture spare-picture views \
+.PHONY: floorplan pdn gplace spares stitch place cts grt route eco gds check-floorplan check-routed picture spare-picture spare-room views \
         check-views check-views-bad FORCE
 
 floorplan: $(PNR_RESULTS)/1_floorplan.odb
@@ -259,6 +266,7 @@ check-floorplan: $(PNR_RESULTS)/reports/check_floorplan.rpt $(PNR_RESULTS)/repor
 check-routed: $(PNR_RESULTS)/reports/check_routed.rpt
 picture: $(PNR_RESULTS)/wre_top.png
 spare-picture: $(PNR_RESULTS)/spare_cells.png
+spare-room: $(PNR_RESULTS)/reports/spare_room.rpt
 
 views: $(PNR_VIEW_FILES)
 	@ls -l $(PNR_VIEW_FILES)

@@ -212,6 +212,27 @@ stage on the routed layout found nothing below its own 0.02 ns margin. Wire
 length rose by 1.7%; the run did not separate how much of that the nets
 around the clusters take.
 
+Routing room
+============
+
+``make spare-room`` (scripts/spare_room.py) adds up the routed signal wire
+over the box of each cluster's cells on every routing layer, as a share of
+the track length there. On the release layout the largest shares over any
+cluster were:
+
+.. code-block:: text
+
+    cluster      box (um)                            Metal2  Metal3  Metal4  Metal5
+    spare_b_05   1024.32 355.32 1063.68 378.00        11.4%   43.9%   12.4%   54.2%
+    spare_b_04   814.56 419.58 853.92 442.26           8.1%   36.0%   41.5%   43.9%
+    largest                                           11.4%   43.9%   41.5%   54.2%
+
+At least 45% of the tracks over every cluster are free on each layer. The
+busiest clusters stand in the channel bands near the coefficient SRAMs,
+where traffic between the channels passes over them; the fabric clusters
+and those of the pin channels carry under 15% on every layer. The report
+has no pass mark; it gives the room that a change has to plan with.
+
 Not run or not met
 ==================
 
@@ -224,8 +245,6 @@ Not run or not met
 - The spare flops carry no dont_touch, as the tree builder requires, so a
   dead-logic removal would delete them. No stage runs one, and the check
   counts every cluster on the placed and routed layouts (review S3).
-- The routing room over the clusters was not measured on the routed
-  layout; the review's estimate of the free tracks stands.
 - No metal-only change has been made through a cluster yet. The change
   procedures in flow/eco_procs.tcl were run once on a scratch copy of the
   routed database, where they found the nearest free spare of each kind to

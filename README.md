@@ -159,9 +159,9 @@ What is not closed, or was not run:
   and OR2 gates draws on a second cluster (design review S2). The spare
   flops carry no dont_touch, as the tree builder requires, and a dead-logic
   removal would delete them; no stage runs one (design review S3).
-- No metal-only change has been made through a cluster yet, and the routing
-  room over the clusters was not measured on the routed layout
-  (runs/spare_cells.rst, section 6).
+- No metal-only change has been made through a cluster yet. Over every
+  cluster at least 45% of the tracks of each routing layer are free
+  (`make spare-room`, runs/spare_cells.rst, section 6).
 - The spares are 2.7% of the placed cells with their tie cells and 2.0%
   without, at the top of the usual range, because the logic lies in thin
   bands between the SRAM rows (specification, section 12.5).
@@ -223,6 +223,7 @@ Other targets: `make cases` (reference model and test data), `make sim`
 (all testbench runs in the simulator), `make synth`, `make place`,
 `make spares` (the spare stage), `make route`, `make eco`, `make gds`,
 `make views`, `make check-views`, `make picture`, `make spare-picture`,
+`make spare-room` (signal wire over each spare cluster),
 `make drc-extra` (the kit's extra DRC rules, about 45 minutes) and `make
 antenna-strict` (the stricter antenna deck, about 10 minutes on one core,
 with `make antenna-strict-bad`, which must fail).
