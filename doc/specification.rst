@@ -1027,7 +1027,9 @@ cycle only.
 
 The lost-trigger flag of each channel is a scan flop on one of its
 channel's chains. Its two synchronizer flops are scan flops on a ``clk_fab``
-chain, the first stage followed directly by the second.
+chain, the first stage followed directly by the second. The spare flops
+(section 12.5) have no clock and are on no chain; the scan stitch and the
+checks find them by their name pattern.
 
 The scan shift simulation drives alternating patterns through every chain of
 the netlist and compares what comes out.

@@ -73,7 +73,7 @@ signoff_8       ef54847   sign-off     +0.604    0      +0.039    n/a       0   
                 (part)
 ant_strict_1_3  ef54847   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
                           strict
-drc_extra_1_3   ef54847   DRC, extra   n/a       n/a    n/a       n/a       DRCX   n/a        this file, 2
+drc_extra_1_3   ef54847   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
 release_1_3     66903c5   sign-off     +0.604    0      +0.039    n/a       0      443,780    release_1_3.rst
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
@@ -212,6 +212,23 @@ It used 4 threads and passed::
             pass deck: ran 862 KLayout rules; markers in .../drc_extra/run/drc
             note: density was not checked
 
+Release 1.3 (``drc_extra_1_3``)
+-------------------------------
+
+``make drc-extra`` ran on the GDS of the release 1.3 layout, built by the
+working copy of ``ef54847``, from 20:49 to 21:27 UTC with 4 threads. The
+GDS has the same geometry as the one that run ``release_1_3`` built from
+``66903c5`` (KLayout's ``strmcmp`` found no difference; the files differ
+only in the time stamp of their header), and the two DEFs are identical.
+The command passed::
+
+    PASS  drc          3 of 3 items passed, 2260 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in .../drc_extra/run/drc
+            note: density was not checked
+    figures: drc_violations=0
+
 3. Stricter antenna check
 =========================
 
@@ -247,9 +264,9 @@ UTC::
     antenna_strict: PASS
 
 
-Run ``ant_strict_1_3`` checked the GDS of the release 1.3 layout, built by
-the working copy of ``ef54847``, with ``make antenna-strict`` from 20:49 to
-20:58 UTC::
+Run ``ant_strict_1_3`` checked the same GDS as ``drc_extra_1_3``, that of
+the release 1.3 layout, with ``make antenna-strict`` from 20:49 to 20:58
+UTC::
 
     antenna_strict: 5 rules, 31 report categories, 0 markers on .../wre_top.gds (wre_top)
     antenna_strict: PASS
