@@ -109,8 +109,11 @@ XCHECK_GATES   = +define+GATE_NETLIST $(abspath $(SIM_MODELS) $(1) $(XCHECK_BENC
 xcheck:
 	$(call xcheck_run,rtl,$(XCHECK_RTL),$(SIM) -G TAPS=$(TAPS),)
 
+# The run judges the output ports, so the spare cells, whose outputs are
+# open and whose flops are held in reset, are counted by name and left alone.
 xcheck-netlist:
 	@echo "four-state run of $(SCAN_NETLIST)"
+	@echo "spare cells: $$(grep -cE '^ *sg13g2_[a-z0-9_]+ $(subst *,[a-z0-9_]+,$(SPARE_PATTERN)) \(' $(SCAN_NETLIST)) by pattern $(SPARE_PATTERN), outputs open, not judged"
 	$(call xcheck_run,netlist,$(call XCHECK_GATES,$(SCAN_NETLIST)),$(GATE_SIM),)
 
 xcheck-bad:
