@@ -11,8 +11,12 @@ Change
 Release 1.3 builds the block again from RTL. rtl/ and tb/ are the copies
 that the release 1.2 patches gave when applied to the released files, and
 the layout gains a reserve of spare cells for a later change in metal alone.
-The outline, pins and pin order are those of release 1.2. The specification
-derives the reserve (section 12.5) and the fixed outline (section 12.1).
+The outline, pins and pin order are those of release 1.2. Sized from its
+cell area as before, the folded netlist, 430 um2 larger, would have given a
+die 1,740.48 um wide, so the floorplan now takes the chip's outline as
+given and holds the netlist to 63.9% of the core within one point. The
+specification derives the reserve (section 12.5) and the fixed outline
+(section 12.1).
 
 Fold
 ====
@@ -108,6 +112,18 @@ The table gives the spares by region and kind.
      - 817
 
 doc/spare_cells.png shows the clusters over the routed layout.
+
+The own scripts find the spares by the pattern ``spare_*``. The floorplan
+and scan check counts them by region, cluster and kind and fails on a
+missing cluster, a spare on a chain or a clock net, a loaded output or an
+untied input; its spoiled copy has a fault of each kind, and the check
+failed at every one. The scan shift script and the clock report leave the
+114 spare flops out of the chains and the sinks and fail where one joins a
+chain or a clock net. The four-state run of a netlist judges its output
+ports, which no spare drives, and prints the count of spares it leaves
+alone (817). The sign-off command needed no entry for them: its
+equivalence, structure, timing and electrical checks passed with the spares
+in the netlist.
 
 Runs
 ====
