@@ -105,7 +105,9 @@ levels, faults`, with the own scripts at `signoff: 16 passed, 0 failed`
 (run `release_1_3`, runs/release_1_3.rst). Every target of release 1.2
 holds; the figures that moved are in runs/spare_cells.rst, section 5.
 Nothing stands in signoff/pending. `git checkout 66903c5` and `make
-signoff` rebuild it.
+signoff` rebuild it. The commits after it add run records, the routing
+room report `make spare-room` and a count of the spares in the four-state
+run's log; none changes the layout or a check's verdict.
 
 ## Hand-off views
 
