@@ -261,10 +261,13 @@ Not run or not met
 - The spare flops carry no dont_touch, as the tree builder requires, so a
   dead-logic removal would delete them. No stage runs one, and the check
   counts every cluster on the placed and routed layouts (review S3).
-- No metal-only change has been made through a cluster yet. The change
-  procedures in flow/eco_procs.tcl were run once on a scratch copy of the
-  routed database, where they found the nearest free spare of each kind to
-  a channel A register and connected one spare NAND2 without routing; that
-  run is not part of the flow.
+- No metal-only change has been made and signed off through a cluster.
+  The change procedures in flow/eco_procs.tcl ran twice on scratch copies
+  of the routed database, outside the flow. The first found the nearest
+  free spare of each kind to a channel A register. The second took a spare
+  NAND2, inverter and buffer there off their ties, wired them to two
+  existing nets and to each other, and routed the six touched nets again
+  incrementally: 0 router and 0 antenna violations, every touched net with
+  wires, no cell moved. Neither run was timed.
 - The spares are 2.7% of the placed cells with the tie cells and 2.0%
   without, at the top of the usual range (specification, section 12.5).

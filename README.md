@@ -161,9 +161,11 @@ What is not closed, or was not run:
   and OR2 gates draws on a second cluster (design review S2). The spare
   flops carry no dont_touch, as the tree builder requires, and a dead-logic
   removal would delete them; no stage runs one (design review S3).
-- No metal-only change has been made through a cluster yet. Over every
-  cluster at least 45% of the tracks of each routing layer are free
-  (`make spare-room`, runs/spare_cells.rst, section 6).
+- No metal-only change has been made and signed off through a cluster. A
+  scratch run of the change procedures wired three spares of one cluster
+  and routed them incrementally without violations (runs/spare_cells.rst,
+  section 7). Over every cluster at least 45% of the tracks of each routing
+  layer are free (`make spare-room`, section 6 there).
 - The spares are 2.7% of the placed cells with their tie cells and 2.0%
   without, at the top of the usual range, because the logic lies in thin
   bands between the SRAM rows (specification, section 12.5).
