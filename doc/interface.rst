@@ -463,8 +463,8 @@ The global page holds the following registers, at offsets from 0x0000.
    * - 0x04
      - BUILD
      - RO
-     - 5
-     - 2:0 ``TAPS``
+     - 0x15
+     - 2:0 ``TAPS``, 7:4 METAL_REV
    * - 0x08
      - STATUS
      - RO
@@ -483,7 +483,9 @@ The global page holds the following registers, at offsets from 0x0000.
      - 15:0 settle count of channel B in ``clk_fab`` cycles
 
 A write to ID, BUILD or STATUS completes with OKAY and changes nothing. Other
-offsets get ERROR. A_READY is high while the sequencer of channel A is ready,
+offsets get ERROR. METAL_REV counts the metal-only revisions of the layout. It
+reads 1 from release 1.4 on, and 0 in releases 1.0 to 1.3, in which BUILD
+reads 0x05. A_READY is high while the sequencer of channel A is ready,
 and A_STOP_ACK follows ``clkctl_a_stop_ack``. A_ARMED, A_PLAYING and
 A_TRIG_LOST are synchronized from the channel and read 0 while the channel is
 not ready. The B bits do the same for channel B. The sequencer loads SETTLE_A
@@ -655,6 +657,12 @@ resource.
    * - ``stop_req`` during a bridge access or a CTRL command
      - The access completes normally with its response. The stop waits for
        it.
+   * - ``stop_req`` while a transfer to the global page is in flight
+     - The transfer completes normally. From release 1.4 neither channel's
+       stop waits for it, so ``clkctl_*_stop_ack`` rises after as many
+       fabric cycles as with no traffic. The same holds for an ERROR transfer
+       to 0x8000 to 0x80FF. In releases 1.0 to 1.3 such a transfer delayed a
+       stop of channel A by up to two fabric cycles.
    * - Access taken at the edge at which the sequencer leaves the ready state
      - Counts as in flight and completes normally.
    * - Access to a stopping, stopped, restarting or powering-on channel

@@ -766,9 +766,12 @@ A stop from the ready state runs through the following steps.
    state counts as in flight.
 2. The sequencer waits until the channel's bridge and command handshake are
    idle, so an access in flight completes normally and no SRAM write is cut.
-   The AHB slave marks a transfer as the channel's by address bit 14, so a
-   global-page transfer in flight, whose bit 14 is 0, also delays a stop of
-   channel A, by two fabric cycles at most.
+   The AHB slave marks a transfer as the channel's by address bit 14. From
+   release 1.4 a transfer whose address bits 14 to 8 are all 0, which is one
+   to the global page, holds off neither channel's stop. Address bit 15 is
+   not registered, so an ERROR transfer to 0x8000 to 0x80FF is treated in the
+   same way. In releases 1.0 to 1.3 such a transfer in flight delayed a stop
+   of channel A by two fabric cycles at most, and never one of channel B.
 3. The sequencer raises ``quiesce_req``. The channel stops accepting triggers,
    aborts a burst (valid low, outputs to the idle level), clears its armed
    state, ignores bridge requests, drives all macro enables low and turns its
