@@ -3,7 +3,9 @@
 # ============================================================================
 
 # CHECK_DEF names the DEF, CHECK_STAGE is floorplan, placed or routed. The
-# targets come from the flow's settings. Exit status 1 on any violation.
+# targets come from the flow's settings. CHECK_SPARES_USED may name a file
+# that lists the spares a metal-only change has taken. Exit status 1 on any
+# violation.
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. flow settings.tcl]
@@ -667,6 +669,28 @@ if {$check_stage in {placed routed}} {
     dict lappend clusters $cluster $inst
   }
   figure spare_cells $found
+
+  # Spares that a metal-only change has taken
+  set spares_used [dict create]
+  if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    if {![file readable $::env(CHECK_SPARES_USED)]} {
+      puts "FAIL setup: list of used spares $::env(CHECK_SPARES_USED) not readable"
+      exit 1
+    }
+    set channel [open $::env(CHECK_SPARES_USED)]
+    set listed [split [string trim [read $channel]] "\n"]
+    close $channel
+    if {[llength $listed] == 0} {
+      puts "FAIL setup: $::env(CHECK_SPARES_USED) lists no spare"
+      exit 1
+    }
+    foreach name $listed {
+      dict set spares_used [string trim $name] 1
+    }
+  }
+  proc spare_used {inst} {
+    dict exists $::spares_used [clean_name $inst]
+  }
   verdict spare_names [expr {[llength $bad_names] == 0}] \
     [expr {[llength $bad_names] ? "[llength $bad_names] names out of the pattern, first [lrange $bad_names 0 4]" \
            : "$found cells named ${spare_prefix}<region>_<NN>_<kind>_<n>"}]
@@ -690,6 +714,19 @@ if {$check_stage in {placed routed}} {
     }] ""]
   }
   figure spare_cluster_expected [join [lmap kind $kinds {format %7d [dict get $kind_counts $kind]}] ""]
+  if {[dict size $spares_used] > 0} {
+    foreach cluster $ordered {
+      set counts [dict create]
+      foreach inst [dict get $clusters $cluster] {
+        if {![spare_used $inst]} {
+          dict incr counts [lindex [dict get $spare_of $inst] 1]
+        }
+      }
+      figure "spare_free_$cluster" [join [lmap kind $kinds {
+        format %7d [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      }] ""]
+    }
+  }
 
   # Clusters numbered 01..N in every region, each with the whole mix
   set faults {}
@@ -805,6 +842,9 @@ if {$check_stage in {placed routed}} {
   set loaded {}
   set outputs 0
   foreach inst [dict keys $spare_of] {
+    if {[spare_used $inst]} {
+      continue
+    }
     set tie [expr {[[$inst getMaster] getName] in $tie_masters}]
     foreach iterm [signal_iterms $inst OUTPUT] {
       incr outputs
@@ -836,6 +876,9 @@ if {$check_stage in {placed routed}} {
   set untied {}
   set inputs 0
   foreach inst [dict keys $spare_of] {
+    if {[spare_used $inst]} {
+      continue
+    }
     if {[[$inst getMaster] getName] in $tie_masters} {
       set net [[lindex [signal_iterms $inst OUTPUT] 0] getNet]
       if {$net ne "NULL"} {
@@ -865,6 +908,39 @@ if {$check_stage in {placed routed}} {
   verdict spare_inputs [expr {[llength $untied] == 0}] \
     [expr {[llength $untied] ? "[llength $untied] faults, first [join [lrange $untied 0 2] {; }]" \
            : "$inputs spare inputs on tie nets of their own cluster, at most $spare_tie_fanout on each"}]
+
+  # A used spare is a gate of the change: every input driven by logic, not
+  # by a tie cell, and every output loaded
+  if {[dict size $spares_used] > 0} {
+    set faults {}
+    set by_cluster [dict create]
+    foreach name [dict keys $spares_used] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $spare_of $inst]} {
+        lappend faults "$name is no spare of the layout"
+        continue
+      }
+      dict incr by_cluster [cluster_of $inst]
+      foreach iterm [signal_iterms $inst INPUT] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend faults "[pin_name $iterm] unconnected"
+        } elseif {[spare_tie_of $net] ne ""} {
+          lappend faults "[pin_name $iterm] still tied"
+        }
+      }
+      foreach iterm [signal_iterms $inst OUTPUT] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+          lappend faults "[pin_name $iterm] drives nothing"
+        }
+      }
+    }
+    figure spares_used [join [lmap {cluster count} [lsort -stride 2 $by_cluster] {format "%s %d" $cluster $count}] ", "]
+    verdict spare_used [expr {[llength $faults] == 0}] \
+      [expr {[llength $faults] ? "[llength $faults] faults of used spares, first [join [lrange $faults 0 2] {; }]" \
+             : "[dict size $spares_used] used spares, every input on logic and every output loaded"}]
+  }
 
   # Clock nets reached from the clock ports through buffers, inverters and
   # clock gates, and every net at the clock pin of a register that is no spare

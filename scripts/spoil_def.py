@@ -15,10 +15,16 @@ SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: spoil_def.py GOOD.def BAD.def")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: spoil_def.py GOOD.def BAD.def [USED_SPARES]")
     with open(sys.argv[1]) as handle:
         text = handle.read()
+    used = []
+    if len(sys.argv) == 4:
+        with open(sys.argv[3]) as handle:
+            used = handle.read().split()
+        if not used:
+            sys.exit(f"spoil_def.py: {sys.argv[3]} lists no spare")
     faults = []
 
     # Macro turned the wrong way
@@ -75,7 +81,7 @@ def main():
             + text[die.end():])
     faults.append(("die_area", "die widened by 200 um"))
 
-    text = spoil_spares(text, faults)
+    text = spoil_spares(text, faults, used)
 
     with open(sys.argv[2], "w") as handle:
         handle.write(text)
@@ -123,7 +129,13 @@ def drop_pin(text, inst, pin):
     return text[:match.start()] + text[match.end():], net
 
 
-def spoil_spares(text, faults):
+def output_pin(master):
+    if re.match(r"sg13g2_(and|or|buf|mux)", master):
+        return "X"
+    return "Y"
+
+
+def spoil_spares(text, faults, used):
     prefix = spare_prefix()
     reach = float(setting("spare_reach"))
     dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
@@ -198,9 +210,18 @@ def spoil_spares(text, faults):
     def pick(pattern):
         cluster = others[next(turn) % len(others)]
         for name in sorted(clusters[cluster]):
-            if re.fullmatch(pattern, spares[name]["master"]):
+            if re.fullmatch(pattern, spares[name]["master"]) and name not in used:
                 return name
-        sys.exit(f"spoil_def.py: no {pattern} in {cluster}")
+        sys.exit(f"spoil_def.py: no free {pattern} in {cluster}")
+
+    # A used spare's output taken off its net
+    if used:
+        kept = [name for name in sorted(used) if name in spares and spares[name]["cluster"] != removed]
+        if not kept:
+            sys.exit("spoil_def.py: every used spare lies in the removed cluster")
+        spare = kept[0]
+        text, net = drop_pin(text, spare, output_pin(spares[spare]["master"]))
+        faults.append(("spare_used", f"used spare {spare} no longer drives {net}"))
 
     # Output onto a logic net
     spare = pick(r"sg13g2_inv_\d+")
