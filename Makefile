@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: all cases sim synth equiv floorplan place early check-floorplan ci clean
 
@@ -46,8 +47,14 @@ early: $(PNR_RESULTS)/6_place.odb
 equiv-placed: $(PNR_RESULTS)/6_place.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
+# Lock, design, bench, coverage and mutants of the metal-only change on its
+# patched sources
+eco-signoff-function: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/eco_function
+
 # Each step runs even when one before it failed; the last line counts them
-CI_STEPS := signoff-function xcheck synth place equiv-placed early check-floorplan scan-shift macro-enable-bad
+CI_STEPS := signoff-function eco-signoff-function xcheck synth place equiv-placed early check-floorplan \
+            scan-shift macro-enable-bad
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -115,24 +122,39 @@ compare-lef-bad: $(PNR_VIEWS)/wre_top.lef $(REFERENCE_LEF)
 	  if [ $$status -eq 1 ]; then echo "LEF comparison failed on a moved pin shape, as it must"; \
 	  else echo "ERROR: LEF comparison ended with $$status on a moved pin shape"; exit 1; fi
 
-# The command's verdict comes first; the own scripts run whatever it says,
-# the scan and four-state runs on the routed netlist.
+# Release 1.3 and the metal-only change on it are both judged by the
+# command, each on its own configuration. The own scripts run on the
+# change's layout, which is the one handed off; release 1.3's own run apart
+# (signoff-release-own).
 OWN_CHECKS := check-floorplan check-routed clock-report clock-report-bad scan-shift scan-shift-bad \
               xcheck xcheck-netlist xcheck-bad macro-enable-bad equiv-routed check-views check-views-bad \
               compare-lef compare-lef-bad
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
 
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	@mkdir -p $(BUILD)/signoff
 	@passed=0; failed=0; \
-	echo "=== sign-off command on $(SIGNOFF_CONFIG)"; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== sign-off command FAILED"; fi; \
+	for config in $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(ECO_SIGNOFF_CONFIG):$(ECO_SIGNOFF_OUT); do \
+	  echo "=== sign-off command on $${config%%:*}"; \
+	  if signoff run $${config%%:*} -j $(THREADS) $(SIGNOFF_ARGS) --out $${config#*:}; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== sign-off command on $${config%%:*} FAILED"; fi; \
+	done; \
+	for step in $(ECO_OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The own scripts on release 1.3 alone
+signoff-release-own: gds views
+	@passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(ROUTED_NETLIST); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "release 1.3 own scripts: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # The kit's extra DRC rules
@@ -180,5 +202,7 @@ antenna-strict-bad: gds
 	then cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check failed on its markers, as it must"; \
 	else cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check failed for another reason than markers"; exit 1; fi
 
+
+.PHONY: signoff-release-own eco-signoff-function
 .PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff compare-lef compare-lef-bad \
         drc-extra antenna-strict antenna-strict-bad
