@@ -509,3 +509,120 @@ cluster for a change of six nets; the corner at the coefficient SRAM's edge,
 188 um from the nearest cluster; and an AND4, an OR2, a NOR2 with an
 inverted input, a two-flop synchronizer, a flop joining a chain and a clock
 leaf, each built from one cluster in metal alone.
+
+Metal-only change review
+========================
+
+The plan of release 1.4's metal-only change (runs/eco_metal_1.rst, section
+1) was reviewed by a reviewer who had no part in it and was given only the
+requirements, the specification and the plan. A first version of the change
+stage had been run on a scratch copy before the findings came in; the
+stage was then changed as the table says, and every run of record came
+after. The review worked through the global-page decode against the address
+ranges, each equation of the mapping at its state and address corners, the
+cluster stock, timing and hold, scan, equivalence and the mask plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 25 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The BUILD read term decodes address bits 13, 12, 8 and 4 to 2 only,
+       so a read of 0x4004 in S_FIRST would load read data bit 4 as 1, where
+       the patched RTL's global decode of bits 14 to 8 does not select BUILD.
+     - major
+     - No fault. The RTL selects the read word in S_FIRST of register region
+       0 by bit 8 and bits 4 to 2 as well, and a transfer such as 0x4004 or
+       0x0204 answers ERROR and never reaches S_FIRST. The gates decode the
+       same bits as the RTL.
+     - sign-off equiv and rtl checks on the change's configuration;
+       ``eco-equiv-routed``
+   * - E2
+     - An ERROR transfer to 0x8004 no longer holds off channel A's stop,
+       where release 1.3 held it off for one cycle.
+     - minor
+     - None in metal: address bit 15 is not registered, and a spare flop
+       would need a clock leaf and a chain. The specification and the
+       interface state the alias, and it is listed as a deviation.
+     - specification, section 9.1; interface, outcome table
+   * - E3
+     - The address bit 13 buffer in f_02 also fed f_03, about 574 um of wire
+       for logic 149 um from f_03.
+     - minor
+     - The whole change takes cluster f_02, so the buffer drives two gates
+       beside it.
+     - change report of ``11_metal_1_rewire``
+   * - E4
+     - Split between f_02 and f_03, the change left neither with release
+       1.2's mix, while f_02 alone reaches every site and holds the change.
+     - minor
+     - Mapped onto f_02 alone; f_01 and f_03 stay whole.
+     - ``spare_free_*`` figures of the floorplan check
+   * - E5
+     - The plan gave no count for the rerouted-nets goal, no load counts of
+       the tapped nets, and no slacks.
+     - minor
+     - The first trial routed 32 nets (13 extended, 19 rebuilt), which the
+       goal now holds. Each load is added one at a time to a copy with
+       fewer than 8 loads, and the stage fails on any net over 8.
+     - ``nets_rerouted`` goal; ``11_metal_1.paths.*`` reports
+   * - E6
+     - Metal1 was claimed unchanged, but every new Via1 carries a Metal1
+       enclosure.
+     - minor
+     - The sign-off command counts each Via1 on Metal1, so Metal1 changes.
+       The held layers are those that its frozen check proves unchanged.
+     - frozen check, ``layers``
+   * - E7
+     - Metal fill shapes would be invisible to the scratch routing session.
+     - minor
+     - No fault: the block carries no metal fill (the chip's), and its
+       filler cells are base layers, which the frozen check holds.
+     - frozen check, ``base_layers``
+   * - E8
+     - The frozen start is the rebuilt release 1.3 layout, so a rebuild that
+       differed from the one the chip holds would pass every check.
+     - major
+     - The rewire stage runs only on a routed DEF whose SHA-256 equals the
+       one recorded from run ``release_1_3``.
+     - ``eco-start`` (eco/metal_1/start.sha256)
+   * - E9
+     - The duplicated inputs of page_n and read_term leave six stuck-at
+       faults that no pattern can detect.
+     - minor
+     - None; a tied input would leave them as well. Recorded.
+     - runs/eco_metal_1.rst, section 1
+   * - E10
+     - page_n was described as high outside the global page, which is wrong
+       for 0x4000 to 0x40FF.
+     - minor
+     - Described as high unless bits 13 to 8 are all 0; bit 14 enters
+       through the old term.
+     - runs/eco_metal_1.rst, section 1
+   * - E11
+     - The read-term equation named the NAND4 output and an input alike.
+     - minor
+     - Renamed.
+     - runs/eco_metal_1.rst, section 1
+   * - E12
+     - The plan named no fallback if routing on Metal2 and Metal3, the
+       antenna check or a slew limit failed.
+     - minor
+     - The stage stops on any violation. The fallback would be the
+       cluster's remaining buffers, and then Metal4 with Via3, two more
+       masks. Neither was needed.
+     - ``11_metal_1`` check of the whole layout
+
+The review also found the following sound: the stop term at every state
+code, both values of bit 14 and every value of bits 13 to 8; channel B's
+term unchanged; the aliases from 0x8100 up, which hold off as before;
+the cluster stock and the tie count; setup on a chain of five cells; fanout;
+hold at the fast corner; scan and shift mode, since no chain, enable or
+reset bypass is touched; four-state values after reset; no new clock-domain
+crossing; four changed masks as the least for routes in two directions; and
+antenna ratios of a route on Metal2 and Metal3.

@@ -177,6 +177,32 @@ block set them, and they differ on 101 of the 212 pins (run
 ``release_1_3``); the chip's antenna check must read them from the new
 abstract.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change on the layout of release 1.3, whose base
+layers the chip keeps. A transfer to the global page no longer holds off a
+stop of channel A, and BUILD reads 0x15, with METAL_REV in bits 7:4
+(Herne-WRE interface, section 4.1). Ports, pins, pin order, outline, clock
+tree, timing budgets and every cell's place and size are those of release
+1.3; 11 spare cells of cluster f_02 were rewired.
+
+The chip must order five new masks, Metal1, Via1, Metal2, Via2 and Metal3,
+and keep release 1.3's masks of every other layer: the base layers, Via3,
+Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The sign-off
+command's frozen check proves those layers and the base layers unchanged
+against release 1.3's routed layout.
+
+The chip must take these views again, since the routing inside the block
+changed:
+
+- the netlist ``wre_top.v`` and the GDS ``wre_top.gds``,
+- the parasitics ``wre_top_CORNER.spef`` of each corner,
+- the timing models and the standalone constraints, whose arcs and clock
+  arrivals are written from the changed layout,
+- the abstract ``wre_top.lef``, whose outline and pins equal those of
+  release 1.3 (``make eco-compare-lef``).
+
 Spare cells
 -----------
 
@@ -189,6 +215,55 @@ as cells without loads, which the chip's equivalence and timing tools see as
 such (114 spare flop clock pins are unclocked), and they leak about 0.7 uW
 in all at the slow corner. The stage report lists each cluster's place, and the picture
 doc/spare_cells.png shows them over the layout.
+
+Release 1.4 took 11 spares of f_02 (doc/metal_1.png). The next table gives
+the spares that remain free in each cluster, by kind, from the floorplan
+check of the release 1.4 layout; a tie cell counts while it stands, with or
+without loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 7 7 7 7 7 7 7 7 7 7
+
+   * - Cluster
+     - flop
+     - nand2
+     - nor2
+     - nand4
+     - nor4
+     - and4
+     - or2
+     - mux2
+     - inv
+     - buf
+     - clkbuf
+     - tie
+   * - f_02
+     - 6
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 2
+     - 2
+     - 5
+     - 1
+     - 3
+     - 11
+   * - every other
+     - 6
+     - 2
+     - 4
+     - 2
+     - 2
+     - 1
+     - 2
+     - 2
+     - 6
+     - 2
+     - 3
+     - 11
 
 Constraints
 ===========

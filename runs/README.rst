@@ -75,6 +75,22 @@ ant_strict_1_3  ef54847   antenna,     n/a       n/a    n/a       n/a       0   
                           strict
 drc_extra_1_3   ef54847   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
 release_1_3     66903c5   sign-off     +0.604    0      +0.039    n/a       0      443,780    release_1_3.rst
+eco_frozen_1    6044e84   frozen       n/a       n/a    n/a       n/a       n/a    443,780    eco_metal_1.rst
+                (part)
+eco_trial_1     9866f21   sign-off     +0.604    0      +0.039    n/a       0      443,780    eco_metal_1.rst
+                (part)    (part)
+eco_frozen_2    9866f21   frozen       n/a       n/a    n/a       n/a       n/a    443,780    eco_metal_1.rst
+                (part)
+eco_masks       9866f21   frozen       n/a       n/a    n/a       n/a       n/a    443,780    eco_metal_1.rst
+                (part)
+eco_function_1  e580d88   bench        n/a       n/a    n/a       n/a       n/a    n/a        eco_metal_1.rst
+                (part)
+drc_extra_1_4   e580d88   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
+                (part)
+ant_strict_1_4  e580d88   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
+                (part)    strict
+signoff_9       e580d88   sign-off,    +0.604    0      +0.039    n/a       0      443,780    eco_metal_1.rst
+                (part)    both
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -95,6 +111,24 @@ in the data pins: the command passed, and the abstract comparison failed on
 antenna areas until the next commit reported them apart
 (runs/spare_cells.rst, section 4). ``release_1_3`` is ``make signoff`` with
 the release bars in a fresh clone of the release 1.3 commit.
+
+The runs from ``eco_frozen_1`` on are those of release 1.4's metal-only
+change, on working copies of the commits named, before the make rules and
+configuration of the change were committed. ``eco_frozen_1`` ran the
+command's frozen check alone on the first draft, which split the change
+between clusters f_02 and f_03, and failed on Metal1. ``eco_trial_1`` ran
+the logic, timing, layout and deck groups on the final mapping before the
+bench patch existed, and failed only power and IR, whose workload the
+unpatched bench could not run. ``eco_frozen_2`` passed with the held layers
+of the configuration, and ``eco_masks`` ran a copy of it that names the
+five changed layers, each of which failed. ``eco_function_1`` ran the
+function group of the change with the bench patch and failed only on a
+list of 14 bench runs, over the command's 12. ``drc_extra_1_4`` and
+``ant_strict_1_4`` ran on the change's GDS, started by hand with the same
+commands as ``make eco-drc-extra`` and ``make eco-antenna-strict`` while
+the bench patch was not yet in place. ``signoff_9`` is ``make signoff``
+with ``--record``: the command passed on release 1.3 and on the change,
+the own scripts ended 16 passed, and its figures are in runs/signoff.csv.
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
 area recovery for release 1.1. A trial ran on commit ``664a24a`` with the
@@ -229,6 +263,22 @@ The command passed::
             note: density was not checked
     figures: drc_violations=0
 
+Release 1.4 (``drc_extra_1_4``)
+-------------------------------
+
+The same check ran on the GDS of the metal-only change, with the commands
+of ``make eco-drc-extra`` started by hand on the working copy of
+``e580d88`` (the bench patch, on which that target's netlist depends, was
+not yet in place), with 4 threads. Its DEF and GDS are byte-identical to
+those of run ``signoff_9``. The command passed::
+
+    PASS  drc          3 of 3 items passed, 2664 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in .../drc_extra/run/drc
+            note: density was not checked
+    figures: drc_violations=0
+
 3. Stricter antenna check
 =========================
 
@@ -267,6 +317,13 @@ UTC::
 Run ``ant_strict_1_3`` checked the same GDS as ``drc_extra_1_3``, that of
 the release 1.3 layout, with ``make antenna-strict`` from 20:49 to 20:58
 UTC::
+
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../wre_top.gds (wre_top)
+    antenna_strict: PASS
+
+Run ``ant_strict_1_4`` checked the GDS of release 1.4's metal-only change,
+byte-identical to the one that ``drc_extra_1_4`` checked, with ``make
+eco-antenna-strict`` on the working copy of ``e580d88``::
 
     antenna_strict: 5 rules, 31 report categories, 0 markers on .../wre_top.gds (wre_top)
     antenna_strict: PASS

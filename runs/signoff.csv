@@ -17,3 +17,21 @@ wre_top,synth_cells,24414
 wre_top,timed_endpoints,18007
 wre_top,trigger_latency_spread_cycles,0
 wre_top,wire_length_um,1.91624e+06
+wre_top_eco,bench_ahb_wait_max_cycles,5
+wre_top_eco,bench_msps_per_channel,250
+wre_top_eco,bench_trigger_latency_max_cycles,9
+wre_top_eco,bench_trigger_latency_min_cycles,9
+wre_top_eco,cell_area_um2,443780
+wre_top_eco,core_area_um2,1.92362e+06
+wre_top_eco,die_area_um2,2.09813e+06
+wre_top_eco,excepted_endpoints,7828
+wre_top_eco,exceptions,24
+wre_top_eco,hold_slack_ns,0.038957
+wre_top_eco,max_delays_ns,68
+wre_top_eco,period_ns,8
+wre_top_eco,power_mw,11.0782
+wre_top_eco,setup_slack_ns,0.603545
+wre_top_eco,synth_cells,24390
+wre_top_eco,timed_endpoints,18007
+wre_top_eco,trigger_latency_spread_cycles,0
+wre_top_eco,wire_length_um,1.91915e+06

@@ -10,53 +10,62 @@ AHB-Lite slave on the 50 MHz fabric clock holds configuration and loads the
 memories, and a sequencer per channel runs the stop and restart handshake
 with the chip clock controller. The STATUS register reports, for each
 channel, a trigger that the channel did not accept. The layout holds a
-reserve of spare cells, so that a later change can be made in metal alone.
+reserve of spare cells, so that a later change can be made in metal alone,
+and release 1.4 is such a change: a transfer to the global page no longer
+holds off a stop of channel A, and BUILD reads the metal revision.
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 1.3: channel A's waveform and calibration SRAMs
+The routed block of release 1.4, which is release 1.3's layout with 11
+spare cells rewired in five masks: channel A's waveform and calibration SRAMs
 along the north edge, channel B's along the south edge, both coefficient
 SRAMs on the centre line at the east edge, DAC and TDC pins east, AHB and
 scan pins west, the clock controller pins north. The 19 spare-cell clusters
 stand in the bands of logic between the SRAM rows
-([doc/spare_cells.png](doc/spare_cells.png) shows them).
+([doc/spare_cells.png](doc/spare_cells.png) shows them, and
+[doc/metal_1.png](doc/metal_1.png) the spares and nets of release 1.4).
 
 ## Targets and results
 
-Figures are those of release 1.3 from the release run `release_1_3`:
-`make signoff` with the release bars in a fresh clone of commit `66903c5`,
-unless the row names another run. Its figures equal those of `signoff_8`,
-which recorded runs/signoff.csv. runs/README.rst lists every run with its
-commit and record, and runs/spare_cells.rst compares release 1.3 with
-release 1.2.
+Figures are those of release 1.4 from the release run `release_1_4`:
+`make signoff` with the release bars in a fresh clone of the release 1.4
+commit, on the layout of the metal-only change (configuration
+signoff/wre_top_eco.toml), unless the row names another run. Its figures
+equal those of `signoff_9`, which recorded runs/signoff.csv, and every
+figure of release 1.3 that the change could move is compared in
+runs/eco_metal_1.rst, section 5. runs/README.rst lists every run with its
+commit and record.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, `func`, slow corner (8 ns channel, 20 ns fabric) | slack >= 0 | +0.604 ns (release 1.2: +0.423 ns) | release_1_3 |
-| Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.730 ns | release_1_3 |
-| Hold, both modes, fast corner | slack >= 0 | +0.039 ns (AHB write data into a waveform SRAM input; release 1.2: +0.077 ns) | release_1_3 |
-| Recovery and removal, both corners | slack >= 0 | +0.79 / +0.94 ns slow, +5.01 / +0.33 ns fast | release_1_3 |
-| Skew per domain (DAC port registers apart) | <= 0.6 ns | 0.069, 0.050, 0.026 ns (clk_a, clk_b, clk_fab, slow) | clock report, release_1_3 |
-| Insertion delay | <= 2.7 ns | 1.272 ns at most | clock report, release_1_3 |
-| DAC port budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.605 ns at sign-off; DAC branch at 0.35 to 0.36 ns | release_1_3, clock report |
-| SRAM clock pin no later than its capture registers | lead 0 to 0.3 ns | 0.135 to 0.221 ns ahead (slow) | clock report, release_1_3 |
-| Trigger-lost flags (STATUS bits 4 and 12) | as specified, every case that meets | `+test=trig_lost` passes, with a named check for each case, on the RTL, its synthesized netlist and the routed netlist | release_1_3 (bench, gatesim) |
-| Trigger to first sample | <= 10 cycles, constant | 9 cycles, minimum and maximum over all bench runs | release_1_3 (bench) |
-| Throughput | 250 MS/s per channel | 250 MS/s | release_1_3 (bench) |
-| Longest AHB wait, over all bench runs (`bench_max_ahb_wait_max_cycles`, which the goal judges) | <= 16 fabric cycles | 13 (the workload run alone gives 5, the `bench_ahb_wait_max_cycles` of runs/signoff.csv) | release_1_3 (bench) |
-| Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on the RTL, its synthesized netlist and the routed netlist | release_1_3 (bench, gatesim) |
-| Macro enables from quiesce acknowledge to reset release | low at every macro clock edge | 0 high of every armed edge, 12 macro ports, RTL and routed netlist | release_1_3 (bench, xcheck-netlist) |
-| Static IR drop per rail | <= 3% | VDD 0.030% (0.36 mV), VSS 0.029% (0.35 mV), fed at the block's TopMetal1 pins | release_1_3 |
-| Spare-cell reserve | a change of release 1.2's size and mix in each region at once, from spares within 200 um | 19 clusters of 43 cells (3 fabric, 8 and 8 channel halves), each with release 1.2's whole mix; every logic cell within 191.8 um of a cluster of its region, but 4,204 cells inside keep-outs, which reach up to 273.1 um | floorplan check, release_1_3 |
-| Outline and pins against release 1.2 | equal | outline and all 212 pins equal in shape, layer, direction and use to an abstract built from a clean clone of `f524880`; antenna areas differ on 101 pins | compare-lef, release_1_3 |
-| Placed cells | about 32,000 planned | 29,005 logic and 817 spares (29,822) at `TAPS` = 5; planned size corrected to about 29,000 | release_1_3, taps_trial |
-| Die area | <= 2,570,000 um2 (specification), <= 2,100,000 um2 (from release 1.1) | 2,098,127 um2 (die 1,740.00 x 1,205.82 um, core 1,679.52 x 1,145.34 um), the chip's outline | release_1_3 |
-| Utilization | 63.9% within one point at the floorplan | 63.9% of the netlist at the floorplan; routed 68.8% cells and macros over the core, 46.2% cells over the free rows | floorplan check, release_1_3 |
-| Area | | standard cells 443,780 um2 (13,514 of them spares), macros 879,580 um2 | release_1_3 |
-| Routing | no overflow, no DRC | 0 router violations, 0 DRC markers with the main rules and with the extra rules, LVS clean | release_1_3, drc_extra_1_3 |
-| Antennas | no violation | the sign-off command's antenna check passes; 0 markers from a stricter variant of the kit's antenna deck, which clears a net only by a diode on the net itself | release_1_3, ant_strict_1_3 |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw) | release_1_3, runs/mutants.rst |
-| Hand-off views | standalone, held to the layout | standalone SDC within 0.12 ps of the project's worst slack per mode and corner, model arcs -10.1 to +2.3 ps from flat timing (bounds +5 / -50 ps) | check-views, release_1_3 |
+| Setup, `func`, slow corner (8 ns channel, 20 ns fabric) | slack >= 0 | +0.604 ns (release 1.3: +0.604 ns) | release_1_4 |
+| Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.728 ns | release_1_4 |
+| Hold, both modes, fast corner | slack >= 0 | +0.039 ns (AHB write data into a waveform SRAM input, as in release 1.3) | release_1_4 |
+| Recovery and removal, both corners | slack >= 0 | +0.79 / +0.94 ns slow, +5.01 / +0.33 ns fast | release_1_4 |
+| Skew per domain (DAC port registers apart) | <= 0.6 ns | 0.069, 0.050, 0.026 ns (clk_a, clk_b, clk_fab, slow) | clock report, release_1_4 |
+| Insertion delay | <= 2.7 ns | 1.272 ns at most | clock report, release_1_4 |
+| DAC port budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.605 ns at sign-off; DAC branch at 0.35 to 0.36 ns | release_1_4, clock report |
+| SRAM clock pin no later than its capture registers | lead 0 to 0.3 ns | 0.135 to 0.221 ns ahead (slow) | clock report, release_1_4 |
+| Stop hold-off by a global-page transfer (from release 1.4) | none; every other transfer holds off the stop of the channel that bit 14 names | `+test=stop_holdoff` passes with its checks `global_holdoff` and `channel_holdoff` on the patched RTL, its synthesized netlist and the routed netlist; an ERROR transfer to 0x8000 to 0x80FF is treated as global too (open items) | release_1_4 (bench, gatesim) |
+| BUILD | 0x15 (METAL_REV 1) | 0x15 in every bench run | release_1_4 (bench, gatesim) |
+| Metal-only change | spares only, nothing added, removed, moved or resized; masks held | 11 spares of cluster f_02; 0 cells added, removed, moved or resized; 32 nets rerouted; base layers, clock tree, pins and Via3 to TopMetal2 unchanged; new masks Metal1, Via1, Metal2, Via2, Metal3 | frozen check, release_1_4 |
+| Trigger-lost flags (STATUS bits 4 and 12) | as specified, every case that meets | `+test=trig_lost` passes, with a named check for each case, on the RTL, its synthesized netlist and the routed netlist | release_1_4 (bench, gatesim) |
+| Trigger to first sample | <= 10 cycles, constant | 9 cycles, minimum and maximum over all bench runs | release_1_4 (bench) |
+| Throughput | 250 MS/s per channel | 250 MS/s | release_1_4 (bench) |
+| Longest AHB wait, over all bench runs (`bench_max_ahb_wait_max_cycles`, which the goal judges) | <= 16 fabric cycles | 13 (the workload run alone gives 5, the `bench_ahb_wait_max_cycles` of runs/signoff.csv) | release_1_4 (bench) |
+| Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on the RTL, its synthesized netlist and the routed netlist | release_1_4 (bench, gatesim) |
+| Macro enables from quiesce acknowledge to reset release | low at every macro clock edge | 0 high of every armed edge, 12 macro ports, RTL and routed netlist | release_1_4 (bench, eco-xcheck-netlist) |
+| Static IR drop per rail | <= 3% | VDD 0.030% (0.36 mV), VSS 0.029% (0.35 mV), fed at the block's TopMetal1 pins | release_1_4 |
+| Spare-cell reserve | a change of release 1.2's size and mix in each region at once, from spares within 200 um | 19 clusters of 43 cells; after release 1.4, f_02 keeps 32 (no NAND4, NOR4 or AND4) and the other 18 are whole; every logic cell within 191.8 um of a cluster of its region, but 4,204 cells inside keep-outs, which reach up to 273.1 um | floorplan check, release_1_4 |
+| Outline and pins against release 1.3 | equal | outline and all 212 pins equal in shape, layer, direction and use to release 1.3's abstract | eco-compare-lef, release_1_4 |
+| Placed cells | about 32,000 planned | 29,005 logic and 817 spares (29,822) at `TAPS` = 5; planned size corrected to about 29,000 | release_1_4, taps_trial |
+| Die area | <= 2,570,000 um2 (specification), <= 2,100,000 um2 (from release 1.1) | 2,098,127 um2 (die 1,740.00 x 1,205.82 um, core 1,679.52 x 1,145.34 um), the chip's outline | release_1_4 |
+| Utilization | 63.9% within one point at the floorplan | 63.9% of the netlist at the floorplan; routed 68.8% cells and macros over the core, 46.2% cells over the free rows | floorplan check, release_1_4 |
+| Area | | standard cells 443,780 um2 (13,514 of them spares), macros 879,580 um2 | release_1_4 |
+| Routing | no overflow, no DRC | 0 router violations, 0 DRC markers with the main rules and with the extra rules, LVS clean | release_1_4, drc_extra_1_4 |
+| Antennas | no violation | the sign-off command's antenna check passes; 0 markers from a stricter variant of the kit's antenna deck, which clears a net only by a diode on the net itself | release_1_4, ant_strict_1_4 |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw), on the patched design | release_1_4, runs/mutants.rst |
+| Hand-off views | standalone, held to the layout | rebuilt from the change's layout and held to it by check-views | eco-check-views, release_1_4 |
 
 ## Releases
 
@@ -109,6 +118,19 @@ signoff` rebuild it. The commits after it add run records, the routing
 room report `make spare-room` and a count of the spares in the four-state
 run's log; none changes the layout or a check's verdict.
 
+Release 1.4 is a metal-only change on the routed layout of release 1.3,
+which `make` rebuilds unchanged from the released scripts and checks
+against the SHA-256 of release 1.3's routed DEF. rtl/ and tb/ stay as
+released in 1.3; eco/metal_1/ holds the RTL and bench patches, the rewire
+stage and its design file. A transfer to the global page no longer holds
+off a stop of channel A, and BUILD reads 0x15 (METAL_REV 1); 11 spare cells
+of cluster f_02 carry the change, and no cell was added, removed, moved or
+resized. The chip orders five new masks, Metal1, Via1, Metal2, Via2 and
+Metal3; the frozen check proves the base layers and Via3 to TopMetal2
+unchanged. The record is runs/eco_metal_1.rst, and the release run is
+`release_1_4` (runs/release_1_4.rst). `git checkout` of the release 1.4
+commit and `make signoff` rebuild it, release 1.3 and the change on it.
+
 ## Hand-off views
 
 A release delivers these views. `make views` builds them from the routed
@@ -124,18 +146,20 @@ layout. Each file is also a make target of its own under its path.
 | Timing models | `wre_top_MODE_CORNER.lib` | func and shift at slow and fast |
 | Standalone constraints | `wre_top_MODE_CORNER.sdc` | func and shift at slow, typ and fast |
 
+Release 1.4's views are built the same way from the change's layout into
+build/eco/pnr/views/ (`make eco-views`, `make eco-check-views`).
 doc/integration.rst tells the chip how to use them: clocks, supplies, the
 exceptions that the timing models drop, scan, fill and density, where the
-spare cells are, and that every view of release 1.3 replaces release 1.2's.
-The abstract keeps release 1.2's outline and pins, but its antenna areas
-follow the new routing. The slow and fast parasitics carry 1.12 and 0.88
+spare cells are and how many remain, which masks release 1.4 changes, and
+which views it replaces. The abstract keeps release 1.3's outline and pins. The slow and fast parasitics carry 1.12 and 0.88
 times the nominal capacitance, the corners that sign-off times.
 
 ## Open items
 
 RTL freeze: the RTL is frozen at commit `a2769da`, which folded the
 trigger-lost change of release 1.2 into rtl/ and tb/, and has not changed
-since. The lock holds the folded testbench.
+since; release 1.4 changes them only by the patches in eco/metal_1/. The
+lock holds rtl/ and tb/ of release 1.3.
 
 What is not closed, or was not run:
 
@@ -143,8 +167,9 @@ What is not closed, or was not run:
   does at a release of over 10,000 cells. `make drc-extra` runs them apart,
   the command's drc check alone, not a whole sign-off run, on a copy of the
   release's GDS. It passed with 862 rules and no marker on every release:
-  release 1.0 (`drc_extra`), 1.1 (`drc_extra_1_1`), 1.2 (`drc_extra_1_2`)
-  and 1.3 (`drc_extra_1_3`, runs/README.rst, section 2).
+  release 1.0 (`drc_extra`), 1.1 (`drc_extra_1_1`), 1.2 (`drc_extra_1_2`),
+  1.3 (`drc_extra_1_3`) and 1.4 (`drc_extra_1_4`, `make eco-drc-extra`,
+  runs/README.rst, section 2).
 - Metal density rules were not run, and the block has no metal fill. Fill
   and density are the chip's, over this block too (doc/integration.rst).
 - Two control mutants of the default draw survive (92 and 108), and five of
@@ -161,11 +186,23 @@ What is not closed, or was not run:
   and OR2 gates draws on a second cluster (design review S2). The spare
   flops carry no dont_touch, as the tree builder requires, and a dead-logic
   removal would delete them; no stage runs one (design review S3).
-- No metal-only change has been made and signed off through a cluster. A
-  scratch run of the change procedures wired three spares of one cluster
-  and routed them incrementally without violations (runs/spare_cells.rst,
-  section 7). Over every cluster at least 45% of the tracks of each routing
-  layer are free (`make spare-room`, section 6 there).
+- Release 1.4 is the first metal-only change through the reserve. It left
+  cluster f_02 with no NAND4, NOR4 or AND4, so a later change near the
+  fabric logic at that height takes f_01 or f_03 (doc/integration.rst).
+- An ERROR transfer to 0x8000 to 0x80FF no longer holds off channel A's
+  stop either, where release 1.3 held it off for one cycle: address bit 15
+  is not registered, and registering it would need a clock leaf and a scan
+  chain, which a change in these masks cannot add. The specification and
+  the interface state it.
+- The new bench check `channel_holdoff` holds the hold-off to a lower
+  bound, and `global_holdoff` fails on release 1.3's stop logic at one
+  phase of the two-cycle transfers; the failing runs of the new checks
+  were made on the RTL in a development folder, not by a make target
+  (runs/eco_metal_1.rst, section 4). The command takes at most twelve
+  bench runs, so the change's configuration runs `stop_holdoff` in place
+  of the second seed of `trig_lost`.
+- The duplicated inputs of two spare gates of release 1.4 leave six
+  stuck-at faults that no pattern can detect.
 - The spares are 2.7% of the placed cells with their tie cells and 2.0%
   without, at the top of the usual range, because the logic lies in thin
   bands between the SRAM rows (specification, section 12.5).
@@ -174,9 +211,6 @@ What is not closed, or was not run:
 - A trigger at exactly the edge at which DISARM takes effect cannot be told
   apart at the ports from one an edge earlier, so the bench covers that case
   by its flag model only.
-- A global-page AHB access holds off a stop of channel A, not of B, by up
-  to two fabric cycles, because the slave marks a transfer as a channel's by
-  address bit 14. The specification says so, and no test targets it.
 - The sign-off bench cannot see the quiesce acknowledge, so its macro
   enable check opens its window from the clock controller ports, three
   fabric edges before `stop_ack` rises. The four-state runs use the exact
@@ -203,25 +237,30 @@ What is not closed, or was not run:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks on the RTL, a
-four-state run after reset, synthesis, the layout flow through placement
+command's lock, design, bench, coverage and mutant checks on the RTL and on
+the patched RTL of release 1.4 (signoff/wre_top_eco.toml), a four-state run
+after reset, synthesis, the layout flow through placement
 with scan and the spare cells, equivalence of the placed netlist with the
 RTL, the early sign-off of the placed layout, the floorplan, scan and spare
 check, a scan shift simulation of every chain, and the macro enable check on
 a netlist with an enable tied high. It ends with one line `ci: N passed, M
 failed`.
 
-`make signoff` rebuilds the block from this checkout to GDS and the
-hand-off views, runs the sign-off command (signoff/wre_top.toml), and then
-the project's own scripts: the floorplan, scan and spare check on the
-placed and the routed layout, the clock report, the scan shift simulation,
-the four-state runs on the RTL and the routed netlist (with the macro
-enable check), equivalence of the routed netlist with the RTL, the check of
-the hand-off views against the layout, and the comparison of the abstract
-with release 1.2's, which it builds from a clean clone of `f524880`. Each
-own script but equivalence and the routed spare check is also run once on a
-deliberately bad input, where it must fail; the spare check's bad run is
-that of the placed layout. The last line is `signoff: N passed, M failed`.
+`make signoff` rebuilds release 1.3 from this checkout to GDS and the
+hand-off views, runs the metal-only change of release 1.4 on its routed
+database (`make eco-layout`) and builds that layout's GDS and views, runs
+the sign-off command on both (signoff/wre_top.toml and
+signoff/wre_top_eco.toml), and then the project's own scripts on the
+change's layout: the floorplan, scan and spare check with the used spares,
+the clock report, the scan shift simulation, the four-state runs on the
+patched RTL and the routed netlist (with the macro enable check),
+equivalence of the routed netlist with the patched RTL, the check of the
+hand-off views against the layout, and the comparison of the abstract with
+release 1.3's. Each own script but equivalence is also run once on a
+deliberately bad input, where it must fail. The last line is `signoff: N
+passed, M failed`. `make signoff-release-own` runs the same scripts on
+release 1.3 alone, with the comparison of its abstract with release 1.2's,
+built from a clean clone of `f524880`.
 
 Other targets: `make cases` (reference model and test data), `make sim`
 (all testbench runs in the simulator), `make synth`, `make place`,
@@ -230,7 +269,10 @@ Other targets: `make cases` (reference model and test data), `make sim`
 `make spare-room` (signal wire over each spare cluster),
 `make drc-extra` (the kit's extra DRC rules, about 45 minutes) and `make
 antenna-strict` (the stricter antenna deck, about 10 minutes on one core,
-with `make antenna-strict-bad`, which must fail).
+with `make antenna-strict-bad`, which must fail), and for release 1.4
+`make eco-layout`, `make eco-reports` (timing by mode and the slack through
+each changed net), `make eco-views`, `make eco-picture`, `make
+eco-drc-extra` and `make eco-antenna-strict`.
 flow/eco_procs.tcl holds the queries and edits that a change on the routed
 layout uses: finding a free spare, taking it off its ties, joining nets
 with room under the fanout limit, clock leaves, scan-chain insertion and
@@ -251,7 +293,8 @@ not part of the repository.
 | model/ | Bit-exact reference model and the test-case generator |
 | tests/cases/ | Generated test inputs and expected streams |
 | constraints/ | SDC for the modes `func` and `shift` |
-| flow/ | Layout flow, one script per stage up to the timing ECO and the views, settings by stage, and the procedures for changes on the routed layout |
+| flow/ | Layout flow, one script per stage up to the timing ECO and the views, settings by stage, and the procedures and held-wire routing for changes on the routed layout |
+| eco/ | Release 1.4's metal-only change: RTL and bench patches, rewire stage, design file and the make rules |
 | scripts/ | Own checks, pictures, GDS merge, corner copies of the SPEF, wire length by unit |
 | tools/ | Everything that names the four tools |
 | signoff/ | Sign-off configuration, locked limits, open items |
