@@ -131,7 +131,7 @@ OWN_CHECKS := check-floorplan check-routed clock-report clock-report-bad scan-sh
               compare-lef compare-lef-bad
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
 
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-gds eco-views eco-synth
 	@mkdir -p $(BUILD)/signoff
 	@passed=0; failed=0; \
 	for config in $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(ECO_SIGNOFF_CONFIG):$(ECO_SIGNOFF_OUT); do \

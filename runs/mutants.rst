@@ -184,3 +184,16 @@ bit 14 is 0, so an ID or STATUS read holds off channel A's stop, and not
 B's, by up to two fabric cycles. The specification's stop step 2 now says
 so. The check keeps global traffic off the bus during the stop it measures,
 so it does not test this.
+
+6. Patched design of release 1.4
+================================
+
+The command's default draw on the patched design of release 1.4
+(signoff/wre_top_eco.toml, run ``signoff_9``) caught 30 of 30 mutants, with
+2 others proved equivalent and 1 set aside by rule, and 18 of 20 control
+mutants. The survivors are 92 and 108 of section 4, unchanged. Coverage was
+417 of 417 lines and 205 of 205 branches. The behaviour that section 5
+found untested, a global-page access holding off channel A's stop, is what
+release 1.4 changes, and the run ``stop_holdoff`` now tests it with global
+traffic on the bus during the stops it measures (runs/eco_metal_1.rst,
+section 4). No other draw was made on the patched design.
