@@ -91,6 +91,10 @@ ant_strict_1_4  e580d88   antenna,     n/a       n/a    n/a       n/a       0   
                 (part)    strict
 signoff_9       e580d88   sign-off,    +0.604    0      +0.039    n/a       0      443,780    eco_metal_1.rst
                 (part)    both
+release_1_4     b8d2618   sign-off,    failed    n/a    n/a       n/a       n/a    443,780    release_1_4.rst
+_try                      both
+release_1_4     af9dbac   sign-off,    +0.604    0      +0.039    n/a       0      443,780    release_1_4.rst
+                          both
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -129,6 +133,10 @@ commands as ``make eco-drc-extra`` and ``make eco-antenna-strict`` while
 the bench patch was not yet in place. ``signoff_9`` is ``make signoff``
 with ``--record``: the command passed on release 1.3 and on the change,
 the own scripts ended 16 passed, and its figures are in runs/signoff.csv.
+``release_1_4_try`` was the first release run, in a fresh clone of
+``b8d2618``, which failed on the change's configuration for want of its
+patched sources; ``release_1_4`` is ``make signoff`` with the release bars
+in a fresh clone of the release 1.4 commit ``af9dbac``.
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
 area recovery for release 1.1. A trial ran on commit ``664a24a`` with the

@@ -28,8 +28,8 @@ stand in the bands of logic between the SRAM rows
 ## Targets and results
 
 Figures are those of release 1.4 from the release run `release_1_4`:
-`make signoff` with the release bars in a fresh clone of the release 1.4
-commit, on the layout of the metal-only change (configuration
+`make signoff` with the release bars in a fresh clone of commit `af9dbac`,
+on the layout of the metal-only change (configuration
 signoff/wre_top_eco.toml), unless the row names another run. Its figures
 equal those of `signoff_9`, which recorded runs/signoff.csv, and every
 figure of release 1.3 that the change could move is compared in
@@ -65,7 +65,7 @@ commit and record.
 | Routing | no overflow, no DRC | 0 router violations, 0 DRC markers with the main rules and with the extra rules, LVS clean | release_1_4, drc_extra_1_4 |
 | Antennas | no violation | the sign-off command's antenna check passes; 0 markers from a stricter variant of the kit's antenna deck, which clears a net only by a diode on the net itself | release_1_4, ant_strict_1_4 |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% (default draw), on the patched design | release_1_4, runs/mutants.rst |
-| Hand-off views | standalone, held to the layout | rebuilt from the change's layout and held to it by check-views | eco-check-views, release_1_4 |
+| Hand-off views | standalone, held to the layout | rebuilt from the change's layout; standalone SDC within 0.149 ps of the project's worst slack per mode and corner, model arcs -10.1 to +2.3 ps from flat timing (bounds +5 / -50 ps) | eco-check-views, release_1_4 |
 
 ## Releases
 
@@ -127,9 +127,16 @@ off a stop of channel A, and BUILD reads 0x15 (METAL_REV 1); 11 spare cells
 of cluster f_02 carry the change, and no cell was added, removed, moved or
 resized. The chip orders five new masks, Metal1, Via1, Metal2, Via2 and
 Metal3; the frozen check proves the base layers and Via3 to TopMetal2
-unchanged. The record is runs/eco_metal_1.rst, and the release run is
-`release_1_4` (runs/release_1_4.rst). `git checkout` of the release 1.4
-commit and `make signoff` rebuild it, release 1.3 and the change on it.
+unchanged. Release 1.4 is commit `af9dbac`. `make signoff` with the release bars
+rebuilt release 1.3 and the change from a fresh clone and ended `SIGNOFF
+PASS wre_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+on release 1.3 and `SIGNOFF PASS wre_top_eco: 31 passed; not applicable:
+rebuilt, levels, faults` on the change, with the own scripts on the
+change's layout at `signoff: 16 passed, 0 failed` (run `release_1_4`,
+runs/release_1_4.rst). Every target of release 1.3 holds; the figures are
+compared in runs/eco_metal_1.rst, section 5. Nothing stands in
+signoff/pending. `git checkout af9dbac` and `make signoff` rebuild it,
+release 1.3 and the change on it.
 
 ## Hand-off views
 
@@ -216,7 +223,7 @@ What is not closed, or was not run:
   fabric edges before `stop_ack` rises. The four-state runs use the exact
   window (runs/mutants.rst, section 3).
 - The standalone SDC reproduces the project constraints' worst slack within
-  0.12 ps, because the arrivals are written from the flow's timer
+  0.149 ps on release 1.4's views (0.12 ps on release 1.3's), because the arrivals are written from the flow's timer
   (doc/integration.rst).
 - The timing models drop `set_max_delay -ignore_clock_latency` and the
   exceptions given with `-to`, so the chip bounds `por_n` and the clock
