@@ -223,8 +223,8 @@ What is not closed, or was not run:
   fabric edges before `stop_ack` rises. The four-state runs use the exact
   window (runs/mutants.rst, section 3).
 - The standalone SDC reproduces the project constraints' worst slack within
-  0.149 ps on release 1.4's views (0.12 ps on release 1.3's), because the arrivals are written from the flow's timer
-  (doc/integration.rst).
+  0.149 ps on release 1.4's views (0.12 ps on release 1.3's), because the
+  arrivals are written from the flow's timer (doc/integration.rst).
 - The timing models drop `set_max_delay -ignore_clock_latency` and the
   exceptions given with `-to`, so the chip bounds `por_n` and the clock
   controller pins itself (doc/integration.rst).
