@@ -107,7 +107,7 @@ XCHECK_RTL     = $(abspath $(RTL_FILES) $(SIM_MODELS) $(XCHECK_BENCH))
 XCHECK_GATES   = +define+GATE_NETLIST $(abspath $(SIM_MODELS) $(1) $(XCHECK_BENCH))
 
 xcheck:
-	$(call xcheck_run,rtl,$(XCHECK_RTL),$(SIM) -G TAPS=$(TAPS),)
+	$(call xcheck_run,rtl,$(XCHECK_RTL),$(SIM) +define+WRE_TAPS=$(TAPS),)
 
 # The run judges the output ports, so the spare cells, whose outputs are
 # open and whose flops are held in reset, are counted by name and left alone.
@@ -117,7 +117,7 @@ xcheck-netlist:
 	$(call xcheck_run,netlist,$(call XCHECK_GATES,$(SCAN_NETLIST)),$(GATE_SIM),)
 
 xcheck-bad:
-	$(call xcheck_run,rtl_x_input,$(XCHECK_RTL),$(SIM) -G TAPS=$(TAPS) +x_input,^XCHECK UNKNOWN $(XCHECK_SIGNAL_INPUT) [0-9])
+	$(call xcheck_run,rtl_x_input,$(XCHECK_RTL),$(SIM) +define+WRE_TAPS=$(TAPS) +x_input,^XCHECK UNKNOWN $(XCHECK_SIGNAL_INPUT) [0-9])
 	@mkdir -p $(SCAN_DIR)/xcheck
 	@$(PYTHON) scripts/remove_reset.py --netlist $(SCAN_NETLIST) --register '$(XCHECK_REGISTER)' \
 	  --out $(SCAN_DIR)/xcheck/no_reset.v

@@ -40,12 +40,16 @@ SIM_LIST     := $(SIM_DIR)/files.f
 # Runs
 # ----------------------------------------------------------------------------
 
-# A run named NAME-seedN adds +seed=N to the plusargs of run NAME
+# A run named NAME-seedN adds +seed=N to the plusargs of run NAME. The
+# four-tap derivative reads its cases from SIM_CASES_DIR.
 SIM_RUNS := workload trigger_sweep trigger_sweep-seed2 ahb ahb-seed2 stop_restart \
-            stop_restart-seed2 stop_restart-seed3 resets resets-seed2
+            stop_restart-seed2 stop_restart-seed3 resets resets-seed2 trig_lost stop_holdoff
+SIM_CASES_DIR ?=
+SIM_DEFINES   := +define+WRE_TAPS=$(TAPS)
 
 sim_plusargs = +test=$(firstword $(subst -seed, ,$(1))) \
-               $(if $(findstring -seed,$(1)),+seed=$(lastword $(subst -seed, ,$(1)))) $(SIM_PERIOD)
+               $(if $(findstring -seed,$(1)),+seed=$(lastword $(subst -seed, ,$(1)))) \
+               $(if $(SIM_CASES_DIR),+cases=$(SIM_CASES_DIR)) $(SIM_PERIOD)
 
 # A run passes when it exits with 0 and its last line from the bench is
 # BENCH PASS, with no BENCH FAIL, error report or failed assertion in its log.
@@ -55,7 +59,7 @@ sim_judge = if [ $(3) -eq 0 ] && [ "$$(grep '^BENCH \(PASS\|FAIL\)$$' $(1) | tai
 
 $(SIM_LIST): $(SIM_SOURCES) $(SIM_HEADERS) $(SIM_MODELS) tools/sim.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' +define+FUNCTIONAL +incdir+$(abspath tb) $(abspath $(SIM_MODELS) $(SIM_SOURCES)) > $@
+	@printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) +incdir+$(abspath tb) $(abspath $(SIM_MODELS) $(SIM_SOURCES)) > $@
 
 # ----------------------------------------------------------------------------
 # Simulator (four-state)
@@ -93,7 +97,7 @@ sim-verilator: $(SIM_VERILATOR_BIN) $(SIM_CASES)
 	@passed=0; failed=0; \
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_VERILATOR_DIR)/runs/$$run.log; \
-	  args="+test=$$(echo $$run | sed 's/-seed.*//')"; \
+	  args="+test=$$(echo $$run | sed 's/-seed.*//') $(if $(SIM_CASES_DIR),+cases=$(SIM_CASES_DIR))"; \
 	  case $$run in *-seed*) args="$$args +seed=$${run##*-seed}";; esac; \
 	  start=$$(date +%s.%N); \
 	  $(SIM_VERILATOR_BIN) $$args $(SIM_PERIOD) > $$log 2>&1; \

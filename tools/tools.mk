@@ -71,7 +71,7 @@ endif
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top $(TOP) -G TAPS=$(TAPS) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+	$(SYNTH) ref --top $(TOP) -D WRE_TAPS=$(TAPS) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVED)) \
 	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
