@@ -13,15 +13,16 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
-include eco/eco.mk
 
 .PHONY: all cases sim synth equiv floorplan place early check-floorplan ci clean
 
 all: place
 
-# Reference model and generated test cases
+# Reference model and generated test cases, for five taps and for the
+# four-tap derivative
 cases:
-	$(PYTHON) model/gen_cases.py --taps $(TAPS) --out tests/cases
+	$(PYTHON) model/gen_cases.py --taps 5 --out tests/cases
+	$(PYTHON) model/gen_cases.py --taps 4 --out tests/cases/four_tap
 
 clean:
 	rm -rf $(BUILD)/*
@@ -47,14 +48,21 @@ early: $(PNR_RESULTS)/6_place.odb
 equiv-placed: $(PNR_RESULTS)/6_place.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
-# Lock, design, bench, coverage and mutants of the metal-only change on its
-# patched sources
-eco-signoff-function: eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/eco_function
+# The four-tap derivative: the same rules with its own design file,
+# configuration, layout settings and build folder. four-tap-NAME makes NAME
+# for it, for example four-tap-place or four-tap-signoff-function.
+FOUR_TAP_BUILD := $(BUILD)/four_tap
+FOUR_TAP_MAKE  := $(MAKE) --no-print-directory BUILD=$(FOUR_TAP_BUILD) TAPS=4 PNR_VARIANT=four_tap \
+                  PNR_RESULTS=$(FOUR_TAP_BUILD)/pnr PNR_NETLIST=$(FOUR_TAP_BUILD)/synth/wre_top.v \
+                  SIGNOFF_CONFIG=signoff/four_tap.toml SIM_CASES_DIR=tests/cases/four_tap
+
+four-tap-%:
+	+@$(FOUR_TAP_MAKE) $*
 
 # Each step runs even when one before it failed; the last line counts them
-CI_STEPS := signoff-function eco-signoff-function xcheck synth place equiv-placed early check-floorplan \
-            scan-shift macro-enable-bad
+CI_STEPS := signoff-function xcheck synth place equiv-placed early check-floorplan scan-shift macro-enable-bad \
+            four-tap-signoff-function four-tap-xcheck four-tap-synth four-tap-place four-tap-equiv-placed \
+            four-tap-early four-tap-check-floorplan four-tap-scan-shift
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -95,66 +103,64 @@ clock-report-bad: $(ROUTED_DB)
 equiv-routed: $(ROUTED_DB)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_SCAN=1
 
-# The abstract keeps release 1.2's outline and pins. Its LEF is built from a
-# clean clone of that release's commit, in a build folder of its own, and a
-# copy of the new abstract with one pin shape moved by one manufacturing grid
-# must fail the comparison.
-REFERENCE_COMMIT := f524880
-REFERENCE_DIR    := $(BUILD)/release_1_2
+# The five-tap block keeps release 1.3's outline and pins. That release's
+# abstract is built from a clean clone of its commit, in a build folder of its
+# own, and a copy of the new abstract with one pin shape moved by one
+# manufacturing grid must fail the comparison. The four-tap derivative keeps
+# the five-tap block's east pins, measured from the east edge.
+REFERENCE_COMMIT := 66903c5
+REFERENCE_DIR    := $(BUILD)/release_1_3
 REFERENCE_LEF    := $(REFERENCE_DIR)/wre_top.lef
+COMPARE_EDGE     := $(if $(PNR_VARIANT),--edge east)
 
 $(REFERENCE_LEF):
 	rm -rf $(REFERENCE_DIR) && mkdir -p $(REFERENCE_DIR)
 	git clone -q . $(REFERENCE_DIR)/source
 	cd $(REFERENCE_DIR)/source && git checkout -q $(REFERENCE_COMMIT) && git log -1 --format='%h %s' \
-	  && MAKEFLAGS= MAKELEVEL= make --no-print-directory build/eco/pnr/views/wre_top.lef THREADS=$(THREADS) \
+	  && MAKEFLAGS= MAKELEVEL= make --no-print-directory build/pnr/views/wre_top.lef THREADS=$(THREADS) \
 	     > ../build.log 2>&1 \
 	  || { tail -n 30 $(REFERENCE_DIR)/build.log; exit 1; }
-	cp $(REFERENCE_DIR)/source/build/eco/pnr/views/wre_top.lef $@
+	cp $(REFERENCE_DIR)/source/build/pnr/views/wre_top.lef $@
 
 compare-lef: $(PNR_VIEWS)/wre_top.lef $(REFERENCE_LEF)
-	$(PYTHON) scripts/compare_lef.py $(REFERENCE_LEF) $(PNR_VIEWS)/wre_top.lef
+	$(PYTHON) scripts/compare_lef.py $(COMPARE_EDGE) $(REFERENCE_LEF) $(PNR_VIEWS)/wre_top.lef
 
 compare-lef-bad: $(PNR_VIEWS)/wre_top.lef $(REFERENCE_LEF)
-	@awk '!moved && /^ *RECT/ { $$2 = sprintf("%.3f", $$2 + 0.005); moved = 1 } { print }' \
+	@awk '/^ *PIN dac_a_valid/ { inside = 1 } inside && !moved && /^ *RECT/ { $$3 = sprintf("%.3f", $$3 + 0.005); moved = 1 } { print }' \
 	  $(PNR_VIEWS)/wre_top.lef > $(PNR_RESULTS)/wre_top_bad.lef
-	@$(PYTHON) scripts/compare_lef.py $(REFERENCE_LEF) $(PNR_RESULTS)/wre_top_bad.lef; status=$$?; \
+	@$(PYTHON) scripts/compare_lef.py $(COMPARE_EDGE) $(REFERENCE_LEF) $(PNR_RESULTS)/wre_top_bad.lef; status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "LEF comparison failed on a moved pin shape, as it must"; \
 	  else echo "ERROR: LEF comparison ended with $$status on a moved pin shape"; exit 1; fi
 
-# Release 1.3 and the metal-only change on it are both judged by the
-# command, each on its own configuration. The own scripts run on the
-# change's layout, which is the one handed off; release 1.3's own run apart
-# (signoff-release-own).
+# Both blocks are judged by the command, each on its own configuration,
+# and then by the own scripts on its routed layout.
 OWN_CHECKS := check-floorplan check-routed clock-report clock-report-bad scan-shift scan-shift-bad \
               xcheck xcheck-netlist xcheck-bad macro-enable-bad equiv-routed check-views check-views-bad \
               compare-lef compare-lef-bad
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
 
-signoff: gds views eco-gds eco-views eco-synth
+signoff-command: gds views
 	@mkdir -p $(BUILD)/signoff
-	@passed=0; failed=0; \
-	for config in $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(ECO_SIGNOFF_CONFIG):$(ECO_SIGNOFF_OUT); do \
-	  echo "=== sign-off command on $${config%%:*}"; \
-	  if signoff run $${config%%:*} -j $(THREADS) $(SIGNOFF_ARGS) --out $${config#*:}; \
-	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== sign-off command on $${config%%:*} FAILED"; fi; \
-	done; \
-	for step in $(ECO_OWN_CHECKS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
-# The own scripts on release 1.3 alone
-signoff-release-own: gds views
+signoff-own: gds views
 	@passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(ROUTED_NETLIST); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "release 1.3 own scripts: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "own scripts on $(SIGNOFF_CONFIG): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+SIGNOFF_STEPS := signoff-command four-tap-signoff-command signoff-own four-tap-signoff-own
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # The kit's extra DRC rules
@@ -203,6 +209,6 @@ antenna-strict-bad: gds
 	else cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check failed for another reason than markers"; exit 1; fi
 
 
-.PHONY: signoff-release-own eco-signoff-function
+.PHONY: signoff-command signoff-own
 .PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff compare-lef compare-lef-bad \
         drc-extra antenna-strict antenna-strict-bad

@@ -46,7 +46,7 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=trig_lost",
-      "+test=trig_lost +seed=2"
+      "+test=stop_holdoff"
     ],
     "timescale": "1ns/1ps"
   },

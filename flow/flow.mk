@@ -17,9 +17,13 @@ PNR_SDC_FUNC  ?= constraints/wre_top.func.sdc
 PNR_SDC_SHIFT ?= constraints/wre_top.shift.sdc
 PNR_HOOKS     ?= tools/pnr_hooks.tcl
 
-export PNR_RESULTS PNR_NETLIST PNR_SDC_FUNC PNR_SDC_SHIFT PNR_THREADS PNR_HOOKS
+# A derivative's settings, flow/PNR_VARIANT.tcl, follow the block's own
+PNR_VARIANT   ?=
 
-PNR_COMMON    := flow/flow.mk flow/setup.tcl flow/settings.tcl scripts/scale_spef.py
+export PNR_RESULTS PNR_NETLIST PNR_SDC_FUNC PNR_SDC_SHIFT PNR_THREADS PNR_HOOKS PNR_VARIANT
+
+PNR_COMMON    := flow/flow.mk flow/setup.tcl flow/settings.tcl scripts/scale_spef.py \
+                 $(if $(PNR_VARIANT),flow/$(PNR_VARIANT).tcl)
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -321,3 +321,11 @@ set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
 
 # Final views, named as the sign-off configuration expects
 set final_name            wre_top
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+# A derivative block replaces some of the settings above in a file of its own
+if {[info exists ::env(PNR_VARIANT)] && $::env(PNR_VARIANT) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] $::env(PNR_VARIANT).tcl]
+}

@@ -356,8 +356,9 @@ the 2 nets that lose a pin (``busy_n`` and ``term``).
 Function
 ========
 
-The bench patch (eco/metal_1/tb.patch), written from the specification and
-the interface by someone other than the author of the RTL patch, adds the
+The bench patch (eco/metal_1/tb.patch) was written from the specification
+and the interface, apart from the RTL patch: its checks follow the
+documented behaviour at the ports, not the patched expressions. It adds the
 run ``stop_holdoff`` and changes the BUILD handling of every run.
 
 .. list-table::

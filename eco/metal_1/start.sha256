@@ -1,1 +1,0 @@
-cbbf16feb689f767be72549615e89034bf1c466c6e6d3e9294506bede0890e5b
