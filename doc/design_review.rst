@@ -626,3 +626,78 @@ hold at the fast corner; scan and shift mode, since no chain, enable or
 reset bypass is touched; four-state values after reset; no new clock-domain
 crossing; four changed masks as the least for routes in two directions; and
 antenna ratios of a route on Metal2 and Metal3.
+
+Four-tap derivative review
+==========================
+
+The floorplan plan of the four-tap derivative (specification, section 12.6,
+as first written) was reviewed before its settings were written, by a
+reviewer who had no part in it and was given only the requirements, the
+specification and the plan, with the kit's LEF and Liberty views for the
+figures. The review recomputed the outline and utilization, each macro
+place on the row and site grid, the pin groups against the edges, the
+trigger-path distances from the LEF pin positions, the pipeline timing of
+each stage at about 1 ns per mm of buffered wire, the DAC early branch, the
+SRAM clock lead window, the channel reset's reach, the power grid and the
+spare reach. It found the three faults below and no serious one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 25 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan checks routing room only over the coefficient macro. The
+       passage over the calibration macro, 140.04 um high (138.07 um for
+       channel B) over x = 706.56 to 963.52 um, carries every wire between
+       the channel's west part and its east end: 583 usable Metal3 and
+       Metal5 tracks, which the five-tap block's traffic of about 450 would
+       fill to 77%.
+     - moderate
+     - Routed globally before the settings were fixed. The passage did not
+       overflow, but the 20.48 um slot between the calibration and
+       coefficient macros did, on 16 edges, from the coefficient read-back
+       that crosses the centre line there. The slot is widened to 33.92 um
+       (section 12.6). The reviewer's alternative, both calibration macros
+       across the centre line, was tried and stopped at the spare stage
+       with channel A's DAC registers placed 900 um from their pins.
+     - runs four_tap_fp_1 to four_tap_fp_3 (runs/four_tap.rst, section 2):
+       global-route congestion report, placement pictures
+   * - D2
+     - Section 12.3 centres each pin group on its free stretch and stops the
+       floorplan when the north gap closes. Applied to the derivative, the
+       east groups move about 100 um from the five-tap places, and the north
+       gap, measured as on the five-tap block, is -725 um.
+     - minor
+     - Section 12.6 gives the east groups' first pins (943.32 and 258.30 um),
+       and the settings place them there; the floorplan stops if a group
+       leaves its free stretch. The north group is held by the check that
+       every group fits its free stretch (138.67 um for 28.8 um).
+     - floorplan report; ``make four-tap-compare-lef``, which holds the
+       east pins, measured from the east edge, equal to the five-tap
+       block's
+   * - D3
+     - Four fifths of the five-tap filter's room is 627.6 to 635.9 um, and
+       the derivative's channel over the coefficient macro is 606.7 um long,
+       so the filter spills into the passage of D1.
+     - minor
+     - The filter's synthesized area (99,320 um2 per channel) fills 77% of
+       that channel, against 74% on the five-tap block, as section 12.6
+       now states, and the spill was taken into the route check of D1.
+     - run four_tap_fp_3: global route with no edge over capacity, routed
+       with no violation
+
+Also recomputed and found sound: macro areas and the 1,930,277 um2 die at
+an aspect of 1.328 and 63.9%; every place on the grid, inside the core and
+clear of the others; the pin counts against each edge; the latency of 9
+cycles, constant, with the worst single-cycle wire (bank 0's westmost read
+data to the filter's east end, 1,729 um) needing about 3.9 of 7.76 ns; the
+SRAM read budget; the DAC branch, unchanged at the same pins; the SRAM
+clock lead window; the channel reset's reach (1,685 um at most, shorter
+than on the five-tap block); about 41 TopMetal1 straps a net with Metal5
+crossing every SRAM supply pin; and a spare count of about 17 to 19
+clusters with no band left unreached.

@@ -306,9 +306,11 @@ upper half of the east edge and channel B's in the lower half, mirrored about
 the centre line, so both channels present the same order to the analog side.
 Within a channel the TDC pins are farthest from the centre line, and the clock
 pin lies between the TDC and DAC groups, so that the early clock branch to the
-DAC port registers stays short. Each group is centred on the longest stretch
-of its half that faces no macro. The table gives the east order from north to
-south.
+DAC port registers stays short. On the five-tap block each group is centred
+on the longest stretch of its half that faces no macro. The four-tap
+derivative has the same die height and keeps the east pins at the same
+places, so that both chips present the same east pins to the analog
+neighbours. The table gives the east order from north to south.
 
 .. list-table::
    :header-rows: 1
@@ -463,8 +465,8 @@ The global page holds the following registers, at offsets from 0x0000.
    * - 0x04
      - BUILD
      - RO
-     - 0x15
-     - 2:0 ``TAPS``, 7:4 METAL_REV
+     - 0x15 (0x14 on the four-tap derivative)
+     - 2:0 ``TAPS``, 7:4 METAL_REV (function revision)
    * - 0x08
      - STATUS
      - RO
@@ -483,9 +485,12 @@ The global page holds the following registers, at offsets from 0x0000.
      - 15:0 settle count of channel B in ``clk_fab`` cycles
 
 A write to ID, BUILD or STATUS completes with OKAY and changes nothing. Other
-offsets get ERROR. METAL_REV counts the metal-only revisions of the layout. It
-reads 1 from release 1.4 on, and 0 in releases 1.0 to 1.3, in which BUILD
-reads 0x05. A_READY is high while the sequencer of channel A is ready,
+offsets get ERROR. METAL_REV is the function revision. A metal-only change
+that alters the function advances it, and folding such a change into the RTL
+keeps it. It read 0 in releases 1.0 to 1.3 (BUILD 0x05) and 1 from release
+1.4 on, whose metal-only change release 1.5 folds into the RTL, so every
+layout built from this RTL reads 1 there: 0x15 on the five-tap block and 0x14
+on the four-tap derivative. A_READY is high while the sequencer of channel A is ready,
 and A_STOP_ACK follows ``clkctl_a_stop_ack``. A_ARMED, A_PLAYING and
 A_TRIG_LOST are synchronized from the channel and read 0 while the channel is
 not ready. The B bits do the same for channel B. The sequencer loads SETTLE_A

@@ -37,6 +37,23 @@ produces two samples per cycle. The fabric writes the waveform banks through
 their second port and reaches the calibration and coefficient memories through
 a bridge into the channel clock domain.
 
+Blocks built from the RTL
+-------------------------
+
+Two blocks are built from the same RTL. The five-tap block is the main
+product, with ``TAPS`` = 5. The four-tap derivative, for a lower-cost
+generator chip, has ``TAPS`` = 4 and the smaller coefficient SRAM of section
+3, in an outline of its own (section 12.6). ``TAPS`` is the parameter of
+``wre_top``, whose default comes from the macro ``WRE_TAPS``. The macro is 5
+unless defined, and the derivative's design file defines it as 4. Both blocks
+have the same ports, clocks, modes, constraints and testbench.
+
+The BUILD register gives ``TAPS`` in bits 2:0 and the function revision in
+bits 7:4 (Herne-WRE interface, section 4.1). A metal-only change that alters the
+function advances the revision, and folding the change into the RTL keeps it.
+Every layout built from this RTL reads 1 there, so BUILD reads 0x15 on the
+five-tap block and 0x14 on the derivative.
+
 Units
 -----
 
@@ -225,7 +242,7 @@ wrapper holds its macro as ``u_macro``.
 The formats of the stored words are given in the next table. A coefficient
 entry is 64 bits wide (``COEF_W`` = 64). The RTL also accepts ``TAPS`` of 3 or
 4, for which the entry is 48 bits wide and ``u_coef`` is
-RM_IHPSG13_1P_256x48_c2_bm_bist.
+RM_IHPSG13_1P_256x48_c2_bm_bist, as on the four-tap derivative.
 
 .. list-table::
    :header-rows: 1
@@ -1499,6 +1516,214 @@ when 40 um wide. The cells are fixed at the first global placement, before
 timing-driven placement, repair and the clock tree, and blockages over the
 free stretches of the cluster's rows, two sites and one row around it, keep
 other cells out of it until the fill step, which then closes the gaps.
+
+Four-tap derivative
+-------------------
+
+The four-tap derivative is a second block built from the same RTL with
+``TAPS`` = 4, for a lower-cost generator chip. Its ports, clocks, modes,
+constraints, bench and limits are those of the five-tap block. Its
+coefficient SRAMs are RM_IHPSG13_1P_256x48_c2_bm_bist, 596.48 x 118.78 um,
+and its BUILD register reads 0x14. This section derives its outline and
+floorplan. The analog neighbors and the chip clock controller are the same
+blocks as for the five-tap block.
+
+Outline
+~~~~~~~
+
+The derivative's macros take 834,919 um2, as the next table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 14 10 16
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 150,650
+     - 4
+     - 602,601
+   * - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.8 x 191.34
+     - 45,309
+     - 2
+     - 90,619
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - 70,850
+     - 2
+     - 141,700
+   * - All macros
+     -
+     -
+     - 8
+     - 834,919
+
+The netlist synthesized at ``TAPS`` = 4 holds 19,960 cells and 292,303 um2
+of standard cells, so cells and macros take 1,127,222 um2. At the five-tap
+block's floorplan utilization of 63.9% the core needs 1,764,040 um2. The core
+is a whole number of 3.78 um rows and 0.48 um sites, 30.24 um inside the die
+on each side, and the die's aspect must lie between 1.3 and 1.5.
+
+The core height is chosen first, because it sets the room between the macro
+rows. The five-tap block's 303 rows (1,145.34 um) give, with the same wave
+rows and the coefficient macros on the centre line, a channel 212.6 um high
+over each coefficient macro, which is the room that the five-tap filter
+routed in. The same height keeps the east edge at the same length, so the
+east pins can stand where they stand on the five-tap block. The core width
+is then 1,764,040 / 1,145.34 = 1,540.19 um, rounded to 3,209 sites
+(1,540.32 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Four-tap derivative
+     - Five-tap block
+   * - Core (um)
+     - 1,540.32 x 1,145.34
+     - 1,679.52 x 1,145.34
+   * - Die (um)
+     - 1,600.80 x 1,205.82
+     - 1,740.00 x 1,205.82
+   * - Die area (um2)
+     - 1,930,277
+     - 2,098,127
+   * - Die aspect
+     - 1.328
+     - 1.443
+   * - Netlist cells and macros over the core
+     - 63.9%
+     - 63.9%
+
+The die area goal of the derivative's sign-off configuration is 1,935,000
+um2, which this outline meets with 4,700 um2 to spare. The outline is fixed
+in the derivative's settings, and its floorplan stops with an error when the
+netlist fills the core outside 63.9% within one point, as the five-tap
+block's does. A die 1.4 or 1.5 times as wide as high would keep the area but
+take 8 to 19 rows out of the channels over the coefficient macros.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Both waveform banks and the calibration macro of one channel need 1,607.78 um
+in a row, more than the 1,540.32 um core. The calibration macro therefore
+leaves the north and south rows and stands on the centre line, west of the
+coefficient macro. The next table gives the places, all on the row and site
+grid, with the reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - Macro
+     - Place and orientation
+     - Lower-left corner (um)
+     - Reason
+   * - A ``u_wave0``, ``u_wave1``
+     - north edge from the west edge, 20.16 um apart, R0
+     - 30.24, 952.56 and 736.32, 952.56
+     - Port A is written by the fabric at the west edge. Port B's read data
+       faces south into the channel, whose filter lies below the banks.
+   * - A ``u_coef``
+     - above the centre line, against the east edge, MX
+     - 973.92, 601.02
+     - Its read data faces north into the filter, which lies between it and
+       the banks and next to the DAC pins on the east edge.
+   * - A ``u_cal``
+     - above the centre line, 33.92 um west of A ``u_coef``, MX
+     - 703.20, 601.02
+     - The trigger's second read takes its address from the calibration word.
+       Here the calibration read data lies within 650 um of the address pins
+       of both banks and of the coefficient macro (next table).
+   * - B macros
+     - the mirror image about the centre line, wave banks MX at the south
+       edge, ``u_coef`` and ``u_cal`` R0 below the centre line
+     - 30.24, 30.24 and 736.32, 30.24; 973.92, 480.06; 703.20, 408.24
+     - as for channel A
+
+The distances of the trigger path, taken between the centres of the pin
+groups (Manhattan), are compared with the five-tap block in the next table.
+The TDC code now crosses the channel to the calibration macro, which its
+register has a whole cycle for. The address paths of the second read, which
+carry the slot and start arithmetic, become shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path of channel A
+     - Derivative (um)
+     - Five-tap block (um)
+   * - TDC code pins to calibration address pins
+     - 906
+     - 214
+   * - Calibration read data to bank 1 port B address
+     - 398
+     - 562
+   * - Calibration read data to bank 0 port B address
+     - 628
+     - 1,268
+   * - Calibration read data to coefficient address
+     - 521
+     - 539
+
+The slot between the calibration and coefficient macros of a channel is
+the only way across the centre line east of the fabric. The read-back of
+both channels' coefficients crosses there, from the held words beside each
+coefficient macro to the AHB read multiplexer. At two halos (20.48 um) the
+slot overflowed in global routing by up to two tracks on 16 edges (run
+four_tap_fp_1, runs/four_tap.rst), so the calibration macros stand 33.92 um
+from the coefficient macros. The slot between the halos is then 13.76 um
+wide, which keeps it free of rows (section 12.2), and global routing left no
+edge over capacity.
+
+Between the calibration macro's halo and the bank row above it lies a
+passage 140.04 um high (138.07 um for channel B), from 693.12 to 950.08 um,
+through which the traffic between the channel's west part and its east end
+passes. It holds 333 Metal3 and 333 Metal5 tracks. Over the coefficient
+macro the channel is 212.6 um high and 606.7 um long, 128,990 um2 of rows,
+and the four-tap filter's 99,320 um2 of synthesized cells per channel fill
+77% of it, against 74% for the five-tap filter's 124,540 um2 over its 794.9
+um channel, so the filter also spreads into the passage and west of it. The east end of that channel, beside the east
+pins, holds the DAC port registers, their early clock branch and the TDC
+capture registers, as on the five-tap block. The north-east corner, east of
+the second bank, is 138.7 um wide and holds the north pins. The fabric keeps
+the west part of the middle band, 682 um high, as on the five-tap block.
+
+Pins
+~~~~
+
+The pin sides and orders are those of the five-tap block. The east groups
+are not centred on their free stretches, as section 12.3 places them, but
+start where the five-tap block's start, so that the analog neighbors' wiring
+is the same for both chips: channel A's first pin at 943.32 um, running down
+at 4.20 um to 758.52 um, and channel B's first pin at 258.30 um, running up
+to 443.10 um. Centred, they would stand about 100 um away. Both lie inside
+the free stretches of the east edge, 729.88 to 1,175.58 um above the A
+coefficient macro and 30.24 to 469.98 um below the B one, and the floorplan
+stops with an error if a given group leaves its stretch. The west group
+stands between the halos of the wave-bank rows and, centred, lands on the
+same places as on the five-tap block. The seven north pins need 28.8 um and
+are centred on the 138.67 um of the north edge east of the second bank's
+halo. The five-tap block's north gap, between the second bank and the
+calibration macro, does not exist here, and the floorplan's check that every
+group fits its free stretch takes its place.
+
+Power grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the five-tap block's, with the TopMetal1 straps at 37.8 um over
+the narrower core and Metal5 straps over each macro, the calibration macros
+at their new places included. The spare reserve follows the rule of section
+12.5 on the derivative's bands, so its cluster count follows from their
+sizes and is reported by the spare stage and the floorplan check, with the
+reach of every logic cell.
 
 Figures and their sources
 =========================

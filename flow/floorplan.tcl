@@ -128,11 +128,16 @@ foreach entry $macro_table {
     south        { set y $core_y0 }
     centre_above { set y $centre_y }
     centre_below { set y [snap_down [expr {$centre_y - $height}] $core_y0 $row_height] }
+    centre_across { set y [snap_up [expr {$centre_y - $height / 2}] $core_y0 $row_height] }
     default      { fail "macro $path: unknown row $row" }
   }
   # An anchor is an edge of the core, or a neighbour placed before this macro,
   # which it follows at the gap to the east (east_of) or to the west (west_of).
-  lassign $anchor side neighbour
+  # The gap is macro_gap unless the anchor gives its own.
+  lassign $anchor side neighbour gap
+  if {$gap eq ""} {
+    set gap $macro_gap
+  }
   if {$side in {east_of west_of}} {
     if {![dict exists $placed $neighbour]} {
       fail "macro $path: neighbour $neighbour is not placed before it"
@@ -142,8 +147,8 @@ foreach entry $macro_table {
   switch $side {
     west    { set x $core_x0 }
     east    { set x [snap_down [expr {$core_x1 - $width}] $core_x0 $site_width] }
-    east_of { set x [snap_up [expr {$neighbour_x1 + $macro_gap}] $core_x0 $site_width] }
-    west_of { set x [snap_down [expr {$neighbour_x0 - $macro_gap - $width}] $core_x0 $site_width] }
+    east_of { set x [snap_up [expr {$neighbour_x1 + $gap}] $core_x0 $site_width] }
+    west_of { set x [snap_down [expr {$neighbour_x0 - $gap - $width}] $core_x0 $site_width] }
     default { fail "macro $path: unknown anchor $anchor" }
   }
 
@@ -251,7 +256,7 @@ set die_y1  [microns [$die_box yMax]]
 set pins_placed {}
 
 foreach group $pin_groups {
-  lassign $group side share order ports
+  lassign $group side share order ports first
 
   set names {}
   foreach port $ports {
@@ -317,6 +322,16 @@ foreach group $pin_groups {
     set step [expr {-$pitch}]
   } else {
     set step $pitch
+  }
+
+  # A group with a given first pin keeps that place, inside its free stretch
+  if {$first ne ""} {
+    set start $first
+    set last [expr {$start + $step * ([llength $names] - 1)}]
+    if {min($start, $last) < $best_lo - 1e-6 || max($start, $last) > $best_hi + 1e-6} {
+      fail [format "pin group %s: pins from %.2f to %.2f um leave the free edge %.2f to %.2f um" \
+        $side $start $last $best_lo $best_hi]
+    }
   }
 
   set position $start

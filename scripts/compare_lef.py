@@ -60,15 +60,48 @@ def read_macro(path, top):
     return outline, pins
 
 
+# Pins whose shapes reach the east edge, with x counted from that edge, and
+# the outline reduced to its height
+def edge_pins(path, outline, pins):
+    size = outline.get("SIZE", "").split()
+    if len(size) != 3 or size[1] != "BY":
+        fail_run(f"{path}: outline size not read")
+    width = float(size[0])
+    kept = {}
+    for name, lines in pins.items():
+        rects = [line.split() for line in lines if line.startswith("RECT")]
+        if not rects:
+            fail_run(f"{path}: pin {name} has no shape")
+        if not any(abs(float(rect[3]) - width) < 1e-6 for rect in rects):
+            continue
+        moved = []
+        for line in lines:
+            words = line.split()
+            if words[0] == "RECT":
+                words[1] = f"{float(words[1]) - width:.3f}"
+                words[3] = f"{float(words[3]) - width:.3f}"
+                line = " ".join(words)
+            moved.append(line)
+        kept[name] = moved
+    if not kept:
+        fail_run(f"{path}: no pin on the east edge")
+    return {"HEIGHT": size[2]}, kept
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the outline and pins of two LEF abstracts.")
     parser.add_argument("--top", default="wre_top")
+    parser.add_argument("--edge", choices=["east"],
+                        help="compare only the pins on this edge, measured from it, and the outline's height")
     parser.add_argument("reference")
     parser.add_argument("candidate")
     args = parser.parse_args()
 
     reference_outline, reference_pins = read_macro(args.reference, args.top)
     outline, pins = read_macro(args.candidate, args.top)
+    if args.edge:
+        reference_outline, reference_pins = edge_pins(args.reference, reference_outline, reference_pins)
+        outline, pins = edge_pins(args.candidate, outline, pins)
 
     differences = []
     for key in sorted(set(reference_outline) | set(outline)):
@@ -100,7 +133,8 @@ def main():
     if antenna_changed:
         print(f"compare lef: antenna areas differ on {len(antenna_changed)} pins, "
               f"first {', '.join(antenna_changed[:3])}")
-    print(f"compare lef: PASS, outline and {len(pins)} pins equal in shape, layer, direction and use")
+    what = "east pins, measured from the east edge, and height" if args.edge else "outline and pins"
+    print(f"compare lef: PASS, {what} equal in shape, layer, direction and use ({len(pins)} pins)")
     return SAME
 
 
