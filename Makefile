@@ -54,7 +54,8 @@ equiv-placed: $(PNR_RESULTS)/6_place.odb
 FOUR_TAP_BUILD := $(BUILD)/four_tap
 FOUR_TAP_MAKE  := $(MAKE) --no-print-directory BUILD=$(FOUR_TAP_BUILD) TAPS=4 PNR_VARIANT=four_tap \
                   PNR_RESULTS=$(FOUR_TAP_BUILD)/pnr PNR_NETLIST=$(FOUR_TAP_BUILD)/synth/wre_top.v \
-                  SIGNOFF_CONFIG=signoff/four_tap.toml SIM_CASES_DIR=tests/cases/four_tap
+                  SIGNOFF_CONFIG=signoff/four_tap.toml SIM_CASES_DIR=tests/cases/four_tap \
+                  REFERENCE_DIR=$(BUILD)/release_1_3
 
 four-tap-%:
 	+@$(FOUR_TAP_MAKE) $*
@@ -109,17 +110,22 @@ equiv-routed: $(ROUTED_DB)
 # manufacturing grid must fail the comparison. The four-tap derivative keeps
 # the five-tap block's east pins, measured from the east edge.
 REFERENCE_COMMIT := 66903c5
-REFERENCE_DIR    := $(BUILD)/release_1_3
+REFERENCE_DIR    ?= $(BUILD)/release_1_3
 REFERENCE_LEF    := $(REFERENCE_DIR)/wre_top.lef
 COMPARE_EDGE     := $(if $(PNR_VARIANT),--edge east)
+
+# The clone builds with its own settings, so none of this build's layout
+# variables reach it.
+REFERENCE_ENV    := env -u PNR_VARIANT -u PNR_RESULTS -u PNR_NETLIST -u PNR_SDC_FUNC -u PNR_SDC_SHIFT \
+                    -u PNR_THREADS -u PNR_HOOKS MAKEFLAGS= MAKELEVEL=
 
 $(REFERENCE_LEF):
 	rm -rf $(REFERENCE_DIR) && mkdir -p $(REFERENCE_DIR)
 	git clone -q . $(REFERENCE_DIR)/source
 	cd $(REFERENCE_DIR)/source && git checkout -q $(REFERENCE_COMMIT) && git log -1 --format='%h %s' \
-	  && MAKEFLAGS= MAKELEVEL= make --no-print-directory build/pnr/views/wre_top.lef THREADS=$(THREADS) \
+	  && $(REFERENCE_ENV) make --no-print-directory build/pnr/views/wre_top.lef THREADS=$(THREADS) \
 	     > ../build.log 2>&1 \
-	  || { tail -n 30 $(REFERENCE_DIR)/build.log; exit 1; }
+	  || { tail -n 30 $(abspath $(REFERENCE_DIR))/build.log; exit 1; }
 	cp $(REFERENCE_DIR)/source/build/pnr/views/wre_top.lef $@
 
 compare-lef: $(PNR_VIEWS)/wre_top.lef $(REFERENCE_LEF)

@@ -639,7 +639,8 @@ place on the row and site grid, the pin groups against the edges, the
 trigger-path distances from the LEF pin positions, the pipeline timing of
 each stage at about 1 ns per mm of buffered wire, the DAC early branch, the
 SRAM clock lead window, the channel reset's reach, the power grid and the
-spare reach. It found the three faults below and no serious one.
+spare reach. It found the faults D1 to D3 below and no serious one. D4 was
+found later by the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -690,6 +691,19 @@ spare reach. It found the three faults below and no serious one.
        now states, and the spill was taken into the route check of D1.
      - run four_tap_fp_3: global route with no edge over capacity, routed
        with no violation
+   * - D4
+     - Found by the sign-off command's DRC on the first routed layout
+       (run ``signoff_10``), not by the review, which had taken the 1.44 um
+       between the two calibration macros as sound: the SRAMs' wells reach
+       their outlines, and 588 NW.b1 markers (wells on different nets
+       closer than 1.8 um) lay along that gap.
+     - moderate
+     - Macros that face each other across the centre line keep 1.8 um
+       between their outlines (setting ``macro_centre_space``); channel B's
+       calibration macro moves one row down, to 5.22 um. The five-tap
+       block's coefficient macros, 2.18 um apart, stay where they were.
+     - run ``signoff_11``: DRC with the main rules, 0 markers; the five-tap
+       block's routed DEF unchanged by the setting
 
 Also recomputed and found sound: macro areas and the 1,930,277 um2 die at
 an aspect of 1.328 and 63.9%; every place on the grid, inside the core and

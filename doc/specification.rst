@@ -1503,7 +1503,11 @@ clusters and cells of the next table (run ``signoff_8``, runs/spare_cells.rst).
      - 817
 
 The 817 cells take 13,514 um2 and are 2.7% of the 29,822 placed cells, and
-the 608 spares other than tie cells are 2.0%. That is at the top of the 1 to
+the 608 spares other than tie cells are 2.0%. Release 1.5 builds the block
+again from the folded RTL with the same rule. Its first placement leaves
+channel A's east cluster clear of the DAC keep-out, so that cluster stays and
+the reserve holds 20 clusters and 860 cells (14,225 um2), 2.9% of the 29,844
+placed cells (run ``signoff_10``). That is at the top of the 1 to
 2% that an open core would need, because the bands are thin. A cluster
 serves its pitch times the band's height, about 71,000 um2 of a 341 um band,
 where clusters on a hexagonal grid in an open core would each serve about
@@ -1602,7 +1606,11 @@ is then 1,764,040 / 1,145.34 = 1,540.19 um, rounded to 3,209 sites
      - 63.9%
 
 The die area goal of the derivative's sign-off configuration is 1,935,000
-um2, which this outline meets with 4,700 um2 to spare. The outline is fixed
+um2, which this outline meets with 4,700 um2 to spare. The four-tap trial
+placed 23,338 cells before clock trees and hold repair (runs/taps_trial.rst),
+and the five-tap block grew by 3% from that stage to its routed logic, so
+the derivative's planned size is about 24,000 placed logic cells, with the
+spare reserve on top. The outline is fixed
 in the derivative's settings, and its floorplan stops with an error when the
 netlist fills the core outside 63.9% within one point, as the five-tap
 block's does. A die 1.4 or 1.5 times as wide as high would keep the area but
@@ -1644,8 +1652,16 @@ grid, with the reason for each.
    * - B macros
      - the mirror image about the centre line, wave banks MX at the south
        edge, ``u_coef`` and ``u_cal`` R0 below the centre line
-     - 30.24, 30.24 and 736.32, 30.24; 973.92, 480.06; 703.20, 408.24
+     - 30.24, 30.24 and 736.32, 30.24; 973.92, 480.06; 703.20, 404.46
      - as for channel A
+
+The SRAMs' wells reach their outlines, so two macros that face each other
+across the centre line keep the kit's well spacing for wells on different
+nets (NW.b1, 1.8 um) between their outlines. The coefficient macros are
+2.18 um apart. Channel B's calibration macro, placed on the row below the
+centre line less that spacing, stands one row lower than its height alone
+would put it, 5.22 um below channel A's; at 1.44 um the first layout failed
+NW.b1 on 588 markers along that gap (runs/four_tap.rst, section 4).
 
 The distances of the trigger path, taken between the centres of the pin
 groups (Manhattan), are compared with the five-tap block in the next table.

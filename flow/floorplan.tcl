@@ -127,7 +127,7 @@ foreach entry $macro_table {
     north        { set y [snap_down [expr {$core_y1 - $height}] $core_y0 $row_height] }
     south        { set y $core_y0 }
     centre_above { set y $centre_y }
-    centre_below { set y [snap_down [expr {$centre_y - $height}] $core_y0 $row_height] }
+    centre_below { set y [snap_down [expr {$centre_y - $macro_centre_space - $height}] $core_y0 $row_height] }
     centre_across { set y [snap_up [expr {$centre_y - $height / 2}] $core_y0 $row_height] }
     default      { fail "macro $path: unknown row $row" }
   }

@@ -63,6 +63,11 @@ set macro_halo            10.08
 set macro_gap             20.16
 set row_min_width         14.0
 
+# The SRAMs' wells reach their edges, so macros that face each other across
+# the centre line keep the kit's well spacing for wells on different nets
+# (NW.b1, 1.8 um) between their outlines.
+set macro_centre_space    1.8
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
