@@ -666,7 +666,7 @@ found later by the sign-off command.
        (section 12.6). The reviewer's alternative, both calibration macros
        across the centre line, was tried and stopped at the spare stage
        with channel A's DAC registers placed 900 um from their pins.
-     - runs four_tap_fp_1 to four_tap_fp_3 (runs/four_tap.rst, section 2):
+     - runs four_tap_fp_1 to four_tap_fp_3 (runs/four_tap.rst, section 4):
        global-route congestion report, placement pictures
    * - D2
      - Section 12.3 centres each pin group on its free stretch and stops the

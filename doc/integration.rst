@@ -15,6 +15,11 @@ from release 1.3 the flow takes that outline as given (Herne-WRE
 specification, section 12.1). The hand-off LEF holds the outline. Signals
 use Metal1 to Metal5 inside the block.
 
+From release 1.5 a four-tap derivative is built from the same RTL for a
+lower-cost generator chip, in an outline of 1,600.80 x 1,205.82 um (section
+11 of these notes). Where these notes give no other figure, they hold for
+both blocks.
+
 Pins
 ====
 
@@ -40,7 +45,7 @@ interface description (Herne-WRE interface, section 2).
    * - north
      - 7
      - ``por_n`` and the clock controller ports, facing the gap in channel
-       A's macro row
+       A's macro row (on the derivative, east of channel A's second bank)
    * - south
      - 0
      -
@@ -177,6 +182,18 @@ block set them, and they differ on 101 of the 212 pins (run
 ``release_1_3``); the chip's antenna check must read them from the new
 abstract.
 
+Release 1.5
+-----------
+
+Release 1.5 builds the five-tap block again from the RTL, into which release
+1.4's change is folded. Function, ports, pins, pin order, outline and timing
+budgets are those of release 1.4, and BUILD still reads 0x15. Every cell has
+a new place and the spare reserve is whole again, so the chip takes every
+view and a full mask set, as for release 1.3. The abstract equals release
+1.3's in its outline and in the shape, layer, direction and use of every
+pin (``make compare-lef``, against an abstract built from a clean clone of
+release 1.3), and its antenna areas follow the new routing.
+
 Release 1.4
 -----------
 
@@ -206,20 +223,25 @@ changed:
 Spare cells
 -----------
 
-The block holds 19 clusters of 43 spare cells (Herne-WRE specification,
+The block holds clusters of 43 spare cells (Herne-WRE specification,
 section 12.5) for a later change in metal alone: 3 in the fabric column at
-the west edge and 8 in each channel's half. Their names follow
-``spare_R_NN_KIND_N``, every input is tied low and every output is open, and
-the spare flops are held in reset with no clock. They appear in the netlist
+the west edge and the rest in the channels' halves. Releases 1.3 and 1.4
+had 19 clusters (8 a channel). Release 1.5 builds the block again with the
+same rule, which now places 20 clusters (860 cells), all whole: channel A's
+cluster at the east end finds a place clear of the DAC keep-out, where
+release 1.3's was dropped. Their names follow ``spare_R_NN_KIND_N``, every
+input is tied low and every output is open, and the spare flops are held in
+reset with no clock. They appear in the netlist
 as cells without loads, which the chip's equivalence and timing tools see as
-such (114 spare flop clock pins are unclocked), and they leak about 0.7 uW
+such (120 spare flop clock pins are unclocked on the five-tap block of release 1.5, 102 on the derivative), and they leak about 0.7 uW
 in all at the slow corner. The stage report lists each cluster's place, and the picture
 doc/spare_cells.png shows them over the layout.
 
-Release 1.4 took 11 spares of f_02 (doc/metal_1.png). The next table gives
-the spares that remain free in each cluster, by kind, from the floorplan
-check of the release 1.4 layout; a tie cell counts while it stands, with or
-without loads.
+Release 1.4 took 11 spares of f_02 (doc/metal_1.png), and its layout kept
+the spares of the next table, from the floorplan check of the release 1.4
+layout; a tie cell counts while it stands, with or without loads. A change
+on release 1.5's layout, or on the derivative's, finds every cluster as the
+second row gives.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +426,58 @@ clock pins run at 25 MHz and ``por_n`` is held high. In functional use the chip
 ties ``scan_en`` and ``scan_mode`` to 0. During shift the outputs of the block
 follow the chains, including ``clkctl_*_stop_ack``, so the clock controller
 must ignore it in test mode.
+
+Four-tap derivative
+===================
+
+The four-tap derivative is the same block with four filter taps per phase
+(``TAPS`` = 4). It has the same ports, clocks, modes, constraints, pin sides
+and pin order, and the chip uses it as these notes describe, with the
+differences below. ``make four-tap-views`` builds its views into
+``build/four_tap/pnr/views/`` under the same names, and ``make
+four-tap-check-views`` holds them to its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Four-tap derivative
+     - Five-tap block
+   * - Outline (um)
+     - 1,600.80 x 1,205.82 (1,930,277 um2)
+     - 1,740.00 x 1,205.82 (2,098,127 um2)
+   * - Coefficient SRAMs
+     - RM_IHPSG13_1P_256x48_c2_bm_bist, entries of 48 bits
+     - RM_IHPSG13_1P_256x64_c2_bm_bist, entries of 64 bits
+   * - BUILD
+     - 0x14
+     - 0x15
+   * - Coefficient high word
+     - entry bits 47:32 in data bits 15:0, bits 31:16 ignored on write and
+       read as 0
+     - entry bits 63:32
+   * - Trigger to first sample
+     - 9 channel-clock cycles, constant
+     - 9 channel-clock cycles, constant
+   * - Spare reserve
+     - 17 clusters of 43 cells (3 fabric, 7 per channel)
+     - 20 clusters of 43 cells (3 fabric, 9 for channel A, 8 for B)
+
+The east pins stand at the same heights above the die's lower edge as on
+the five-tap block, on Metal3 at the die's east edge: channel A from 943.32
+down to 758.52 um and channel B from 258.30 up to 443.10 um. The analog
+neighbours therefore connect to both blocks alike, with the east edge 139.2
+um further west on the derivative. The west pins stand at the same heights
+too, from 836.22 down to 365.82 um. The seven north pins lie from 1,486.56 to
+1,515.36 um, east of channel A's second waveform bank. ``make
+four-tap-compare-lef`` holds the derivative's east pins, measured from the
+east edge, equal to the five-tap block's.
+
+The calibration SRAMs stand on the centre line west of the coefficient
+SRAMs, not at the east end of the bank rows (Herne-WRE specification,
+section 12.6), so the fill keep-outs of section 9 follow the derivative's
+DEF. The scan chains have the same ports and domains with fewer flops, and
+the timing models, parasitics and standalone constraints are the
+derivative's own.
+

@@ -9,7 +9,8 @@ Ports
 =====
 
 ``wre_top`` has the ports listed below, with ``TAPS`` as its only parameter
-(default 5). All outputs are driven by registers. All inputs are driven by
+(5 on the five-tap block and 4 on the four-tap derivative, whose ports are
+the same). All outputs are driven by registers. All inputs are driven by
 sg13g2_buf_4 in the constraints, the east outputs see 20 fF and all other
 outputs 10 fF. In ``shift`` mode each port has 40% of the 40 ns period on the
 outside, and the timing column gives the ``func`` budget.
@@ -581,7 +582,9 @@ sections 3 and 4).
      - A write stores the whole entry, a read is a bridge read of the entry
 
 An entry holds taps 0 to 4 in bits 59:0, and bits 63:60 are stored and
-ignored.
+ignored. On the four-tap derivative an entry is 48 bits wide and holds taps
+0 to 3 in bits 47:0. Its high word carries entry bits 47:32 in data bits
+15:0: a write ignores ``ahb_hwdata[31:16]``, and a read returns 0 there.
 
 A low-word write is held in a register on the bridge's fabric side, with a
 valid bit and its entry number, and is answered OKAY after two wait states

@@ -95,6 +95,16 @@ release_1_4     b8d2618   sign-off,    failed    n/a    n/a       n/a       n/a 
 _try                      both
 release_1_4     af9dbac   sign-off,    +0.604    0      +0.039    n/a       0      443,780    release_1_4.rst
                           both
+four_tap_fp_1   5efcc86   global       failed    n/a    n/a       16        n/a    292,303    four_tap.rst
+                (trial)   route
+four_tap_fp_2   5efcc86   spare        failed    n/a    n/a       n/a       n/a    292,303    four_tap.rst
+                (trial)   stage
+four_tap_fp_3   5efcc86   routed       +0.314    0      +0.056    0         0      292,303    four_tap.rst
+                (trial)
+signoff_10      71deaf1   sign-off,    +0.302    0      +0.068    n/a       0      446,010    four_tap.rst
+                (part)    both
+signoff_11      980bab5   sign-off,    +0.255    0      +0.065    n/a       0      374,924    four_tap.rst
+                          derivative
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -137,6 +147,21 @@ the own scripts ended 16 passed, and its figures are in runs/signoff.csv.
 ``b8d2618``, which failed on the change's configuration for want of its
 patched sources; ``release_1_4`` is ``make signoff`` with the release bars
 in a fresh clone of the release 1.4 commit ``af9dbac``.
+
+The runs from ``four_tap_fp_1`` on are those of release 1.5. The three
+floorplan trials of the four-tap derivative ran on working copies after the
+fold commit ``5efcc86``, before the derivative's settings were committed;
+their area is the derivative's synthesized cell area. ``signoff_10`` is
+``make signoff`` with ``--record`` on the working copy of ``71deaf1``: the
+command passed on the five-tap block (its figures are in the row) and failed
+the derivative's DRC on the calibration SRAMs' well spacing, the five-tap
+block's own scripts passed 15 of 15, and the derivative's abstract
+comparison failed on its reference build (runs/four_tap.rst, section 4).
+``signoff_11`` is the derivative's part of ``make signoff`` (its command
+with ``--record`` and its own scripts) on the working copy of ``980bab5``:
+the command passed and the own scripts ended 15 passed, 0 failed; its
+figures are in runs/signoff.csv with the five-tap block's from
+``signoff_10``, whose layout the fix left byte for byte as it was.
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
 area recovery for release 1.1. A trial ran on commit ``664a24a`` with the

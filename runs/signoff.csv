@@ -1,22 +1,40 @@
 name,figure,value
+four_tap,bench_ahb_wait_max_cycles,5
+four_tap,bench_msps_per_channel,250
+four_tap,bench_trigger_latency_max_cycles,9
+four_tap,bench_trigger_latency_min_cycles,9
+four_tap,cell_area_um2,374924
+four_tap,core_area_um2,1.76419e+06
+four_tap,die_area_um2,1.93028e+06
+four_tap,excepted_endpoints,6796
+four_tap,exceptions,24
+four_tap,hold_slack_ns,0.065401
+four_tap,max_delays_ns,68
+four_tap,period_ns,8
+four_tap,power_mw,10.4977
+four_tap,setup_slack_ns,0.254769
+four_tap,synth_cells,19952
+four_tap,timed_endpoints,15663
+four_tap,trigger_latency_spread_cycles,0
+four_tap,wire_length_um,1.61288e+06
 wre_top,bench_ahb_wait_max_cycles,5
 wre_top,bench_msps_per_channel,250
 wre_top,bench_trigger_latency_max_cycles,9
 wre_top,bench_trigger_latency_min_cycles,9
-wre_top,cell_area_um2,443780
+wre_top,cell_area_um2,446010
 wre_top,core_area_um2,1.92362e+06
 wre_top,die_area_um2,2.09813e+06
 wre_top,excepted_endpoints,7828
 wre_top,exceptions,24
-wre_top,hold_slack_ns,0.038949
+wre_top,hold_slack_ns,0.068336
 wre_top,max_delays_ns,68
 wre_top,period_ns,8
-wre_top,power_mw,11.076
-wre_top,setup_slack_ns,0.603545
-wre_top,synth_cells,24414
+wre_top,power_mw,11.2729
+wre_top,setup_slack_ns,0.301764
+wre_top,synth_cells,24390
 wre_top,timed_endpoints,18007
 wre_top,trigger_latency_spread_cycles,0
-wre_top,wire_length_um,1.91624e+06
+wre_top,wire_length_um,1.93882e+06
 wre_top_eco,bench_ahb_wait_max_cycles,5
 wre_top_eco,bench_msps_per_channel,250
 wre_top_eco,bench_trigger_latency_max_cycles,9
