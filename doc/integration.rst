@@ -413,8 +413,9 @@ The chip's fill must keep clear of the following:
 
 The block was timed without fill. Fill beside its wires adds coupling
 capacitance, so the chip's final timing must extract the block with the
-fill in place. The block leaves 0.54 ns of setup slack at the slow corner
-and 0.07 ns of hold slack at the fast corner.
+fill in place. The five-tap block of release 1.5 leaves 0.30 ns of setup
+slack at the slow corner and 0.068 ns of hold slack at the fast corner, and
+the four-tap derivative 0.25 ns and 0.065 ns.
 
 Scan
 ====

@@ -28,8 +28,9 @@ sample slot (0 or 1) and a phase in 1/256 of a sample. The slot and the
 configured start sample select the first waveform word, which is read from two
 waveform banks, and the phase addresses the coefficient SRAM. The aligned
 samples pass through a polyphase fractional-delay filter with ``TAPS`` taps per
-phase, whose history is preset to the idle output level. ``TAPS`` is 5 in this
-design (section 13). The rounded and saturated results go to the DAC port
+phase, whose history is preset to the idle output level. ``TAPS`` is 5 on
+the five-tap block (section 13) and 4 on the four-tap derivative (section
+1.2). The rounded and saturated results go to the DAC port
 registers together with the marker bits, delayed to match the filter.
 
 During a burst both waveform banks are read in each cycle and the filter
@@ -1791,6 +1792,12 @@ with each run's record.
    * - Spare cluster places, counts and reach
      - run
      - section 12.5, from the spare stage's report and the floorplan check
+   * - Four-tap outline, macro places, pins and planned size
+     - derived
+     - section 12.6, from the four-tap netlist and the flow's floorplan report
+   * - Four-tap slot width between the calibration and coefficient SRAMs
+     - run
+     - section 12.6, from the floorplan trials (runs/four_tap.rst)
 
 ``TAPS`` may be 3, 4 or 5, and it was chosen at the first synthesis as the
 value whose placed cell count comes nearest 32,000, counted after placement

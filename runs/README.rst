@@ -105,6 +105,11 @@ signoff_10      71deaf1   sign-off,    +0.302    0      +0.068    n/a       0   
                 (part)    both
 signoff_11      980bab5   sign-off,    +0.255    0      +0.065    n/a       0      374,924    four_tap.rst
                           derivative
+drc_extra_1_5   980bab5   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
+ant_strict_1_5  980bab5   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
+                          strict
+release_1_5     32fe555   sign-off,    +0.255    0      +0.065    n/a       0      446,010    release_1_5.rst
+                          both
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -161,7 +166,9 @@ comparison failed on its reference build (runs/four_tap.rst, section 4).
 with ``--record`` and its own scripts) on the working copy of ``980bab5``:
 the command passed and the own scripts ended 15 passed, 0 failed; its
 figures are in runs/signoff.csv with the five-tap block's from
-``signoff_10``, whose layout the fix left byte for byte as it was.
+``signoff_10``, whose layout the fix left byte for byte as it was. ``release_1_5`` is ``make signoff`` with the release
+bars in a fresh clone of the release 1.5 commit; its slacks are the worse
+of the two blocks (the derivative's) and its area the five-tap block's.
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
 area recovery for release 1.1. A trial ran on commit ``664a24a`` with the
@@ -312,6 +319,30 @@ those of run ``signoff_9``. The command passed::
             note: density was not checked
     figures: drc_violations=0
 
+Release 1.5 (``drc_extra_1_5``)
+-------------------------------
+
+The same check ran on both layouts of release 1.5, with ``make drc-extra``
+and ``make four-tap-drc-extra`` on the working copy of ``980bab5``, each
+with 4 threads. Each copied DEF equals the one that the block's sign-off
+read (runs ``signoff_10`` and ``signoff_11``), and each copied GDS has the
+same geometry as the block's GDS (``strmcmp`` found no difference). The
+derivative ran from 04:15 to 04:40 UTC on 2026-12-21 and passed::
+
+    PASS  drc          3 of 3 items passed, 1492 s
+            pass deck: ran 862 KLayout rules; markers in .../four_tap/drc_extra/run/drc
+            note: density was not checked
+    figures: drc_violations=0
+
+The five-tap block's run was started again after a first start at 04:14
+stopped in the layout stamps, which a concurrent make in the same build
+folder was rewriting; it ran from 04:27 to 05:14 UTC and passed::
+
+    PASS  drc          3 of 3 items passed, 2592 s
+            pass deck: ran 862 KLayout rules; markers in .../build/drc_extra/run/drc
+            note: density was not checked
+    figures: drc_violations=0
+
 3. Stricter antenna check
 =========================
 
@@ -360,3 +391,18 @@ eco-antenna-strict`` on the working copy of ``e580d88``::
 
     antenna_strict: 5 rules, 31 report categories, 0 markers on .../wre_top.gds (wre_top)
     antenna_strict: PASS
+
+Run ``ant_strict_1_5`` checked both layouts of release 1.5 on the working
+copy of ``980bab5``, with ``make antenna-strict antenna-strict-bad`` from
+04:14 to 04:24 UTC on 2026-12-21 and ``make four-tap-antenna-strict
+four-tap-antenna-strict-bad`` from 04:25 to 04:33 UTC. The five-tap GDS it
+read has the same geometry as the one that the make files streamed again
+later from the same DEF (``strmcmp`` found no difference), and the
+derivative's is byte-identical to the one in its build folder. Both passed,
+and both bad cases failed on their 14 markers, as they must::
+
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../build/antenna_strict/run/wre_top.gds (wre_top)
+    antenna_strict: PASS
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../build/four_tap/antenna_strict/run/wre_top.gds (wre_top)
+    antenna_strict: PASS
+    antenna-strict-bad: the check failed on its markers, as it must

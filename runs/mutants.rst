@@ -197,3 +197,32 @@ found untested, a global-page access holding off channel A's stop, is what
 release 1.4 changes, and the run ``stop_holdoff`` now tests it with global
 traffic on the bus during the stops it measures (runs/eco_metal_1.rst,
 section 4). No other draw was made on the patched design.
+
+7. Folded RTL of release 1.5
+============================
+
+With release 1.4's change folded into rtl/ and tb/, the command's default
+draw ran on both blocks in ``make ci`` on the working copy committed as
+``71deaf1``
+(signoff/wre_top.toml and signoff/four_tap.toml, the latter with
+``WRE_TAPS`` = 4 and the four-tap cases). The table gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Five-tap block
+     - Four-tap derivative
+   * - All mutants
+     - 30 of 30 caught, 2 proved equivalent, 1 set aside
+     - 30 of 30 caught, 3 proved equivalent, 1 set aside
+   * - Control mutants
+     - 18 of 20, survivors 92 and 108
+     - 18 of 20, survivors 92 and 108
+   * - Coverage, lines and branches
+     - 417 of 417, 205 of 205
+     - 417 of 417, 205 of 205
+
+The survivors are those of section 4, in ``wre_ahb``, whose code the
+derivative shares. No other seed was drawn on the folded RTL.
