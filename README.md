@@ -14,155 +14,151 @@ changes in metal alone.
 Two blocks are built from the same RTL. The five-tap block is the main
 product. The four-tap derivative, for a lower-cost generator chip, runs four
 filter taps per phase with a smaller coefficient SRAM in an outline of its
-own, 8% smaller. Release 1.5 folds release 1.4's metal-only change into the RTL and signs off
-both. | Five-tap block, 1,740.00 x 1,205.82 um | Four-tap derivative,
-1,600.80 x 1,205.82 um | |---|---| | ![Five-tap block](doc/layout.png) |
-![Four-tap derivative](doc/four_tap.png) | The routed layouts of release
-1.5: channel A's waveform SRAMs along the north edge and channel B's along
-the south edge, the coefficient SRAMs on the centre line at the east edge,
-DAC and TDC pins east, AHB and scan pins west, the clock controller pins
-north. The five-tap block has its calibration SRAMs at the east end of the
-bank rows; on the derivative they stand on the centre line, west of the
-coefficient SRAMs (doc/specification.rst, section 12.6). ## Targets and
-results Figures are those of release 1.5 from the release run `release_1_5`:
+own, 8% smaller. Release 1.5 folds release 1.4's metal-only change into the
+RTL and signs off both.
+
+| Five-tap block, 1,740.00 x 1,205.82 um | Four-tap derivative, 1,600.80 x 1,205.82 um |
+|---|---|
+| ![Five-tap block](doc/layout.png) | ![Four-tap derivative](doc/four_tap.png) |
+
+The routed layouts of release 1.5: channel A's waveform SRAMs along the
+north edge and channel B's along the south edge, the coefficient SRAMs on
+the centre line at the east edge, DAC and TDC pins east, AHB and scan pins
+west, the clock controller pins north. The five-tap block has its
+calibration SRAMs at the east end of the bank rows; on the derivative they
+stand on the centre line, west of the coefficient SRAMs (doc/specification.rst,
+section 12.6).
+
+## Targets and results
+
+Figures are those of release 1.5 from the release run `release_1_5`:
 `make signoff` with the release bars in a fresh clone of commit `32fe555`,
 on both blocks (signoff/wre_top.toml and signoff/four_tap.toml), unless the
 row names another run. They equal those of `signoff_10` (five-tap) and
 `signoff_11` (derivative), which recorded runs/signoff.csv. runs/README.rst
 lists every run with its commit and record, and runs/four_tap.rst compares
-the two blocks. | Target | Limit | Five-tap block | Four-tap derivative |
-Source | |---|---|---|---|---| | Setup, `func`, slow corner (8 ns channel,
-20 ns fabric) | slack >= 0 | +0.302 ns (release 1.4: +0.604 ns) | +0.255 ns
-| sign-off | | Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.431 ns
-| +19.519 ns | sign-off | | Hold, both modes, fast corner | slack >= 0 |
-+0.068 ns | +0.065 ns | sign-off | | Recovery and removal, both corners |
-slack >= 0 | +1.13 / +0.92 ns slow, +5.11 / +0.33 ns fast | +1.88 / +0.87 ns
-slow, +5.44 / +0.31 ns fast | sign-off | | Skew per domain (DAC port
-registers apart) | <= 0.6 ns | 0.176, 0.097, 0.033 ns (clk_a, clk_b,
-clk_fab, slow) | 0.149, 0.058, 0.018 ns | clock report | | Insertion delay |
-<= 2.7 ns | 1.429 ns at most | 1.390 ns at most | clock report | | DAC port
-budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.302 ns; DAC
-branch at 0.38 to 0.39 ns | +0.255 ns; DAC branch at 0.33 to 0.35 ns |
-sign-off, clock report | | SRAM clock pin no later than its capture
-registers | lead 0 to 0.3 ns | 0.063 to 0.246 ns ahead (slow) | 0.080 to
-0.254 ns ahead (slow) | clock report | | Trigger to first sample | <= 10
-cycles, constant | 9 cycles, minimum and maximum over all bench runs | 9
-cycles, minimum and maximum | bench | | Throughput | 250 MS/s per channel |
-250 MS/s | 250 MS/s | bench | | Longest AHB wait over all bench runs
-(`bench_max_ahb_wait_max_cycles`) | <= 16 fabric cycles | 13 (workload run
-5) | 13 (workload run 5) | bench | | Stop-restart run (20 restarts at new
-rates, B playing) | bit-exact | passes on the RTL, its synthesized netlist
-and the routed netlist | passes on all three | bench, gatesim | | Stop
-hold-off by a global-page transfer (release 1.4's function) | none; other
-transfers hold off the stop of the channel that bit 14 names |
-`+test=stop_holdoff` passes on the RTL and both netlists | passes on all
-three | bench, gatesim | | BUILD | 0x15, 0x14 | 0x15 in every run | 0x14 in
-every run | bench | | Macro enables from quiesce acknowledge to reset
-release | low at every macro clock edge | 0 high, 12 macro ports, RTL and
-routed netlist | 0 high | bench, xcheck-netlist | | Static IR drop per rail
-| <= 3% | VDD 0.033%, VSS 0.043% (0.52 mV) | VDD 0.025%, VSS 0.024% (0.30
-mV) | sign-off | | Die area | <= 2,100,000 um2; derivative <= 1,935,000 um2
-(specification, 12.6) | 2,098,127 um2, release 1.3's outline | 1,930,277 um2
-(1,600.80 x 1,205.82 um) | sign-off | | Utilization | 63.9% within one point
-at the floorplan | 63.9%; routed 68.9% of the core | 63.9%; routed 68.6% of
-the core | floorplan check, sign-off | | Placed cells | about 29,000 planned
-(five taps), about 24,000 (four taps, specification 12.6) | 29,844, of them
-860 spares | 24,745, of them 731 spares; 24,014 logic against about 24,000
-planned | sign-off | | Area | | cells 446,010 um2, macros 879,580 um2 |
-cells 374,924 um2, macros 834,919 um2 | sign-off | | Spare-cell reserve |
-release 1.2's change in each region from spares within 200 um | 20 clusters,
-860 cells; worst reach 191.8 um | 17 clusters, 731 cells; worst reach 181.0
-um | floorplan check | | Routing, DRC, LVS | no violation | 0 router
-violations, 0 DRC markers with the main rules, LVS clean; 0 markers with the
-862 extra rules | 0 router violations, 0 DRC markers with the main rules and
-with the 862 extra rules, LVS clean | sign-off, drc_extra_1_5 | | Antennas |
-no violation | passes; 0 markers from the stricter deck | passes; 0 markers
-from the stricter deck | sign-off, ant_strict_1_5 | | Coverage, mutants |
-90%; 85% and 70% | 100% lines and branches; 100% and 90% | 100%; 100% and
-90% | sign-off | | Equivalence | proved | synthesized and routed netlists
-equal to the RTL | equal | sign-off, equiv-routed | | Hand-off views |
-rebuilt and held to the layout | checked; abstract equal to release 1.3's in
-outline and 212 pins | checked; east pins equal to the five-tap block's |
-check-views, compare-lef | | Power (workload, typical) | | 11.27 mW | 10.50
-mW | sign-off | | Wire length | | 1,938,818 um | 1,612,877 um | sign-off |
-## Releases Release 1.0 is commit `94dbf9c`, in a die of 2,556,562 um2
-(1,878.72 x 1,360.80 um). `make signoff` with the sign-off command's release
-bars (`SIGNOFF_ARGS=--release`) rebuilt it from a fresh clone, views
-included, and ended `SIGNOFF PASS wre_top: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`, with the own scripts at `signoff: 13
-passed, 0 failed` (run `release_1_0`, runs/release_1_0.rst). `git checkout
-94dbf9c` and `make signoff` rebuild it. Release 1.1 is commit `107d028`. It
-puts the same frozen netlist into 2,098,127 um2 (1,740.00 x 1,205.82 um),
-18% less than release 1.0, with every result of release 1.0 held. `make
-signoff` with the release bars rebuilt it from a fresh clone and ended
+the two blocks.
+
+| Target | Limit | Five-tap block | Four-tap derivative | Source |
+|---|---|---|---|---|
+| Setup, `func`, slow corner (8 ns channel, 20 ns fabric) | slack >= 0 | +0.302 ns (release 1.4: +0.604 ns) | +0.255 ns | sign-off |
+| Setup, `shift`, slow corner (40 ns) | slack >= 0 | +19.431 ns | +19.519 ns | sign-off |
+| Hold, both modes, fast corner | slack >= 0 | +0.068 ns | +0.065 ns | sign-off |
+| Recovery and removal, both corners | slack >= 0 | +1.13 / +0.92 ns slow, +5.11 / +0.33 ns fast | +1.88 / +0.87 ns slow, +5.44 / +0.31 ns fast | sign-off |
+| Skew per domain (DAC port registers apart) | <= 0.6 ns | 0.176, 0.097, 0.033 ns (clk_a, clk_b, clk_fab, slow) | 0.149, 0.058, 0.018 ns | clock report |
+| Insertion delay | <= 2.7 ns | 1.429 ns at most | 1.390 ns at most | clock report |
+| DAC port budget (output delay 5.2 ns, pin timing) | slack >= 0 | +0.302 ns; DAC branch at 0.38 to 0.39 ns | +0.255 ns; DAC branch at 0.33 to 0.35 ns | sign-off, clock report |
+| SRAM clock pin no later than its capture registers | lead 0 to 0.3 ns | 0.063 to 0.246 ns ahead (slow) | 0.080 to 0.254 ns ahead (slow) | clock report |
+| Trigger to first sample | <= 10 cycles, constant | 9 cycles, minimum and maximum over all bench runs | 9 cycles, minimum and maximum | bench |
+| Throughput | 250 MS/s per channel | 250 MS/s | 250 MS/s | bench |
+| Longest AHB wait over all bench runs (`bench_max_ahb_wait_max_cycles`) | <= 16 fabric cycles | 13 (workload run 5) | 13 (workload run 5) | bench |
+| Stop-restart run (20 restarts at new rates, B playing) | bit-exact | passes on the RTL, its synthesized netlist and the routed netlist | passes on all three | bench, gatesim |
+| Stop hold-off by a global-page transfer (release 1.4's function) | none; other transfers hold off the stop of the channel that bit 14 names | `+test=stop_holdoff` passes on the RTL and both netlists | passes on all three | bench, gatesim |
+| BUILD | 0x15, 0x14 | 0x15 in every run | 0x14 in every run | bench |
+| Macro enables from quiesce acknowledge to reset release | low at every macro clock edge | 0 high, 12 macro ports, RTL and routed netlist | 0 high | bench, xcheck-netlist |
+| Static IR drop per rail | <= 3% | VDD 0.033%, VSS 0.043% (0.52 mV) | VDD 0.025%, VSS 0.024% (0.30 mV) | sign-off |
+| Die area | <= 2,100,000 um2; derivative <= 1,935,000 um2 (specification, 12.6) | 2,098,127 um2, release 1.3's outline | 1,930,277 um2 (1,600.80 x 1,205.82 um) | sign-off |
+| Utilization | 63.9% within one point at the floorplan | 63.9%; routed 68.9% of the core | 63.9%; routed 68.6% of the core | floorplan check, sign-off |
+| Placed cells | about 29,000 planned (five taps), about 24,000 (four taps, specification 12.6) | 29,844, of them 860 spares | 24,745, of them 731 spares; 24,014 logic against about 24,000 planned | sign-off |
+| Area | | cells 446,010 um2, macros 879,580 um2 | cells 374,924 um2, macros 834,919 um2 | sign-off |
+| Spare-cell reserve | release 1.2's change in each region from spares within 200 um | 20 clusters, 860 cells; worst reach 191.8 um | 17 clusters, 731 cells; worst reach 181.0 um | floorplan check |
+| Routing, DRC, LVS | no violation | 0 router violations, 0 DRC markers with the main rules and with the 862 extra rules, LVS clean | 0 router violations, 0 DRC markers with the main rules and with the 862 extra rules, LVS clean | sign-off, drc_extra_1_5 |
+| Antennas | no violation | passes; 0 markers from the stricter deck | passes; 0 markers from the stricter deck | sign-off, ant_strict_1_5 |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 90% | 100%; 100% and 90% | sign-off |
+| Equivalence | proved | synthesized and routed netlists equal to the RTL | equal | sign-off, equiv-routed |
+| Hand-off views | rebuilt and held to the layout | checked; abstract equal to release 1.3's in outline and 212 pins | checked; east pins equal to the five-tap block's | check-views, compare-lef |
+| Power (workload, typical) | | 11.27 mW | 10.50 mW | sign-off |
+| Wire length | | 1,938,818 um | 1,612,877 um | sign-off |
+
+## Releases
+
+Release 1.0 is commit `94dbf9c`, in a die of 2,556,562 um2 (1,878.72 x
+1,360.80 um). `make signoff` with the sign-off command's release bars
+(`SIGNOFF_ARGS=--release`) rebuilt it from a fresh clone, views included,
+and ended `SIGNOFF PASS wre_top: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`, with the own scripts at `signoff: 13 passed, 0
+failed` (run `release_1_0`, runs/release_1_0.rst). `git checkout 94dbf9c`
+and `make signoff` rebuild it.
+
+Release 1.1 is commit `107d028`. It puts the same frozen netlist into
+2,098,127 um2 (1,740.00 x 1,205.82 um), 18% less than release 1.0, with
+every result of release 1.0 held. `make signoff` with the release bars
+rebuilt it from a fresh clone and ended `SIGNOFF PASS wre_top: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`, with all six goals
+passed, the die-area goal of 2,100,000 um2 among them, and the own scripts
+at `signoff: 13 passed, 0 failed` (run `release_1_1`,
+runs/release_1_1.rst). Nothing stands in signoff/pending. The floorplan is
+derived in the specification, section 12, and the trials that decided it
+are in runs/area_recovery.rst. `git checkout 107d028` and `make signoff`
+rebuild it.
+
+Release 1.2 is commit `f524880`. It adds the trigger-lost flags (STATUS
+bits 4 and 12, specification section 5.1) as an ECO on the routed layout of
+release 1.1, which `make` rebuilds unchanged from the released scripts:
+rtl/ and tb/ stay as released, and the change is a patch in
+eco/trigger_lost/ with a layout stage of its own. `make signoff` with the
+release bars rebuilt release 1.1 and the ECO from a fresh clone and ended
 `SIGNOFF PASS wre_top: 30 passed; not applicable: frozen, rebuilt, levels,
-faults`, with all six goals passed, the die-area goal of 2,100,000 um2 among
-them, and the own scripts at `signoff: 13 passed, 0 failed` (run
-`release_1_1`, runs/release_1_1.rst). Nothing stands in signoff/pending. The
-floorplan is derived in the specification, section 12, and the trials that
-decided it are in runs/area_recovery.rst. `git checkout 107d028` and `make
-signoff` rebuild it. Release 1.2 is commit `f524880`. It adds the
-trigger-lost flags (STATUS bits 4 and 12, specification section 5.1) as an
-ECO on the routed layout of release 1.1, which `make` rebuilds unchanged
-from the released scripts: rtl/ and tb/ stay as released, and the change is
-a patch in eco/trigger_lost/ with a layout stage of its own. `make signoff`
-with the release bars rebuilt release 1.1 and the ECO from a fresh clone and
-ended `SIGNOFF PASS wre_top: 30 passed; not applicable: frozen, rebuilt,
-levels, faults` on release 1.1 and `SIGNOFF PASS wre_top_eco: 31 passed; not
-applicable: rebuilt, levels, faults` on the ECO, with the own scripts on the
-ECO layout at `signoff: 16 passed, 0 failed` (run `release_1_2`,
+faults` on release 1.1 and `SIGNOFF PASS wre_top_eco: 31 passed; not
+applicable: rebuilt, levels, faults` on the ECO, with the own scripts on
+the ECO layout at `signoff: 16 passed, 0 failed` (run `release_1_2`,
 runs/release_1_2.rst). Every target that release 1.1 met is met on the ECO
 layout; the figures that moved are in runs/eco_trigger_lost.rst, section 4.
 Nothing stood in signoff/pending. `git checkout f524880` and `make signoff`
-rebuild it, release 1.1 and the ECO on it. Release 1.3 is commit `66903c5`.
-It folds the trigger-lost change into rtl/ and tb/ (the RTL froze again at
-the fold commit `a2769da`), builds the block again from RTL in the chip's
-outline of release 1.2, and adds a reserve of 19 spare-cell clusters for
-metal-only changes (specification, section 12.5). `make signoff` with the
-release bars rebuilt it from a fresh clone and ended `SIGNOFF PASS wre_top:
-30 passed; not applicable: frozen, rebuilt, levels, faults`, with the own
-scripts at `signoff: 16 passed, 0 failed` (run `release_1_3`,
-runs/release_1_3.rst). Every target of release 1.2 holds; the figures that
-moved are in runs/spare_cells.rst, section 5. Nothing stands in
-signoff/pending. `git checkout 66903c5` and `make signoff` rebuild it. The
-commits after it add run records, the routing room report `make spare-room`
-and a count of the spares in the four-state run's log; none changes the
-layout or a check's verdict. Release 1.4 is a metal-only change on the
-routed layout of release 1.3, which `make` rebuilds unchanged from the
-released scripts and checks against the SHA-256 of release 1.3's routed DEF.
-rtl/ and tb/ stay as released in 1.3; eco/metal_1/ holds the RTL and bench
-patches, the rewire stage and its design file. A transfer to the global page
-no longer holds off a stop of channel A, and BUILD reads 0x15 (METAL_REV 1);
-11 spare cells of cluster f_02 carry the change, and no cell was added,
-removed, moved or resized. The chip orders five new masks, Metal1, Via1,
-Metal2, Via2 and Metal3; the frozen check proves the base layers and Via3 to
-TopMetal2 unchanged. Release 1.4 is commit `af9dbac`. `make signoff` with
-the release bars rebuilt release 1.3 and the change from a fresh clone and
-ended `SIGNOFF PASS wre_top: 30 passed; not applicable: frozen, rebuilt,
-levels, faults` on release 1.3 and `SIGNOFF PASS wre_top_eco: 31 passed; not
-applicable: rebuilt, levels, faults` on the change, with the own scripts on
-the change's layout at `signoff: 16 passed, 0 failed` (run `release_1_4`,
+rebuild it, release 1.1 and the ECO on it.
+
+Release 1.3 is commit `66903c5`. It folds the trigger-lost change into
+rtl/ and tb/ (the RTL froze again at the fold commit `a2769da`), builds the
+block again from RTL in the chip's outline of release 1.2, and adds a
+reserve of 19 spare-cell clusters for metal-only changes (specification,
+section 12.5). `make signoff` with the release bars rebuilt it from a fresh
+clone and ended `SIGNOFF PASS wre_top: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, with the own scripts at `signoff: 16 passed, 0 failed`
+(run `release_1_3`, runs/release_1_3.rst). Every target of release 1.2
+holds; the figures that moved are in runs/spare_cells.rst, section 5.
+Nothing stands in signoff/pending. `git checkout 66903c5` and `make
+signoff` rebuild it. The commits after it add run records, the routing
+room report `make spare-room` and a count of the spares in the four-state
+run's log; none changes the layout or a check's verdict.
+
+Release 1.4 is a metal-only change on the routed layout of release 1.3,
+which `make` rebuilds unchanged from the released scripts and checks
+against the SHA-256 of release 1.3's routed DEF. rtl/ and tb/ stay as
+released in 1.3; eco/metal_1/ holds the RTL and bench patches, the rewire
+stage and its design file. A transfer to the global page no longer holds
+off a stop of channel A, and BUILD reads 0x15 (METAL_REV 1); 11 spare cells
+of cluster f_02 carry the change, and no cell was added, removed, moved or
+resized. The chip orders five new masks, Metal1, Via1, Metal2, Via2 and
+Metal3; the frozen check proves the base layers and Via3 to TopMetal2
+unchanged. Release 1.4 is commit `af9dbac`. `make signoff` with the release bars
+rebuilt release 1.3 and the change from a fresh clone and ended `SIGNOFF
+PASS wre_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+on release 1.3 and `SIGNOFF PASS wre_top_eco: 31 passed; not applicable:
+rebuilt, levels, faults` on the change, with the own scripts on the
+change's layout at `signoff: 16 passed, 0 failed` (run `release_1_4`,
 runs/release_1_4.rst). Every target of release 1.3 holds; the figures are
 compared in runs/eco_metal_1.rst, section 5. Nothing stands in
 signoff/pending. `git checkout af9dbac` and `make signoff` rebuild it,
-release 1.3 and the change on it. Release 1.5 folds release 1.4's change
-into rtl/ and tb/ (the RTL froze again at the fold commit `5efcc86`, and the
-lock now holds tb/ alone), builds the five-tap block again with release
-1.3's outline, pins, floorplan and scripts and a whole spare reserve, and
-adds the four-tap derivative (`TAPS` = 4, design file designs/four_tap.json,
-configuration signoff/four_tap.toml, layout settings flow/four_tap.tcl,
-build folder build/four_tap). Release 1.5 is commit `32fe555`. `make
-signoff` with the release bars rebuilt both blocks from a fresh clone and
-ended `SIGNOFF PASS wre_top: 30 passed; not applicable: frozen, rebuilt,
-levels, faults` and `SIGNOFF PASS four_tap: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`, with the own scripts at 15 passed, 0
-failed on each layout and `signoff: 4 passed, 0 failed` (run `release_1_5`,
-runs/release_1_5.rst). Every target of release 1.4 holds on the five-tap
-block; the DAC port margin is smaller (open items). Nothing stands in
-tb/pending. `git checkout 32fe555` and `make signoff` rebuild both blocks.
-The fold's diffs, the derivative's outline and the floorplan trials that
-decided it are in runs/four_tap.rst. eco/metal_1 and its configuration left
-main at the fold, so release 1.4 is rebuilt from its own commit as above.
+release 1.3 and the change on it.
+
+Release 1.5 folds release 1.4's change into rtl/ and tb/ (the RTL froze
+again at the fold commit `5efcc86`, and the lock now holds tb/ alone),
+builds the five-tap block again with release 1.3's outline, pins, floorplan
+and scripts and a whole spare reserve, and adds the four-tap derivative
+(`TAPS` = 4, design file designs/four_tap.json, configuration
+signoff/four_tap.toml, layout settings flow/four_tap.tcl, build folder
+build/four_tap). Release 1.5 is commit `32fe555`. `make signoff` with the
+release bars rebuilt both blocks from a fresh clone and ended `SIGNOFF PASS
+wre_top: 30 passed; not applicable: frozen, rebuilt, levels, faults` and
+`SIGNOFF PASS four_tap: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`, with the own scripts at 15 passed, 0 failed on each layout and
+`signoff: 4 passed, 0 failed` (run `release_1_5`, runs/release_1_5.rst).
+Every target of release 1.4 holds on the five-tap block; the DAC port margin
+is smaller (open items). Nothing stands in tb/pending. `git checkout
+32fe555` and `make signoff` rebuild both blocks. The fold's diffs, the
+derivative's outline and the floorplan trials that decided it are in
+runs/four_tap.rst. eco/metal_1 and its configuration left main at the fold,
+so release 1.4 is rebuilt from its own commit as above.
 
 ## Hand-off views
 
