@@ -245,6 +245,12 @@ block's DAC setup slack fell from +0.604 ns in release 1.4, whose layout had
 one delay cell and a buffer there, to +0.302 ns. The margin to the limit
 stays positive at every corner on both blocks.
 
+.. figure:: ../doc/four_tap.png
+
+   The routed four-tap derivative of release 1.5 (1,600.80 x 1,205.82 um)
+   has its calibration SRAMs on the centre line, west of the coefficient
+   SRAMs.
+
 What failed or went unchecked
 =============================
 

@@ -17,17 +17,13 @@ filter taps per phase with a smaller coefficient SRAM in an outline of its
 own, 8% smaller. Release 1.5 folds release 1.4's metal-only change into the
 RTL and signs off both.
 
-| Five-tap block, 1,740.00 x 1,205.82 um | Four-tap derivative, 1,600.80 x 1,205.82 um |
-|---|---|
-| ![Five-tap block](doc/layout.png) | ![Four-tap derivative](doc/four_tap.png) |
+![Routed five-tap block](doc/layout.png)
 
-The routed layouts of release 1.5: channel A's waveform SRAMs along the
-north edge and channel B's along the south edge, the coefficient SRAMs on
-the centre line at the east edge, DAC and TDC pins east, AHB and scan pins
-west, the clock controller pins north. The five-tap block has its
-calibration SRAMs at the east end of the bank rows; on the derivative they
-stand on the centre line, west of the coefficient SRAMs (doc/specification.rst,
-section 12.6).
+The picture shows the routed five-tap block of release 1.5 (1,740.00 x
+1,205.82 um), with channel A's waveform SRAMs along the north edge, channel
+B's along the south edge and the calibration and coefficient SRAMs at the
+east end. DAC and TDC pins are placed east, AHB and scan pins west and the
+clock controller pins north.
 
 ## Targets and results
 
@@ -72,93 +68,18 @@ the two blocks.
 
 ## Releases
 
-Release 1.0 is commit `94dbf9c`, in a die of 2,556,562 um2 (1,878.72 x
-1,360.80 um). `make signoff` with the sign-off command's release bars
-(`SIGNOFF_ARGS=--release`) rebuilt it from a fresh clone, views included,
-and ended `SIGNOFF PASS wre_top: 30 passed; not applicable: frozen,
-rebuilt, levels, faults`, with the own scripts at `signoff: 13 passed, 0
-failed` (run `release_1_0`, runs/release_1_0.rst). `git checkout 94dbf9c`
-and `make signoff` rebuild it.
+Each release was rebuilt from a fresh clone of its commit by `make signoff`
+with the sign-off command's release bars and passed, as its run record
+shows. runs/releases.rst holds the full notes of every release.
 
-Release 1.1 is commit `107d028`. It puts the same frozen netlist into
-2,098,127 um2 (1,740.00 x 1,205.82 um), 18% less than release 1.0, with
-every result of release 1.0 held. `make signoff` with the release bars
-rebuilt it from a fresh clone and ended `SIGNOFF PASS wre_top: 30 passed;
-not applicable: frozen, rebuilt, levels, faults`, with all six goals
-passed, the die-area goal of 2,100,000 um2 among them, and the own scripts
-at `signoff: 13 passed, 0 failed` (run `release_1_1`,
-runs/release_1_1.rst). Nothing stands in signoff/pending. The floorplan is
-derived in the specification, section 12, and the trials that decided it
-are in runs/area_recovery.rst. `git checkout 107d028` and `make signoff`
-rebuild it.
-
-Release 1.2 is commit `f524880`. It adds the trigger-lost flags (STATUS
-bits 4 and 12, specification section 5.1) as an ECO on the routed layout of
-release 1.1, which `make` rebuilds unchanged from the released scripts:
-rtl/ and tb/ stay as released, and the change is a patch in
-eco/trigger_lost/ with a layout stage of its own. `make signoff` with the
-release bars rebuilt release 1.1 and the ECO from a fresh clone and ended
-`SIGNOFF PASS wre_top: 30 passed; not applicable: frozen, rebuilt, levels,
-faults` on release 1.1 and `SIGNOFF PASS wre_top_eco: 31 passed; not
-applicable: rebuilt, levels, faults` on the ECO, with the own scripts on
-the ECO layout at `signoff: 16 passed, 0 failed` (run `release_1_2`,
-runs/release_1_2.rst). Every target that release 1.1 met is met on the ECO
-layout; the figures that moved are in runs/eco_trigger_lost.rst, section 4.
-Nothing stood in signoff/pending. `git checkout f524880` and `make signoff`
-rebuild it, release 1.1 and the ECO on it.
-
-Release 1.3 is commit `66903c5`. It folds the trigger-lost change into
-rtl/ and tb/ (the RTL froze again at the fold commit `a2769da`), builds the
-block again from RTL in the chip's outline of release 1.2, and adds a
-reserve of 19 spare-cell clusters for metal-only changes (specification,
-section 12.5). `make signoff` with the release bars rebuilt it from a fresh
-clone and ended `SIGNOFF PASS wre_top: 30 passed; not applicable: frozen, rebuilt,
-levels, faults`, with the own scripts at `signoff: 16 passed, 0 failed`
-(run `release_1_3`, runs/release_1_3.rst). Every target of release 1.2
-holds; the figures that moved are in runs/spare_cells.rst, section 5.
-Nothing stands in signoff/pending. `git checkout 66903c5` and `make
-signoff` rebuild it. The commits after it add run records, the routing
-room report `make spare-room` and a count of the spares in the four-state
-run's log; none changes the layout or a check's verdict.
-
-Release 1.4 is a metal-only change on the routed layout of release 1.3,
-which `make` rebuilds unchanged from the released scripts and checks
-against the SHA-256 of release 1.3's routed DEF. rtl/ and tb/ stay as
-released in 1.3; eco/metal_1/ holds the RTL and bench patches, the rewire
-stage and its design file. A transfer to the global page no longer holds
-off a stop of channel A, and BUILD reads 0x15 (METAL_REV 1); 11 spare cells
-of cluster f_02 carry the change, and no cell was added, removed, moved or
-resized. The chip orders five new masks, Metal1, Via1, Metal2, Via2 and
-Metal3; the frozen check proves the base layers and Via3 to TopMetal2
-unchanged. Release 1.4 is commit `af9dbac`. `make signoff` with the release bars
-rebuilt release 1.3 and the change from a fresh clone and ended `SIGNOFF
-PASS wre_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-on release 1.3 and `SIGNOFF PASS wre_top_eco: 31 passed; not applicable:
-rebuilt, levels, faults` on the change, with the own scripts on the
-change's layout at `signoff: 16 passed, 0 failed` (run `release_1_4`,
-runs/release_1_4.rst). Every target of release 1.3 holds; the figures are
-compared in runs/eco_metal_1.rst, section 5. Nothing stands in
-signoff/pending. `git checkout af9dbac` and `make signoff` rebuild it,
-release 1.3 and the change on it.
-
-Release 1.5 folds release 1.4's change into rtl/ and tb/ (the RTL froze
-again at the fold commit `5efcc86`, and the lock now holds tb/ alone),
-builds the five-tap block again with release 1.3's outline, pins, floorplan
-and scripts and a whole spare reserve, and adds the four-tap derivative
-(`TAPS` = 4, design file designs/four_tap.json, configuration
-signoff/four_tap.toml, layout settings flow/four_tap.tcl, build folder
-build/four_tap). Release 1.5 is commit `32fe555`. `make signoff` with the
-release bars rebuilt both blocks from a fresh clone and ended `SIGNOFF PASS
-wre_top: 30 passed; not applicable: frozen, rebuilt, levels, faults` and
-`SIGNOFF PASS four_tap: 30 passed; not applicable: frozen, rebuilt, levels,
-faults`, with the own scripts at 15 passed, 0 failed on each layout and
-`signoff: 4 passed, 0 failed` (run `release_1_5`, runs/release_1_5.rst).
-Every target of release 1.4 holds on the five-tap block; the DAC port margin
-is smaller (open items). Nothing stands in tb/pending. `git checkout
-32fe555` and `make signoff` rebuild both blocks. The fold's diffs, the
-derivative's outline and the floorplan trials that decided it are in
-runs/four_tap.rst. eco/metal_1 and its configuration left main at the fold,
-so release 1.4 is rebuilt from its own commit as above.
+| Release | Commit | What it is | Run record | How to rebuild it |
+|---|---|---|---|---|
+| 1.0 | `94dbf9c` | First release, die 1,878.72 x 1,360.80 um | runs/release_1_0.rst | `git checkout 94dbf9c`, `make signoff` |
+| 1.1 | `107d028` | Same netlist in an outline 18% smaller | runs/release_1_1.rst | `git checkout 107d028`, `make signoff` |
+| 1.2 | `f524880` | Trigger-lost flags, ECO on the routed layout of 1.1 | runs/release_1_2.rst | `git checkout f524880`, `make signoff` (rebuilds 1.1 and the ECO on it) |
+| 1.3 | `66903c5` | Trigger-lost flags folded into the RTL, spare-cell reserve | runs/release_1_3.rst | `git checkout 66903c5`, `make signoff` |
+| 1.4 | `af9dbac` | Metal-only change on the routed layout of 1.3 | runs/release_1_4.rst | `git checkout af9dbac`, `make signoff` (rebuilds 1.3 and the change on it) |
+| 1.5 | `32fe555` | Change of 1.4 folded into the RTL, four-tap derivative added | runs/release_1_5.rst | `git checkout 32fe555`, `make signoff` (rebuilds both blocks) |
 
 ## Hand-off views
 
