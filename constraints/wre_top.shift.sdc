@@ -57,11 +57,18 @@ source /opt/signoff/sdc.tcl
 foreach channel {a b} {
     set mean    [at_mean_arrival clk_$channel]
     set inputs  [get_ports "tdc_${channel}_code* tdc_${channel}_valid"]
-    set outputs [get_ports "tdc_${channel}_arm dac_${channel}_*"]
+    set tdc_arm [get_ports tdc_${channel}_arm]
     set_input_delay  {*}$mean -max 16.0 $inputs
     set_input_delay  {*}$mean -min  0.0 $inputs
-    set_output_delay {*}$mean -max 16.0 $outputs
-    set_output_delay {*}$mean -min  0.0 $outputs
+    set_output_delay {*}$mean -max 16.0 $tdc_arm
+    set_output_delay {*}$mean -min  0.0 $tdc_arm
+
+    # The DAC's retiming latch keeps its clock in test mode, so the DAC
+    # outputs keep the functional 5.2 ns, timed from the clock pin as in
+    # func. Their early branch then needs no hold padding in this mode.
+    set dac_outputs [get_ports dac_${channel}_*]
+    set_output_delay -clock clk_$channel -max 5.2 $dac_outputs
+    set_output_delay -clock clk_$channel -min 0.0 $dac_outputs
 }
 
 # AHB-Lite ports, west

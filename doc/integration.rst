@@ -65,7 +65,32 @@ the 50 MHz fabric clock. The DAC outputs are timed against the channel clock
 at the block's pin, so the DAC and the block see the same clock at the
 boundary. The budgets of the TDC, AHB and scan ports count from the clock's
 mean arrival at the block's registers, which the standalone constraints give
-as numbers (section 7). A channel clock may stop only while that channel's
+as numbers (section 7).
+
+The next table gives how the DAC interface is timed in each mode. The DAC's
+retiming latch keeps its clock when the chip enters scan, so the DAC outputs
+keep their functional budget in ``shift``, against the 40 ns tester period,
+and carry no hold-repair cell in either mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Mode
+     - Clock and period
+     - Output delay, maximum
+     - Output delay, minimum
+     - Counted from
+   * - ``func``
+     - ``clk_a``, ``clk_b`` at 8 ns
+     - 5.2 ns
+     - 0 ns
+     - the clock at the block's pin
+   * - ``shift``
+     - ``clk_a``, ``clk_b`` at 40 ns
+     - 5.2 ns
+     - 0 ns
+     - the clock at the block's pin A channel clock may stop only while that channel's
 ``clkctl_*_stop_ack`` is high. ``clk_fab`` must run whenever ``por_n`` is high,
 because the stop sequencers run on it.
 

@@ -650,12 +650,18 @@ ports is 5.2 ns, timed from the channel clock at its pin. That leaves
 8.0 - 5.2 - 0.24 = 2.56 ns for the clock insertion delay of the port
 register, its clock-to-output, the route to the pin and any hold padding.
 
-In the ``shift`` mode the same outputs are timed from the mean arrival of the
-channel's main tree, which at the fast corner is about 0.35 ns later than an
-early branch. The port path is therefore padded for hold by that much at the
-fast corner, and the padding takes 1.0 to 1.3 ns of the budget at the slow
-corner. The table gives the worst DAC path of the routed layout at the slow
-corner (stage ``10_eco_func``, run ``signoff_6``).
+The latch keeps its clock when the block changes mode, so the DAC outputs
+keep the same budget in ``shift``: 5.2 ns of output delay and
+0 ns of minimum delay, from the channel clock at its pin, against the 40 ns
+shift period. In both modes the hold check of a DAC output compares the
+early branch's arrival, the clock-to-output and the route with 0 ns, so no
+DAC output needs a hold cell in either mode. Release 1.5 timed them in
+``shift`` from the mean arrival of the channel's main tree, about 0.35 ns
+later than the early branch at the fast corner, and its hold repair put two
+delay cells on every DAC output, which took 0.3 ns of the functional setup
+slack. The table gives the parts of the worst DAC path at the slow corner
+with the shift budget so timed (run ``dac_1``,
+five-tap block).
 
 .. list-table::
    :header-rows: 1
@@ -667,12 +673,12 @@ corner (stage ``10_eco_func``, run ``signoff_6``).
    * - Early branch, buf_8 root and buf_4 leaf
      - 0.40
      - 0.40
-   * - Clock-to-output of sg13g2_sdfrbpq_2, 21 fF
-     - 0.43
-     - 0.83
-   * - Hold padding, one delay cell and five buffers
-     - 1.27
-     - 2.10
+   * - Clock-to-output of sg13g2_sdfrbpq_1, 46 fF
+     - 0.55
+     - 0.95
+   * - Output buffer and route to the pin
+     - 0.31
+     - 1.26
    * - Required, 8.0 - 5.2 - 0.24
      -
      - 2.56
@@ -707,7 +713,7 @@ The table lists what remains after the uncertainty.
    * - AHB outputs
      - output 9 ns
      - 10.4 ns
-   * - all ports in ``shift``
+   * - all ports but the DAC outputs in ``shift``
      - 40% of 40 ns each way
      - 22.8 ns
 

@@ -5,11 +5,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir clocks.tcl]
 
-# In shift the DAC outputs are timed from the main tree's mean arrival, which
-# their early branch leads by about 0.8 ns, so their hold fails in this mode
-# alone. The functional constraints never show these paths, so this stage
-# loads the shift constraints and pads them; the functional DAC budget keeps
-# more than 1 ns of setup slack to pay for it.
+# Scan shift has port budgets of its own, which the functional hold repair
+# never sees, so this stage loads the shift constraints and repairs what
+# fails there. The DAC outputs keep their functional pin timing in shift, so
+# their early branch needs no cells here.
 set ::clock_tree_built 1
 read_mode_constraints shift
 set_propagated_clock [all_clocks]
