@@ -715,3 +715,112 @@ clock lead window; the channel reset's reach (1,685 um at most, shorter
 than on the five-tap block); about 41 TopMetal1 straps a net with Metal5
 crossing every SRAM supply pin; and a spare count of about 17 to 19
 clusters with no band left unreached.
+
+Clock gating review
+===================
+
+The power-recovery plan of release 1.6 (specification, sections 3.1 and
+7.4, as first written) was reviewed before its RTL was written, by a
+reviewer who had no part in it and was given only the requirements and the
+specification. The review worked a trigger in the first cycle after a
+channel reset, AHB writes of every kind in the cycle in which a gate opens,
+back to back and after the fabric reset, a stop mid-burst with a bridge
+access in flight and the restart at another rate, scan shift and capture,
+the single-bank waveform read over both word parities, both slots, a burst
+of two cycles, AUTO_REARM and the wrap at word 1023, the new read and write
+enable pins, the DAC gate, and the timing of the enables. It found the
+faults G1 to G6 below, and the plan was fixed before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 25 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The request gate's enable was ``launch | clear``, and section 6.2
+       describes a coefficient low-word write as stored without a request
+       toggle. Read so, the low word, its entry and its valid bit never
+       load, every high-word write is answered ERROR and no coefficient can
+       be written.
+     - serious
+     - ``launch`` is defined as the bridge's strobe for every calibration
+       or coefficient transfer, the low-word write included, which is how
+       the bridge already acts on it.
+     - every bench run, which loads every coefficient entry as low and
+       high words through the bridge and checks the bursts bit-exact, on
+       the RTL and both netlists
+   * - G2
+     - ``granted``, ``cal_read``, ``clear`` and the read enables were not
+       defined by cycle. Taken as the grant and the lookup's read enable,
+       the held-data and lookup gates open one edge early: a bridge read
+       returns the previous word, and a burst takes a stale slot and phase.
+     - moderate
+     - Each term is defined by the edge at which it opens the gate
+       (section 7.4, second table). ``granted`` and ``cal_read`` are the
+       registers one edge after the grant and the lookup read.
+     - bench runs ``ahb`` (bridge read-back), ``trigger_sweep`` and
+       ``workload`` (slot and phase of every trigger, bit-exact), on the
+       RTL and both netlists
+   * - G3
+     - Stop step 3 said the channel turns its clock gates off while it
+       aborts a burst. If the quiesce closed the DAC gate, ``dac_valid``
+       would stay high with a frozen sample for about 12 cycles, until the
+       channel reset.
+     - moderate
+     - The gates close only through their own enables. The DAC gate is
+       open at the abort edge through ``dac_valid`` and closes one edge
+       later. Step 3 is reworded (section 9.1).
+     - RTL assertions in ``wre_channel`` (no ``dac_valid`` with
+       ``quiesce_ack``) and in ``wre_dac_out`` (valid low and the idle
+       level from the edge after the quiesce), bench runs
+       ``stop_restart`` with stops mid-burst
+   * - G4
+     - The DOUT pins of the calibration and coefficient macros each fed
+       registers behind two gates, which the tree balances only to the
+       domain's skew, so the 0 to 0.3 ns lead window could fail for one of
+       the groups.
+     - minor
+     - The calibration macro's capture registers all sit behind the lookup
+       gate. The coefficient macro's stay behind two gates, and its tap is
+       fitted against both, with 1.85 ns of read margin.
+     - own clock report: the lead of every SRAM clock over every capture
+       register at both corners, on the routed layouts
+   * - G5
+     - The held-data enables used ``mem_coef``, and the shadow gate's
+       ``arm`` used ``cmd_arm`` and ``cmd_disarm``, all fabric registers,
+       so a crossing would have ended at a clock gate.
+     - minor
+     - The held-data gates open on ``granted`` and the shadow gate on
+       ``command``, both channel registers. The fabric bits stay in the
+       registers' own load conditions, as before.
+     - crossing check of the sign-off command on the routed netlist
+   * - G6
+     - The plan gave every gate's enable about one leaf buffer of clock
+       lead. The DAC gate sits on the early branch, so its enables,
+       launched from the main tree, lose about 1.1 ns.
+     - minor
+     - Stated in section 7.4, and the gating checks are read at the slow
+       corner.
+     - sign-off timing at both corners (gating setup and hold)
+
+The review also worked these cases and found them sound: a
+``tdc_*_valid`` in the first cycle after a channel reset, which opens no gate
+and sets the lost-trigger flag; an ARM in that cycle, which cannot happen
+because the command toggle is held until the channel is ready; register,
+waveform, calibration and high-word writes at the edge at which their gate
+opens, back to back and in the first cycle after the fabric reset; the stop
+and restart at another rate, with every enable low before the clock stops
+and in the first cycle after the release; shift with every gate open, and
+capture with a gate closed, whose registers keep their shifted values; the
+single-bank read over both parities and slots, a burst of two, AUTO_REARM
+and the wrap from word 1023 to word 0; port A accesses, which cannot change
+port B's DOUT; the read and write enable pins on bridge reads and writes
+and on waveform read-back; the DAC gate at the end of a burst, back to back
+and after an ARM; and the port-to-gate timing of ``tdc_*_valid`` and the AHB
+inputs. The bench does not drive a trigger in exactly the first cycle after
+a channel reset, and no capture cycle is simulated, so those two cases rest
+on the review. The scan shift simulation covers shift with every gate.

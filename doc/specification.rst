@@ -292,6 +292,37 @@ of a channel idle for at least one full cycle before that channel's reset
 asserts (section 9.1), so all four memories of a channel, including the
 waveform memory, keep their contents across a stop.
 
+Macro enables
+-------------
+
+The kit's Liberty charges a macro's clock pin by the state of its enables at
+each rising edge. At the typical corner the 2P 512x32 takes 36.0 pJ for a
+read, 42.3 pJ for a write, 47.6 pJ for a write with read-through, 0.32 pJ
+for an edge with only the read enable high and nothing with all three
+enables low. The enables are therefore driven as follows.
+
+* The first read of a burst, at E3, enables both waveform banks. Each later
+  read enables only the bank that holds the new word W + k + 1, bank
+  (W + k + 1) mod 2 for the k-th read after the first. The other bank
+  keeps on its DOUT pins the word W + k that it gave one cycle earlier, so
+  the capture registers receive the same two words as if both banks had
+  been read. The addresses, the capture, the alignment and the latency stay
+  as in section 2. A burst of N cycles takes N + 1 bank reads instead of 2N.
+* The read enable pin of every port is its macro enable with the write
+  enable low, and the write enable pin is the write enable with the macro
+  enable high. An idle port therefore has all three pins low, and a write no
+  longer reads through. After a write the DOUT pins keep the last word
+  read, and no register uses them until the next read.
+* The macro clocks are not gated. With all enables low the Liberty charges
+  the clock pin nothing, so a gate would save only the pin's 3.8 fF and
+  would move the macro's clock, whose lead over its capture registers
+  section 7.2 fixes.
+
+The macro enable check of the testbench holds every MEN pin low from the
+quiesce acknowledge to the reset release. The MEN pins above are high only
+in cycles in which release 1.5 had them high, and the read and write enable
+pins follow them, so that window is unchanged.
+
 Sample arithmetic
 =================
 
@@ -540,11 +571,11 @@ hold uncertainty of 0.05 ns, and ``scan_en`` and ``scan_mode`` are set to 1 by
 case analysis. In ``func`` both are set to 0. A channel clock may stop only
 while its channel is stopped (section 9).
 
-Each channel's read path and filter sit behind clock gates of their own
-(``wre_clock_gate``). Each gate is enabled only while its part of the
-pipeline holds data of a burst, so the gated clocks stop between bursts and
-after the quiesce before a stop. The test enable comes from ``scan_en``, so the
-gated clocks run during scan shift.
+Every register group that loads only on a known event sits behind a clock
+gate of its own (``wre_clock_gate``), so the gated clocks stop between
+bursts, between accesses and after the quiesce before a stop. The test
+enable comes from ``scan_en``, so the gated clocks run during scan shift.
+Section 7.4 lists the gates.
 
 Clock tree
 ----------
@@ -660,8 +691,8 @@ DAC output needs a hold cell in either mode. Release 1.5 timed them in
 later than the early branch at the fast corner, and its hold repair put two
 delay cells on every DAC output, which took 0.3 ns of the functional setup
 slack. The table gives the parts of the worst DAC path at the slow corner
-with the shift budget so timed (run ``dac_1``,
-five-tap block).
+with the shift budget so timed and before the gates of section 7.4 (run
+``dac_1``, five-tap block).
 
 .. list-table::
    :header-rows: 1
@@ -720,6 +751,210 @@ The table lists what remains after the uncertainty.
 The channel ports are timed against the channel clock at the block's pin, which
 the DAC's divider produces, so both sides of the boundary use the same
 clock.
+
+Clock gating
+------------
+
+The sign-off power report of release 1.5 (run ``release_1_5``, workload run
+at the typical corner) gave the five-tap block 11.27 mW, of which 4.96 mW
+in registers and 2.85 mW in the clock network. A register behind one of the
+four gates of that release drew about 0.65 uW, against about 5 uW on a free
+channel clock and 2 uW on the fabric clock, because in the workload the
+channels play for about a tenth of the time. Every register group that loads
+only on a known event therefore gets a gate of its own. The next table lists
+the gates, the registers behind each and the enable. Each gate is a
+``wre_clock_gate`` in the module that holds its registers, and its
+registers keep the load conditions that they had on the free clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 22 18
+
+   * - Gate
+     - Registers
+     - Enable
+     - Open at
+   * - ``u_chan_*.u_trigger.u_lookup_gate``
+     - ``code``, ``slot``, ``phase``, ``cal_held`` (34)
+     - ``tdc_arm | cal_read | granted``
+     - every edge while armed, E2, and the capture edge of a bridge access
+   * - ``u_chan_*.u_trigger.u_held_gate``
+     - ``coef_held``, ``coef_last`` (65 with five taps)
+     - ``granted``
+     - the capture edge of a bridge access
+   * - ``u_chan_*.u_regs.u_shadow_gate``
+     - ``start``, ``length``, ``idle``, ``auto_rearm`` (42)
+     - ``command``
+     - the edge that applies a command
+   * - ``u_chan_*.u_burst.u_count_gate``
+     - ``remaining``, ``next_addr0``, ``next_addr1`` (34)
+     - ``trigger | counting | wave_men``
+     - E0 to the last read of the burst
+   * - ``u_chan_*.u_dac_out.u_dac_gate``
+     - ``dac_sample0``, ``dac_sample1``, ``dac_marker``, ``dac_valid``
+       (33)
+     - ``sum_valid | dac_valid | idle_load``
+     - E8 to the edge after the last sample, and the edge after an
+       accepted ARM
+   * - ``u_chan_*.u_read_gate`` (release 1.0)
+     - wave capture words, window and marker history
+     - ``read_valid | capture_valid``
+     - E4 and E5 of every read
+   * - ``u_chan_*.u_filter_gate`` (release 1.0)
+     - filter, and from this release ``product_marker`` and ``sum_marker``
+     - ``read_valid | capture_valid | align_valid | product_valid``
+     - E4 to E7 of every read
+   * - ``u_regs.u_config_gate``
+     - settle counts and the fabric configuration of both channels (116)
+     - ``write``
+     - the edge that loads a register
+   * - ``u_bridge_*.u_request_gate``
+     - coefficient low word with its entry and valid bit, request toggle
+       and request fields (117 with five taps)
+     - ``launch | clear``
+     - every calibration or coefficient transfer, and while the channel
+       is held in reset
+   * - ``u_ahb.u_transfer_gate``
+     - state, registered address phase, response and read data, port A
+       enables and write data (87)
+     - ``accept | (state != S_IDLE) | ending``
+     - the accepted address phase to the edge after the transfer ends
+
+The enable terms are defined by the edge at which they open the gate, as
+the next table gives. A gate passes the rising edge that ends a cycle in
+which its enable is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Term
+     - High in the cycle before
+   * - ``tdc_arm``
+     - every edge at which the channel is armed, E0 among them
+   * - ``cal_read``
+     - E2 (a register loaded from the lookup's read enable at E1)
+   * - ``granted``
+     - the edge that captures the read data of a bridge access, one edge
+       after the edge at which the macro latched the access (a register
+       loaded from the grant)
+   * - ``command``
+     - the edge that applies a command, that is a change of the
+       synchronized command toggle against its acknowledge
+   * - ``trigger``
+     - E0 (``tdc_*_valid`` and ``tdc_arm``, from the port)
+   * - ``counting``
+     - E1 to E0 + N - 1 (the length counter above 1)
+   * - ``wave_men``
+     - E3 and every later read edge of the burst (either bank's port B
+       enable)
+   * - ``sum_valid``
+     - every E8 load (the valid flag of the tap sum stage)
+   * - ``idle_load``
+     - the edge after an accepted ARM (``arm`` delayed by one edge)
+   * - ``write``
+     - the edge that loads a fabric register (the slave's first data
+       cycle of a register write)
+   * - ``launch``
+     - the edge at which the bridge acts on a calibration or coefficient
+       transfer, a coefficient low-word write included, which the bridge
+       stores without a request toggle
+   * - ``clear``
+     - every edge while the channel's reset register is set
+   * - ``accept``
+     - the edge that accepts an address phase (``ahb_hsel``,
+       ``ahb_hready`` and ``ahb_htrans[1]``, from the ports)
+   * - ``ending``
+     - the edge after the last cycle of a transfer (``state != S_IDLE``
+       delayed by one edge)
+
+``idle_load`` is needed because the DAC port registers take a new idle level
+at the edge after the shadow register loads it. ``ending`` is needed because
+the slave returns its response, read data and port A enables to their idle
+values at the edge after a transfer ends. ``product_marker`` and
+``sum_marker`` load at E6 and E7, where the filter gate is open. The burst
+counter's addresses no longer advance between bursts, which also stops the
+toggling of the waveform banks' address pins. The TDC code register follows
+the port only while the channel is armed.
+
+No enable comes from another clock domain. The shadow gate opens on every
+command, a superset of an accepted ARM, because the ARM decode uses the
+fabric's held command bits. For the same reason the held-data gates open on
+every bridge capture, whatever its kind, and the registers behind them keep
+their load conditions on the kind of access. Behind the lookup gate the slot
+and phase also load at a bridge capture, which is harmless, because they are
+read only in the cycle that ends at E3, and the next lookup loads them again
+at its E2.
+
+The registers that stay on the free clock are the synchronizers, the arm,
+trigger, lost-trigger and bridge handshake flops, the valid and select
+flops of the pipeline, and the command, quiesce and status flops, about 40
+per channel. The stop sequencers and the command toggles of the fabric stay
+free as well, because they act on the synchronized inputs in every cycle.
+
+The gate stands at the root of its group's subtree. The placer puts it
+among the registers that it drives, and the tree builder balances the
+gated subtrees against the free sinks of the domain. The DAC gate is the
+exception. It stands at the root of the DAC port branch beside the clock
+pin, driven by the branch's root buffer, and drives the branch's leaf
+buffers, so that the DAC port registers keep their early clock.
+
+Every gate takes ``scan_en`` as its test enable, so in ``shift`` every
+gated clock runs and every chain shifts whatever the enables hold. In
+capture (``scan_en`` low with ``scan_mode`` high) the gates follow their
+functional enables, which are functions of scan flops, so registers behind
+a closed gate keep their shifted values for that capture.
+
+The enable of each gate is timed as setup and hold against the gate's own
+clock pin, at 8 ns on the channel clocks and 20 ns on the fabric clock in
+``func``, and at 40 ns in ``shift``. A gate's clock arrives about one leaf
+buffer ahead of its registers, which costs each enable path that much of its
+cycle. The DAC gate's clock arrives with the early branch, about 0.3 ns
+after the clock pin, while its enable is launched from registers on the main
+tree at about 1.4 ns, so its enable paths lose about 1.1 ns of the 8 ns. The
+enables that start at ports keep their port budgets. ``tdc_*_valid`` reaches
+the count gate through an AND and an OR gate within the 4.56 ns that the TDC
+input leaves, and the AHB inputs reach the transfer gate within the 9.4 ns
+of the AHB budget.
+
+Each gate adds its cell delay, about 0.2 ns at the slow corner, to the
+branch that it drives, and the tree builder lengthens the free branches to
+match. The skew target of 0.6 ns and the insertion target of 2.7 ns stay as
+in section 7.1. The SRAM clock taps are still fitted to the arrival at each
+macro's capture registers. The calibration macro's capture registers all
+sit behind the lookup gate. The coefficient macro's capture registers sit
+behind the filter gate (the burst's coefficients) and the held-data gate
+(bridge reads), so its tap is fitted against both groups, and the
+coefficient read leaves 1.85 ns (section 7.2) for any difference between
+them. The own clock report holds the lead window of 0 to 0.3 ns against
+every capture register. The DAC gate adds its delay to the DAC port branch,
+which section 7.3 allows for.
+
+The gates behave as follows through a stop, a reset and the first cycle
+after each.
+
+* Every enable but the AHB port terms is built from registers with an
+  asynchronous reset, so every channel gate, the configuration gate and the
+  request gates are closed while their domain is in reset. The transfer
+  gate can open on port activity during the fabric reset, while its
+  registers are held in reset. The registers behind a gate take their reset
+  values from the asynchronous reset, which needs no clock edge.
+* The quiesce of a stop drains the channel, clears ``tdc_*_arm`` and ends a
+  burst at the DAC port registers, whose gate is open at that edge through
+  ``dac_valid`` and closes at the next one. The fabric answers ERROR to the
+  channel's pages, so every channel gate is closed before ``stop_ack``
+  rises. The clock then stops with every enable low, and the latch in each
+  gate holds 0 whether the clock stops high or low.
+* After a channel reset ``tdc_*_arm`` is low, so a ``tdc_*_valid`` in the
+  first cycle opens no gate and only sets the lost-trigger flag, as before.
+  No command can arrive in that cycle, because the fabric holds the command
+  toggle at 0 until the channel reports ready. The first ARM opens the
+  shadow gate at the edge at which the shadow registers load, and the DAC
+  gate at the next edge.
+* An AHB transfer in the first cycle after the fabric reset opens the
+  transfer gate at the edge that accepts its address phase, so it is served
+  as before. A register write opens the configuration gate at the edge at
+  which the register loads.
 
 Resets
 ======
@@ -798,8 +1033,10 @@ A stop from the ready state runs through the following steps.
    of channel A by two fabric cycles at most, and never one of channel B.
 3. The sequencer raises ``quiesce_req``. The channel stops accepting triggers,
    aborts a burst (valid low, outputs to the idle level), clears its armed
-   state, ignores bridge requests, drives all macro enables low and turns its
-   clock gates off. After at least one full cycle with all enables low it sets
+   state, ignores bridge requests and drives all macro enables low. Its clock
+   gates close through their own enables, the DAC gate one edge after the
+   abort, once the DAC port registers hold valid low and the idle level
+   (section 7.4). After at least one full cycle with all enables low it sets
    ``quiesce_ack``. A ``tdc_*_valid`` from the quiesce on sets the
    lost-trigger flag, which the channel reset of step 4 clears.
 4. On the synchronized ``quiesce_ack`` the sequencer sets the channel's reset
