@@ -895,9 +895,9 @@ free as well, because they act on the synchronized inputs in every cycle.
 The gate stands at the root of its group's subtree. The placer puts it
 among the registers that it drives, and the tree builder balances the
 gated subtrees against the free sinks of the domain. The DAC gate is the
-exception. It stands at the root of the DAC port branch beside the clock
-pin, driven by the branch's root buffer, and drives the branch's leaf
-buffers, so that the DAC port registers keep their early clock.
+exception. It stands at the clock pin, ahead of the DAC port branch's root
+buffer, which carries the gate's output to the branch's leaf buffers, so
+that the DAC port registers keep their early clock.
 
 Every gate takes ``scan_en`` as its test enable, so in ``shift`` every
 gated clock runs and every chain shifts whatever the enables hold. In
@@ -909,9 +909,9 @@ The enable of each gate is timed as setup and hold against the gate's own
 clock pin, at 8 ns on the channel clocks and 20 ns on the fabric clock in
 ``func``, and at 40 ns in ``shift``. A gate's clock arrives about one leaf
 buffer ahead of its registers, which costs each enable path that much of its
-cycle. The DAC gate's clock arrives with the early branch, about 0.3 ns
-after the clock pin, while its enable is launched from registers on the main
-tree at about 1.4 ns, so its enable paths lose about 1.1 ns of the 8 ns. The
+cycle. The DAC gate's clock comes straight from the clock pin, while its
+enable is launched from registers on the main tree at about 1.3 ns, so its
+enable paths lose about 1.3 ns of the 8 ns. The
 enables that start at ports keep their port budgets. ``tdc_*_valid`` reaches
 the count gate through an AND and an OR gate within the 4.56 ns that the TDC
 input leaves, and the AHB inputs reach the transfer gate within the 9.4 ns
@@ -933,18 +933,22 @@ which section 7.3 allows for.
 The gates behave as follows through a stop, a reset and the first cycle
 after each.
 
-* Every enable but the AHB port terms is built from registers with an
-  asynchronous reset, so every channel gate, the configuration gate and the
-  request gates are closed while their domain is in reset. The transfer
-  gate can open on port activity during the fabric reset, while its
-  registers are held in reset. The registers behind a gate take their reset
-  values from the asynchronous reset, which needs no clock edge.
+* ``wre_clock_gate`` adds the inverted reset of its domain to the enable,
+  so every gate is open while its domain is in reset. The registers behind a
+  gate take their reset values from the asynchronous reset, which needs no
+  clock edge, but a simulator that starts with the reset already low applies
+  it only at a clock edge, and a closed gate would leave those registers at
+  their start values. The enables themselves are built from registers with
+  an asynchronous reset, apart from the AHB port terms, so every enable is
+  low at the release, and the gates close at the first edge after it.
 * The quiesce of a stop drains the channel, clears ``tdc_*_arm`` and ends a
   burst at the DAC port registers, whose gate is open at that edge through
   ``dac_valid`` and closes at the next one. The fabric answers ERROR to the
-  channel's pages, so every channel gate is closed before ``stop_ack``
-  rises. The clock then stops with every enable low, and the latch in each
-  gate holds 0 whether the clock stops high or low.
+  channel's pages, so every channel gate is closed when the quiesce is
+  acknowledged. The channel reset then opens them again before
+  ``stop_ack`` rises, and the gated clocks stop with the channel clock. The
+  latch in each gate changes only while the clock is low, so no gated clock
+  has a short pulse when the clock stops or starts.
 * After a channel reset ``tdc_*_arm`` is low, so a ``tdc_*_valid`` in the
   first cycle opens no gate and only sets the lost-trigger flag, as before.
   No command can arrive in that cycle, because the fabric holds the command
