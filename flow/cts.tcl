@@ -142,11 +142,16 @@ proc split_sinks {sinks count} {
 }
 
 foreach branch $port_branches {
-  lassign $branch clock pattern root_master leaf_master
+  lassign $branch clock pattern root_master leaf_master gate_name
 
   set sinks {}
   set emptied {}
+  set gate NULL
   foreach inst [$block getInsts] {
+    if {$gate_name ne "" && [clean_name $inst] eq $gate_name} {
+      set gate $inst
+      continue
+    }
     if {![string match $pattern [clean_name $inst]]} {
       continue
     }
@@ -161,6 +166,19 @@ foreach branch $port_branches {
   if {[llength $sinks] == 0} {
     fail "no registers match $pattern"
   }
+
+  # The clock gate of the port registers comes off the tree with them, and
+  # its subtree goes as well.
+  if {$gate_name ne ""} {
+    if {$gate eq "NULL"} {
+      fail "port branch gate $gate_name not found"
+    }
+    foreach pin {CLK GCLK} {
+      set iterm [$gate findITerm $pin]
+      lappend emptied [$iterm getNet]
+      $iterm disconnect
+    }
+  }
   remove_idle_buffers [lsort -unique $emptied]
 
   # Root at the clock pin, one leaf per group of at most the fanout limit
@@ -170,10 +188,24 @@ foreach branch $port_branches {
   set root_x [expr {max([$core xMin], min([$core xMax], $port_x)) - [dbu 5.0]}]
   set root_y [expr {max([$core yMin], min([$core yMax], $port_y))}]
   set root [new_buffer $root_master ${clock}_port_branch_root $root_x $root_y]
-  [$root findITerm A] connect [$port_term getNet]
   set root_net [odb::dbNet_create $block ${clock}_port_branch]
   [$root findITerm X] connect $root_net
   lappend branch_insts $root
+
+  # A gated branch puts its clock gate at the pin, ahead of the root, which
+  # carries the gate's weak output to the leaves.
+  if {$gate ne "NULL"} {
+    $gate setLocation [expr {$root_x - [dbu 12.0]}] $root_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [$port_term getNet]
+    set gated_net [odb::dbNet_create $block ${clock}_port_branch_gated]
+    [$gate findITerm GCLK] connect $gated_net
+    [$root findITerm A] connect $gated_net
+    lappend branch_insts $gate
+  } else {
+    [$root findITerm A] connect [$port_term getNet]
+  }
+  set leaf_input $root_net
 
   set groups [split_sinks $sinks [expr {([llength $sinks] + $cts_max_fanout - 1) / $cts_max_fanout}]]
   set index 0
@@ -181,7 +213,7 @@ foreach branch $port_branches {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set leaf [new_buffer $leaf_master ${clock}_port_branch_leaf_$index $x $y]
-    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm A] connect $leaf_input
     set leaf_net [odb::dbNet_create $block ${clock}_port_branch_$index]
     [$leaf findITerm X] connect $leaf_net
     foreach sink $group {
@@ -190,7 +222,7 @@ foreach branch $port_branches {
     lappend branch_insts $leaf
     incr index
   }
-  puts "port branch of $clock: [llength $sinks] registers on $index leaves"
+  puts "port branch of $clock: [llength $sinks] registers on $index leaves, gate [expr {$gate eq "NULL" ? "none" : $gate_name}]"
 }
 
 # ----------------------------------------------------------------------------

@@ -234,11 +234,11 @@ set cts_insertion_max     2.70
 
 # DAC port registers hang on a short branch of their own from the clock pin,
 # so that insertion, clock-to-output and route fit the pin-timed budget of
-# 8.0 - 5.2 - 0.24 ns.
-#   clock    registers                      root buffer    leaf buffer
+# 8.0 - 5.2 - 0.24 ns. Their clock gate stands behind the branch's root.
+#   clock    registers                      root buffer    leaf buffer    gate
 set port_branches {
-  {clk_a     u_chan_a.u_dac_out.dac_*       sg13g2_buf_8   sg13g2_buf_4}
-  {clk_b     u_chan_b.u_dac_out.dac_*       sg13g2_buf_8   sg13g2_buf_4}
+  {clk_a     u_chan_a.u_dac_out.dac_*       sg13g2_buf_8   sg13g2_buf_4   u_chan_a.u_dac_out.u_dac_gate.u_icg}
+  {clk_b     u_chan_b.u_dac_out.dac_*       sg13g2_buf_8   sg13g2_buf_4   u_chan_b.u_dac_out.u_dac_gate.u_icg}
 }
 set port_branch_budget    2.56
 
