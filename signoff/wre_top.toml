@@ -24,6 +24,12 @@ gds   = "build/pnr/wre_top.gds"
 figure = "die_area_um2"
 max    = 2100000
 
+# Power on the workload run at the typical corner, 20% below release 1.5's
+# 11.27 mW (specification, section 7.4)
+[[goal]]
+figure = "power_mw"
+max    = 9.0
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
