@@ -13,6 +13,21 @@ read_mode_constraints func
 # Every port that switches gets a buffer of its own, which later repairs
 # keep. Clock ports feed their tree's root and constant ports are left out.
 buffer_ports -inputs -outputs
+
+# A port whose net already led to a placement repair buffer keeps that one
+# instead, so it is held the same way.
+foreach port_term [$block getBTerms] {
+  set net [$port_term getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk_* [$port_term getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && [$iterm isInputSignal] == [expr {[$port_term getIoType] eq "INPUT"}]} {
+      set_dont_touch [get_cells [clean_name $inst]]
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 

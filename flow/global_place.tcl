@@ -88,6 +88,41 @@ puts [format "fabric block to x %.2f, y %.2f to %.2f um" \
 # and the units their places.
 global_placement -density $place_density_first
 
+# ----------------------------------------------------------------------------
+# DAC port registers beside their pins
+# ----------------------------------------------------------------------------
+# Wire length alone can pull a port register toward the filter, and the
+# spare keep-out around the port registers then covers the channel. Each one
+# starts beside the pin that it drives, named after it (dac_sample0[5] of
+# u_chan_a drives dac_a_sample0[5]), and the later placements move it from there.
+set inset [dbu $place_port_register_inset]
+foreach entry $port_branches {
+  lassign $entry clock pattern
+  set channel [string index $clock end]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match $pattern $name] ||
+        ![regexp {\.dac_([a-z0-9]+)(\[[0-9]+\])?\$} $name -> field index]} {
+      continue
+    }
+    set port_term [$block findBTerm dac_${channel}_$field$index]
+    if {$port_term eq "NULL"} {
+      fail "no pin dac_${channel}_$field$index for $name"
+    }
+    set pin_box [[lindex [$port_term getBPins] 0] getBBox]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set row [expr {max(0, min($row_count - 1, ($y - $core_y0) / $row_height))}]
+    $inst setLocation [expr {$core_x1 - $inset - [[$inst getMaster] getWidth]}] \
+                      [expr {$core_y0 + $row * $row_height}]
+    incr moved
+  }
+  if {$moved == 0} {
+    fail "no DAC port register matches $pattern"
+  }
+  puts "port registers $pattern: $moved beside their pins"
+}
+
 foreach {region group} $regions {
   foreach inst [$group getInsts] {
     $group removeInst $inst

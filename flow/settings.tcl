@@ -158,6 +158,10 @@ set place_unit_regions {
 }
 set place_fabric_width    240.0
 set place_fabric_reach    20.0
+
+# The DAC port registers start the placement beside their own pins, this far
+# inside the core's east edge, where their early branch reaches them.
+set place_port_register_inset 20.0
 set place_density         0.60
 set place_utilization_max 0.70
 
