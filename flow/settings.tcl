@@ -275,6 +275,11 @@ set sram_tap_repeater_step 400.0
 # corner, and with scan enable left free, so that the shift paths behind
 # the early DAC branch get their hold cells too.
 set repair_setup_margin   0.05
+
+# Design repair buffers nets within this share of the Liberty's 2.5 ns slew
+# limit, since a weak gate on a long wire of the filter took 1.5 ns of a
+# sum path that the limit alone let pass.
+set repair_slew_margin    30
 set repair_hold_margin    0.10
 
 # ECO on the routed layout. It repairs only what fails or comes within these
