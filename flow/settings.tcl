@@ -259,7 +259,9 @@ set cts_root_delays {
 # Each SRAM clock pin hangs on the finished tree through a chain of buffers
 # of its own, from the point whose arrival leads its capture registers by
 # the target. The window holds for every capture register at each corner.
-set sram_tap_buffer       sg13g2_buf_8
+# The chains run free, so they take sg13g2_buf_4, which drives one pin and
+# the next buffer at a third less power than sg13g2_buf_8.
+set sram_tap_buffer       sg13g2_buf_4
 set sram_lead_target      0.15
 set sram_lead_min         0.0
 set sram_lead_max         0.30
