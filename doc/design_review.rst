@@ -772,8 +772,9 @@ faults G1 to G6 below, and the plan was fixed before the RTL was written.
        channel reset.
      - moderate
      - The gates close only through their own enables. The DAC gate is
-       open at the abort edge through ``dac_valid`` and closes one edge
-       later. Step 3 is reworded (section 9.1).
+       open at the abort edge through ``playing``, its copy of
+       ``dac_valid``, and closes one edge later. Step 3 is reworded
+       (section 9.1).
      - RTL assertions in ``wre_channel`` (no ``dac_valid`` with
        ``quiesce_ack``) and in ``wre_dac_out`` (valid low and the idle
        level from the edge after the quiesce), bench runs

@@ -132,8 +132,9 @@ lists them in data-flow order.
      - SRAM wrappers with the DLY pins tied to 1 and the BIST pins tied off
    * - ``wre_clock_gate``
      - per gated group
-     - channel
-     - Clock gate built on sg13g2_slgcp_1, test enable from ``scan_en``
+     - any
+     - Clock gate built on sg13g2_slgcp_1, test enable from ``scan_en``,
+       open while its domain is in reset
    * - ``wre_sync``
      - per crossing
      - destination
@@ -787,13 +788,13 @@ registers keep the load conditions that they had on the free clock.
      - ``command``
      - the edge that applies a command
    * - ``u_chan_*.u_burst.u_count_gate``
-     - ``remaining``, ``next_addr0``, ``next_addr1`` (34)
+     - ``remaining``, ``next_addr0``, ``next_addr1``, ``next_bank`` (35)
      - ``trigger | counting | wave_men``
      - E0 to the last read of the burst
    * - ``u_chan_*.u_dac_out.u_dac_gate``
      - ``dac_sample0``, ``dac_sample1``, ``dac_marker``, ``dac_valid``
        (33)
-     - ``sum_valid | dac_valid | idle_load``
+     - ``sum_valid | playing | idle_load``
      - E8 to the edge after the last sample, and the edge after an
        accepted ARM
    * - ``u_chan_*.u_read_gate`` (release 1.0)
@@ -850,6 +851,9 @@ which its enable is high.
        enable)
    * - ``sum_valid``
      - every E8 load (the valid flag of the tap sum stage)
+   * - ``playing``
+     - every edge at which ``dac_valid`` is high before it (a register on
+       the main tree that loads the same value as ``dac_valid``)
    * - ``idle_load``
      - the edge after an accepted ARM (``arm`` delayed by one edge)
    * - ``write``
@@ -869,7 +873,9 @@ which its enable is high.
        delayed by one edge)
 
 ``idle_load`` is needed because the DAC port registers take a new idle level
-at the edge after the shadow register loads it. ``ending`` is needed because
+at the edge after the shadow register loads it. ``playing`` stands in for
+``dac_valid``, so that the port register drives its pin alone and the wire
+to the gate loads a register on the main tree instead. ``ending`` is needed because
 the slave returns its response, read data and port A enables to their idle
 values at the edge after a transfer ends. ``product_marker`` and
 ``sum_marker`` load at E6 and E7, where the filter gate is open. The burst
@@ -943,7 +949,7 @@ after each.
   low at the release, and the gates close at the first edge after it.
 * The quiesce of a stop drains the channel, clears ``tdc_*_arm`` and ends a
   burst at the DAC port registers, whose gate is open at that edge through
-  ``dac_valid`` and closes at the next one. The fabric answers ERROR to the
+  ``playing`` and closes at the next one. The fabric answers ERROR to the
   channel's pages, so every channel gate is closed when the quiesce is
   acknowledged. The channel reset then opens them again before
   ``stop_ack`` rises, and the gated clocks stop with the channel clock. The
