@@ -3,38 +3,38 @@ four_tap,bench_ahb_wait_max_cycles,5
 four_tap,bench_msps_per_channel,250
 four_tap,bench_trigger_latency_max_cycles,9
 four_tap,bench_trigger_latency_min_cycles,9
-four_tap,cell_area_um2,374924
+four_tap,cell_area_um2,378489
 four_tap,core_area_um2,1.76419e+06
 four_tap,die_area_um2,1.93028e+06
-four_tap,excepted_endpoints,6796
+four_tap,excepted_endpoints,6878
 four_tap,exceptions,24
-four_tap,hold_slack_ns,0.065401
+four_tap,hold_slack_ns,0.076244
 four_tap,max_delays_ns,68
 four_tap,period_ns,8
-four_tap,power_mw,10.4977
-four_tap,setup_slack_ns,0.254769
-four_tap,synth_cells,19952
-four_tap,timed_endpoints,15663
+four_tap,power_mw,4.5243
+four_tap,setup_slack_ns,0.54164
+four_tap,synth_cells,20088
+four_tap,timed_endpoints,15761
 four_tap,trigger_latency_spread_cycles,0
-four_tap,wire_length_um,1.61288e+06
+four_tap,wire_length_um,1.61835e+06
 wre_top,bench_ahb_wait_max_cycles,5
 wre_top,bench_msps_per_channel,250
 wre_top,bench_trigger_latency_max_cycles,9
 wre_top,bench_trigger_latency_min_cycles,9
-wre_top,cell_area_um2,446010
+wre_top,cell_area_um2,446001
 wre_top,core_area_um2,1.92362e+06
 wre_top,die_area_um2,2.09813e+06
-wre_top,excepted_endpoints,7828
+wre_top,excepted_endpoints,7910
 wre_top,exceptions,24
-wre_top,hold_slack_ns,0.068336
+wre_top,hold_slack_ns,0.08461
 wre_top,max_delays_ns,68
 wre_top,period_ns,8
-wre_top,power_mw,11.2729
-wre_top,setup_slack_ns,0.301764
-wre_top,synth_cells,24390
-wre_top,timed_endpoints,18007
+wre_top,power_mw,4.95914
+wre_top,setup_slack_ns,0.552569
+wre_top,synth_cells,24434
+wre_top,timed_endpoints,18105
 wre_top,trigger_latency_spread_cycles,0
-wre_top,wire_length_um,1.93882e+06
+wre_top,wire_length_um,1.97896e+06
 wre_top_eco,bench_ahb_wait_max_cycles,5
 wre_top_eco,bench_msps_per_channel,250
 wre_top_eco,bench_trigger_latency_max_cycles,9
