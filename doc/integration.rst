@@ -90,9 +90,11 @@ and carry no hold-repair cell in either mode.
      - ``clk_a``, ``clk_b`` at 40 ns
      - 5.2 ns
      - 0 ns
-     - the clock at the block's pin A channel clock may stop only while that channel's
-``clkctl_*_stop_ack`` is high. ``clk_fab`` must run whenever ``por_n`` is high,
-because the stop sequencers run on it.
+     - the clock at the block's pin
+
+A channel clock may stop only while that channel's ``clkctl_*_stop_ack`` is
+high. ``clk_fab`` must run whenever ``por_n`` is high, because the stop
+sequencers run on it.
 
 Reset and stop handshake
 ========================
@@ -206,6 +208,25 @@ The antenna areas of the pins are compared apart, since the wires inside the
 block set them, and they differ on 101 of the 212 pins (run
 ``release_1_3``); the chip's antenna check must read them from the new
 abstract.
+
+Release 1.6
+-----------
+
+Release 1.6 lowers the block's power with clock gates and SRAM enables
+(Herne-WRE specification, sections 3.1 and 7.4). Function, latency, ports,
+pins, pin order, outlines and port budgets are those of release 1.5, and
+BUILD still reads 0x15 and 0x14, since no function changed. Every cell has a
+new place, so the chip takes every view and a full mask set. The DAC outputs
+are now timed from the clock pin in ``shift`` as well, as the table in
+section 3 gives, so the tester's or chip's scan constraints for the DAC
+interface change to match.
+
+The block's power now follows its activity more closely than before. On the
+sign-off workload, in which each channel plays for about a tenth of the
+time, the five-tap block draws 4.96 mW by the sign-off command and 6.18 mW
+with its SRAM reads and writes counted as events, and the derivative 4.52
+and 5.72 mW (runs/power_recovery.rst). The chip's power budget should take
+the larger figures, and more while both channels play without pause.
 
 Release 1.5
 -----------

@@ -13,7 +13,8 @@ Ports
 the same). All outputs are driven by registers. All inputs are driven by
 sg13g2_buf_4 in the constraints, the east outputs see 20 fF and all other
 outputs 10 fF. In ``shift`` mode each port has 40% of the 40 ns period on the
-outside, and the timing column gives the ``func`` budget.
+outside, except the DAC outputs, which keep their 5.2 ns from the clock pin,
+and the timing column gives the ``func`` budget.
 
 .. list-table::
    :header-rows: 1

@@ -691,9 +691,10 @@ DAC output needs a hold cell in either mode. Release 1.5 timed them in
 ``shift`` from the mean arrival of the channel's main tree, about 0.35 ns
 later than the early branch at the fast corner, and its hold repair put two
 delay cells on every DAC output, which took 0.3 ns of the functional setup
-slack. The table gives the parts of the worst DAC path at the slow corner
-with the shift budget so timed and before the gates of section 7.4 (run
-``dac_1``, five-tap block).
+slack. The table gives the parts of the worst DAC path of the five-tap
+block at the slow corner, with the DAC gate of section 7.4 at the clock pin
+(run ``signoff_12``). Its slack is +1.148 ns, and the derivative's worst DAC
+path has +1.281 ns.
 
 .. list-table::
    :header-rows: 1
@@ -702,21 +703,24 @@ with the shift budget so timed and before the gates of section 7.4 (run
    * - Part of the path
      - Delay (ns)
      - Arrival (ns)
+   * - Clock pin and DAC gate (sg13g2_slgcp_1)
+     - 0.22
+     - 0.22
    * - Early branch, buf_8 root and buf_4 leaf
-     - 0.40
-     - 0.40
-   * - Clock-to-output of sg13g2_sdfrbpq_1, 46 fF
+     - 0.33
      - 0.55
-     - 0.95
+   * - Clock-to-output of sg13g2_sdfrbpq_1, 49 fF
+     - 0.56
+     - 1.10
    * - Output buffer and route to the pin
      - 0.31
-     - 1.26
+     - 1.41
    * - Required, 8.0 - 5.2 - 0.24
      -
      - 2.56
 
-The port registers lie 200 to 300 um from their pins, so their route adds
-up to 40 fF. The insertion delay of the port registers must stay below about
+The port registers start the placement beside their pins and end up to
+260 um from them, so their route adds up to 40 fF. The insertion delay of the port registers must stay below about
 1.0 ns. Since the domain may reach 2.7 ns, the DAC port registers take an
 early clock from a short branch that starts near the channel's clock pin, and
 they are listed as clocked apart. All other registers of the domain stay
@@ -2051,6 +2055,15 @@ with each run's record.
    * - Four-tap slot width between the calibration and coefficient SRAMs
      - run
      - section 12.6, from the floorplan trials (runs/four_tap.rst)
+   * - Register and clock power of release 1.5, by unit
+     - run
+     - section 7.4, from the sign-off power table (runs/power_recovery.rst)
+   * - Macro clock-pin energies
+     - derived
+     - section 3.1, from the kit's typical Liberty views
+   * - Gate delay and enable timing of the gates
+     - estimate
+     - section 7.4, replaced by the sign-off timing of the routed layouts
 
 ``TAPS`` may be 3, 4 or 5, and it was chosen at the first synthesis as the
 value whose placed cell count comes nearest 32,000, counted after placement
