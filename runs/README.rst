@@ -110,6 +110,45 @@ ant_strict_1_5  980bab5   antenna,     n/a       n/a    n/a       n/a       0   
                           strict
 release_1_5     32fe555   sign-off,    +0.255    0      +0.065    n/a       0      446,010    release_1_5.rst
                           both
+dac_1           b0db793   sign-off,    +0.550    0      +0.062    n/a       n/a    n/a        power_recovery.rst
+                (part)    timing
+func_1          4b0870e   bench        n/a       n/a    n/a       n/a       n/a    n/a        power_recovery.rst
+                (part)    (failed)
+gate_1          4b0870e   sign-off,    +0.568    0      +0.057    n/a       n/a    n/a        power_recovery.rst
+                (part)    timing
+gate_2          4b0870e   sign-off,    +0.404    0      +0.057    n/a       n/a    n/a        power_recovery.rst
+                (part)    timing
+gate_3          60b170b   sign-off,    +0.581    0      +0.063    n/a       n/a    n/a        power_recovery.rst
+                (part)    timing
+ft_gate_3       60b170b   sign-off,    +0.546    0      +0.083    n/a       n/a    n/a        power_recovery.rst
+                (part)    timing
+func_3          0f112b1   bench        n/a       n/a    n/a       n/a       n/a    n/a        mutants.rst
+                (part)
+gate_4          0f112b1   sign-off,    +0.484    0      +0.053    n/a       n/a    n/a        power_recovery.rst
+                (part)    timing
+ft_gate_4       0f112b1   spare        failed    n/a    n/a       n/a       n/a    n/a        power_recovery.rst
+                (part)    stage
+gate_5          b3759c9   sign-off,    +0.097    0      +0.059    n/a       n/a    n/a        power_recovery.rst
+                          timing
+ft_gate_5       b3759c9   sign-off,    +0.568    0      +0.070    n/a       n/a    n/a        power_recovery.rst
+                          timing
+ct_1            b3759c9   sign-off,    +0.376    0      +0.068    n/a       n/a    n/a        power_recovery.rst
+                (trial)   timing
+gate_6          521078f   sign-off,    +0.404    0      +0.049    n/a       n/a    n/a        power_recovery.rst
+                          timing
+ft_gate_6       521078f   sign-off,    +0.555    0      +0.065    n/a       n/a    n/a        power_recovery.rst
+                          timing
+ct_2            521078f   sign-off,    +0.553    0      +0.085    n/a       n/a    n/a        power_recovery.rst
+                (trial)   timing
+release_1_6     521078f   sign-off,    +0.404    0      +0.049    n/a       0      446,380    this file, 1
+_try                      five-tap
+signoff_12      f4b9ed9   sign-off,    +0.542    0      +0.076    n/a       0      446,001    power_recovery.rst
+                          both
+drc_extra_1_6   2ed04cc   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
+ant_strict_1_6  2ed04cc   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
+                          strict
+release_1_6     2ed04cc   sign-off,    +0.542    0      +0.076    n/a       0      446,001    release_1_6.rst
+                          both
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -169,6 +208,24 @@ figures are in runs/signoff.csv with the five-tap block's from
 ``signoff_10``, whose layout the fix left byte for byte as it was. ``release_1_5`` is ``make signoff`` with the release
 bars in a fresh clone of the release 1.5 commit; its slacks are the worse
 of the two blocks (the derivative's) and its area the five-tap block's.
+
+The runs from ``dac_1`` on are those of release 1.6. Each ``gate_`` run
+built one block's layout and ran the command's timing, clock and power
+checks on it with the own clock report, on the working copy named, marked
+part where the copy held changes that the next commit took in; the
+``ft_`` runs are the derivative's. ``func_1`` and ``func_3`` ran the
+function group (``ft_func_3`` the derivative's); ``func_1`` failed the
+bench in the command's simulator, and the fix is in
+runs/power_recovery.rst, section 2. The trials ``ct_1`` and ``ct_2`` ran in
+a separate clone with one setting changed. ``release_1_6_try`` was a release
+run in a fresh clone of ``521078f``: every check of the five-tap block
+passed but ``record``, since runs/signoff.csv still held release 1.5's
+figures, and the run was stopped in the derivative's part. ``signoff_12`` is
+``make signoff`` with ``--record`` on the working copy of ``f4b9ed9``; the
+command passed on both blocks and the own scripts ended 15 passed on each.
+``release_1_6`` is ``make signoff`` with the release bars in a fresh clone
+of the release 1.6 commit; its slacks are the worse of the two blocks (the
+derivative's) and its area the five-tap block's.
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
 area recovery for release 1.1. A trial ran on commit ``664a24a`` with the
@@ -343,6 +400,30 @@ folder was rewriting; it ran from 04:27 to 05:14 UTC and passed::
             note: density was not checked
     figures: drc_violations=0
 
+Release 1.6 (``drc_extra_1_6``)
+-------------------------------
+
+The same check ran on both layouts of release 1.6, with ``make drc-extra``
+and ``make four-tap-drc-extra`` on the working copy of ``2ed04cc``, each
+with 4 threads, from 08:14 UTC on 2026-12-21, beside the release run. Each
+copied GDS is byte-identical to the one in its build folder, whose routed
+DEF is byte-identical to the release run's and whose geometry equals the
+release run's GDS (``strmcmp`` found no difference). The derivative ran
+until 08:42 and the five-tap block until 08:59, and both passed::
+
+    PASS  drc          3 of 3 items passed, 1670 s
+            pass deck: ran 862 KLayout rules; markers in .../four_tap/drc_extra/run/drc
+            note: density was not checked
+    figures: drc_violations=0
+
+    PASS  drc          3 of 3 items passed, 2669 s
+            pass deck: ran 862 KLayout rules; markers in .../build/drc_extra/run/drc
+            note: density was not checked
+    figures: drc_violations=0
+
+A first start of both, at 07:41 on the layouts of ``521078f``, was stopped
+when the SRAM tap setting changed the layouts (runs/power_recovery.rst).
+
 3. Stricter antenna check
 =========================
 
@@ -400,6 +481,21 @@ read has the same geometry as the one that the make files streamed again
 later from the same DEF (``strmcmp`` found no difference), and the
 derivative's is byte-identical to the one in its build folder. Both passed,
 and both bad cases failed on their 14 markers, as they must::
+
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../build/antenna_strict/run/wre_top.gds (wre_top)
+    antenna_strict: PASS
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../build/four_tap/antenna_strict/run/wre_top.gds (wre_top)
+    antenna_strict: PASS
+    antenna-strict-bad: the check failed on its markers, as it must
+
+Run ``ant_strict_1_6`` checked both layouts of release 1.6 on the working
+copy of ``2ed04cc``, with ``make four-tap-antenna-strict`` from 08:42 to
+08:50 UTC on 2026-12-21 and ``make antenna-strict`` from 08:58 to 09:07 UTC,
+each after the extra-rule DRC of its block, and then ``make
+four-tap-antenna-strict-bad`` and ``make antenna-strict-bad``. Each GDS it
+read is the one that ``drc_extra_1_6`` read, with the geometry of the
+release run's. Both passed, and both bad cases failed on their 14 markers,
+as they must::
 
     antenna_strict: 5 rules, 31 report categories, 0 markers on .../build/antenna_strict/run/wre_top.gds (wre_top)
     antenna_strict: PASS

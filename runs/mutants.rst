@@ -226,3 +226,40 @@ draw ran on both blocks in ``make ci`` on the working copy committed as
 
 The survivors are those of section 4, in ``wre_ahb``, whose code the
 derivative shares. No other seed was drawn on the folded RTL.
+
+8. Clock gates of release 1.6
+=============================
+
+Release 1.6 adds fourteen clock gates, a copy of ``dac_valid`` and the
+single-bank waveform read to the RTL (specification, sections 3.1 and 7.4).
+The command's default draw ran on both blocks on the working copy of
+``0f112b1`` (runs ``func_3`` and ``ft_func_3``, ``signoff run
+--only lock,design,bench,coverage,mutants``). The table gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Five-tap block
+     - Four-tap derivative
+   * - All mutants
+     - 30 of 30 caught, 0 proved equivalent
+     - 30 of 30 caught, 1 proved equivalent and replaced
+   * - Control mutants
+     - 18 of 20, survivors 91 and 108
+     - 18 of 20, survivors 91 and 108
+   * - Coverage, lines and branches
+     - 445 of 445, 222 of 222
+     - 445 of 445, 222 of 222
+
+The survivors are those of section 4, renumbered by the new lines of
+``wre_ahb``: 91 is the ``S_IDLE`` case match stuck in the logic of
+``u_ahb.write_q``, 108 is ``wave_write`` stuck at 1 in the logic of
+``u_ahb.wave_wdata``. On the five-tap block four mutants of the draw fell on
+the new gating logic, and the workload run caught each: the bridge's
+``launch`` stuck at 0 in its gate's enable, the lookup gate's enable stuck at
+0, the read gate's enable inverted, and the ``dac_valid`` copy inverted. The
+derivative's draw held the same four. A mutant that only
+holds a gate open changes power and no output, so it would survive; none was
+drawn, and no other seed was drawn.

@@ -116,9 +116,27 @@ faults`` and ``SIGNOFF PASS four_tap: 30 passed; not applicable: frozen,
 rebuilt, levels, faults``, with the own scripts at 15 passed, 0 failed on
 each layout and ``signoff: 4 passed, 0 failed`` (run ``release_1_5``,
 runs/release_1_5.rst). Every target of release 1.4 holds on the five-tap
-block, but the DAC port margin is smaller (README.md, open items). Nothing
-stands in tb/pending. ``git checkout 32fe555`` and ``make signoff`` rebuild
+block, but the DAC port margin was smaller, which release 1.6 mended.
+Nothing stood in tb/pending. ``git checkout 32fe555`` and ``make signoff`` rebuild
 both blocks. The fold's diffs, the derivative's outline and the floorplan
 trials that decided it are in runs/four_tap.rst. eco/metal_1 and its
 configuration left main at the fold, so release 1.4 is rebuilt from its own
 commit as above.
+
+Release 1.6
+===========
+
+Release 1.6 recovers power on both blocks. Fourteen new clock gates, each
+on a register group that loads on a known event, a single waveform bank
+read per burst cycle after the first, and SRAM enables held low while idle
+take the sign-off power on the workload run from 11.27 to 4.96 mW on the
+five-tap block and from 10.50 to 4.52 mW on the derivative, within the goals
+of 9.0 and 8.4 mW (6.18 and 5.72 mW with the SRAM reads and writes counted
+as events). The DAC outputs are timed from the clock pin in ``shift`` as the
+limits now ask, so they carry no hold cell, and their setup slack is
++1.148 ns and +1.281 ns. The RTL was unfrozen for these changes and froze
+again at ``0f112b1``. Release 1.6 is commit ``2ed04cc``. ``make signoff``
+with the release bars rebuilt both blocks from a fresh clone (run
+``release_1_6``, runs/release_1_6.rst). The power recovery is recorded in
+runs/power_recovery.rst. Nothing stands in tb/pending. ``git checkout
+2ed04cc`` and ``make signoff`` rebuild both blocks.
