@@ -30,9 +30,10 @@ SCAN_FAULTS         := cut swap mode
 XCHECK_SIGNAL_INPUT := dac_a_sample0
 XCHECK_REGISTER     := ^u_stop_a\.stop_ack\$$
 XCHECK_SIGNAL_RESET := clkctl_a_stop_ack
-MACRO_INSTANCE      := ^u_chan_a\.u_cal\.u_macro$$
+MACRO_CAL           := $(if $(filter 300,$(GRADE)),u_cal0,u_cal)
+MACRO_INSTANCE      := ^u_chan_a\.$(MACRO_CAL)\.u_macro$$
 MACRO_PIN           := A_MEN
-MACRO_REPORT        := ^XCHECK MACRO u_chan_a\.u_cal\.u_macro\.A_MEN armed [1-9][0-9]* high [1-9]
+MACRO_REPORT        := ^XCHECK MACRO u_chan_a\.$(MACRO_CAL)\.u_macro\.A_MEN armed [1-9][0-9]* high [1-9]
 
 .PHONY: scan-shift scan-shift-bad xcheck xcheck-netlist xcheck-bad macro-enable-bad \
         $(addprefix scan-shift-fault-,$(SCAN_FAULTS))
@@ -107,7 +108,7 @@ XCHECK_RTL     = $(abspath $(RTL_FILES) $(SIM_MODELS) $(XCHECK_BENCH))
 XCHECK_GATES   = +define+GATE_NETLIST $(abspath $(SIM_MODELS) $(1) $(XCHECK_BENCH))
 
 xcheck:
-	$(call xcheck_run,rtl,$(XCHECK_RTL),$(SIM) +define+WRE_TAPS=$(TAPS),)
+	$(call xcheck_run,rtl,$(XCHECK_RTL),$(SIM) $(SIM_DEFINES),)
 
 # The run judges the output ports, so the spare cells, whose outputs are
 # open and whose flops are held in reset, are counted by name and left alone.
@@ -117,7 +118,7 @@ xcheck-netlist:
 	$(call xcheck_run,netlist,$(call XCHECK_GATES,$(SCAN_NETLIST)),$(GATE_SIM),)
 
 xcheck-bad:
-	$(call xcheck_run,rtl_x_input,$(XCHECK_RTL),$(SIM) +define+WRE_TAPS=$(TAPS) +x_input,^XCHECK UNKNOWN $(XCHECK_SIGNAL_INPUT) [0-9])
+	$(call xcheck_run,rtl_x_input,$(XCHECK_RTL),$(SIM) $(SIM_DEFINES) +x_input,^XCHECK UNKNOWN $(XCHECK_SIGNAL_INPUT) [0-9])
 	@mkdir -p $(SCAN_DIR)/xcheck
 	@$(PYTHON) scripts/remove_reset.py --netlist $(SCAN_NETLIST) --register '$(XCHECK_REGISTER)' \
 	  --out $(SCAN_DIR)/xcheck/no_reset.v

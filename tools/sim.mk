@@ -12,7 +12,7 @@ VERILATOR    := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                 -Wno-SPECIFYIGN -Wno-ZERODLY --timescale 1ns/1ps -j $(SIM_THREADS)
 SIM_DIR      := $(BUILD)/sim
 SIM_TOP      := wre_tb
-SIM_PERIOD   := +period_ns=8
+SIM_PERIOD   ?= +period_ns=8
 
 # ----------------------------------------------------------------------------
 # Files
@@ -45,7 +45,7 @@ SIM_LIST     := $(SIM_DIR)/files.f
 SIM_RUNS := workload trigger_sweep trigger_sweep-seed2 ahb ahb-seed2 stop_restart \
             stop_restart-seed2 stop_restart-seed3 resets resets-seed2 trig_lost stop_holdoff
 SIM_CASES_DIR ?=
-SIM_DEFINES   := +define+WRE_TAPS=$(TAPS)
+SIM_DEFINES   := $(addprefix +define+,$(RTL_DEFINES))
 
 sim_plusargs = +test=$(firstword $(subst -seed, ,$(1))) \
                $(if $(findstring -seed,$(1)),+seed=$(lastword $(subst -seed, ,$(1)))) \

@@ -65,7 +65,11 @@ set_design_rules -same_polarity
 # optimised across them, and the netlist is written flat.
 set_keep_hierarchy -all -across
 
-read_slang -top $top -D WRE_TAPS=$env(TAPS) {*}$env(RTL_FILES)
+set define_options {}
+foreach define $env(RTL_DEFINES) {
+  lappend define_options -D $define
+}
+read_slang -top $top {*}$define_options {*}$env(RTL_FILES)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 

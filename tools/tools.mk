@@ -19,13 +19,21 @@ PNR          := $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 # ----------------------------------------------------------------------------
 
 TAPS         ?= 5
+GRADE        ?= 250
+RTL_DEFINES  := WRE_TAPS=$(TAPS) $(if $(filter 300,$(GRADE)),WRE_GRADE_300=1)
 RTL_FILES    := $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC    ?= constraints/$(TOP).func.sdc
 SYNTH_DIR    ?= $(BUILD)/synth
-SRAM_MACROS  := RM_IHPSG13_2P_512x32_c2_bm_bist \
-                RM_IHPSG13_1P_512x16_c2_bm_bist \
-                RM_IHPSG13_1P_256x48_c2_bm_bist \
-                RM_IHPSG13_1P_256x64_c2_bm_bist
+ifeq ($(GRADE),300)
+  SRAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist \
+                 RM_IHPSG13_1P_256x16_c2_bm_bist \
+                 RM_IHPSG13_1P_256x64_c2_bm_bist
+else
+  SRAM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist \
+                 RM_IHPSG13_1P_512x16_c2_bm_bist \
+                 RM_IHPSG13_1P_256x48_c2_bm_bist \
+                 RM_IHPSG13_1P_256x64_c2_bm_bist
+endif
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES  := $(SYNTH_DIR)/stages
@@ -33,14 +41,14 @@ SYNTH_UNITS   := $(SYNTH_DIR)/cells_by_unit.rpt
 
 synth: $(SYNTH_NETLIST)
 
-# Settings that no file shows, so that a change of TAPS synthesizes again
+# Settings that no file shows, so that a change of TAPS or grade synthesizes again
 $(SYNTH_DIR)/settings: synth-settings
 	@mkdir -p $(@D)
-	@echo "TAPS=$(TAPS) SDC=$(SYNTH_SDC)" | cmp -s - $@ || echo "TAPS=$(TAPS) SDC=$(SYNTH_SDC)" > $@
+	@echo "DEFINES=$(RTL_DEFINES) SDC=$(SYNTH_SDC)" | cmp -s - $@ || echo "DEFINES=$(RTL_DEFINES) SDC=$(SYNTH_SDC)" > $@
 
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_DIR)/settings
 	rm -rf $(SYNTH_STAGES)
-	TOP=$(TOP) TAPS=$(TAPS) THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) \
+	TOP=$(TOP) TAPS=$(TAPS) RTL_DEFINES="$(RTL_DEFINES)" THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) \
 	SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" SRAM_MACROS="$(SRAM_MACROS)" \
 	  $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -71,7 +79,7 @@ endif
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top $(TOP) -D WRE_TAPS=$(TAPS) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+	$(SYNTH) ref --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVED)) \
 	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
