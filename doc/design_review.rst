@@ -825,3 +825,138 @@ and after an ARM; and the port-to-gate timing of ``tdc_*_valid`` and the AHB
 inputs. The bench does not drive a trigger in exactly the first cycle after
 a channel reset, and no capture cycle is simulated, so those two cases rest
 on the review. The scan shift simulation covers shift with every gate.
+
+300 MS/s grade review
+=====================
+
+The plan of the 300 MS/s grade (specification, section 13, as first
+written) was reviewed before its RTL was written, by a reviewer who had no
+part in it and was given only the requirements, the specification and the
+plan. The review worked the first double read of a burst and the bank
+order over every start word and slot, the wrap from word 1023 to word 0, a
+burst of two, AUTO_REARM, fabric writes and read-back in every bank while a
+burst reads it, both calibration macros with lookups and bridge accesses,
+the reset release, the lead window of each macro's clock, the DAC budget, a
+stop mid-burst and the restart at 150 MHz, and the macro enable check, and
+it recomputed the read budget, the latency, the macro area and the outline.
+It found the faults P1 to P12 below. The plan was fixed before the RTL was
+written, except where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 25 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Every signal pin of the 2P 256x32 lies on one edge, both ports
+       interleaved. In two plain rows of two banks, the outer row's pins
+       face the inner row across 20.16 um of halo, which holds no cell row,
+       so its capture registers would stand up to 700 um from DOUT with
+       0.21 ns of budget.
+     - serious
+     - The two rows face each other across a band of cell rows, 60.48 um
+       high, that holds every capture register, the 8:1 selection and the
+       bank logic (section 13.7).
+     - floorplan check of the grade; routed setup of every port B and
+       calibration capture
+   * - P2
+     - With the band, an outline of 1.4:1 at 63.9% leaves a channel of
+       about 135 um over the coefficient macro, against 212.6 um on the
+       five-tap block, and the filter would fill it to 116%.
+     - serious
+     - Not taken. The outline stays at 1.4:1 and 63.9%, as the plan asks.
+       The filter is placed west of the coefficient macro, where the half
+       holds some 276,000 um2 of rows, and the band takes the wave
+       selection out of the channel.
+     - congestion and timing of the grade's first placement and global
+       route (runs/grade_300.rst)
+   * - P3
+     - A select register for the calibration word behind the lookup gate
+       misses the E1 edge and the bridge's access edge, so a bridge
+       read-back of entry 300 after reset returned macro 0's word.
+     - serious
+     - Each macro is captured at its own pins. A register on the free
+       clock takes bit 8 of the code at E1 and selects the lookup's half
+       before E3, and bit 8 of the bridge's address, captured with the
+       data, selects the read-back word (section 13.4). A first version
+       that took the select from the code register at E2 failed the
+       ``ahb`` run, since a bridge capture just before E1 reloads that
+       register.
+     - grade bench runs ``trigger_sweep`` and ``ahb`` with codes on both
+       sides of 256 and bridge read-back of both macros, bit-exact
+   * - P4
+     - A 2:1 selection between two calibration macros and their DOUT pins
+       broke the rule of a register at every SRAM output, outside the
+       0.49 ns budget.
+     - serious
+     - As P3: the selection moves into the cycle that ends at E3, and the
+       bridge's into the read-back path.
+     - routed setup of every calibration capture
+   * - P5
+     - The bridge's write enable into the calibration macro falls to about
+       -0.24 ns at 6.666 ns, and registering it earlier brings the wait
+       bound at 25 MHz to 16.
+     - moderate
+     - The access edge is kept, and the bridge's channel side is placed
+       beside the calibration macros (section 13.5).
+     - routed setup at 6.666 ns; ``ahb_wait_max_cycles`` of the grade's runs
+   * - P6
+     - The plan gives the grade its own BUILD value, and the specification
+       gave 0x15.
+     - moderate
+     - Not taken. The testbench that the blocks share checks all 32 bits
+       of BUILD, and it cannot change, so the grade reads 0x15. The
+       difference from the plan is listed as an open item.
+     - grade bench, every run (BUILD check)
+   * - P7
+     - East pins at the five-tap block's offsets from the centre line would
+       face the grade's bank rows, and the north pins had no gap.
+     - moderate
+     - Each east group is centred on its free stretch in the five-tap
+       block's order and pitch, and the north pins take the gap between
+       ``u_wave1`` and ``u_cal0`` (section 13.7).
+     - floorplan pin check of the grade
+   * - P8
+     - One directed restart at 150 MHz falls short of the 20 restarts at
+       other rates that the requirements ask for.
+     - moderate
+     - The directed run makes 20 restarts from 25 to 150 MHz, at least five
+       at 150 MHz, with channel B at 150 MHz (section 13.8).
+     - directed 150 MHz restart run, RTL and routed netlist
+   * - P9
+     - The fast-corner clock-to-output of the 1P 256x16 is 1.80 ns, below
+       the 1.85 ns that section 7.2 gives for every macro.
+     - minor
+     - Stated in section 13.2. Hold still has 1.5 ns.
+     - fast-corner hold at the calibration captures
+   * - P10
+     - The E3 and E5 estimates did not count the row choice and the 8:1
+       selection.
+     - minor
+     - Marked open until the first placement.
+     - first placement's timing (runs/grade_300.rst)
+   * - P11
+     - The 2.866 ns of ``tdc_*_arm`` counts from the mean clock arrival,
+       which rises with the insertion delay.
+     - minor
+     - None. The limits time the TDC ports from the mean arrival, as on
+       the five-tap block, and the timing check holds them there.
+     - sign-off timing of the TDC ports
+   * - P12
+     - The coefficient macro's area differed between sections 12.1 and 13,
+       and the calibration macros' extra area left out the second halo.
+     - minor
+     - Both corrected.
+     - none needed
+
+The review also worked these cases and found them sound: the first double
+read at every W mod 4, slot 0 and 1, including W = 1023 with bank 0 at row
+0; the read order over all four banks with no bank read twice at one edge;
+a burst of two and back-to-back bursts; the fabric's bank mapping; the
+macro lead window with the macros' negative input setup; the DAC budget
+(+0.72 ns estimated); the quiesce and the enable window with 22 macro
+ports; the read budget, the latency of 9 cycles and the macro area.

@@ -29,8 +29,8 @@ configured start sample select the first waveform word, which is read from two
 waveform banks, and the phase addresses the coefficient SRAM. The aligned
 samples pass through a polyphase fractional-delay filter with ``TAPS`` taps per
 phase, whose history is preset to the idle output level. ``TAPS`` is 5 on
-the five-tap block (section 13) and 4 on the four-tap derivative (section
-1.2). The rounded and saturated results go to the DAC port
+the five-tap block and its 300 MS/s grade and 4 on the four-tap derivative
+(section 1.2). The rounded and saturated results go to the DAC port
 registers together with the marker bits, delayed to match the filter.
 
 During a burst both waveform banks are read in each cycle and the filter
@@ -41,19 +41,23 @@ a bridge into the channel clock domain.
 Blocks built from the RTL
 -------------------------
 
-Two blocks are built from the same RTL. The five-tap block is the main
+Three blocks are built from the same RTL. The five-tap block is the main
 product, with ``TAPS`` = 5. The four-tap derivative, for a lower-cost
 generator chip, has ``TAPS`` = 4 and the smaller coefficient SRAM of section
-3, in an outline of its own (section 12.6). ``TAPS`` is the parameter of
+3, in an outline of its own (section 12.6). The 300 MS/s grade is the
+five-tap block with faster memories for channel clocks of up to 150 MHz
+(section 13). ``TAPS`` is the parameter of
 ``wre_top``, whose default comes from the macro ``WRE_TAPS``. The macro is 5
-unless defined, and the derivative's design file defines it as 4. Both blocks
-have the same ports, clocks, modes, constraints and testbench.
+unless defined, and the derivative's design file defines it as 4. The
+grade's design file defines ``WRE_GRADE_300``. The three blocks have the
+same ports, modes and testbench. The grade has constraints of its own for
+its faster channel clocks.
 
 The BUILD register gives ``TAPS`` in bits 2:0 and the function revision in
 bits 7:4 (Herne-WRE interface, section 4.1). A metal-only change that alters the
 function advances the revision, and folding the change into the RTL keeps it.
 Every layout built from this RTL reads 1 there, so BUILD reads 0x15 on the
-five-tap block and 0x14 on the derivative.
+five-tap block and its grade and 0x14 on the derivative.
 
 Units
 -----
@@ -1998,6 +2002,410 @@ at their new places included. The spare reserve follows the rule of section
 12.5 on the derivative's bands, so its cluster count follows from their
 sizes and is reported by the spare stage and the floorplan check, with the
 reach of every logic cell.
+
+300 MS/s grade
+==============
+
+The 300 MS/s grade is the five-tap block for a generator chip whose channel
+clocks run at up to 150 MHz, so that each channel delivers 300 MS/s. Its
+function, register map, ports, pin order and testbench are those of the
+five-tap block, and ``TAPS`` is 5. It is built from the same RTL with the
+macro ``WRE_GRADE_300`` defined, which changes only the memories of each
+channel and the logic that addresses them. Every other unit is the five-tap
+block's, so the sections above hold for the grade unless this section says
+otherwise.
+
+The BUILD register reads 0x15 on the grade, as on the five-tap block. The
+testbench that both blocks share checks all 32 bits of BUILD against
+``TAPS`` and the function revision, so a grade field would fail it. Software
+that must tell the grades apart reads the chip's own identification.
+
+Clocks and budgets
+------------------
+
+The next table gives the grade's clocks. Only the channel clocks differ
+from section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 26 24
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - ``func`` setup and hold uncertainty
+     - Source
+   * - ``clk_a``, ``clk_b``
+     - 6.666 ns (25 to 150 MHz in use)
+     - 40 ns
+     - 0.2 ns and 0.05 ns
+     - DAC divider, east
+   * - ``clk_fab``
+     - 20 ns
+     - 40 ns
+     - 0.60 ns and 0.05 ns
+     - chip fabric, west
+
+The DAC's retiming latch keeps 65% of the 6.666 ns cycle, so the DAC outputs
+have 4.333 ns of output delay from the clock pin in both modes. That leaves
+6.666 - 4.333 - 0.2 = 2.133 ns for the DAC gate, the early branch, the
+clock-to-output and the route to the pin, against the 1.41 ns that the
+five-tap block's worst DAC path takes (section 7.3). The TDC budgets do not
+scale with the clock, so 3.266 ns remain inside the block after the 3.2 ns
+input delay and 2.866 ns after the 3.6 ns output delay of ``tdc_*_arm``. The
+AHB, scan and clock controller budgets are those of section 7.3. The bounds
+on the crossings into a channel and on ``por_n`` become one channel period,
+6.666 ns.
+
+Memories
+--------
+
+No 512-word macro of the kit is read within one 6.666 ns cycle. The next
+table gives the slow-corner clock-to-output of the candidates from the kit's
+Liberty, over its range of clock slew and load, and the read budget of
+section 7.2 at 6.666 ns: a 5% derate on the clock-to-output, the 0.2 ns
+setup uncertainty, the 0.31 ns setup of the scan capture flop and 0.10 ns
+for the derate on the branches that the macro and its capture register do
+not share. These are estimates in the sense of section 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 16 16 18
+
+   * - Macro
+     - Clock to output (ns)
+     - Derated, worst (ns)
+     - Left after uncertainty and setup (ns)
+     - Left after branch derate (ns)
+   * - 2P 512x32 (five-tap waveform bank)
+     - 6.45 to 6.86
+     - 7.20
+     - -1.04
+     - -1.14
+   * - 1P 512x16 (five-tap calibration)
+     - 6.14 to 6.56
+     - 6.89
+     - -0.73
+     - -0.83
+   * - 2P 256x32
+     - 5.15 to 5.57
+     - 5.85
+     - 0.31
+     - 0.21
+   * - 1P 256x16
+     - 4.88 to 5.30
+     - 5.57
+     - 0.59
+     - 0.49
+   * - 1P 256x64 (coefficients, kept)
+     - 5.04 to 5.46
+     - 5.73
+     - 0.42
+     - 0.32
+
+Each channel therefore holds its 2,048 samples in four two-port 256x32
+banks and its calibration table in two single-port 256x16 macros, and keeps
+the 256x64 coefficient macro. A channel holds seven macros and the block
+fourteen, as the next table gives. Each wrapper holds its macro as
+``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_wave0`` to ``u_wave3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Waveform word W in bank W mod 4, at address W >> 2
+   * - ``u_cal0``, ``u_cal1``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - Calibration word of code c in macro c >> 8, at address c mod 256
+   * - ``u_coef``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - One coefficient entry per phase, as in section 3
+
+The 512x16 calibration macro read over two cycles would keep one macro per
+channel, but it needs a multicycle path and a tenth cycle of latency, which
+leaves no reserve against the limit of 10. The two 256x16 macros take
+10,945 um2 more per channel, and about 6,100 um2 more with the second halo,
+and keep both the single-cycle read and the latency of 9 cycles.
+
+At the fast corner the 1P 256x16 gives its word 1.80 ns after the clock, the
+shortest of the grade's macros. A macro clock that leads its capture
+registers by up to 0.3 ns therefore still leaves 1.5 ns for their hold.
+
+Waveform reads
+--------------
+
+The word address is W = a0 >> 1 with a0 = (S - slot) mod 2048, as in
+section 2. The first read of a burst, at E3, enables the two banks that hold
+words W and W + 1, bank W mod 4 and bank (W + 1) mod 4, which always differ.
+Bank b reads row W >> 2 when b is at least W mod 4, and row (W >> 2) + 1
+otherwise, which is bank 0 when W mod 4 is 3. The k-th read after the first
+takes word W + k + 1 from bank (W + k + 1) mod 4 at row (W + k + 1) >> 2, so
+the banks are read in the order 0, 1, 2, 3, 0 and so on, each at most once
+in a cycle. The wrap from word 1023 to word 0 is the step from bank 3 to
+bank 0 with the row counter wrapping from 255 to 0, and needs no special
+case. A burst of N cycles takes N + 1 bank reads, as on the five-tap block.
+
+Every bank's B_DOUT pins go straight into a capture register at E4, the
+banks that were not read keep the word that they gave last, and the eight
+samples of the four capture registers form one group. The first new sample
+of the k-th read is sample (a0 + 2k) mod 8 of the group, and the second the
+one after it, modulo 8. The alignment, the idle masking of a first sample
+with slot 1 and the history preset are those of section 2.
+
+The fabric's port A keeps the five-tap block's addressing. Waveform word W
+is written at address W >> 1 of the bank pair W mod 2, and the grade takes
+bank 2 (W >> 1 mod 2) + W mod 2 = W mod 4 at row W >> 2 from it. The
+slave holds the address of a transfer until its read data is taken, so bit
+0 of the port A address (bit 1 of W) selects the read-back word of the pair
+without a register. A fabric write and a burst read of the same word in one
+cycle give the outcome of the interface's table of requests that meet, bank
+by bank.
+
+Calibration reads
+-----------------
+
+A lookup at E1 enables the calibration macro that holds the code, macro
+c >> 8, and a bridge access enables the macro of its address alike. The
+macro that is not enabled keeps all three enables low. A lookup blocks a
+bridge access to either macro, as it blocks one to the single macro of the
+five-tap block, so the wait bound of section 6.3 holds.
+
+Each macro's DOUT pins go straight into capture registers of their own, as
+section 2 requires. At E2 the slot and phase of both macros are captured.
+A register on the free channel clock takes bit 8 of the code at E1, as the
+macro latches the code, and keeps it until the next lookup. That bit
+selects the slot and phase in the cycle that ends at E3, ahead of the start
+arithmetic and the coefficient address. The code register itself cannot
+serve as the select, because it reloads at every later edge at which the
+lookup gate opens: at E1 after a bridge capture in the cycle before it, and
+at E2 when AUTO_REARM with a LENGTH of 2 arms the channel again at E1. A
+bridge read captures both macros' words at its capture edge, together with
+bit 8 of the bridge's held address, and that bit selects the word that
+returns to the fabric, so the data stays put until the next request.
+
+Latency
+-------
+
+The edges E0 to E9 of section 2 are unchanged, so the trigger latency is 9
+cycles of the channel clock, 60.0 ns at 150 MHz, against the limit of 10.
+No stage waits, since a lookup still wins its macro's port and each bank is
+read at most once a cycle, so the latency is the same on every trigger. The
+next table gives the path that ends at each edge and its estimated slack at
+the slow corner. The estimates from the five-tap block are its placed and
+routed slack (run ``signoff_12``) less the 1.334 ns by which the period
+shrinks, plus the 0.04 ns by which the uncertainty does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 18 18
+
+   * - Edge
+     - Path ending there
+     - Five-tap slack at 8 ns (ns)
+     - Estimate at 6.666 ns (ns)
+   * - E0
+     - ``tdc_*_valid`` and ``tdc_*_arm`` to the trigger registers and the
+       count gate
+     - TDC budget
+     - 3.266 ns budget
+   * - E1
+     - Code register to the calibration macro's address
+     - above 2
+     - above 0.7
+   * - E2
+     - 1P 256x16 read to each macro's slot and phase registers
+     - (1P 512x16)
+     - 0.49 (budget)
+   * - E3
+     - Slot selection, start arithmetic and row choice to the bank rows
+       and enables, phase selection to the coefficient address
+     - above 2
+     - open until the first placement
+   * - E4
+     - 2P 256x32 read to the capture registers, 1P 256x64 read to the
+       coefficient capture
+     - +0.553 (2P 512x32)
+     - 0.21 and 0.32 (budget)
+   * - E5
+     - 8:1 sample selection to the window
+     - above 2 (4:1 selection)
+     - open until the first placement
+   * - E6
+     - Products in carry-save form
+     - +1.58
+     - +0.29
+   * - E7
+     - Tap sum, rounding and saturation
+     - above 1.58
+     - above 0.29
+   * - E8
+     - DAC port registers
+     - above 1.58
+     - above 0.29
+   * - E9
+     - DAC output to the latch, 4.333 ns from the pin
+     - +1.148
+     - about +0.7
+
+Two paths outside the sample pipeline bind as well. The bridge's write
+enable into the calibration macro had +1.05 ns at 8 ns, so about -0.25 ns at
+6.666 ns before the grade adds the decode of address bit 8. Registering it
+one cycle earlier would move the access one channel cycle later and bring
+the wait bound at 25 MHz to the limit of 16, so the access edge is kept and
+the channel side of the bridge, with its synchronizer, grant and enables,
+is placed beside the calibration macros. The reset release must reach every
+register of a channel and the enables of its seven macros within 6.666 ns,
+which the placed recovery check shows.
+
+Clock trees
+-----------
+
+Each channel domain keeps the targets of section 7.1: skew within 0.6 ns,
+insertion at most 2.7 ns, and the DAC port registers on an early branch
+behind the DAC gate. Each macro's clock pin leads its capture registers by 0
+to 0.3 ns, as in section 7.2, now for the four banks' port B, the two
+calibration macros and the coefficient macro of each channel. The register
+that selects the calibration word sits behind the lookup gate with the
+registers that it feeds.
+
+Outline and floorplan
+---------------------
+
+The grade's macros take 1,069,002 um2, as the next table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 14 10 16
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 96,267
+     - 8
+     - 770,133
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.8 x 118.78
+     - 28,127
+     - 4
+     - 112,508
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 93,181
+     - 2
+     - 186,361
+   * - All macros
+     -
+     -
+     - 14
+     - 1,069,002
+
+The core is sized from the grade's first netlist at the five-tap block's
+utilization of 63.9%, with an aspect near 1.4 and the core 30.24 um inside
+the die on each side, as in section 12.1. The netlist synthesized with
+``WRE_GRADE_300`` holds 25,527 cells, 3,038 of them registers, and 368,650
+um2 of standard cells by the kit's LEF, so cells and macros take 1,437,652
+um2 and the core needs 2,249,847 um2. A core of 333 rows (1,258.74 um) and
+3,723 sites (1,787.04 um) holds it at 63.9%, and gives a die of 1,847.52 x
+1,319.22 um, 2,437,285 um2 at an aspect of 1.400. The die area goal of the
+grade's sign-off configuration is 2,440,000 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - 300 MS/s grade
+     - Five-tap block
+   * - Standard cells of the first netlist (um2)
+     - 368,650
+     - 349,691
+   * - Macros (um2)
+     - 1,069,002
+     - 879,582
+   * - Core (um)
+     - 1,787.04 x 1,258.74
+     - 1,679.52 x 1,145.34
+   * - Die (um)
+     - 1,847.52 x 1,319.22
+     - 1,740.00 x 1,205.82
+   * - Die aspect
+     - 1.400
+     - 1.443
+   * - Netlist cells and macros over the core
+     - 63.9%
+     - 63.9%
+
+Every signal pin of the kit's SRAMs lies on one edge, with the two ports'
+pins interleaved along it, so a bank row cannot face the fabric with one
+port and the pipeline with the other, and a row whose pin edge faces
+another row across its halos leaves no room for the capture registers that
+section 7.2 places at the DOUT pins. Each channel's macros therefore stand
+in two rows whose pin edges face each other across a band of standard-cell
+rows, 60.48 um high, of which 40.32 um lie outside the halos. The band holds
+the capture registers of all four banks and of both calibration macros, the
+8:1 sample selection, the window, and the bank rows' address and enable
+logic. The next table gives the places from the north edge of the core
+inward. Channel B's are mirrored about the centre line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - Row
+     - Macros, west to east
+     - Orientation
+     - Pin edge
+   * - Outer row, at the core edge
+     - ``u_wave0``, ``u_wave1``, gap, ``u_cal0``
+     - R0 (A), MX (B)
+     - toward the band
+   * - Band, 60.48 um
+     - standard cells
+     -
+     -
+   * - Inner row
+     - ``u_wave2``, ``u_wave3``, ``u_cal1``
+     - MX (A), R0 (B)
+     - toward the band
+   * - Centre line, east end
+     - ``u_coef``
+     - MX (A), R0 (B)
+     - toward the channel's logic
+
+The band opens west to the fabric, which writes the banks through port A,
+and east to the TDC pins beside the calibration macros. The filter, the DAC
+port registers and the rest of the channel lie between the inner row and
+the centre line, west of and above the coefficient macro. The gap in the
+outer row of channel A, between ``u_wave1`` and ``u_cal0``, takes the seven
+north pins, which need 48.96 um between the halos. The east pins keep the
+five-tap block's order and pitch, and each channel's group is centred on
+the stretch of its half of the east edge that faces no macro.
+
+Verification
+------------
+
+The grade runs the five-tap testbench at a 6.666 ns channel clock with cases
+generated for it. The testbench's stop-restart run restarts channel A at 25
+to 125 MHz, so a directed run stops channel A 20 times in the middle of a
+burst and restarts it at rates from 25 to 150 MHz, at least five times at
+150 MHz and with the steps from 150 to 25 MHz and from 25 to 150 MHz,
+while channel B plays at 150 MHz. It checks both channels bit-exact against
+the reference model and the AHB wait bound, on the RTL and on the routed
+netlist. The macro enable check counts the grade's fourteen macros and their
+22 ports, and fails on a netlist with one enable tied high.
+
+Power is measured on the workload run at the typical corner with the SRAM
+reads and writes counted as events, by class against the five-tap block. The
+grade has no power goal.
 
 Figures and their sources
 =========================
