@@ -66,6 +66,7 @@ EQUIV_SCAN    ?= 0
 EQUIV_NAME    ?= $(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
 EQUIV_DIR     ?= $(BUILD)/equiv/$(EQUIV_NAME)
 EQUIV_BUDGET  ?= 3600
+EQUIV_STAGES  ?= $(SYNTH_STAGES)
 EQUIV_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
@@ -88,7 +89,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(if $(EQUIV_REMOVED),$(PYTHON) tools/remove_ports.py --top $(TOP) \
 	  $(addprefix --port ,$(EQUIV_REMOVED)) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v, \
 	  cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v)
-	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	libraries=$$(realpath -e $(EQUIV_LIBERTY) | sed "s/.*/'&'/" | paste -sd,) || exit 1; \
 	sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$$libraries|" \
 	    -e "s|@CONSTANTS@|$(EQUIV_CONSTANTS)|" -e "s|@THREADS@|$(THREADS)|" \
