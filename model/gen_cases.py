@@ -210,6 +210,21 @@ def pick(rng, pool, count):
     return [rng.choice(pool) for _ in range(count)]
 
 
+def slot_pools(images):
+    """Codes a burst may use, by the slot of their calibration word."""
+    pools = {}
+    for ch in CHANNELS:
+        words = images.cal[ch]
+        pools[ch] = ([c for c in images.codes(ch) if not wm.cal_fields(words[c] & 0xFFFF)[0]],
+                     [c for c in images.codes(ch) if wm.cal_fields(words[c] & 0xFFFF)[0]])
+    return pools
+
+
+def mixed(rng, slots, count):
+    """Codes that alternate between slot 0 and slot 1."""
+    return [rng.choice(slots[i % 2]) for i in range(count)]
+
+
 def workload(images, rng):
     """Sustained back-to-back bursts, two segments per channel."""
     pool = {ch: images.codes(ch) for ch in CHANNELS}
@@ -298,6 +313,115 @@ def resets(images, rng):
         Segment("b", 1012, 28, -800, AUTO_REARM | LOOP, pick(rng, pool["b"], 5)),
         Segment("b", 3, 6, 800, ARM_EACH, pick(rng, pool["b"], 2)),
     ]
+
+
+# ============================================================================
+# 300 MS/s grade
+# ============================================================================
+# The grade reads word W from bank W mod 4 at row W >> 2. Its segments add
+# start words at every W mod 4 with slot 0 and 1, so with a0 = S - slot odd
+# and even, the wrap from word 1023 to 0, bursts of LENGTH 2 and
+# back-to-back AUTO_REARM bursts. A start S with codes of both slots gives
+# a0 = S and S - 1, so eight starts S mod 8 = 0 to 7 reach all 16 cases.
+# The starts lie in samples 512 to 1535, where every sample differs.
+
+# Codes 255 and 256 lie in different calibration macros. Back to back in
+# bursts of LENGTH 2 with AUTO_REARM, each lookup follows one of the other
+# macro or of its own, and codes 0 and 479 come between them.
+HALF_CROSSING = [255, 256, 255, 255, 256, 256, 255, 0, 256, 479, 255, 256, 1, 256, 255]
+
+
+def bank_start(base, residue):
+    return 8 * base + residue
+
+
+def grade_trigger_sweep(images, rng):
+    slots = slot_pools(images)
+    segments = []
+    for m in range(8):
+        segments.append(Segment("a", bank_start(75 + 13 * m, m), 2, 40 * m - 150, ARM_EACH,
+                                [4 + 2 * m, 5 + 2 * m]))
+    for m in range(8):
+        segments.append(Segment("b", bank_start(70 + 11 * m, m), 3 + m, 2000 - 500 * m, AUTO_REARM,
+                                mixed(rng, slots["b"], 4)))
+    segments += [
+        Segment("a", 2047, 2, 4000, ARM_EACH, [0, 2, 1, 3]),
+        Segment("a", 2046, 2, -4000, ARM_EACH, [0, 2]),
+        Segment("a", 0, 2, 1, ARM_EACH, [2, 0]),
+        Segment("a", 1, 2, -1, ARM_EACH, [3, 1]),
+        Segment("a", 2045, 2, 64, AUTO_REARM, mixed(rng, slots["a"], 12)),
+        Segment("a", 1021, 3, -64, AUTO_REARM, mixed(rng, slots["a"], 12)),
+        Segment("b", 2044, 4, 500, AUTO_REARM, mixed(rng, slots["b"], 12)),
+        Segment("b", 2047, 7, -500, ARM_EACH, [0, 2, 1, 3]),
+        Segment("b", 1027, 2, 0, AUTO_REARM, mixed(rng, slots["b"], 16)),
+        Segment("a", 1035, 2, 256, AUTO_REARM, HALF_CROSSING),
+        Segment("b", 1036, 2, -256, AUTO_REARM, HALF_CROSSING),
+    ]
+    return segments
+
+
+def grade_workload(images, rng):
+    slots = slot_pools(images)
+    return [
+        Segment("a", 1029, 2, 300, AUTO_REARM, mixed(rng, slots["a"], 16)),
+        Segment("a", 2043, 3, -300, AUTO_REARM, mixed(rng, slots["a"], 12)),
+        Segment("b", 1030, 2, 700, AUTO_REARM, mixed(rng, slots["b"], 16)),
+        Segment("b", 2046, 5, -700, AUTO_REARM, mixed(rng, slots["b"], 8)),
+    ]
+
+
+def grade_ahb(segments):
+    """The looping pair, where the bridge accesses meet the triggers, starts
+    at word 3 and at word 1023, so every burst steps from bank 3 to 0, and
+    its lookups cross between the calibration macros."""
+    segments[4].start = 7
+    segments[5].start = 2046
+    for segment in segments[4:6]:
+        segment.codes = [255, 256, 256, 255] + segment.codes
+    return segments
+
+
+def grade_stop_restart(images, rng):
+    """As stop_restart, with the start of each segment chosen so that the
+    first burst after the restarts meets every bank case, the last at the
+    wrap."""
+    slots = slot_pools(images)
+    segments = [Segment("b", 2040, 37, -4000, AUTO_REARM | LOOP, [0, 1, 2, 3] + mixed(rng, slots["b"], 6))]
+    wrap_starts = [2047, 2046, 0, 1, 2047]
+    for i in range(21):
+        start = bank_start(rng.randrange(64, 192), i % 8) if i < 16 else wrap_starts[i - 16]
+        slot = (i // 8) % 2 if i < 16 else i % 2
+        length = rng.randrange(40, 91)
+        idle = rng.randrange(-8192, 8192)
+        codes = [rng.choice(slots["a"][slot]), rng.choice(slots["a"][1 - slot])]
+        segments.append(Segment("a", start, length, idle, AUTO_REARM, codes))
+    return segments
+
+
+# ============================================================================
+# Restarts at the highest channel rate
+# ============================================================================
+
+RESTARTS = 20
+
+
+def restart_150(images, rng, grade):
+    """Channel B loops back to back throughout, through both calibration
+    macros. Channel A has one segment before the first stop and one after
+    each restart, each of two bursts, the second of which the stop cuts."""
+    slots = slot_pools(images)
+    segments = [Segment("b", 2040 if grade else 900, 37, -4000, AUTO_REARM | LOOP,
+                        [0, 1, 2, 3, 255, 256] + mixed(rng, slots["b"], 6))]
+    for i in range(RESTARTS + 1):
+        start = bank_start(rng.randrange(64, 192), i % 8) if grade else rng.randrange(2048)
+        if grade and i == RESTARTS:
+            start = 2047
+        length = rng.randrange(60, 111)
+        idle = rng.randrange(-8192, 8192)
+        slot = i % 2
+        codes = [rng.choice(slots["a"][slot]), rng.choice(slots["a"][1 - slot])]
+        segments.append(Segment("a", start, length, idle, AUTO_REARM, codes))
+    return segments
 
 
 # ============================================================================
@@ -393,7 +517,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench's memory images, bursts and expected streams.")
     parser.add_argument("--out", default="tests/cases", type=Path)
     parser.add_argument("--taps", default=5, type=int, help="taps per phase of the design (3 to 5)")
+    parser.add_argument("--grade", type=int, choices=[300],
+                        help="add the bank cases of the 300 MS/s grade (five taps only)")
     args = parser.parse_args()
+    if args.grade and args.taps != 5:
+        parser.error("the 300 MS/s grade has five taps")
+    grade = args.grade is not None
 
     images = Images(args.taps)
     out = args.out
@@ -404,13 +533,31 @@ def main():
         write_hex(out / f"cal_{ch}.hex", images.cal[ch], 8)
         write_hex(out / f"coef_{ch}.hex", images.coef[ch], 16)
 
-    build_test("workload", workload(images, random.Random(1)), images, out / "workload")
-    build_test("trigger_sweep", trigger_sweep(images, random.Random(2)), images, out / "trigger_sweep")
+    segments = workload(images, random.Random(1))
+    if grade:
+        segments += grade_workload(images, random.Random(11))
+    build_test("workload", segments, images, out / "workload")
+
+    segments = trigger_sweep(images, random.Random(2))
+    if grade:
+        segments += grade_trigger_sweep(images, random.Random(12))
+    build_test("trigger_sweep", segments, images, out / "trigger_sweep")
+
     segments, split = ahb(images, random.Random(3))
+    if grade:
+        segments = grade_ahb(segments)
     build_test("ahb", segments, images, out / "ahb", full_load=True, extra=split)
     write_hex(out / "ahb" / "probes.hex", [len(probes())] + probes(), 16)
-    build_test("stop_restart", stop_restart(images, random.Random(4)), images, out / "stop_restart")
+
+    if grade:
+        segments = grade_stop_restart(images, random.Random(14))
+    else:
+        segments = stop_restart(images, random.Random(4))
+    build_test("stop_restart", segments, images, out / "stop_restart")
     build_test("resets", resets(images, random.Random(5)), images, out / "resets")
+
+    if args.taps == 5:
+        build_test("restart_150", restart_150(images, random.Random(6), grade), images, out / "restart_150")
 
 
 if __name__ == "__main__":
