@@ -822,9 +822,21 @@ and the wrap from word 1023 to word 0; port A accesses, which cannot change
 port B's DOUT; the read and write enable pins on bridge reads and writes
 and on waveform read-back; the DAC gate at the end of a burst, back to back
 and after an ARM; and the port-to-gate timing of ``tdc_*_valid`` and the AHB
-inputs. The bench does not drive a trigger in exactly the first cycle after
-a channel reset, and no capture cycle is simulated, so those two cases rest
-on the review. The scan shift simulation covers shift with every gate.
+inputs. The scan shift simulation covers shift with every gate.
+
+Release 1.6 left two of these cases to the review alone. From release 1.7
+each has a directed run on the RTL and on the routed netlists of both
+blocks. The run ``first-cycle`` restarts each channel 12 times, at 8, 12
+and 40 ns with settle counts of 16, 1 and 37 while the other channel plays,
+and drives ``tdc_*_valid`` at every edge from one before to two after the
+channel's first edge out of reset. ``tdc_*_arm`` stays low, no burst starts,
+only TRIG_LOST is set from that edge on, and the next ARM and trigger play
+bit-exact after 9 cycles. The run ``scan-capture`` loads the chains of the
+routed netlist with a pattern that closes gates in all three domains,
+pulses one capture edge and unloads the chains. Every register whose next
+state follows from the netlist's cells captures it, and those behind
+closed gates keep their shifted values. On the RTL, ``scan-capture-rtl``
+checks the gated clocks of all 18 gates at the capture edge.
 
 300 MS/s grade review
 =====================
@@ -886,8 +898,10 @@ written, except where the table says otherwise.
        that took the select from the code register at E2 failed the
        ``ahb`` run, since a bridge capture just before E1 reloads that
        register.
-     - grade bench runs ``trigger_sweep`` and ``ahb`` with codes on both
-       sides of 256 and bridge read-back of both macros, bit-exact
+     - grade bench runs ``trigger_sweep`` and ``ahb`` with codes 255 and
+       256 back to back in bursts of two, bit-exact; the directed run
+       ``restart-150`` reads back entries 0, 255, 256 and 511 of both
+       channels idle, armed and playing
    * - P4
      - A 2:1 selection between two calibration macros and their DOUT pins
        broke the rule of a register at every SRAM output, outside the
