@@ -300,6 +300,34 @@ That clock is the output of the DAC's divider, so both sides of the boundary
 use the same clock. The TDC, AHB and scan budgets count from the clock's mean
 arrival at the block's registers.
 
+The 300 MS/s grade has the same ports, pin order, register map and
+behaviour as the five-tap block, and its BUILD register reads 0x15 as well.
+Only its channel-clock timing differs, as the next table gives. Every other
+budget is that of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Five-tap block and derivative
+     - 300 MS/s grade
+   * - ``clk_a``, ``clk_b`` in use
+     - 25 to 125 MHz (8 ns)
+     - 25 to 150 MHz (6.666 ns)
+   * - Channel setup uncertainty in the constraints
+     - 0.24 ns
+     - 0.2 ns
+   * - DAC outputs, from the clock pin, both modes
+     - 5.2 ns
+     - 4.333 ns
+   * - Samples per channel at the highest clock
+     - 250 MS/s
+     - 300 MS/s
+   * - Trigger latency
+     - 9 channel-clock cycles
+     - 9 channel-clock cycles
+
 Pin order
 =========
 

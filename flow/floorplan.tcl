@@ -123,18 +123,35 @@ foreach entry $macro_table {
 
   set width  [microns [[$inst getMaster] getWidth]]
   set height [microns [[$inst getMaster] getHeight]]
-  switch $row {
+
+  # A row is a band of the core, or the band at the given distance below or
+  # above a neighbour placed before this macro.
+  lassign $row row_kind row_neighbour row_gap
+  if {$row_kind in {below above}} {
+    if {![dict exists $placed $row_neighbour]} {
+      fail "macro $path: neighbour $row_neighbour is not placed before it"
+    }
+    lassign [dict get $placed $row_neighbour] - - neighbour_y0 neighbour_y1
+  }
+  switch $row_kind {
     north        { set y [snap_down [expr {$core_y1 - $height}] $core_y0 $row_height] }
     south        { set y $core_y0 }
     centre_above { set y $centre_y }
     centre_below { set y [snap_down [expr {$centre_y - $macro_centre_space - $height}] $core_y0 $row_height] }
     centre_across { set y [snap_up [expr {$centre_y - $height / 2}] $core_y0 $row_height] }
+    below        { set y [snap_down [expr {$neighbour_y0 - $row_gap - $height}] $core_y0 $row_height] }
+    above        { set y [snap_up [expr {$neighbour_y1 + $row_gap}] $core_y0 $row_height] }
     default      { fail "macro $path: unknown row $row" }
   }
   # An anchor is an edge of the core, or a neighbour placed before this macro,
   # which it follows at the gap to the east (east_of) or to the west (west_of).
-  # The gap is macro_gap unless the anchor gives its own.
+  # The gap is macro_gap unless the anchor gives its own. An edge anchor may
+  # give an inset from the core's edge as its second item.
   lassign $anchor side neighbour gap
+  set inset 0.0
+  if {$side in {east west} && $neighbour ne ""} {
+    set inset $neighbour
+  }
   if {$gap eq ""} {
     set gap $macro_gap
   }
@@ -145,15 +162,15 @@ foreach entry $macro_table {
     lassign [dict get $placed $neighbour] neighbour_x0 neighbour_x1
   }
   switch $side {
-    west    { set x $core_x0 }
-    east    { set x [snap_down [expr {$core_x1 - $width}] $core_x0 $site_width] }
+    west    { set x [snap_up [expr {$core_x0 + $inset}] $core_x0 $site_width] }
+    east    { set x [snap_down [expr {$core_x1 - $inset - $width}] $core_x0 $site_width] }
     east_of { set x [snap_up [expr {$neighbour_x1 + $gap}] $core_x0 $site_width] }
     west_of { set x [snap_down [expr {$neighbour_x0 - $gap - $width}] $core_x0 $site_width] }
     default { fail "macro $path: unknown anchor $anchor" }
   }
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  dict set placed $path [list $x [expr {$x + $width}]]
+  dict set placed $path [list $x [expr {$x + $width}] $y [expr {$y + $height}]]
   note [format "macro %-18s %-34s %-3s at %9.2f %9.2f" $path $master $orientation $x $y]
 }
 
@@ -214,6 +231,29 @@ foreach inst $macros {
     [microns [expr {min([$box xMax] + $halo, [$core_box xMax])}]] \
     [microns [expr {min([$box yMax] + $halo, [$core_box yMax])}]]]
   $inst setPlacementStatus FIRM
+}
+
+# A wiring channel between two macros of one row gets a soft blockage, which
+# keeps the placer's logic out of it but lets repair buffers in.
+foreach channel $macro_channels {
+  lassign $channel west_path east_path
+  foreach path [list $west_path $east_path] {
+    if {![dict exists $placed $path]} {
+      fail "wiring channel: macro $path is not in the macro table"
+    }
+  }
+  lassign [dict get $placed $west_path] - west_x1 west_y0 west_y1
+  lassign [dict get $placed $east_path] east_x0 - east_y0 east_y1
+  set x0 [expr {$west_x1 + $macro_halo}]
+  set x1 [expr {$east_x0 - $macro_halo}]
+  set y0 [expr {max($west_y0, $east_y0)}]
+  set y1 [expr {min($west_y1, $east_y1)}]
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    fail "wiring channel between $west_path and $east_path is empty"
+  }
+  set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $blockage setSoft
+  note [format "wiring channel %s to %s: %.2f %.2f %.2f %.2f, soft blockage" $west_path $east_path $x0 $y0 $x1 $y1]
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width

@@ -60,6 +60,10 @@ set macro_table {
 }
 
 set macro_halo            10.08
+
+# Gaps between two macros of one row that stay free of logic, for wiring
+#   west macro          east macro
+set macro_channels        {}
 set macro_gap             20.16
 set row_min_width         14.0
 

@@ -38,6 +38,8 @@ set sram_views {
   RM_IHPSG13_1P_512x16_c2_bm_bist     slow_1p08V_125C      fast_1p32V_m55C
   RM_IHPSG13_1P_256x48_c2_bm_bist     slow_1p08V_125C      fast_1p32V_m55C
   RM_IHPSG13_1P_256x64_c2_bm_bist     slow_1p08V_125C      fast_1p32V_m55C
+  RM_IHPSG13_2P_256x32_c2_bm_bist     slow_1p08V_125C      fast_1p32V_m55C
+  RM_IHPSG13_1P_256x16_c2_bm_bist     slow_1p08V_125C      fast_1p32V_m55C
 }
 
 set liberty_slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]

@@ -257,7 +257,9 @@ proc in_keepout {x y} {
 # A line of clusters along a band's long axis reaches every point of the band
 # within the reach when the pitch is at most twice sqrt(reach^2 - t^2), with t
 # half the band's thickness. A node where no footprint fits moves to the
-# nearest place in its band where one does. Points that no cluster reaches
+# nearest place in its band where one does, and a band too thin for any
+# footprint, such as the street between two facing SRAM rows, takes none of
+# its own. Points that no cluster reaches
 # then get a cluster at the free place that reaches most of them, and
 # clusters whose points are all reached from the others are dropped. Logic
 # inside a keep-out is reached from the keep-out's edge.
@@ -324,7 +326,9 @@ dict for {region box} $spare_regions {
       if {[fitting_footprint {*}$node] eq ""} {
         set moved [nearest_fit {*}$node $piece]
         if {$moved eq ""} {
-          fail "no place for a cluster in band [box_um $piece]"
+          note [format "region %s: no cluster fits band %s, which the reach test leaves to its neighbours" \
+            $region [box_um $piece]]
+          continue
         }
         note [format "region %s: cluster at %.2f %.2f moved to %.2f %.2f, clear of SRAMs and keep-outs" $region \
           [microns [lindex $node 0]] [microns [lindex $node 1]] [microns [lindex $moved 0]] [microns [lindex $moved 1]]]

@@ -88,14 +88,42 @@ def edge_pins(path, outline, pins):
     return {"HEIGHT": size[2]}, kept
 
 
+# The edge's pins in order from north to south, each shape counted from its
+# pin's first corner, and the steps between neighbours. The largest step,
+# which parts the two channels' groups, follows the outline and is left out.
+def pin_order(pins):
+    placed = []
+    for name, lines in pins.items():
+        rects = [[float(value) for value in line.split()[1:5]] for line in lines if line.startswith("RECT")]
+        x0, y0 = rects[0][0], rects[0][1]
+        shape = []
+        for line in lines:
+            words = line.split()
+            if words[0] == "RECT":
+                words[1:5] = [f"{float(words[1]) - x0:.3f}", f"{float(words[2]) - y0:.3f}",
+                              f"{float(words[3]) - x0:.3f}", f"{float(words[4]) - y0:.3f}"]
+                line = " ".join(words)
+            shape.append(line)
+        placed.append((y0, name, shape))
+    placed.sort(key=lambda entry: -entry[0])
+    steps = [round(placed[index][0] - placed[index + 1][0], 3) for index in range(len(placed) - 1)]
+    if steps:
+        steps.remove(max(steps))
+    return [entry[1] for entry in placed], {entry[1]: entry[2] for entry in placed}, steps
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the outline and pins of two LEF abstracts.")
     parser.add_argument("--top", default="wre_top")
     parser.add_argument("--edge", choices=["east"],
                         help="compare only the pins on this edge, measured from it, and the outline's height")
+    parser.add_argument("--order", action="store_true",
+                        help="with --edge, compare the pins' order, shapes, layers and steps, not their places")
     parser.add_argument("reference")
     parser.add_argument("candidate")
     args = parser.parse_args()
+    if args.order and not args.edge:
+        fail_run("--order needs --edge")
 
     reference_outline, reference_pins = read_macro(args.reference, args.top)
     outline, pins = read_macro(args.candidate, args.top)
@@ -104,6 +132,15 @@ def main():
         outline, pins = edge_pins(args.candidate, outline, pins)
 
     differences = []
+    if args.order:
+        reference_names, reference_pins, reference_steps = pin_order(reference_pins)
+        names, pins, steps = pin_order(pins)
+        reference_outline = outline = {}
+        if names != reference_names:
+            differences.append(f"pin order: {' '.join(names[:4])} ... against {' '.join(reference_names[:4])} ...")
+        if steps != reference_steps:
+            changed = [index for index, pair in enumerate(zip(steps, reference_steps)) if pair[0] != pair[1]]
+            differences.append(f"steps between pins differ at {len(changed)} places, first after pin {changed[:1]}")
     for key in sorted(set(reference_outline) | set(outline)):
         if reference_outline.get(key) != outline.get(key):
             differences.append(f"outline {key}: {reference_outline.get(key)} against {outline.get(key)}")
@@ -134,6 +171,8 @@ def main():
         print(f"compare lef: antenna areas differ on {len(antenna_changed)} pins, "
               f"first {', '.join(antenna_changed[:3])}")
     what = "east pins, measured from the east edge, and height" if args.edge else "outline and pins"
+    if args.order:
+        what = "east pins in order, with their steps"
     print(f"compare lef: PASS, {what} equal in shape, layer, direction and use ({len(pins)} pins)")
     return SAME
 

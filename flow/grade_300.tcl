@@ -1,0 +1,113 @@
+# ============================================================================
+# grade_300.tcl      Layout settings of the 300 MS/s grade
+# ============================================================================
+
+# Sourced at the end of settings.tcl, so only what differs stands here.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline derived from the grade's netlist at the five-tap utilization, near
+# 1.4:1 (specification, section 13.7).
+set floorplan_die         {1847.52 1319.22}
+set floorplan_die_area_max 2440000.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Each channel's banks stand in two rows whose pin edges face each other
+# across a street, where the capture registers of all four banks sit. The
+# outer row starts at the west edge. The inner row leaves openings at both
+# ends and a gap between its banks, through which the fabric reaches port A
+# in the street and the street's wiring reaches the rest of the channel. A
+# first layout with the inner row closed by a calibration macro at the east
+# and flush with the west edge left 350 edges over capacity in global
+# routing, and one with openings of 84 and 40 um still left 164 in them.
+# With 120 and 60 um it left 179, where the placer had put filter logic into
+# the gap.
+set macro_street          60.48
+set inner_west_opening    140.16
+set inner_bank_gap        80.64
+
+# The calibration macros stand on the centre line west of the coefficient
+# macro, as on the four-tap derivative, where the lookup's code, slot and
+# phase stay short. The slots between them carry the wiring that crosses
+# the centre line. The coefficient macros stand back from the east edge by
+# more than the distance at which a macro blocks a pin, so the east edge is
+# free for the pins.
+set centre_slot           33.60
+set coef_inset            40.80
+
+#   instance path      master pattern               row                                         x anchor                                    orientation
+set macro_table {
+  {u_chan_a.u_wave0  RM_IHPSG13_2P_256x32_*        north                                       west                                        R0}
+  {u_chan_a.u_wave1  RM_IHPSG13_2P_256x32_*        north                                       {east_of u_chan_a.u_wave0}                  R0}
+  {u_chan_a.u_wave2  RM_IHPSG13_2P_256x32_*        {below u_chan_a.u_wave0 $macro_street}      {west $inner_west_opening}                  MX}
+  {u_chan_a.u_wave3  RM_IHPSG13_2P_256x32_*        {below u_chan_a.u_wave0 $macro_street}      {east_of u_chan_a.u_wave2 $inner_bank_gap}  MX}
+  {u_chan_a.u_coef   RM_IHPSG13_1P_256x64_*        centre_above                                {east $coef_inset}                          MX}
+  {u_chan_a.u_cal1   RM_IHPSG13_1P_256x16_*        centre_above                                {west_of u_chan_a.u_coef $centre_slot}      MX}
+  {u_chan_a.u_cal0   RM_IHPSG13_1P_256x16_*        centre_above                                {west_of u_chan_a.u_cal1 $centre_slot}      MX}
+  {u_chan_b.u_coef   RM_IHPSG13_1P_256x64_*        centre_below                                {east $coef_inset}                          R0}
+  {u_chan_b.u_cal1   RM_IHPSG13_1P_256x16_*        centre_below                                {west_of u_chan_b.u_coef $centre_slot}      R0}
+  {u_chan_b.u_cal0   RM_IHPSG13_1P_256x16_*        centre_below                                {west_of u_chan_b.u_cal1 $centre_slot}      R0}
+  {u_chan_b.u_wave0  RM_IHPSG13_2P_256x32_*        south                                       west                                        MX}
+  {u_chan_b.u_wave1  RM_IHPSG13_2P_256x32_*        south                                       {east_of u_chan_b.u_wave0}                  MX}
+  {u_chan_b.u_wave2  RM_IHPSG13_2P_256x32_*        {above u_chan_b.u_wave0 $macro_street}      {west $inner_west_opening}                  R0}
+  {u_chan_b.u_wave3  RM_IHPSG13_2P_256x32_*        {above u_chan_b.u_wave0 $macro_street}      {east_of u_chan_b.u_wave2 $inner_bank_gap}  R0}
+}
+set macro_table [subst -nocommands -nobackslashes $macro_table]
+
+# The placer filled the gap between the inner banks with filter logic, which
+# left its wiring there over capacity, so the gap carries wiring alone.
+set macro_channels {
+  {u_chan_a.u_wave2  u_chan_a.u_wave3}
+  {u_chan_b.u_wave2  u_chan_b.u_wave3}
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# The five-tap block's groups, order and pitch. The whole east edge is free,
+# so each channel's group is held to the quarter next to the centre line,
+# near its calibration and coefficient macros.
+#
+#   side   share         order        ports (bits in descending order)
+set pin_groups {
+  {east   {0.5 0.75}    down  {tdc_a_arm tdc_a_valid tdc_a_code clk_a dac_a_valid dac_a_marker dac_a_sample1 dac_a_sample0}}
+  {east   {0.25 0.5}    up    {tdc_b_arm tdc_b_valid tdc_b_code clk_b dac_b_valid dac_b_marker dac_b_sample1 dac_b_sample0}}
+  {west   {0.0 1.0}     down  {clk_fab ahb_hsel ahb_hready ahb_htrans ahb_hwrite ahb_hsize ahb_haddr ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp scan_en scan_mode scan_in scan_out}}
+  {north  {0.0 1.0}     right {clkctl_a_stop_req clkctl_a_clock_good clkctl_a_stop_ack por_n clkctl_b_stop_req clkctl_b_clock_good clkctl_b_stop_ack}}
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The DAC port branch fits 6.666 - 4.333 - 0.2 ns.
+set port_branch_budget    2.133
+
+# The fabric clock reaches port A of eight banks, some 1,450 um from the
+# nearest point of its tree, and such a tap arrived at 1.8 to 2.1 ns. Five
+# more buffers at the root than on the five-tap block bring the fabric
+# registers after those taps.
+set cts_root_delays {
+  {clk_fab   sg13g2_buf_4    8}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Placement targets on the worst setup slack, ns: 5% of the grade's period
+set place_wns_target {
+  clk_a   -0.33
+  clk_b   -0.33
+  clk_fab -1.0
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The street between two facing bank rows carries port A's data of four
+# banks and the tie-offs of both pin rows along its length, and global
+# routing leaves some 75 of its edges over the derated capacity, none short
+# of tracks.
+set route_crowded_max     80
