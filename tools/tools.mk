@@ -97,4 +97,14 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	cd $$(realpath $(EQUIV_DIR)) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; exit $$status; }
 
-.PHONY: synth-settings
+# A netlist that must not pass: the check must end with a verdict of
+# inequivalence, not a pass, a crash or an undecided proof.
+equiv-expect-fail:
+	@if $(MAKE) --no-print-directory equiv > $(EQUIV_DIR).log 2>&1; then \
+	  echo "ERROR: $(EQUIV_NETLIST) passed the equivalence check"; exit 1; \
+	elif grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/eqcheck.out; then \
+	  grep -h -m 1 'Verdict' $(EQUIV_DIR)/eqcheck.out; \
+	  echo "$(EQUIV_NETLIST) failed the equivalence check, as it must"; \
+	else tail -n 5 $(EQUIV_DIR).log; echo "ERROR: the check failed for another reason than inequivalence"; exit 1; fi
+
+.PHONY: synth-settings equiv-expect-fail
