@@ -31,7 +31,7 @@ CAPTURE_REPORT     := ^CAPTURE ERROR .*u_chan_a\.u_trigger\.code changed behind 
 
 FIRST_CASES        := $(if $(SIM_CASES_DIR),+cases=$(SIM_CASES_DIR))
 DIRECTED_RTL        = +define+FUNCTIONAL $(SIM_DEFINES) $(abspath $(SIM_MODELS) tb/wre_tb_pkg.sv $(RTL_FILES) $(1))
-DIRECTED_GATES      = +define+FUNCTIONAL +define+GATE_NETLIST $(abspath $(SIM_MODELS) tb/wre_tb_pkg.sv $(1) $(2))
+DIRECTED_GATES      = +define+FUNCTIONAL +define+GATE_NETLIST $(SIM_DEFINES) $(abspath $(SIM_MODELS) tb/wre_tb_pkg.sv $(1) $(2))
 
 .PHONY: first-cycle first-cycle-netlist first-cycle-bad scan-capture scan-capture-rtl scan-capture-bad
 

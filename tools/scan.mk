@@ -105,7 +105,7 @@ define xcheck_run
 endef
 
 XCHECK_RTL     = $(abspath $(RTL_FILES) $(SIM_MODELS) $(XCHECK_BENCH))
-XCHECK_GATES   = +define+GATE_NETLIST $(abspath $(SIM_MODELS) $(1) $(XCHECK_BENCH))
+XCHECK_GATES   = +define+GATE_NETLIST $(SIM_DEFINES) $(abspath $(SIM_MODELS) $(1) $(XCHECK_BENCH))
 
 xcheck:
 	$(call xcheck_run,rtl,$(XCHECK_RTL),$(SIM) $(SIM_DEFINES),)
