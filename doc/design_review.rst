@@ -870,9 +870,9 @@ written, except where the table says otherwise.
        so its capture registers would stand up to 700 um from DOUT with
        0.21 ns of budget.
      - serious
-     - The two rows face each other across a band of cell rows, 60.48 um
-       high, that holds every capture register, the 8:1 selection and the
-       bank logic (section 13.7).
+     - The two rows face each other across a street of cell rows, 60.48
+       um high, that holds every capture register and the bank logic, with
+       openings and a wiring channel in the inner row (section 13.7).
      - floorplan check of the grade; routed setup of every port B and
        calibration capture
    * - P2
@@ -880,10 +880,12 @@ written, except where the table says otherwise.
        about 135 um over the coefficient macro, against 212.6 um on the
        five-tap block, and the filter would fill it to 116%.
      - serious
-     - Not taken. The outline stays at 1.4:1 and 63.9%, as the plan asks.
-       The filter is placed west of the coefficient macro, where the half
-       holds some 276,000 um2 of rows, and the band takes the wave
-       selection out of the channel.
+     - Not taken. The outline stays at 1.4:1 and 63.9%, as the plan asks,
+       and the channel's logic uses the whole width between the inner row
+       and the centre line. Global routing confirmed the crowding: the
+       first layouts left 350, 164 and 179 edges over the derated capacity,
+       at the inner row's gaps, until the inner row got openings and a
+       wiring channel (runs/grade_300.rst).
      - congestion and timing of the grade's first placement and global
        route (runs/grade_300.rst)
    * - P3
@@ -930,9 +932,10 @@ written, except where the table says otherwise.
      - East pins at the five-tap block's offsets from the centre line would
        face the grade's bank rows, and the north pins had no gap.
      - moderate
-     - Each east group is centred on its free stretch in the five-tap
-       block's order and pitch, and the north pins take the gap between
-       ``u_wave1`` and ``u_cal0`` (section 13.7).
+     - Each east group keeps the five-tap block's order and pitch,
+       centred on the quarter of the edge next to the centre line, which
+       no macro blocks, and the north pins take the free east end of the
+       outer row (section 13.7).
      - floorplan pin check of the grade
    * - P8
      - One directed restart at 150 MHz falls short of the 20 restarts at

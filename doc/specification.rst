@@ -2270,8 +2270,8 @@ insertion at most 2.7 ns, and the DAC port registers on an early branch
 behind the DAC gate. Each macro's clock pin leads its capture registers by 0
 to 0.3 ns, as in section 7.2, now for the four banks' port B, the two
 calibration macros and the coefficient macro of each channel. The register
-that selects the calibration word sits behind the lookup gate with the
-registers that it feeds.
+that selects the calibration half sits on the free channel clock, and the
+capture registers of both halves behind the lookup gate.
 
 Outline and floorplan
 ---------------------
@@ -2348,47 +2348,64 @@ Every signal pin of the kit's SRAMs lies on one edge, with the two ports'
 pins interleaved along it, so a bank row cannot face the fabric with one
 port and the pipeline with the other, and a row whose pin edge faces
 another row across its halos leaves no room for the capture registers that
-section 7.2 places at the DOUT pins. Each channel's macros therefore stand
-in two rows whose pin edges face each other across a band of standard-cell
-rows, 60.48 um high, of which 40.32 um lie outside the halos. The band holds
-the capture registers of all four banks and of both calibration macros, the
-8:1 sample selection, the window, and the bank rows' address and enable
-logic. The next table gives the places from the north edge of the core
-inward. Channel B's are mirrored about the centre line.
+section 7.2 places at the DOUT pins. Each channel's banks therefore stand
+in two rows whose pin edges face each other across a street of
+standard-cell rows, 60.48 um high, of which 40.32 um lie outside the halos.
+The street holds the capture registers of all four banks and the bank
+rows' address and enable logic. The next table gives the places from the
+north edge of the core inward. Channel B's are mirrored about the centre
+line.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 16 36
+   :widths: 22 42 14 22
 
    * - Row
      - Macros, west to east
      - Orientation
      - Pin edge
    * - Outer row, at the core edge
-     - ``u_wave0``, ``u_wave1``, gap, ``u_cal0``
+     - ``u_wave0`` at the west edge, ``u_wave1``, then 361 um free for the
+       north pins
      - R0 (A), MX (B)
-     - toward the band
-   * - Band, 60.48 um
+     - toward the street
+   * - Street, 60.48 um
      - standard cells
      -
      -
    * - Inner row
-     - ``u_wave2``, ``u_wave3``, ``u_cal1``
+     - 140.16 um opening, ``u_wave2``, 80.64 um wiring channel,
+       ``u_wave3``, 160 um opening
      - MX (A), R0 (B)
-     - toward the band
-   * - Centre line, east end
-     - ``u_coef``
+     - toward the street
+   * - Centre line
+     - ``u_cal0``, ``u_cal1`` and ``u_coef``, 33.60 um apart, the
+       coefficient macro 40.80 um inside the east edge
      - MX (A), R0 (B)
      - toward the channel's logic
 
-The band opens west to the fabric, which writes the banks through port A,
-and east to the TDC pins beside the calibration macros. The filter, the DAC
-port registers and the rest of the channel lie between the inner row and
-the centre line, west of and above the coefficient macro. The gap in the
-outer row of channel A, between ``u_wave1`` and ``u_cal0``, takes the seven
-north pins, which need 48.96 um between the halos. The east pins keep the
-five-tap block's order and pitch, and each channel's group is centred on
-the stretch of its half of the east edge that faces no macro.
+The street reaches the rest of the channel through the inner row's
+openings and its wiring channel, whose rows carry a soft placement blockage
+so that they hold wiring rather than logic. The fabric reaches port A in
+the street through the west opening. The calibration macros stand on the
+centre line beside the coefficient macro, as on the four-tap derivative,
+so the lookup's code, slot and phase stay short, and the start arithmetic
+carries the slot up to the bank rows in the cycle that ends at E3. The
+filter, the DAC port registers and the rest of the channel lie between the
+inner row and the centre line. The coefficient macro stands back from the
+east edge by more than the distance at which a macro blocks a pin, so the
+whole east edge is free. The east pins keep the five-tap block's order and
+pitch, and each channel's group is centred on the quarter of the edge next
+to the centre line.
+
+The fabric clock reaches port A of eight banks, channel B's far banks some
+1,830 um from the root of the fabric tree. Eight buffers at that root, five
+more than on the five-tap block, bring the fabric registers to about 1.9
+ns, after the taps of those banks, which start from the root's chain. The
+spare cells keep the five-tap block's rule, with the read data keep-out of
+the facing rows grown to 32 um so that it covers the whole street, whose
+rows are too thin for a cluster. The cells of the street are reached from
+its ends.
 
 Verification
 ------------

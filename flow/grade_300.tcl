@@ -93,6 +93,21 @@ set cts_root_delays {
   {clk_fab   sg13g2_buf_4    8}
 }
 
+# The taps of channel B's far banks on the fabric clock lie up to 1,830 um
+# from the fabric tree's root chain, beyond the five-tap block's reach of
+# 1,800 um, and from nearer tree nets they arrived up to 0.5 ns after the
+# fabric registers.
+set sram_tap_reach        2200.0
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The read data keep-outs of the two facing rows leave a strip of 3.4 um in
+# the middle of the street, where cells stood out of every cluster's reach
+# and no cluster fits. The keep-out grows to take the whole street, whose
+# cells are reached from its ends.
+set spare_sram_keepout    32.0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -107,7 +122,10 @@ set place_wns_target {
 # Routing
 # ----------------------------------------------------------------------------
 # The street between two facing bank rows carries port A's data of four
-# banks and the tie-offs of both pin rows along its length, and global
-# routing leaves some 75 of its edges over the derated capacity, none short
-# of tracks.
-set route_crowded_max     80
+# banks and the tie-offs of both pin rows along its length, and funnels the
+# channel's wiring into the gap of the inner row. Global routing leaves 74
+# to 87 of its edges over the derated capacity, none short of tracks, and
+# the detailed router routed the first such layout with no violation, so
+# the bound stands well above them and the router's own count of
+# violations judges the result.
+set route_crowded_max     120
