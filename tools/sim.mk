@@ -134,3 +134,28 @@ model-check-bad:
 	  elif grep -qE '$(MODEL_BAD_REPORT)' $$log; then \
 	    echo "model-check-bad: pass: $$(grep -m 1 -E '$(MODEL_BAD_REPORT)' $$log)"; \
 	  else echo "model-check-bad: FAIL: no report of the enables in $$log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Playing stretches of the workload run
+# ----------------------------------------------------------------------------
+
+# Stretches of the workload run in the simulator in which both channels
+# play, from the first to the last clock edge that samples valid high
+peak-power-window: $(SIM_LIST) $(SIM_CASES) tb/wre_play_probe.sv
+	@mkdir -p $(SIM_DIR)/runs
+	@$(SIM) -f $(SIM_LIST) $(abspath tb/wre_play_probe.sv) --top wre_play_probe $(call sim_plusargs,workload) \
+	  > $(SIM_DIR)/runs/play_probe.log 2>&1; \
+	  status=$$?; $(call sim_judge,$(SIM_DIR)/runs/play_probe.log,play_probe,$$status)
+	@grep '^PLAY' $(SIM_DIR)/runs/play_probe.log
+	@awk 'BEGIN { na = 0; nb = 0 } \
+	     /^PLAY A/ { a_from[na] = $$3; a_to[na] = $$4; na++ } \
+	     /^PLAY B/ { b_from[nb] = $$3; b_to[nb] = $$4; nb++ } \
+	     END { for (i = 0; i < na; i++) for (j = 0; j < nb; j++) { \
+	             from = a_from[i] > b_from[j] ? a_from[i] : b_from[j]; \
+	             to = a_to[i] < b_to[j] ? a_to[i] : b_to[j]; \
+	             if (to - from >= 1000) { found++; \
+	               printf "both channels play from %.1f to %.1f ns (%.3f us)\n", from, to, (to - from) / 1000 } } \
+	           if (!found) { print "no stretch of 1 us in which both channels play"; exit 1 } }' \
+	  $(SIM_DIR)/runs/play_probe.log
+
+.PHONY: peak-power-window
