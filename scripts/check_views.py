@@ -242,7 +242,11 @@ def run_session(job):
                                     timeout=SESSION_TIMEOUT_S).returncode
         except subprocess.TimeoutExpired:
             status = "time-out"
-    problems = [line for line in read(log).splitlines() if re.match(r"(Warning|Error)", line)]
+    # The channel and fabric clocks are asynchronous and their crossings are
+    # bounded by exceptions, so a period with no common multiple with 20 ns,
+    # such as the grade's 6.666 ns, only makes the timer say so.
+    problems = [line for line in read(log).splitlines() if re.match(r"(Warning|Error)", line)
+                and not re.match(r"Warning 1010: No common period was found between clocks clk_[ab] and clk_fab\.$", line)]
     if status != 0 or problems or not os.path.exists(report):
         return name, None, f"session {name} ended with {status}: {(problems or ['no report'])[0]} ({log})"
     slacks = {}
