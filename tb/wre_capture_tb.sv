@@ -219,10 +219,17 @@ module wre_capture_tb;
   // Registers read before and after the capture edges
   logic [8:0]  code_a;
   logic [8:0]  code_b;
+`ifdef WRE_GRADE_300
+  logic [9:0]  word_a;
+  logic [9:0]  word_b;
+  logic [2:0]  select_a;
+  logic [2:0]  select_b;
+`else
   logic        bank_a;
   logic        bank_b;
   logic [1:0]  select_a;
   logic [1:0]  select_b;
+`endif
   logic [32:0] port_a;
 
   task automatic at_all_low();
@@ -277,8 +284,13 @@ module wre_capture_tb;
     tdc_b_code = ~CODE_SHIFT_B;
     code_a = dut.u_chan_a.u_trigger.code;
     code_b = dut.u_chan_b.u_trigger.code;
+`ifdef WRE_GRADE_300
+    word_a = dut.u_chan_a.u_burst.next_word;
+    word_b = dut.u_chan_b.u_burst.next_word;
+`else
     bank_a = dut.u_chan_a.u_burst.next_bank;
     bank_b = dut.u_chan_b.u_burst.next_bank;
+`endif
     select_a = dut.u_chan_a.u_burst.read_select;
     select_b = dut.u_chan_b.u_burst.read_select;
     port_a = dac_a;
@@ -316,12 +328,21 @@ module wre_capture_tb;
     // open lookup gate and on the free clock take their next state
     $display("CAPTURE REGISTER u_chan_a.u_trigger.code  %h -> %h (D %h, gate closed)", code_a,
              dut.u_chan_a.u_trigger.code, tdc_a_code);
+`ifdef WRE_GRADE_300
+    $display("CAPTURE REGISTER u_chan_a.u_burst.next_word  %h -> %h (gate closed)", word_a,
+             dut.u_chan_a.u_burst.next_word);
+    $display("CAPTURE REGISTER u_chan_b.u_trigger.code  %h -> %h (D %h, gate open)", code_b,
+             dut.u_chan_b.u_trigger.code, tdc_b_code);
+    $display("CAPTURE REGISTER u_chan_b.u_burst.next_word  %h -> %h (gate closed)", word_b,
+             dut.u_chan_b.u_burst.next_word);
+`else
     $display("CAPTURE REGISTER u_chan_a.u_burst.next_bank  %b -> %b (D %b, gate closed)", bank_a,
              dut.u_chan_a.u_burst.next_bank, ~bank_a);
     $display("CAPTURE REGISTER u_chan_b.u_trigger.code  %h -> %h (D %h, gate open)", code_b,
              dut.u_chan_b.u_trigger.code, tdc_b_code);
     $display("CAPTURE REGISTER u_chan_b.u_burst.next_bank  %b -> %b (D %b, gate closed)", bank_b,
              dut.u_chan_b.u_burst.next_bank, ~bank_b);
+`endif
     $display("CAPTURE REGISTER u_chan_a.u_burst.read_select  %b -> %b (free clock)", select_a,
              dut.u_chan_a.u_burst.read_select);
     $display("CAPTURE REGISTER u_chan_b.u_burst.read_select  %b -> %b (free clock)", select_b,
@@ -329,18 +350,33 @@ module wre_capture_tb;
     if (dut.u_chan_a.u_trigger.code !== code_a)
       fail($sformatf("u_chan_a.u_trigger.code changed behind the closed lookup gate: %h, kept %h",
                      dut.u_chan_a.u_trigger.code, code_a));
+`ifdef WRE_GRADE_300
+    if (dut.u_chan_a.u_burst.next_word !== word_a)
+      fail($sformatf("u_chan_a.u_burst.next_word changed behind the closed count gate: %h, kept %h",
+                     dut.u_chan_a.u_burst.next_word, word_a));
+    if (dut.u_chan_b.u_burst.next_word !== word_b)
+      fail($sformatf("u_chan_b.u_burst.next_word changed behind the closed count gate: %h, kept %h",
+                     dut.u_chan_b.u_burst.next_word, word_b));
+`else
     if (dut.u_chan_a.u_burst.next_bank !== bank_a)
       fail("u_chan_a.u_burst.next_bank changed behind the closed count gate");
     if (dut.u_chan_b.u_burst.next_bank !== bank_b)
       fail("u_chan_b.u_burst.next_bank changed behind the closed count gate");
+`endif
     if (dac_a !== port_a)
       fail($sformatf("dac_a ports changed behind the closed DAC gate: %h, kept %h", dac_a, port_a));
     if (dut.u_chan_b.u_trigger.code !== tdc_b_code)
       fail($sformatf("u_chan_b.u_trigger.code %h behind the open lookup gate, D %h", dut.u_chan_b.u_trigger.code,
                      tdc_b_code));
+`ifdef WRE_GRADE_300
+    if (dut.u_chan_a.u_burst.read_select !== {select_a[2:1] + 2'd1, select_a[0]}
+        || dut.u_chan_b.u_burst.read_select !== {select_b[2:1] + 2'd1, select_b[0]})
+      fail("a read_select register on the free clock did not step at the capture edge");
+`else
     if (dut.u_chan_a.u_burst.read_select !== {~select_a[1], select_a[0]}
         || dut.u_chan_b.u_burst.read_select !== {~select_b[1], select_b[0]})
       fail("a read_select register on the free clock did not toggle at the capture edge");
+`endif
 
     if (failures == 0)
       $display("CAPTURE PASS %0d gates, %0d closed at the capture edge", GATES, closed[0] + closed[1] + closed[2]);
