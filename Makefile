@@ -12,17 +12,20 @@ PYTHON     ?= python3
 include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/directed.mk
+include tools/restart.mk
 include flow/flow.mk
 
 .PHONY: all cases sim synth equiv floorplan place early check-floorplan ci clean
 
 all: place
 
-# Reference model and generated test cases, for five taps and for the
-# four-tap derivative
+# Reference model and generated test cases, for five taps, the four-tap
+# derivative and the 300 MS/s grade
 cases:
 	$(PYTHON) model/gen_cases.py --taps 5 --out tests/cases
 	$(PYTHON) model/gen_cases.py --taps 4 --out tests/cases/four_tap
+	$(PYTHON) model/gen_cases.py --taps 5 --grade 300 --out tests/cases/grade_300
 
 clean:
 	rm -rf $(BUILD)/*
@@ -48,6 +51,33 @@ early: $(PNR_RESULTS)/6_place.odb
 equiv-placed: $(PNR_RESULTS)/6_place.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
+# The RTL of the five-tap block and of the derivative is frozen at release
+# 1.6 under their own defines. That release's RTL is taken from its commit
+# and synthesized in a folder of its own, and the current RTL must be
+# equivalent to that netlist. A copy of the netlist with the data input of
+# the stop acknowledge register tied low must fail the check.
+RELEASE_COMMIT   := 2ed04cc
+RELEASE_DIR      ?= $(BUILD)/release_1_6
+RELEASE_NETLIST  := $(RELEASE_DIR)/synth/$(TOP).v
+RELEASE_SPOILED  := $(BUILD)/equiv/release_1_6_spoiled.v
+
+$(RELEASE_NETLIST):
+	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)
+	$(MAKE) --no-print-directory synth BUILD=$(RELEASE_DIR) SYNTH_DIR=$(RELEASE_DIR)/synth \
+	  RTL_FILES="$$(ls $(RELEASE_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+
+equiv-release: $(RELEASE_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RELEASE_NETLIST) \
+	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_6
+
+equiv-release-bad: $(RELEASE_NETLIST)
+	@mkdir -p $(BUILD)/equiv
+	$(PYTHON) scripts/remove_reset.py --netlist $(RELEASE_NETLIST) --register '$(XCHECK_REGISTER)' \
+	  --pin D --inactive "1'b0" --out $(RELEASE_SPOILED)
+	$(MAKE) --no-print-directory equiv-expect-fail EQUIV_NETLIST=$(RELEASE_SPOILED) \
+	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_6_bad
+
 # The four-tap derivative: the same rules with its own design file,
 # configuration, layout settings and build folder. four-tap-NAME makes NAME
 # for it, for example four-tap-place or four-tap-signoff-function.
@@ -60,10 +90,26 @@ FOUR_TAP_MAKE  := $(MAKE) --no-print-directory BUILD=$(FOUR_TAP_BUILD) TAPS=4 PN
 four-tap-%:
 	+@$(FOUR_TAP_MAKE) $*
 
+# The 300 MS/s grade: the five-tap block with four waveform banks and two
+# calibration macros per channel, timed at 150 MHz by constraints of its
+# own. grade-300-NAME makes NAME for it.
+GRADE_300_BUILD := $(BUILD)/grade_300
+GRADE_300_MAKE  := $(MAKE) --no-print-directory BUILD=$(GRADE_300_BUILD) TAPS=5 GRADE=300 PNR_VARIANT=grade_300 \
+                   PNR_RESULTS=$(GRADE_300_BUILD)/pnr PNR_NETLIST=$(GRADE_300_BUILD)/synth/wre_top.v \
+                   PNR_SDC_FUNC=constraints/wre_top_300.func.sdc PNR_SDC_SHIFT=constraints/wre_top_300.shift.sdc \
+                   SYNTH_SDC=constraints/wre_top_300.func.sdc SIM_PERIOD=+period_ns=6.666 \
+                   SIGNOFF_CONFIG=signoff/grade_300.toml SIM_CASES_DIR=tests/cases/grade_300 \
+                   REFERENCE_DIR=$(BUILD)/release_1_3 PEAK_WINDOW="54150 57100" PEAK_BAD_WINDOW="57150 58350"
+
+grade-300-%:
+	+@$(GRADE_300_MAKE) $*
+
 # Each step runs even when one before it failed; the last line counts them
 CI_STEPS := signoff-function xcheck synth place equiv-placed early check-floorplan scan-shift macro-enable-bad \
             four-tap-signoff-function four-tap-xcheck four-tap-synth four-tap-place four-tap-equiv-placed \
-            four-tap-early four-tap-check-floorplan four-tap-scan-shift
+            four-tap-early four-tap-check-floorplan four-tap-scan-shift \
+            grade-300-signoff-function grade-300-xcheck grade-300-synth grade-300-place grade-300-equiv-placed \
+            grade-300-early grade-300-check-floorplan grade-300-scan-shift
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -112,7 +158,7 @@ equiv-routed: $(ROUTED_DB)
 REFERENCE_COMMIT := 66903c5
 REFERENCE_DIR    ?= $(BUILD)/release_1_3
 REFERENCE_LEF    := $(REFERENCE_DIR)/wre_top.lef
-COMPARE_EDGE     := $(if $(PNR_VARIANT),--edge east)
+COMPARE_EDGE     := $(if $(PNR_VARIANT),--edge east) $(if $(filter 300,$(GRADE)),--order)
 
 # The clone builds with its own settings, so none of this build's layout
 # variables reach it.
@@ -142,7 +188,9 @@ compare-lef-bad: $(PNR_VIEWS)/wre_top.lef $(REFERENCE_LEF)
 # and then by the own scripts on its routed layout.
 OWN_CHECKS := check-floorplan check-routed clock-report clock-report-bad scan-shift scan-shift-bad \
               xcheck xcheck-netlist xcheck-bad macro-enable-bad equiv-routed check-views check-views-bad \
-              compare-lef compare-lef-bad
+              compare-lef compare-lef-bad first-cycle first-cycle-netlist first-cycle-bad \
+              scan-capture scan-capture-rtl scan-capture-bad \
+              $(if $(filter 300,$(GRADE)),restart-150 restart-150-netlist restart-150-bad model-check-bad,equiv-release equiv-release-bad)
 
 signoff-command: gds views
 	@mkdir -p $(BUILD)/signoff
@@ -157,7 +205,8 @@ signoff-own: gds views
 	done; \
 	echo "own scripts on $(SIGNOFF_CONFIG): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-SIGNOFF_STEPS := signoff-command four-tap-signoff-command signoff-own four-tap-signoff-own
+SIGNOFF_STEPS := signoff-command four-tap-signoff-command grade-300-signoff-command \
+                 signoff-own four-tap-signoff-own grade-300-signoff-own
 
 signoff:
 	@passed=0; failed=0; \
@@ -214,7 +263,66 @@ antenna-strict-bad: gds
 	then cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check failed on its markers, as it must"; \
 	else cat $(ANTENNA_DIR)/bad/run.log; echo "antenna-strict-bad: the check failed for another reason than markers"; exit 1; fi
 
+# ----------------------------------------------------------------------------
+# Peak power
+# ----------------------------------------------------------------------------
+# Power and static IR drop while both channels play without pause. In the
+# workload run both channels play back-to-back AUTO_REARM bursts from 38.28
+# to 41.85 us on the five-tap block and the derivative, and from 54.13 to
+# 57.13 us on the grade, whose channels run at 150 MHz on cases of its own
+# (peak-power-window lists the stretches), and each window lies inside that
+# stretch. The command runs power and IR alone on a
+# copy of the block's configuration that differs only in its paths and a
+# [power] table, over copies of the routed views, so that a later build
+# cannot change them under the run. The views are not rebuilt here: the
+# target fails when they are missing. scripts/peak_power.py fails unless
+# dac_a_valid and dac_b_valid stay high throughout the window in the
+# netlist's own activity. The bad window, in which both channels pause
+# between segments, must fail on that test. Both blocks' runs go under one
+# folder, named by configuration.
+PEAK_POWER_DIR  ?= $(BUILD)/peak_power
+export PEAK_POWER_DIR
+PEAK_BLOCK      := $(basename $(notdir $(SIGNOFF_CONFIG)))
+comma           := ,
+PEAK_WORKLOAD   := test=workload$(if $(SIM_CASES_DIR),$(comma)cases=$(notdir $(SIM_CASES_DIR)))
+PEAK_WINDOW     ?= 38300 41820
+PEAK_BAD_WINDOW ?= 41900 43100
+
+# $(1) run name, $(2) and $(3) the window in ns
+define peak_power_run
+	@for file in $(PNR_FINAL).def $(PNR_FINAL).gds $(SYNTH_DIR)/$(TOP).v; do \
+	  [ -f $$file ] || { echo "peak-power: $$file not found, build the layout first (make gds)"; exit 1; }; \
+	done
+	@rm -rf $(PEAK_POWER_DIR)/$(1) $(PEAK_POWER_DIR)/$(1).views && mkdir -p $(PEAK_POWER_DIR)/$(1).views
+	cp $(PNR_FINAL).def $(PNR_FINAL).gds $(PEAK_POWER_DIR)/$(1).views/
+	cp $(SYNTH_DIR)/$(TOP).v $(PEAK_POWER_DIR)/$(1).views/$(TOP).synth.v
+	{ sed -e 's|^synth = .*|synth = "$(PEAK_POWER_DIR)/$(1).views/$(TOP).synth.v"|' \
+	      -e 's|^def   = .*|def   = "$(PEAK_POWER_DIR)/$(1).views/$(TOP).def"|' \
+	      -e 's|^gds   = .*|gds   = "$(PEAK_POWER_DIR)/$(1).views/$(TOP).gds"|' \
+	      $(SIGNOFF_CONFIG); \
+	  printf '\n[power]\nworkload = "%s"\nfrom_ns  = %s\nto_ns    = %s\n' '$(PEAK_WORKLOAD)' $(2) $(3); \
+	} > $(PEAK_POWER_DIR)/$(1).toml
+	set -o pipefail; signoff run $(PEAK_POWER_DIR)/$(1).toml --only power,ir -j 4 --out $(PEAK_POWER_DIR)/$(1) \
+	  2>&1 | tee $(PEAK_POWER_DIR)/$(1).log
+endef
+
+peak-power:
+	$(call peak_power_run,$(PEAK_BLOCK),$(word 1,$(PEAK_WINDOW)),$(word 2,$(PEAK_WINDOW)))
+	@set -o pipefail; $(PYTHON) scripts/peak_power.py --workload '$(PEAK_WORKLOAD)' $(PEAK_POWER_DIR)/$(PEAK_BLOCK) \
+	  | tee $(PEAK_POWER_DIR)/$(PEAK_BLOCK).rpt
+
+peak-power-bad:
+	$(call peak_power_run,$(PEAK_BLOCK)_bad,$(word 1,$(PEAK_BAD_WINDOW)),$(word 2,$(PEAK_BAD_WINDOW)))
+	@report=$(PEAK_POWER_DIR)/$(PEAK_BLOCK)_bad.rpt; \
+	if $(PYTHON) scripts/peak_power.py --workload '$(PEAK_WORKLOAD)' $(PEAK_POWER_DIR)/$(PEAK_BLOCK)_bad \
+	    > $$report 2>&1; \
+	then cat $$report; echo "peak-power-bad: a window with an idle channel passed"; exit 1; \
+	elif grep -q "does not play throughout" $$report; \
+	then cat $$report; echo "peak-power-bad: the window failed on an idle channel, as it must"; \
+	else cat $$report; echo "peak-power-bad: the window failed for another reason than an idle channel"; exit 1; fi
+
 
 .PHONY: signoff-command signoff-own
+.PHONY: equiv-release equiv-release-bad
 .PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff compare-lef compare-lef-bad \
-        drc-extra antenna-strict antenna-strict-bad
+        drc-extra antenna-strict antenna-strict-bad peak-power peak-power-bad
