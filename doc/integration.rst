@@ -131,6 +131,70 @@ for the chip. The specification's static IR-drop limit of 3% per rail is the
 block's own share, measured from its TopMetal1 pins. The chip's grid up to
 those pins needs a share of its own, since the drops add.
 
+Peak power
+----------
+
+The block's power depends on how much of the time its channels play. The
+workload figures hold for a run in which each channel plays for about a
+tenth of the time. While both channels play without pause, the clock gates
+of the read path, the filter and the DAC stage stay open and a waveform bank
+is read in every channel cycle, so the block draws five to six times as
+much.
+
+The peak figures come from the sign-off workload run on the routed netlist
+at the typical corner (1.2 V, 25 C), with activity counted only over a
+window in which both channels play AUTO_REARM bursts back to back, with
+``dac_a_valid`` and ``dac_b_valid`` high throughout: 38,300 to 41,820 ns on
+the five-tap block and the derivative at 125 MHz, and 54,150 to 57,100 ns on
+the 300 MS/s grade at 150 MHz. The fabric reads status and waveform words
+there but writes no memory. ``make peak-power``, ``make
+four-tap-peak-power`` and ``make grade-300-peak-power`` rebuild the figures
+into ``build/peak_power/``, and fail unless both valids are high for the
+whole window. The static IR drop is measured from the TopMetal1 pins at the
+sign-off figure. The next table gives them for each block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Five-tap block
+     - Four-tap derivative
+     - 300 MS/s grade
+   * - Power, sign-off command
+     - 28.27 mW
+     - 25.20 mW
+     - 33.47 mW
+   * - Power, SRAM reads and writes counted as events
+     - 33.39 mW
+     - 30.22 mW
+     - 40.09 mW
+   * - SRAM macros within it, sign-off and as events
+     - 4.96 and 10.08 mW
+     - 4.93 and 9.95 mW
+     - 2.27 and 8.88 mW
+   * - Static IR drop, VDD
+     - 0.041% (0.49 mV)
+     - 0.054% (0.65 mV)
+     - 0.058% (0.69 mV)
+   * - Static IR drop, VSS
+     - 0.037% (0.45 mV)
+     - 0.034% (0.40 mV)
+     - 0.100% (1.20 mV)
+
+The chip's power budget should take the event figures for a generator in
+which both channels can play continuously. The sign-off command charges the
+SRAM clock pins too little, as runs/power_recovery.rst (section 3)
+explains, and scripts/macro_power.py counts each read and write as an event
+from the same activity. On the five-tap block and the derivative, that
+macro power added at the SRAM instances left the worst drop unchanged, at a
+channel clock buffer. These figures leave out glitch power, because the
+activity comes from a simulation without cell delays. They also leave out
+memory loads over AHB while both channels play, and they rest on the
+waveform data of the workload run. Current density (electromigration) is
+not judged on the block's grid or pins: neither the sign-off command nor a
+script of the project checks it.
+
 Hand-off views
 ==============
 
@@ -226,7 +290,8 @@ sign-off workload, in which each channel plays for about a tenth of the
 time, the five-tap block draws 4.96 mW by the sign-off command and 6.18 mW
 with its SRAM reads and writes counted as events, and the derivative 4.52
 and 5.72 mW (runs/power_recovery.rst). The chip's power budget should take
-the larger figures, and more while both channels play without pause.
+the larger figures, and the peak figures of section 5.1 while both channels
+play without pause.
 
 Release 1.5
 -----------
@@ -528,3 +593,53 @@ DEF. The scan chains have the same ports and domains with fewer flops, and
 the timing models, parasitics and standalone constraints are the
 derivative's own.
 
+
+300 MS/s grade
+==============
+
+The 300 MS/s grade is the five-tap block for channel clocks of up to 150
+MHz (Herne-WRE specification, section 13). It has the same ports, modes,
+pin sides, pin order, register map and behaviour, and its BUILD register
+reads 0x15, as the five-tap block's does, so software cannot tell the two
+apart from the block. ``make grade-300-views`` builds its views into
+``build/grade_300/pnr/views/`` under the same names, and ``make
+grade-300-check-views`` holds them to its layout. The next table gives what
+the chip sees differently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 300 MS/s grade
+     - Five-tap block
+   * - Channel clocks
+     - up to 150 MHz (6.666 ns), setup uncertainty 0.2 ns
+     - up to 125 MHz (8 ns), setup uncertainty 0.24 ns
+   * - DAC outputs, from the clock pin, both modes
+     - 4.333 ns
+     - 5.2 ns
+   * - Outline (um)
+     - 1,847.52 x 1,319.22 (2,437,285 um2)
+     - 1,740.00 x 1,205.82 (2,098,127 um2)
+   * - Macros
+     - eight RM_IHPSG13_2P_256x32_c2_bm_bist, four
+       RM_IHPSG13_1P_256x16_c2_bm_bist, two
+       RM_IHPSG13_1P_256x64_c2_bm_bist
+     - four RM_IHPSG13_2P_512x32_c2_bm_bist, two
+       RM_IHPSG13_1P_512x16_c2_bm_bist, two
+       RM_IHPSG13_1P_256x64_c2_bm_bist
+   * - Trigger to first sample
+     - 9 channel-clock cycles, constant (60.0 ns at 150 MHz)
+     - 9 channel-clock cycles, constant (72.0 ns at 125 MHz)
+
+The east pins keep the five-tap block's order and pitch on Metal3 at the
+die's east edge, channel A from 909.30 down to 724.50 um and channel B from
+409.50 up to 594.30 um above the die's lower edge, each group 4.20 um
+apart. ``make grade-300-compare-lef`` holds their order, shapes and steps
+equal to the five-tap block's. The west pins stand from 893.34 down to
+422.94 um, and the seven north pins from 1,627.20 to 1,656.00 um. The
+calibration and coefficient SRAMs stand on the centre line, and each
+channel's waveform banks in two rows facing each other across a street of
+cells at the north and south edges, so the fill keep-outs of section 9
+follow the grade's DEF.

@@ -502,3 +502,81 @@ as they must::
     antenna_strict: 5 rules, 31 report categories, 0 markers on .../build/four_tap/antenna_strict/run/wre_top.gds (wre_top)
     antenna_strict: PASS
     antenna-strict-bad: the check failed on its markers, as it must
+
+4. Building and checking
+========================
+
+The test command is ``make ci``, which ``.ci/run`` calls. For each of the
+three blocks it runs the sign-off command's lock, design, bench, coverage
+and mutant checks on the RTL (signoff/wre_top.toml, signoff/four_tap.toml
+and signoff/grade_300.toml), a four-state run after reset, synthesis, the
+layout flow through placement with scan and the spare cells, equivalence of
+the placed netlist with the RTL, the early sign-off of the placed layout,
+the floorplan, scan and spare check and a scan shift simulation of every
+chain. The macro enable check on a netlist with an enable tied high runs
+on the five-tap block. It ends with one line ``ci: N passed, M failed``.
+
+``make signoff`` builds everything after placement for each block (clock
+trees, routing, the timing ECO, GDS and views) and runs the sign-off
+command's whole run on it, then the own scripts on each routed layout. The
+own scripts are the floorplan, scan and spare check, the clock report, the
+scan shift simulation, the four-state runs on the routed netlist, the
+directed runs of a trigger around the first edge after a channel reset and
+of a scan capture edge with clock gates closed, equivalence of the routed
+netlist with the RTL, the check of the hand-off views and the comparison of
+the abstract with release 1.3's (east pins only for the derivative, their
+order and steps for the grade). The five-tap block and the derivative also
+prove their RTL equivalent to release 1.6's netlist (``make
+equiv-release``), and the grade runs the directed 150 MHz restart run on
+its RTL and routed netlist and the SRAM model check on a bad copy of the
+RTL. Each own script but the equivalence of the routed netlist is also run
+once on a deliberately bad input, where it must fail. The last line is
+``signoff: N passed, M failed`` over the six steps, the command and the own
+scripts for each block. With ``SIGNOFF_ARGS=--release`` the command applies
+its release bars, and with ``--record`` it writes runs/signoff.csv.
+
+Each target has a ``four-tap-`` twin for the derivative and a
+``grade-300-`` twin for the grade, such as ``make grade-300-place``. The
+other targets are ``make cases`` (reference model and test data of the three
+blocks), ``make sim`` (all bench runs in the simulator), ``make synth``,
+``make place``, ``make spares``, ``make route``, ``make eco``, ``make gds``,
+``make views``, ``make check-views``, ``make picture``, ``make
+spare-picture``, ``make spare-room``, ``make peak-power`` (power and IR drop
+with both channels playing), ``make drc-extra`` (the kit's extra DRC rules,
+30 to 45 minutes, section 2) and ``make antenna-strict`` (the stricter
+antenna deck, about 10 minutes on one core, section 3). flow/eco_procs.tcl,
+flow/route_held.tcl, flow/eco_final.tcl and scripts/splice_routes.py hold
+the queries, edits and held-wire routing that a change on a routed layout
+uses. scripts/power_by_unit.py compares the power of two sign-off runs by
+class and unit, and scripts/macro_power.py counts the SRAM clock-pin power
+by read and write events from a sign-off run's activity.
+
+A block's hand-off views are built by ``make views`` (``four-tap-views``,
+``grade-300-views``) into its ``pnr/views/`` folder and held to the layout
+by ``make check-views``. doc/integration.rst lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - View
+     - File
+     - Modes and corners
+   * - GDS, routed with the SRAMs merged
+     - ``wre_top.gds``
+     -
+   * - Routed netlist with scan, no fill
+     - ``wre_top.v``
+     -
+   * - Abstract
+     - ``wre_top.lef``
+     -
+   * - Parasitics
+     - ``wre_top_CORNER.spef``
+     - slow, typ, fast
+   * - Timing models
+     - ``wre_top_MODE_CORNER.lib``
+     - func and shift at slow and fast
+   * - Standalone constraints
+     - ``wre_top_MODE_CORNER.sdc``
+     - func and shift at slow, typ and fast

@@ -263,3 +263,40 @@ the new gating logic, and the workload run caught each: the bridge's
 derivative's draw held the same four. A mutant that only
 holds a gate open changes power and no output, so it would survive; none was
 drawn, and no other seed was drawn.
+
+9. The 300 MS/s grade of release 1.7
+====================================
+
+The grade's RTL, the five-tap RTL with ``WRE_GRADE_300`` defined, took the
+command's default draw in its sign-off runs. In ``grade_signoff_1`` mutant
+12, which ties ``wen`` low in the read enable ``men & ~wen`` of channel A's
+first calibration half, survived beside the control mutant 92. It drives
+the read enable during a write, which the specification forbids (section
+3.1), but no port shows it, because no register takes the macro's output
+after a write before the next read. The SRAM models now check at every
+clock edge that no port has its read and write enables high together, or
+either of them without the macro enable, and ``make grade-300-model-check-bad``
+runs a bench run on a copy of the RTL with that change, which must fail on
+the models' report. The table gives the draw of ``grade_signoff_2``, run
+after that check was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - 300 MS/s grade
+   * - All mutants
+     - 30 of 30 caught, 1 set aside by the command's rule
+   * - Control mutants
+     - 19 of 20, survivor 92
+   * - Coverage, lines and branches
+     - 100% and 100%
+
+Mutants 12 and 91, the same change in channels A and B, are now caught by
+the model check, and 6 and 97, on a bank's port A read enable and on the
+burst's next word, by the bench. Survivor 92 is the ``S_IDLE`` case match
+stuck in the logic of ``u_ahb.write_q``, survivor 91 of the five-tap
+block's draw (section 8). The model check also runs on the five-tap block
+and the derivative, whose 12 bench runs each pass with it. No other seed
+was drawn.
