@@ -2489,6 +2489,16 @@ with each run's record.
    * - Gate delay and enable timing of the gates
      - estimate
      - section 7.4, replaced by the sign-off timing of the routed layouts
+   * - Grade's read budgets and latency estimates at 6.666 ns
+     - estimate
+     - sections 13.2 and 13.5, replaced by the grade's sign-off timing
+       (runs/grade_300.rst)
+   * - Grade's outline and macro areas
+     - derived
+     - section 13.7, from the grade's first netlist and the kit's LEF
+   * - Grade's macro arrangement, openings and street
+     - run
+     - section 13.7, from the layout trials (runs/grade_300.rst)
 
 ``TAPS`` may be 3, 4 or 5, and it was chosen at the first synthesis as the
 value whose placed cell count comes nearest 32,000, counted after placement

@@ -149,6 +149,27 @@ ant_strict_1_6  2ed04cc   antenna,     n/a       n/a    n/a       n/a       0   
                           strict
 release_1_6     2ed04cc   sign-off,    +0.542    0      +0.076    n/a       0      446,001    release_1_6.rst
                           both
+grade_1         2c81074   global       -0.892    -1.72  n/a       350       n/a    368,483    grade_300.rst
+                (part)    route
+grade_2         2c81074   global       -0.669    -1.30  n/a       164       n/a    368,483    grade_300.rst
+                (part)    route
+grade_3         2c81074   global       +0.059    0      n/a       179       n/a    368,483    grade_300.rst
+                (part)    route
+grade_4         76f3f6f   routed       +0.021    0      +0.092    74        0      492,339    grade_300.rst
+grade_signoff   76f3f6f   sign-off,    +0.025    0      +0.066    n/a       0      492,339    grade_300.rst
+_1                        grade
+grade_5         e8da766   routed       +0.107    0      +0.089    87        0      494,682    grade_300.rst
+grade_signoff   e8da766   sign-off,    +0.119    0      +0.082    n/a       0      494,682    grade_300.rst
+_2                        grade
+peak_power      6b92bf2   power, IR    n/a       n/a    n/a       n/a       n/a    n/a        this file, 4
+ci_1_7          6b92bf2   CI           n/a       n/a    n/a       n/a       n/a    n/a        release_1_7.rst
+release_1_7     6b92bf2   sign-off,    +0.119    0      +0.076    n/a       0      494,682    release_1_7.rst
+                          three
+release_1_7     672b0e2   sign-off,    +0.119    0      +0.076    n/a       0      494,682    release_1_7.rst
+                (repeat)  three
+drc_extra_1_7   672b0e2   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
+ant_strict_1_7  672b0e2   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
+                          strict
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -424,6 +445,39 @@ until 08:42 and the five-tap block until 08:59, and both passed::
 A first start of both, at 07:41 on the layouts of ``521078f``, was stopped
 when the SRAM tap setting changed the layouts (runs/power_recovery.rst).
 
+Release 1.7 (``drc_extra_1_7``)
+-------------------------------
+
+The same check ran on the three layouts of release 1.7, with ``make
+drc-extra``, ``make four-tap-drc-extra`` and ``make grade-300-drc-extra`` on
+the working copy of ``672b0e2``, whose design files equal those of
+``6b92bf2``, each with 4 threads, on 2026-12-21. The build folder was empty,
+so each target first built its block from the RTL with 8 threads. Each
+copied DEF and GDS is byte-identical to the one in its build folder, and
+each routed DEF is byte-identical to the one that the repeat of the release
+run wrote (runs/release_1_7.rst, section 5). The derivative's deck ran from
+13:23 to 13:55 UTC, the grade's from 13:28 to 14:06 and the five-tap
+block's from 13:21 to 14:13, and all three passed::
+
+    PASS  drc          3 of 3 items passed, 1902 s
+            pass deck: ran 862 KLayout rules; markers in .../four_tap/drc_extra/run/drc
+            note: density was not checked
+    figures: drc_violations=0
+
+    PASS  drc          3 of 3 items passed, 2305 s
+            pass deck: ran 862 KLayout rules; markers in .../grade_300/drc_extra/run/drc
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    figures: drc_violations=0
+
+    PASS  drc          3 of 3 items passed, 3130 s
+            pass deck: ran 862 KLayout rules; markers in .../build/drc_extra/run/drc
+            note: density was not checked
+    figures: drc_violations=0
+
+The grade's SRAMs are black boxes in the check, as the other blocks' are:
+the kit's macros are not checked inside.
+
 3. Stricter antenna check
 =========================
 
@@ -503,7 +557,64 @@ as they must::
     antenna_strict: PASS
     antenna-strict-bad: the check failed on its markers, as it must
 
-4. Building and checking
+Run ``ant_strict_1_7`` checked the three layouts of release 1.7 on the
+working copy of ``672b0e2``, each GDS the one that ``drc_extra_1_7`` read,
+after the extra-rule DRC of its block, on 2026-12-21: ``make
+four-tap-antenna-strict four-tap-antenna-strict-bad`` and ``make
+grade-300-antenna-strict grade-300-antenna-strict-bad`` from 14:07 to 14:19
+and 14:22 UTC, and ``make antenna-strict antenna-strict-bad`` from 14:18 to
+14:31 UTC. The three passed, and the three bad cases failed on their 14
+markers, as they must::
+
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../build/four_tap/antenna_strict/run/wre_top.gds (wre_top)
+    antenna_strict: PASS
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../build/grade_300/antenna_strict/run/wre_top.gds (wre_top)
+    antenna_strict: PASS
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../build/antenna_strict/run/wre_top.gds (wre_top)
+    antenna_strict: PASS
+    antenna-strict-bad: the check failed on its markers, as it must
+
+4. Peak power
+=============
+
+Run ``peak_power`` is ``make peak-power four-tap-peak-power
+grade-300-peak-power`` and the three ``-bad`` targets, on the routed layouts
+of the working copy from 11:00 to 12:04 UTC on 2026-12-21: the five-tap and
+derivative layouts of an earlier build that day, whose figures equal
+release 1.6's, and grade_5's layout. Each run is the sign-off command's
+power and IR checks alone, on a copy of the block's configuration with a
+``[power]`` window in which both channels play (doc/integration.rst,
+section 5.1). The reports, from ``build/peak_power/``::
+
+    run            test=workload (+test=workload +period_ns=8), mode func, corner typ_1p20V_25C
+    window         38300.0 to 41820.0 ns (3.520 us)
+    dac_a_valid    high 100.00% of the window, 0 toggles/s
+    dac_b_valid    high 100.00% of the window, 0 toggles/s
+    power          28.267 mW sign-off, 33.385 mW with SRAM reads and writes as events
+    IR drop VDD    0.0412% (0.494 mV)
+    IR drop VSS    0.0371% (0.445 mV)
+
+    run            test=workload,cases=four_tap (...), mode func, corner typ_1p20V_25C
+    power          25.204 mW sign-off, 30.219 mW with SRAM reads and writes as events
+    IR drop VDD    0.0539% (0.647 mV)
+    IR drop VSS    0.0336% (0.403 mV)
+
+    run            test=workload,cases=grade_300 (... +period_ns=6.666), mode func, corner typ_1p20V_25C
+    window         54150.0 to 57100.0 ns (2.950 us)
+    power          33.473 mW sign-off, 40.087 mW with SRAM reads and writes as events
+    IR drop VDD    0.0576% (0.691 mV)
+    IR drop VSS    0.0997% (1.200 mV)
+
+Each ``-bad`` target took a window in which the channels pause between
+segments and failed on it, as it must, for example on the grade::
+
+    peak_power: channel A does not play throughout (dac_a_valid high 40.34% of the window, 8.333e+05 toggles/s)
+    peak-power-bad: the window failed on an idle channel, as it must
+
+Current density was not judged. Glitch power, memory loads over AHB while
+both channels play and the slow and fast corners were not measured.
+
+5. Building and checking
 ========================
 
 The test command is ``make ci``, which ``.ci/run`` calls. For each of the
@@ -543,7 +654,7 @@ blocks), ``make sim`` (all bench runs in the simulator), ``make synth``,
 ``make views``, ``make check-views``, ``make picture``, ``make
 spare-picture``, ``make spare-room``, ``make peak-power`` (power and IR drop
 with both channels playing), ``make drc-extra`` (the kit's extra DRC rules,
-30 to 45 minutes, section 2) and ``make antenna-strict`` (the stricter
+30 to 55 minutes, section 2) and ``make antenna-strict`` (the stricter
 antenna deck, about 10 minutes on one core, section 3). flow/eco_procs.tcl,
 flow/route_held.tcl, flow/eco_final.tcl and scripts/splice_routes.py hold
 the queries, edits and held-wire routing that a change on a routed layout

@@ -13,7 +13,8 @@ sign-off command and the own scripts. The run record of each release holds
 that run. Releases 1.2 and 1.4 are changes on the routed layout of the
 release before them, and their commits rebuild that release as well. From
 release 1.5 on, a release holds two blocks, the five-tap block and the
-four-tap derivative.
+four-tap derivative, and from release 1.7 on three, with the 300 MS/s
+grade.
 
 Release 1.0
 ===========
@@ -140,3 +141,26 @@ with the release bars rebuilt both blocks from a fresh clone (run
 ``release_1_6``, runs/release_1_6.rst). The power recovery is recorded in
 runs/power_recovery.rst. Nothing stands in tb/pending. ``git checkout
 2ed04cc`` and ``make signoff`` rebuild both blocks.
+
+Release 1.7
+===========
+
+Release 1.7 adds the 300 MS/s grade: the five-tap block for channel clocks
+of up to 150 MHz, with each channel's waveform memory in four 2P 256x32
+banks and its calibration table in two 1P 256x16 halves, under the macro
+``WRE_GRADE_300`` (specification, section 13; design file
+designs/grade_300.json, configuration signoff/grade_300.toml with the
+grade's limits, layout settings flow/grade_300.tcl, build folder
+build/grade_300). Its plan was reviewed before the RTL (design review, P1
+to P12), and its floorplan was decided by five layout trials
+(runs/grade_300.rst). The five-tap block and the derivative keep release
+1.6's RTL under their defines, proved equivalent to it, and every figure of
+release 1.6. The release also gives the peak power of each block with both
+channels playing and its IR drop (doc/integration.rst, section 5.1), and
+directed runs of a trigger in the first cycle after a channel reset and of
+a scan capture edge with clock gates closed, which release 1.6 left to the
+review. Release 1.7 is commit ``6b92bf2``. ``make signoff`` with the release
+bars rebuilt the three blocks from a fresh clone and passed (run
+``release_1_7``, runs/release_1_7.rst). The grade reads BUILD 0x15, not a
+value of its own, because the testbench that the blocks share checks all
+32 bits of BUILD (runs/open_items.rst).
