@@ -163,6 +163,7 @@ grade_signoff   e8da766   sign-off,    +0.119    0      +0.082    n/a       0   
 _2                        grade
 peak_power      6b92bf2   power, IR    n/a       n/a    n/a       n/a       n/a    n/a        this file, 4
 ci_1_7          6b92bf2   CI           n/a       n/a    n/a       n/a       n/a    n/a        release_1_7.rst
+                e6eaf0a
 release_1_7     6b92bf2   sign-off,    +0.119    0      +0.076    n/a       0      494,682    release_1_7.rst
                           three
 release_1_7     672b0e2   sign-off,    +0.119    0      +0.076    n/a       0      494,682    release_1_7.rst

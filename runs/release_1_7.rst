@@ -120,5 +120,8 @@ difference; the files differ in their time stamps).
 
 ``.ci/run`` with an empty HOME in a fresh clone of ``6b92bf2`` ended with
 ``ci: 25 passed, 0 failed`` in 687 s (run ``ci_1_7``); the
-commits after it change documents and the grade's picture only.
+commits after it change documents and the grade's picture only. On the
+rebuilt machine, the same run in a fresh clone of ``e6eaf0a``, the commit
+that added sections 5 and 6 of this record, ended with ``ci: 25 passed, 0
+failed`` in 642 s.
 
