@@ -9,8 +9,8 @@ Ports
 =====
 
 ``wre_top`` has the ports listed below, with ``TAPS`` as its only parameter
-(5 on the five-tap block and 4 on the four-tap derivative, whose ports are
-the same). All outputs are driven by registers. All inputs are driven by
+(5 on the five-tap block, the 300 MS/s grade and the deep-memory derivative,
+and 4 on the four-tap derivative, whose ports are the same). All outputs are driven by registers. All inputs are driven by
 sg13g2_buf_4 in the constraints, the east outputs see 20 fF and all other
 outputs 10 fF. In ``shift`` mode each port has 40% of the 40 ns period on the
 outside, except the DAC outputs, which keep their 5.2 ns from the clock pin,
@@ -301,9 +301,11 @@ use the same clock. The TDC, AHB and scan budgets count from the clock's mean
 arrival at the block's registers.
 
 The 300 MS/s grade has the same ports, pin order, register map and
-behaviour as the five-tap block, and its BUILD register reads 0x15 as well.
-Only its channel-clock timing differs, as the next table gives. Every other
-budget is that of the table above.
+behaviour as the five-tap block. Its BUILD register reads 0x115 (section
+4.1), and its channel-clock timing differs, as the next table gives. Every
+other budget is that of the table above. The deep-memory derivative has the
+five-tap block's ports, pin order and timing, and its own waveform windows,
+START width and BUILD value (section 4.4).
 
 .. list-table::
    :header-rows: 1
@@ -495,8 +497,9 @@ The global page holds the following registers, at offsets from 0x0000.
    * - 0x04
      - BUILD
      - RO
-     - 0x15 (0x14 on the four-tap derivative)
-     - 2:0 ``TAPS``, 7:4 METAL_REV (function revision)
+     - 0x15 (below for the other blocks)
+     - 2:0 ``TAPS``, 7:4 METAL_REV (function revision), 11:8 GRADE,
+       15:12 DEPTH
    * - 0x08
      - STATUS
      - RO
@@ -515,7 +518,13 @@ The global page holds the following registers, at offsets from 0x0000.
      - 15:0 settle count of channel B in ``clk_fab`` cycles
 
 A write to ID, BUILD or STATUS completes with OKAY and changes nothing. Other
-offsets get ERROR. METAL_REV is the function revision. A metal-only change
+offsets get ERROR. BUILD tells the blocks apart: bits 11:8, GRADE, are 0 for
+250 MS/s at 125 MHz and 1 for 300 MS/s at 150 MHz, and bits 15:12, DEPTH,
+are 0 for 2,048 samples per channel and 1 for 4,096. BUILD reads 0x15 on
+the five-tap block, 0x14 on the four-tap derivative, 0x115 on the 300 MS/s
+grade and 0x1015 on the deep-memory derivative, and software sizes its
+waveform loads by DEPTH. Bits 31:16 and 3 read 0. The grade read 0x15 in
+release 1.7. METAL_REV is the function revision. A metal-only change
 that alters the function advances it, and folding such a change into the RTL
 keeps it. It read 0 in releases 1.0 to 1.3 (BUILD 0x05) and 1 from release
 1.4 on, whose metal-only change release 1.5 folds into the RTL, so every
@@ -563,7 +572,7 @@ channel A and 0x4100 for channel B.
      - START
      - RW
      - 0
-     - 10:0 start sample
+     - 10:0 start sample, 11:0 on the deep-memory derivative
    * - 0x08
      - LENGTH
      - RW
@@ -623,6 +632,51 @@ in one SRAM write and clears the valid bit. A high-word write with no valid
 matching low word gets ERROR, writes nothing and leaves a held word as it is.
 A stop of the channel and ``por_n`` clear the valid bit. Reads of either half
 do not disturb the held word.
+
+Deep-memory derivative
+----------------------
+
+The deep-memory derivative holds 4,096 samples per channel, waveform words
+0 to 2047, and differs from the five-tap block's map and registers only as
+follows. Every other range, register, wait state and response is the
+five-tap block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Range or register
+     - Contents on the deep-memory derivative
+   * - 0x8000 to 0x9FFF
+     - Channel A waveform memory, word W (0 to 2047) at 0x8000 + 4W, port A
+       of bank W mod 2 at address W >> 1
+   * - 0xC000 to 0xDFFF
+     - Channel B waveform memory, as channel A
+   * - 0x1000 to 0x1FFF, 0x5000 to 0x5FFF
+     - The five-tap block's windows, kept: word W (0 to 1023) at 0x1000 +
+       4W and 0x5000 + 4W, the same word as at 0x8000 + 4W and 0xC000 + 4W
+   * - 0xA000 to 0xBFFF, 0xE000 to 0xFFFF
+     - ERROR, as every address outside the map
+   * - START
+     - 11:0 start sample S (0 to 4095); bits 31:12 read 0
+   * - BUILD
+     - 0x1015
+
+The five-tap block's map stays valid on the derivative for every register
+and for waveform words 0 to 1023, so software written for the five-tap
+block loads and plays waveforms of up to 2,048 samples unchanged. It cannot
+reach words 1024 to 2047 through the five-tap windows, since the
+calibration windows begin at 0x2000 and 0x6000 right after them; those
+words, and all others, are reached through the new windows. On the
+five-tap block, the four-tap derivative and the grade, 0x8000 to 0xFFFF
+get ERROR.
+
+The new windows behave as the five-tap windows in every respect: two wait
+states, ERROR while the channel is not ready, and, for an access in flight
+when a stop is requested, the stop of the channel that address bit 14
+names waits until the transfer completes. A write to a word through either
+window and a read through the other return the same word. A write and a
+burst read of the same word in one cycle are undefined, as below.
 
 Requests that meet
 ==================
@@ -698,8 +752,11 @@ resource.
      - The transfer completes normally. From release 1.4 neither channel's
        stop waits for it, so ``clkctl_*_stop_ack`` rises after as many
        fabric cycles as with no traffic. The same holds for an ERROR transfer
-       to 0x8000 to 0x80FF. In releases 1.0 to 1.3 such a transfer delayed a
-       stop of channel A by up to two fabric cycles.
+       to 0x8000 to 0x80FF on the five-tap block, the four-tap derivative and
+       the grade. In releases 1.0 to 1.3 such a transfer delayed a stop of
+       channel A by up to two fabric cycles. On the deep-memory derivative
+       0x8000 to 0x80FF is channel A's waveform window, and a transfer there
+       holds off channel A's stop like any access to its pages.
    * - Access taken at the edge at which the sequencer leaves the ready state
      - Counts as in flight and completes normally.
    * - Access to a stopping, stopped, restarting or powering-on channel

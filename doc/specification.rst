@@ -41,23 +41,27 @@ a bridge into the channel clock domain.
 Blocks built from the RTL
 -------------------------
 
-Three blocks are built from the same RTL. The five-tap block is the main
+Four blocks are built from the same RTL. The five-tap block is the main
 product, with ``TAPS`` = 5. The four-tap derivative, for a lower-cost
 generator chip, has ``TAPS`` = 4 and the smaller coefficient SRAM of section
 3, in an outline of its own (section 12.6). The 300 MS/s grade is the
 five-tap block with faster memories for channel clocks of up to 150 MHz
-(section 13). ``TAPS`` is the parameter of
-``wre_top``, whose default comes from the macro ``WRE_TAPS``. The macro is 5
-unless defined, and the derivative's design file defines it as 4. The
-grade's design file defines ``WRE_GRADE_300``. The three blocks have the
-same ports, modes and testbench. The grade has constraints of its own for
+(section 13). The deep-memory derivative is the five-tap block with 4,096
+samples per channel in larger waveform banks (section 14). ``TAPS`` is the
+parameter of ``wre_top``, whose default comes from the macro ``WRE_TAPS``.
+The macro is 5 unless defined, and the four-tap derivative's design file
+defines it as 4. The grade's design file defines ``WRE_GRADE_300`` and the
+deep-memory derivative's ``WRE_DEEP``. The four blocks have the same ports
+and modes and share the testbench. The grade has constraints of its own for
 its faster channel clocks.
 
-The BUILD register gives ``TAPS`` in bits 2:0 and the function revision in
-bits 7:4 (Herne-WRE interface, section 4.1). A metal-only change that alters the
-function advances the revision, and folding the change into the RTL keeps it.
-Every layout built from this RTL reads 1 there, so BUILD reads 0x15 on the
-five-tap block and its grade and 0x14 on the derivative.
+The BUILD register gives ``TAPS`` in bits 2:0, the function revision in
+bits 7:4, the rate grade in bits 11:8 and the memory depth in bits 15:12
+(Herne-WRE interface, section 4.1). A metal-only change that alters the
+function advances the revision, and folding the change into the RTL keeps
+it. Every layout built from this RTL reads 1 there, so BUILD reads 0x15 on
+the five-tap block, 0x14 on the four-tap derivative, 0x115 on the grade and
+0x1015 on the deep-memory derivative (section 14.4).
 
 Units
 -----
@@ -2015,10 +2019,10 @@ channel and the logic that addresses them. Every other unit is the five-tap
 block's, so the sections above hold for the grade unless this section says
 otherwise.
 
-The BUILD register reads 0x15 on the grade, as on the five-tap block. The
-testbench that both blocks share checks all 32 bits of BUILD against
-``TAPS`` and the function revision, so a grade field would fail it. Software
-that must tell the grades apart reads the chip's own identification.
+The BUILD register reads 0x115 on the grade, whose bits 11:8 give the rate
+grade (section 14.4). In release 1.7 it read 0x15, as on the five-tap
+block, because the testbench that the blocks share then checked all 32 bits
+of BUILD against ``TAPS`` and the function revision alone.
 
 Clocks and budgets
 ------------------
@@ -2066,7 +2070,7 @@ Liberty, over its range of clock slew and load, and the read budget of
 section 7.2 at 6.666 ns: a 5% derate on the clock-to-output, the 0.2 ns
 setup uncertainty, the 0.31 ns setup of the scan capture flop and 0.10 ns
 for the derate on the branches that the macro and its capture register do
-not share. These are estimates in the sense of section 14.
+not share. These are estimates in the sense of section 15.
 
 .. list-table::
    :header-rows: 1
@@ -2424,6 +2428,353 @@ Power is measured on the workload run at the typical corner with the SRAM
 reads and writes counted as events, by class against the five-tap block. The
 grade has no power goal.
 
+Deep-memory derivative
+======================
+
+The deep-memory derivative is the five-tap block for a generator chip with
+twice the waveform memory: 4,096 samples per channel, at the five-tap
+block's 125 MHz channel clock and 250 MS/s per channel. ``TAPS`` is 5, and
+its clocks, ports, pin order, port budgets, modes and limits are those of
+the five-tap block (signoff/wre_top_deep.limits.toml). It is built from the
+same RTL with the macro ``WRE_DEEP`` defined, which changes the waveform
+banks of each channel, the logic that addresses them, the width of START,
+the fabric's waveform windows and the BUILD register. Every other unit is
+the five-tap block's, so the sections above hold for the derivative unless
+this section says otherwise. ``WRE_DEEP`` and ``WRE_GRADE_300`` are not
+defined together.
+
+Memories
+--------
+
+Each channel holds its 4,096 samples, 2,048 words, in two two-port 1024x32
+banks, with port A on the fabric clock and port B on the channel clock as on
+the five-tap block. The calibration macro (1P 512x16) and the coefficient
+macro (1P 256x64) are the five-tap block's, so the block holds eight
+macros. Each wrapper holds its macro as ``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_wave0``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - Even waveform words, word W (0 to 2047) at address W >> 1
+   * - ``u_wave1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - Odd waveform words, word W at address W >> 1
+   * - ``u_cal``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - as section 3
+   * - ``u_coef``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - as section 3
+
+The word formats, the macro enables of section 3.1 and the rule that no
+reset touches a macro's contents are those of section 3, so the waveform
+memory keeps its 4,096 samples across a stop.
+
+Read budget and scheme
+----------------------
+
+The next table gives the slow-corner clock-to-output of port B from the
+kit's Liberty at the 0.19 ns clock slew and 10 fF, with the range over the
+table, and the budget of section 7.2 with the macro clock at the arrival of
+its capture registers (a lead of 0): a 5% derate, the 0.24 ns setup
+uncertainty, the 0.31 ns setup of the scan capture flop and 0.10 ns for the
+derate on the branches that the macro and its capture registers do not
+share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 14 14 14 12
+
+   * - Macro, output
+     - Clock to output (ns)
+     - Derated (ns)
+     - Left after 0.24 ns and setup (ns)
+     - Left after branch derate (ns)
+     - Fast corner, least (ns)
+   * - 2P 512x32, B_DOUT (five-tap)
+     - 6.63 (6.45 to 6.86)
+     - 6.97
+     - 0.48
+     - 0.38
+     - 1.85
+   * - 2P 1024x32, B_DOUT
+     - 7.50 (7.41 to 7.71)
+     - 7.875
+     - -0.425
+     - -0.525
+     - 2.72
+
+The single-cycle read of the 1024x32 is therefore 0.525 ns short, before
+the wire from B_DOUT to the capture register, unless the macro's clock
+leads its capture registers by more than that. Two schemes keep the
+trigger latency at 9 cycles or within 10.
+
+* A read over two cycles. Within a burst the banks are read in turn, each
+  every other cycle, so a later read could take two cycles. But the first
+  read of a burst takes words W and W + 1 from both banks at E3, and the
+  read after it needs word W + 2 from bank W mod 2 at E4, while the first
+  word is still in flight. Spacing that read costs the burst one cycle,
+  which moves E8 to E9 and the first valid edge to E10, the limit itself,
+  and a multicycle path on every B_DOUT bit that the bench must prove.
+* A bounded lead of the banks' port B clock over their capture registers,
+  which keeps the single-cycle read, the pipeline and the latency of
+  section 2 unchanged. The lead is useful skew: it adds to the read the
+  time that it takes from the paths into the macro, which start at the
+  registers of section 2's E3 stage and had more than 2 ns of slack on the
+  five-tap block.
+
+The derivative takes the lead. Port B of each bank leads its capture
+registers by 0.75 to 1.25 ns at the slow corner and by at most 1.25 ns at
+the fast corner, against 0 to 0.3 ns on the five-tap block. The
+calibration and coefficient macros keep the window of 0 to 0.3 ns, and port
+A keeps the fabric tree of section 7.1. The next table gives the figures at
+the ends of the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure, slow corner unless named
+     - Lead 0.75 ns
+     - Lead 1.25 ns
+   * - Read, B_DOUT to capture register, before the wire (ns)
+     - +0.225
+     - +0.725
+   * - Read at the table's worst 7.71 ns, before the wire (ns)
+     - +0.005
+     - +0.505
+   * - Lost by the paths into port B, against the five-tap block's 0.15
+       ns (ns)
+     - 0.60
+     - 1.10
+   * - Hold at the capture registers, fast corner: least clock-to-output
+       2.72 ns less the lead and the 0.05 ns uncertainty (ns)
+     - above 1.9
+     - above 1.4
+
+The worst table entry needs a clock slew of 0.6 ns or a load of 64 fF at
+B_DOUT, neither of which the layout has: the capture registers stand at the
+DOUT pins (section 7.2) and the tap drives each clock pin with a buffer of
+its own. The paths into port B keep their five-tap logic: the start
+arithmetic of section 2 with one more bit, and the enables. Port B's setup
+at the slow corner is at most 0.37 ns on B_MEN at a 0.19 ns clock slew and
+0.11 ns data slew, and negative on B_ADDR, so with a lead of 1.25 ns these
+paths keep about 1 ns. A lead helps the hold at port B's inputs, whose
+requirement is up to 0.92 ns on B_ADDR at the slow corner and 0.38 ns at the
+fast one, since the launching registers' clock comes later than the
+macro's by the lead.
+
+The read slack rests on the kit's abstract timing model and an assumed
+wire, so it is an estimate in the sense of section 15. The placed design
+holds the planned lead as a clock latency on the banks' port B clock pins
+while the clocks are ideal, so that placement and its repairs see the
+read as the tree will make it. From the clock tree on, the tree alone
+makes the lead, and the clock report holds every bank's port B to its
+window against every capture register at both corners.
+
+Addressing
+----------
+
+START holds the start sample S in 12 bits (0 to 4095). The word address is
+W = a0 >> 1 with a0 = (S - slot) mod 4096, so W runs from 0 to 2047. Word W
+lies in bank W mod 2 at macro address W >> 1 (0 to 1023), so words W and
+W + 1 always lie in different banks, as in section 2. The first read of a
+burst takes bank 0's address (a0 >> 2) + a0[1] and bank 1's address
+a0 >> 2, both modulo 1024, and each later read moves one word on. The wrap
+from word 2047 to word 0 is the step from bank 1's address 1023 to bank 0's
+address 0, which the ten-bit address does modulo 1024, so it needs no
+special case. A start at sample 4095 with slot 0 takes word 2047 from bank 1
+at address 1023 and word 0 from bank 0 at address 0. The sample arithmetic
+of section 4 holds with 4096 in place of 2048.
+
+The fabric reaches each channel's 2,048 words through a window of 8 kB at
+0x8000 for channel A and 0xC000 for channel B, word W at 0x8000 + 4W and
+0xC000 + 4W. Address bit 2 selects the bank and bits 12:3 the macro
+address. The five-tap block's windows at 0x1000 and 0x5000 still reach
+words 0 to 1023, the first 2,048 samples, at the same addresses, so
+software for the five-tap block loads and reads back a waveform of up to
+2,048 samples unchanged. Words 1024 to 2047 have no place in those windows,
+since the calibration windows start at 0x2000 and 0x6000. The slave
+registers address bit 15 as well, so that a transfer to 0x8000 to 0xDFFF
+holds off the stop of the channel that bit 14 names, as one to the
+channel's other pages does (section 9.1). The interface description
+(Herne-WRE interface, section 4) gives the derivative's map.
+
+BUILD
+-----
+
+BUILD tells the blocks apart, since software sizes its waveform loads and
+its clock by it. Bits 11:8 give the rate grade, 0 for 250 MS/s at 125 MHz
+and 1 for 300 MS/s at 150 MHz, and bits 15:12 the memory depth, 0 for
+2,048 samples per channel and 1 for 4,096. BUILD reads 0x15 on the five-tap
+block, 0x14 on the four-tap derivative, 0x115 on the 300 MS/s grade and
+0x1015 on the deep-memory derivative. The grade read 0x15 in release 1.7.
+
+Latency
+-------
+
+The edges E0 to E9 of section 2 are unchanged, so the trigger latency is 9
+channel-clock cycles, constant, against the limit of 10. The next table
+gives the path that ends at each edge, with the five-tap block's routed
+slack (run ``signoff_12``) and the estimate for the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 18 18
+
+   * - Edge
+     - Path ending there
+     - Five-tap slack (ns)
+     - Estimate (ns)
+   * - E1
+     - Code register to the calibration macro's address
+     - above 2
+     - above 2
+   * - E2
+     - 1P 512x16 read
+     - budget 0.70
+     - budget 0.70
+   * - E3
+     - Slot, start arithmetic with 12 bits and the bank addresses and
+       enables, which the lead now shortens
+     - above 2
+     - above 0.9
+   * - E4
+     - 2P 1024x32 read to the capture registers, with the lead; 1P
+       256x64 read
+     - +0.553 (2P 512x32)
+     - +0.225 to +0.725 (budget), 1.85
+   * - E5 to E8
+     - Alignment, filter and DAC port registers, as on the five-tap block
+     - above 1.58
+     - above 1.58
+   * - E9
+     - DAC outputs, 5.2 ns from the pin
+     - +1.148
+     - about +1.1
+
+Clock trees
+-----------
+
+Each channel domain keeps the targets of section 7.1: skew within 0.6 ns and
+insertion at most 2.7 ns, with the DAC port registers on their early branch
+behind the DAC gate. A tap from the channel's clock pin reaches the far bank
+over about 1,900 um and arrives at about 0.6 to 0.8 ns at the slow corner,
+while the five-tap block's registers arrive at up to 1.43 ns, which would
+leave some banks short of the 0.75 ns lead. Two buffers at the root of each
+channel tree therefore delay every register of the domain alike, to about
+1.8 ns at the slow corner, and each bank's port B tap starts from the clock
+pin or from the root's chain, ahead of that delay. The TDC port budgets
+count from the mean arrival and move with it, the DAC port registers keep
+their branch from the clock pin, and insertion stays below 2.7 ns. The
+banks' port B clock pins are listed apart from the skew, as the DAC port
+registers are.
+
+Resets
+------
+
+A channel's reset must reach all its flops and the enables of its four
+macros within one 8 ns cycle, as in section 7.1. The macros have no reset
+pin, and the registers that drive the banks' enables are those of the
+five-tap block, so the recovery check covers the reach.
+
+Outline and floorplan
+---------------------
+
+The derivative's macros take 1,333,649 um2, against 879,580 um2 on the
+five-tap block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 14 10 16
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - 264,167
+     - 4
+     - 1,056,669
+   * - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.8 x 191.34
+     - 45,309
+     - 2
+     - 90,619
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 93,181
+     - 2
+     - 186,361
+   * - All macros
+     -
+     -
+     - 8
+     - 1,333,649
+
+The core is sized at the five-tap block's utilization of 63.9%, with an
+aspect near 1.4 and the core 30.24 um inside the die on each side. Until
+the derivative's first netlist, its standard cells are estimated at 351,000
+um2, the five-tap netlist's 349,691 um2 and about 20 registers more for the
+wider addresses. Cells and macros then take 1,684,649 um2 and the core
+needs 2,636,383 um2. A core of 361 rows (1,364.58 um) and 4,025 sites
+(1,932.00 um) holds it at 63.9%, and gives a die of 1,992.48 x 1,425.06 um,
+2,839,413 um2 at an aspect of 1.398. The first netlist replaces the
+estimate, and the die area goal of the derivative's configuration follows
+from it.
+
+The arrangement is the five-tap block's of section 12.2, with the taller
+banks. Channel A's two banks stand in the north row with their pins facing
+south, 20.16 um apart, and its calibration macro stands at the east end of
+that row. Channel B mirrors them in the south row. The coefficient macros
+stand on either side of the centre line against the east edge. Each bank
+row is 385.37 um high, so the middle band between the rows' halos is about
+574 um high, against 686 um on the five-tap block, and the die is wider
+instead, 1,932 um of core against 1,680. The north row needs 1,678.08 um,
+so the gap between the second bank and the calibration macro, where the
+north pins stand, grows to about 300 um. Each channel's logic band between
+its bank row and its coefficient macro is about 157 um high over the
+coefficient macro's 784 um and 287 um high west of it. The capture
+registers sit at the banks' DOUT pins along the band's outer edge, the
+filter between them and the east edge, and the fabric at the west edge
+between the rows, beside its pins, as on the five-tap block.
+
+The block has the five-tap block's 210 pins. The east pins keep the
+five-tap block's order and pitch, each channel's group centred on the
+longest stretch of its half of the east edge that faces no macro, between
+the calibration and coefficient macros, which is about 370 um long against
+the group's 189 um. The west and north groups are placed as in section
+12.3. The spare-cell reserve follows section 12.5 on the derivative's free
+rows, with the clusters' reach rule of release 1.3.
+
+Verification
+------------
+
+The derivative runs the five-tap testbench with cases generated for 4,096
+samples, and runs of its own: every start bank and slot, starts near sample
+4,095 and the wrap from word 2047 to word 0, bursts of two, long bursts over
+the whole memory, back-to-back re-arms, and AHB writes and read-back through
+both windows of both banks while a burst reads them, with the ERROR
+response on a stopped channel's pages and the stop hold-off by an access in
+flight on the new windows. The stop-restart run restarts channel A 20 times
+at new rates while channel B plays, bit-exact on the RTL and the routed
+netlist. The bench checks BUILD on every block. The macro enable check
+counts the derivative's eight macros and their twelve ports, and fails on a
+netlist with one enable tied high.
+
+Power is measured on the workload run at the typical corner with the SRAM
+reads and writes counted as events, and the peak with both channels
+playing, with the IR drop at that power, beside the five-tap block. The
+derivative has no power goal.
+
 Figures and their sources
 =========================
 
@@ -2499,6 +2850,14 @@ with each run's record.
    * - Grade's macro arrangement, openings and street
      - run
      - section 13.7, from the layout trials (runs/grade_300.rst)
+   * - Deep-memory derivative's read budget, lead window and latency
+       estimates
+     - estimate
+     - sections 14.2 and 14.5, replaced by the derivative's sign-off timing
+       and clock report (runs/deep.rst)
+   * - Deep-memory derivative's outline and macro areas
+     - derived
+     - section 14.8, from the derivative's first netlist and the kit's LEF
 
 ``TAPS`` may be 3, 4 or 5, and it was chosen at the first synthesis as the
 value whose placed cell count comes nearest 32,000, counted after placement
