@@ -20,13 +20,18 @@ PNR          := $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 TAPS         ?= 5
 GRADE        ?= 250
-RTL_DEFINES  := WRE_TAPS=$(TAPS) $(if $(filter 300,$(GRADE)),WRE_GRADE_300=1)
+DEPTH        ?= 2048
+RTL_DEFINES  := WRE_TAPS=$(TAPS) $(if $(filter 300,$(GRADE)),WRE_GRADE_300=1) $(if $(filter 4096,$(DEPTH)),WRE_DEEP=1)
 RTL_FILES    := $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC    ?= constraints/$(TOP).func.sdc
 SYNTH_DIR    ?= $(BUILD)/synth
 ifeq ($(GRADE),300)
   SRAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist \
                  RM_IHPSG13_1P_256x16_c2_bm_bist \
+                 RM_IHPSG13_1P_256x64_c2_bm_bist
+else ifeq ($(DEPTH),4096)
+  SRAM_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist \
+                 RM_IHPSG13_1P_512x16_c2_bm_bist \
                  RM_IHPSG13_1P_256x64_c2_bm_bist
 else
   SRAM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist \
