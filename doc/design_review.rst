@@ -977,3 +977,133 @@ a burst of two and back-to-back bursts; the fabric's bank mapping; the
 macro lead window with the macros' negative input setup; the DAC budget
 (+0.72 ns estimated); the quiesce and the enable window with 22 macro
 ports; the read budget, the latency of 9 cycles and the macro area.
+
+Deep-memory derivative review
+=============================
+
+The plan of the deep-memory derivative (specification, section 14, and the
+interface's section 4.4, as first written) was reviewed before its RTL was
+written, by a reviewer who had no part in it and was given only the
+requirements, the specification and the plan. The review recomputed the
+port B read budget from the kit's Liberty with the lead and OCV, hold at
+both corners at the capture registers and at port B's inputs, the paths
+into port B, the start arithmetic for every start bank and slot with a start
+at sample 4,095 and the wrap from word 2047 to word 0, a burst of two,
+back-to-back re-arms, AHB writes and read-back through both windows while a
+burst reads, a stop mid-burst with the restart and the memory kept, ERROR
+and the stop hold-off on the new windows, the reset release, the macro
+enable check, BUILD on the four blocks, and the outline, pins and clock
+trees against the floorplan. It found the faults D1 to D11 below. The plan
+was fixed before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 25 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan said that five-tap software plays waveforms of up to
+       2,048 samples unchanged. A burst at START 2040, LENGTH 8, slot 0
+       plays samples 2040 to 2047 and then 0 to 7 on the five-tap block,
+       but 2040 to 2055 on the derivative, whose samples 2048 to 2055 that
+       software never wrote.
+     - serious
+     - The interface states that five-tap software plays unchanged only
+       while S + 2N - slot stays at or below 2048, and that a periodic
+       wave must be loaded into both halves by software that reads DEPTH.
+       Mirrored writes were not taken.
+     - deep bench, a five-tap program whose burst runs past sample 2047,
+       against the model
+   * - D2
+     - The banks' lead of about 1 ns over their capture registers exceeds
+       the 0.6 ns skew target if the bank clock pins count in it.
+     - moderate
+     - The lead is written as bounded useful skew between a bank and its
+       capture registers (section 14.2), the banks' port B pins are listed
+       apart from the register skew, as the DAC port registers are, and
+       the clock report holds each bank to its window.
+     - clock report of the routed derivative, both corners; sign-off
+       clocks and slack
+   * - D3
+     - The root delay moves the TDC capture about 0.4 ns later after the
+       pin's edge than on the five-tap block, which the mean-arrival
+       budgets do not show.
+     - moderate
+     - Stated in section 14.6, and the integration notes give the
+       derivative's register arrival from its clock report.
+     - clock report, integration notes
+   * - D4
+     - The budget kept 0.10 ns for the derate on up to 1 ns of unshared
+       branch, but the bank's tap and the registers' branch share nothing:
+       0.13 ns, which leaves +0.19 ns at a lead of 0.75 ns, not +0.225.
+     - minor
+     - Section 14.2 recomputed with the derate on both whole branches, and
+       the tap's target lead set to 1.0 ns.
+     - sign-off setup of every B_DOUT path
+   * - D5
+     - The far bank's tap is about 1,690 um long and arrives at about
+       0.85 ns, not 0.6 to 0.8 ns, and a tap to the near bank from the pin
+       would lead by about 1.3 ns.
+     - minor
+     - Section 14.6 gives the reach and arrival, and the near bank's tap
+       starts down the root chain.
+     - clock report, lead per bank
+   * - D6
+     - The root delay also costs about 0.4 ns on the paths into the DAC
+       port registers and the DAC gate's enable, and doubles the shift
+       hold step from the DAC branch to the main tree.
+     - minor
+     - Rows for E8 and the shift hold added to sections 14.5 and 14.6.
+     - sign-off setup and hold in both modes
+   * - D7
+     - The E3 path from the calibration macro to the far bank is about
+       1,680 um, against 1,268 um on the five-tap block, so its slack is
+       about +0.75 ns, not above 0.9 ns.
+     - minor
+     - Section 14.5 restated.
+     - placed and routed timing of E3
+   * - D8
+     - A decode of address bits 12:3 in both windows sends 0x1014 to word
+       1029, since bit 12 is always set in the kept window.
+     - minor
+     - Macro address bit 9 is address bits 15 and 12 together (sections
+       14.3 and interface 4.4).
+     - deep bench, ahb run: the same word through both windows, and word
+       1029 apart from word 5
+   * - D9
+     - The outcome of a stop with an ERROR transfer to 0xA000 to 0xBFFF or
+       0xE000 to 0xFFFF in flight was not given.
+     - minor
+     - Interface section 5: bit 14 names the channel whose stop waits for
+       the two cycles.
+     - deep bench, stop hold-off run
+   * - D10
+     - Several figures were off: the east stretch (about 350 um), the pin
+       group (184.8 um), the die area (2,839,404 um2), the fast
+       clock-to-output of the 1024x32 (2.68 ns) and of the 512x32
+       (2.35 ns), the worst table entry (7.60 ns with only one extreme).
+     - minor
+     - Corrected in section 14.
+     - floorplan report and check
+   * - D11
+     - Section 14 gave no power grid plan, an incomplete bench list and no
+       east pin places.
+     - minor
+     - Power grid paragraph and the bench list added to section 14; the
+       interface gives the east places from the floorplan.
+     - IR drop at sign-off and at peak power, deep bench runs
+
+The review also worked these cases and found them sound: the read budget
+at a lead of 0 (-0.52 ns), hold at both corners at the capture registers
+(at least +1.29 ns at a lead of 1.25 ns) and at B_ADDR, B_MEN and B_REN,
+the first addresses for every start bank and slot with starts at samples
+0 and 4,095 in both slots, bursts of two and back-to-back re-arms with no
+bank read twice in a cycle, the wait states of the new windows, ERROR while
+a channel is not ready and the hold-off of a channel A stop by a transfer
+to 0x8000 to 0x80FF, the memory kept across a stop, the reset release
+within 8 ns, the macro enable check over twelve ports, BUILD on the four
+blocks, and the macro areas, outline, aspect and pin count.

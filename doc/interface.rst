@@ -664,12 +664,21 @@ five-tap block's.
 
 The five-tap block's map stays valid on the derivative for every register
 and for waveform words 0 to 1023, so software written for the five-tap
-block loads and plays waveforms of up to 2,048 samples unchanged. It cannot
-reach words 1024 to 2047 through the five-tap windows, since the
-calibration windows begin at 0x2000 and 0x6000 right after them; those
-words, and all others, are reached through the new windows. On the
-five-tap block, the four-tap derivative and the grade, 0x8000 to 0xFFFF
-get ERROR.
+block loads and reads back waveforms of up to 2,048 samples unchanged. It
+cannot reach words 1024 to 2047 through the five-tap windows, because the
+calibration windows begin at 0x2000 and 0x6000 right after them. Those
+words, and all others, are reached through the new windows. In the kept
+windows macro address bit 9 is 0, and bits 8:0 are ``ahb_haddr[11:3]``,
+as in the new windows.
+
+A burst on the derivative reads past sample 2047 into sample 2048 and
+wraps only after sample 4095. Five-tap software therefore plays unchanged
+only while its bursts end by sample 2047, that is while S + 2N - slot
+stays at or below 2048 for the burst's start S, length N and the
+trigger's slot. A periodic wave of 2,048 samples that a long burst
+repeats must be loaded into words 1024 to 2047 as well, by software that
+reads DEPTH in BUILD. On the five-tap block, the four-tap derivative and
+the grade, 0x8000 to 0xFFFF get ERROR.
 
 The new windows behave as the five-tap windows in every respect: two wait
 states, ERROR while the channel is not ready, and, for an access in flight
@@ -756,7 +765,10 @@ resource.
        the grade. In releases 1.0 to 1.3 such a transfer delayed a stop of
        channel A by up to two fabric cycles. On the deep-memory derivative
        0x8000 to 0x80FF is channel A's waveform window, and a transfer there
-       holds off channel A's stop like any access to its pages.
+       holds off channel A's stop like any access to its pages. An ERROR
+       transfer to 0xA000 to 0xBFFF holds off channel A's stop, and one to
+       0xE000 to 0xFFFF channel B's, for its two cycles, since address
+       bit 14 names the channel.
    * - Access taken at the edge at which the sequencer leaves the ready state
      - Counts as in flight and completes normally.
    * - Access to a stopping, stopped, restarting or powering-on channel

@@ -701,7 +701,7 @@ later than the early branch at the fast corner, and its hold repair put two
 delay cells on every DAC output, which took 0.3 ns of the functional setup
 slack. The table gives the parts of the worst DAC path of the five-tap
 block at the slow corner, with the DAC gate of section 7.4 at the clock pin
-(run ``signoff_12``). Its slack is +1.148 ns, and the derivative's worst DAC
+(run ``signoff_12``). Its slack is +1.148 ns, and the four-tap derivative's worst DAC
 path has +1.281 ns.
 
 .. list-table::
@@ -2502,13 +2502,13 @@ share.
      - 6.97
      - 0.48
      - 0.38
-     - 1.85
+     - 2.35
    * - 2P 1024x32, B_DOUT
      - 7.50 (7.41 to 7.71)
      - 7.875
      - -0.425
      - -0.525
-     - 2.72
+     - 2.68
 
 The single-cycle read of the 1024x32 is therefore 0.525 ns short, before
 the wire from B_DOUT to the capture register, unless the macro's clock
@@ -2533,8 +2533,21 @@ The derivative takes the lead. Port B of each bank leads its capture
 registers by 0.75 to 1.25 ns at the slow corner and by at most 1.25 ns at
 the fast corner, against 0 to 0.3 ns on the five-tap block. The
 calibration and coefficient macros keep the window of 0 to 0.3 ns, and port
-A keeps the fabric tree of section 7.1. The next table gives the figures at
-the ends of the window.
+A keeps the fabric tree of section 7.1.
+
+The lead is useful skew between each bank and the registers that capture
+its read data, and it is bounded by its window. The domain's skew target of
+0.6 ns holds between registers. The banks' port B clock pins are listed
+apart from it, as the DAC port registers are (section 7.3), because the read
+needs the lead. The own clock report holds every bank's port B to its
+window against every capture register at both corners, and the sign-off
+timing covers every path that the lead shortens or lengthens.
+
+The bank's tap and the capture registers' branch share no buffer, so the
+5% derate applies to the whole of both: about 0.85 ns for the far bank's
+tap and 1.8 ns for the registers (section 14.6), 0.13 ns together. The next
+table gives the figures at the ends of the window with that derate and the
+setup of sg13g2_sdfrbpq_1 at the DOUT pin's 0.08 ns slew, 0.31 ns.
 
 .. list-table::
    :header-rows: 1
@@ -2544,24 +2557,26 @@ the ends of the window.
      - Lead 0.75 ns
      - Lead 1.25 ns
    * - Read, B_DOUT to capture register, before the wire (ns)
-     - +0.225
-     - +0.725
+     - +0.19
+     - +0.69
    * - Read at the table's worst 7.71 ns, before the wire (ns)
-     - +0.005
-     - +0.505
+     - -0.04
+     - +0.46
    * - Lost by the paths into port B, against the five-tap block's 0.15
        ns (ns)
      - 0.60
      - 1.10
    * - Hold at the capture registers, fast corner: least clock-to-output
-       2.72 ns less the lead and the 0.05 ns uncertainty (ns)
-     - above 1.9
-     - above 1.4
+       2.68 ns less the lead and the 0.05 ns uncertainty (ns)
+     - above 1.8
+     - above 1.3
 
-The worst table entry needs a clock slew of 0.6 ns or a load of 64 fF at
-B_DOUT, neither of which the layout has: the capture registers stand at the
-DOUT pins (section 7.2) and the tap drives each clock pin with a buffer of
-its own. The paths into port B keep their five-tap logic: the start
+The worst table entry needs a clock slew of 0.6 ns and a load of 64 fF at
+B_DOUT together, and either alone gives 7.60 ns. The layout has neither:
+the capture registers stand at the DOUT pins (section 7.2) and the tap
+drives each clock pin with a buffer of its own. The tap's target lead is
+1.0 ns, so that a DOUT wire of up to 0.1 ns still leaves the read about
++0.3 ns. The paths into port B keep their five-tap logic: the start
 arithmetic of section 2 with one more bit, and the enables. Port B's setup
 at the slow corner is at most 0.37 ns on B_MEN at a 0.19 ns clock slew and
 0.11 ns data slew, and negative on B_ADDR, so with a lead of 1.25 ns these
@@ -2597,10 +2612,23 @@ The fabric reaches each channel's 2,048 words through a window of 8 kB at
 0x8000 for channel A and 0xC000 for channel B, word W at 0x8000 + 4W and
 0xC000 + 4W. Address bit 2 selects the bank and bits 12:3 the macro
 address. The five-tap block's windows at 0x1000 and 0x5000 still reach
-words 0 to 1023, the first 2,048 samples, at the same addresses, so
-software for the five-tap block loads and reads back a waveform of up to
-2,048 samples unchanged. Words 1024 to 2047 have no place in those windows,
-since the calibration windows start at 0x2000 and 0x6000. The slave
+words 0 to 1023, the first 2,048 samples, at the same addresses. There
+bit 12 is always set, so bit 9 of the macro address is bit 15 and bit 12
+of the AHB address together, and bits 8:0 are address bits 11:3 in both
+windows. Words 1024 to 2047 have no place in the five-tap windows, since
+the calibration windows start at 0x2000 and 0x6000.
+
+Software for the five-tap block therefore loads and reads back a waveform
+of up to 2,048 samples unchanged, and plays it unchanged as long as no
+burst reads past sample 2047. The five-tap block wraps from sample 2047 to
+sample 0, but the derivative goes on to sample 2048, which that software
+never wrote. A burst at START 2040 with LENGTH 8 and slot 0 plays samples
+2040 to 2047 and then 0 to 7 on the five-tap block, and 2040 to 2055 on the
+derivative. A periodic wave of 2,048 samples played by a long burst must be
+loaded into both halves, or as 4,096 samples, by software that reads
+DEPTH in BUILD. Mirroring each write through the five-tap windows into the
+upper half was not taken, since it would make a write through one window
+change a word that the other window shows apart. The slave
 registers address bit 15 as well, so that a transfer to 0x8000 to 0xDFFF
 holds off the stop of the channel that bit 14 names, as one to the
 channel's other pages does (section 9.1). The interface description
@@ -2642,18 +2670,24 @@ slack (run ``signoff_12``) and the estimate for the derivative.
      - budget 0.70
    * - E3
      - Slot, start arithmetic with 12 bits and the bank addresses and
-       enables, which the lead now shortens
+       enables, which the lead now shortens, over about 1,680 um from the
+       calibration macro to the far bank
      - above 2
-     - above 0.9
+     - about +0.75
    * - E4
      - 2P 1024x32 read to the capture registers, with the lead; 1P
        256x64 read
      - +0.553 (2P 512x32)
      - +0.225 to +0.725 (budget), 1.85
-   * - E5 to E8
-     - Alignment, filter and DAC port registers, as on the five-tap block
+   * - E5 to E7
+     - Alignment and filter, as on the five-tap block
      - above 1.58
      - above 1.58
+   * - E8
+     - Tap sum into the early-clocked DAC port registers, launched about
+       0.4 ns later (section 14.6)
+     - above 1.58
+     - about +1.2
    * - E9
      - DAC outputs, 5.2 ns from the pin
      - +1.148
@@ -2664,17 +2698,34 @@ Clock trees
 
 Each channel domain keeps the targets of section 7.1: skew within 0.6 ns and
 insertion at most 2.7 ns, with the DAC port registers on their early branch
-behind the DAC gate. A tap from the channel's clock pin reaches the far bank
-over about 1,900 um and arrives at about 0.6 to 0.8 ns at the slow corner,
-while the five-tap block's registers arrive at up to 1.43 ns, which would
-leave some banks short of the 0.75 ns lead. Two buffers at the root of each
-channel tree therefore delay every register of the domain alike, to about
-1.8 ns at the slow corner, and each bank's port B tap starts from the clock
-pin or from the root's chain, ahead of that delay. The TDC port budgets
-count from the mean arrival and move with it, the DAC port registers keep
-their branch from the clock pin, and insertion stays below 2.7 ns. The
-banks' port B clock pins are listed apart from the skew, as the DAC port
-registers are.
+behind the DAC gate. The far bank's port B clock pin lies about 1,690 um
+from the channel's clock pin, and a tap over that reach arrives at about
+0.85 ns at the slow corner (section 7.1), while the five-tap block's
+registers arrive at up to 1.43 ns. That would leave the far bank short of
+the 0.75 ns lead. Two buffers at the root of each channel tree therefore
+delay every register of the domain alike, to about 1.8 ns at the slow
+corner, and each bank's port B tap starts from the clock pin or from the
+root's chain, ahead of that delay. The near bank, about 980 um from the
+pin, starts further down the chain, or its lead would exceed 1.25 ns. The
+calibration and coefficient taps start after the chain, as on the five-tap
+block. Insertion stays below 2.7 ns, and the banks' port B clock pins are
+listed apart from the skew (section 14.2).
+
+The root delay moves the registers of the domain later against the clock
+pin by about 0.4 ns, with three effects.
+
+* The TDC capture and ``tdc_*_arm`` registers sample about 0.4 ns later
+  after the pin's edge than on the five-tap block. The TDC budgets count
+  from the registers' mean arrival, as the limits define them, so they move
+  with it. The integration notes give the derivative's arrival from its
+  clock report, so that the TDC's timing is set against it.
+* The paths into the early-clocked DAC port registers (E8) and the DAC
+  gate's enable start about 0.4 ns later and lose that much of their slack,
+  which leaves E8 about +1.2 ns.
+* In ``shift``, a chain step from the early DAC branch to the main tree
+  needs about 0.8 ns of hold padding at the slow corner, against about
+  0.4 ns on the five-tap block. The hold repair pads it with scan enable
+  free (section 11).
 
 Resets
 ------
@@ -2727,7 +2778,7 @@ um2, the five-tap netlist's 349,691 um2 and about 20 registers more for the
 wider addresses. Cells and macros then take 1,684,649 um2 and the core
 needs 2,636,383 um2. A core of 361 rows (1,364.58 um) and 4,025 sites
 (1,932.00 um) holds it at 63.9%, and gives a die of 1,992.48 x 1,425.06 um,
-2,839,413 um2 at an aspect of 1.398. The first netlist replaces the
+2,839,404 um2 at an aspect of 1.398. The first netlist replaces the
 estimate, and the die area goal of the derivative's configuration follows
 from it.
 
@@ -2737,7 +2788,7 @@ south, 20.16 um apart, and its calibration macro stands at the east end of
 that row. Channel B mirrors them in the south row. The coefficient macros
 stand on either side of the centre line against the east edge. Each bank
 row is 385.37 um high, so the middle band between the rows' halos is about
-574 um high, against 686 um on the five-tap block, and the die is wider
+574 um high, against 682 um on the five-tap block, and the die is wider
 instead, 1,932 um of core against 1,680. The north row needs 1,678.08 um,
 so the gap between the second bank and the calibration macro, where the
 north pins stand, grows to about 300 um. Each channel's logic band between
@@ -2747,11 +2798,18 @@ registers sit at the banks' DOUT pins along the band's outer edge, the
 filter between them and the east edge, and the fabric at the west edge
 between the rows, beside its pins, as on the five-tap block.
 
+The power grid is the five-tap block's (section 12.4): Metal1 rails under
+TopMetal1 straps at the same pitch over the wider core, with a macro grid of
+Metal5 straps over each bank's upright Metal4 supply pins, which now run
+385 um. The static drop is measured at sign-off on the workload and at the
+peak with both channels playing.
+
 The block has the five-tap block's 210 pins. The east pins keep the
 five-tap block's order and pitch, each channel's group centred on the
 longest stretch of its half of the east edge that faces no macro, between
-the calibration and coefficient macros, which is about 370 um long against
-the group's 189 um. The west and north groups are placed as in section
+the calibration and coefficient macros, which is about 350 um long against
+the group's 184.8 um. The interface description gives their places from
+the floorplan. The west and north groups are placed as in section
 12.3. The spare-cell reserve follows section 12.5 on the derivative's free
 rows, with the clusters' reach rule of release 1.3.
 
@@ -2764,7 +2822,14 @@ samples, and runs of its own: every start bank and slot, starts near sample
 the whole memory, back-to-back re-arms, and AHB writes and read-back through
 both windows of both banks while a burst reads them, with the ERROR
 response on a stopped channel's pages and the stop hold-off by an access in
-flight on the new windows. The stop-restart run restarts channel A 20 times
+flight on the new windows, and a five-tap program whose burst runs past
+sample 2047. It reports the workload's throughput and trigger latency, and
+the directed runs of a trigger in the first cycles after a channel reset
+and of a scan capture edge with the gates closed take the derivative's RTL
+and routed netlist. The scan shift simulation runs through every chain of
+the routed netlist and the four-state run after reset on it. Mutants and
+coverage are judged at sign-off, and the SRAM models of the 1024x32 fail a
+run on a copy of the RTL whose banks read through on a port A write. The stop-restart run restarts channel A 20 times
 at new rates while channel B plays, bit-exact on the RTL and the routed
 netlist. The bench checks BUILD on every block. The macro enable check
 counts the derivative's eight macros and their twelve ports, and fails on a
