@@ -51,32 +51,42 @@ early: $(PNR_RESULTS)/6_place.odb
 equiv-placed: $(PNR_RESULTS)/6_place.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
-# The RTL of the five-tap block and of the derivative is frozen at release
-# 1.6 under their own defines. That release's RTL is taken from its commit
-# and synthesized in a folder of its own, and the current RTL must be
-# equivalent to that netlist. A copy of the netlist with the data input of
-# the stop acknowledge register tied low must fail the check.
-RELEASE_COMMIT   := 2ed04cc
-RELEASE_DIR      ?= $(BUILD)/release_1_6
+# The RTL of the five-tap block, the four-tap derivative and the grade is
+# frozen at release 1.7 under their own defines. That release's RTL is taken
+# from its commit and synthesized in a folder of its own, and the current
+# RTL must be equivalent to that netlist. The grade's BUILD value is the one
+# change since: its copy of release 1.7 gets the grade field of BUILD before
+# synthesis, and the copy must differ from the release's file. A copy of the
+# netlist with the data input of the stop acknowledge register tied low must
+# fail the check.
+RELEASE_COMMIT   := 6b92bf2
+RELEASE_DIR      ?= $(BUILD)/release_1_7
 RELEASE_NETLIST  := $(RELEASE_DIR)/synth/$(TOP).v
-RELEASE_SPOILED  := $(BUILD)/equiv/release_1_6_spoiled.v
+RELEASE_SPOILED  := $(BUILD)/equiv/release_1_7_spoiled.v
+RELEASE_BUILD_1_7 := {24'd0, METAL_REV, 4'(TAPS)}
+RELEASE_BUILD_NEW := {20'd0, 4'd1, METAL_REV, 4'(TAPS)}
 
 $(RELEASE_NETLIST):
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
 	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)
+ifeq ($(GRADE),300)
+	sed -i "s/$(RELEASE_BUILD_1_7)/$(RELEASE_BUILD_NEW)/" $(RELEASE_DIR)/rtl/wre_regs.sv
+	git show $(RELEASE_COMMIT):rtl/wre_regs.sv | ! cmp -s - $(RELEASE_DIR)/rtl/wre_regs.sv \
+	  || { echo "equiv-release: the BUILD line of release 1.7 was not found"; exit 1; }
+endif
 	$(MAKE) --no-print-directory synth BUILD=$(RELEASE_DIR) SYNTH_DIR=$(RELEASE_DIR)/synth \
 	  RTL_FILES="$$(ls $(RELEASE_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
 
 equiv-release: $(RELEASE_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RELEASE_NETLIST) \
-	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_6
+	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_7
 
 equiv-release-bad: $(RELEASE_NETLIST)
 	@mkdir -p $(BUILD)/equiv
 	$(PYTHON) scripts/remove_reset.py --netlist $(RELEASE_NETLIST) --register '$(XCHECK_REGISTER)' \
 	  --pin D --inactive "1'b0" --out $(RELEASE_SPOILED)
 	$(MAKE) --no-print-directory equiv-expect-fail EQUIV_NETLIST=$(RELEASE_SPOILED) \
-	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_6_bad
+	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_7_bad
 
 # The four-tap derivative: the same rules with its own design file,
 # configuration, layout settings and build folder. four-tap-NAME makes NAME
@@ -104,12 +114,26 @@ GRADE_300_MAKE  := $(MAKE) --no-print-directory BUILD=$(GRADE_300_BUILD) TAPS=5 
 grade-300-%:
 	+@$(GRADE_300_MAKE) $*
 
+# The deep-memory derivative: the five-tap block with 4,096 samples per
+# channel in two 2P 1024x32 banks, under the five-tap constraints. deep-NAME
+# makes NAME for it.
+DEEP_BUILD := $(BUILD)/deep
+DEEP_MAKE  := $(MAKE) --no-print-directory BUILD=$(DEEP_BUILD) TAPS=5 DEPTH=4096 PNR_VARIANT=deep \
+              PNR_RESULTS=$(DEEP_BUILD)/pnr PNR_NETLIST=$(DEEP_BUILD)/synth/wre_top.v \
+              SIGNOFF_CONFIG=signoff/deep.toml SIM_CASES_DIR=tests/cases/deep \
+              REFERENCE_DIR=$(BUILD)/release_1_3
+
+deep-%:
+	+@$(DEEP_MAKE) $*
+
 # Each step runs even when one before it failed; the last line counts them
 CI_STEPS := signoff-function xcheck synth place equiv-placed early check-floorplan scan-shift macro-enable-bad \
             four-tap-signoff-function four-tap-xcheck four-tap-synth four-tap-place four-tap-equiv-placed \
             four-tap-early four-tap-check-floorplan four-tap-scan-shift \
             grade-300-signoff-function grade-300-xcheck grade-300-synth grade-300-place grade-300-equiv-placed \
-            grade-300-early grade-300-check-floorplan grade-300-scan-shift
+            grade-300-early grade-300-check-floorplan grade-300-scan-shift \
+            deep-signoff-function deep-xcheck deep-synth deep-place deep-equiv-placed \
+            deep-early deep-check-floorplan deep-scan-shift
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -158,7 +182,7 @@ equiv-routed: $(ROUTED_DB)
 REFERENCE_COMMIT := 66903c5
 REFERENCE_DIR    ?= $(BUILD)/release_1_3
 REFERENCE_LEF    := $(REFERENCE_DIR)/wre_top.lef
-COMPARE_EDGE     := $(if $(PNR_VARIANT),--edge east) $(if $(filter 300,$(GRADE)),--order)
+COMPARE_EDGE     := $(if $(PNR_VARIANT),--edge east) $(if $(filter 300,$(GRADE))$(filter 4096,$(DEPTH)),--order)
 
 # The clone builds with its own settings, so none of this build's layout
 # variables reach it.
@@ -190,7 +214,9 @@ OWN_CHECKS := check-floorplan check-routed clock-report clock-report-bad scan-sh
               xcheck xcheck-netlist xcheck-bad macro-enable-bad equiv-routed check-views check-views-bad \
               compare-lef compare-lef-bad first-cycle first-cycle-netlist first-cycle-bad \
               scan-capture scan-capture-rtl scan-capture-bad \
-              $(if $(filter 300,$(GRADE)),restart-150 restart-150-netlist restart-150-bad model-check-bad,equiv-release equiv-release-bad)
+              $(if $(filter 300,$(GRADE)),restart-150 restart-150-netlist restart-150-bad) \
+              $(if $(filter 300,$(GRADE))$(filter 4096,$(DEPTH)),model-check-bad) \
+              $(if $(filter 4096,$(DEPTH)),,equiv-release equiv-release-bad)
 
 signoff-command: gds views
 	@mkdir -p $(BUILD)/signoff
@@ -205,8 +231,8 @@ signoff-own: gds views
 	done; \
 	echo "own scripts on $(SIGNOFF_CONFIG): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-SIGNOFF_STEPS := signoff-command four-tap-signoff-command grade-300-signoff-command \
-                 signoff-own four-tap-signoff-own grade-300-signoff-own
+SIGNOFF_STEPS := signoff-command four-tap-signoff-command grade-300-signoff-command deep-signoff-command \
+                 signoff-own four-tap-signoff-own grade-300-signoff-own deep-signoff-own
 
 signoff:
 	@passed=0; failed=0; \

@@ -2771,16 +2771,18 @@ five-tap block.
      - 8
      - 1,333,649
 
-The core is sized at the five-tap block's utilization of 63.9%, with an
-aspect near 1.4 and the core 30.24 um inside the die on each side. Until
-the derivative's first netlist, its standard cells are estimated at 351,000
-um2, the five-tap netlist's 349,691 um2 and about 20 registers more for the
-wider addresses. Cells and macros then take 1,684,649 um2 and the core
-needs 2,636,383 um2. A core of 361 rows (1,364.58 um) and 4,025 sites
-(1,932.00 um) holds it at 63.9%, and gives a die of 1,992.48 x 1,425.06 um,
-2,839,404 um2 at an aspect of 1.398. The first netlist replaces the
-estimate, and the die area goal of the derivative's configuration follows
-from it.
+The core is sized from the derivative's first netlist at the five-tap
+block's utilization of 63.9%, with an aspect near 1.4 and the core 30.24 um
+inside the die on each side. The netlist synthesized with ``WRE_DEEP``
+holds 24,489 cells, 2,881 of them registers, and 352,032 um2 of standard
+cells by the kit's LEF, against 351,305 um2 for the five-tap block's
+netlist of the same RTL, so cells and macros take 1,685,681 um2 and the
+core needs 2,637,998 um2. A core of 361 rows (1,364.58 um) and 4,028 sites
+(1,933.44 um) holds it at 63.9%, and gives a die of 1,993.92 x 1,425.06 um,
+2,841,456 um2 at an aspect of 1.399. The die area goal of the derivative's
+sign-off configuration is 2,845,000 um2. The review's figures were
+computed on the estimate of 351,000 um2 before the first netlist, whose
+die was 1.44 um narrower.
 
 The arrangement is the five-tap block's of section 12.2, with the taller
 banks. Channel A's two banks stand in the north row with their pins facing
@@ -2789,9 +2791,9 @@ that row. Channel B mirrors them in the south row. The coefficient macros
 stand on either side of the centre line against the east edge. Each bank
 row is 385.37 um high, so the middle band between the rows' halos is about
 574 um high, against 682 um on the five-tap block, and the die is wider
-instead, 1,932 um of core against 1,680. The north row needs 1,678.08 um,
+instead, 1,933 um of core against 1,680. The north row needs 1,678.08 um,
 so the gap between the second bank and the calibration macro, where the
-north pins stand, grows to about 300 um. Each channel's logic band between
+north pins stand, grows to about 305 um. Each channel's logic band between
 its bank row and its coefficient macro is about 157 um high over the
 coefficient macro's 784 um and 287 um high west of it. The capture
 registers sit at the banks' DOUT pins along the band's outer edge, the

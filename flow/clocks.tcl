@@ -154,6 +154,29 @@ proc sram_capture_pins {inst port} {
   return $pins
 }
 
+# Lead window {least largest} of a macro port at a corner, and its target
+proc sram_lead_window {inst port corner} {
+  set master [[$inst getMaster] getName]
+  foreach entry $::sram_lead_windows {
+    lassign $entry pattern window_port slow_min slow_max fast_min fast_max target
+    if {[string match $pattern $master] && $window_port eq $port} {
+      return [expr {$corner eq "slow" ? [list $slow_min $slow_max] : [list $fast_min $fast_max]}]
+    }
+  }
+  return [list $::sram_lead_min $::sram_lead_max]
+}
+
+proc sram_lead_target {inst port} {
+  set master [[$inst getMaster] getName]
+  foreach entry $::sram_lead_windows {
+    lassign $entry pattern window_port slow_min slow_max fast_min fast_max target
+    if {[string match $pattern $master] && $window_port eq $port} {
+      return $target
+    }
+  }
+  return $::sram_lead_target
+}
+
 # Lead of the SRAM clock over its capture registers at a corner: the least
 # and the largest over the registers, in ns
 proc sram_leads {inst port captures corner} {

@@ -93,6 +93,7 @@ if {[info commands tree_limits] ne ""} {
   lappend tree_options {*}[tree_limits $cts_max_skew]
 }
 clock_tree_synthesis {*}$tree_options
+clear_ideal_clock_latencies
 
 # ----------------------------------------------------------------------------
 # Root delays
@@ -296,13 +297,14 @@ proc fit_tap_model {samples} {
   return $x
 }
 
-proc lead_error {leads} {
+proc lead_error {leads window} {
   if {[llength $leads] == 0} {
     return 1e9
   }
   lassign $leads least largest
-  set low  [expr {$::sram_lead_min + $::sram_lead_guard}]
-  set high [expr {$::sram_lead_max - $::sram_lead_guard}]
+  lassign $window window_min window_max
+  set low  [expr {$window_min + $::sram_lead_guard}]
+  set high [expr {$window_max - $::sram_lead_guard}]
   return [expr {max(0.0, $low - $least) + max(0.0, $largest - $high)}]
 }
 
@@ -362,7 +364,10 @@ proc fit_sram_tap {entry tap_name old_insts} {
     fail "$name: no register captures its read data"
   }
   set capture_slow [lmap pin $captures {clock_arrival $pin slow}]
-  set target [expr {[tcl::mathfunc::min {*}$capture_slow] - $::sram_lead_target}]
+  set lead_target [sram_lead_target $inst $port]
+  set window_slow [sram_lead_window $inst $port slow]
+  set window_fast [sram_lead_window $inst $port fast]
+  set target [expr {[tcl::mathfunc::min {*}$capture_slow] - $lead_target}]
   set pin_place [term_centre $pin_iterm]
 
   set candidates {}
@@ -420,8 +425,8 @@ proc fit_sram_tap {entry tap_name old_insts} {
 
     set slow [sram_leads $inst $port $captures slow]
     set fast [sram_leads $inst $port $captures fast]
-    set error [expr {[lead_error $slow] + [lead_error $fast]}]
-    set miss [expr {abs(([lindex $slow 0] + [lindex $slow 1]) / 2.0 - $::sram_lead_target)}]
+    set error [expr {[lead_error $slow $window_slow] + [lead_error $fast $window_fast]}]
+    set miss [expr {abs(([lindex $slow 0] + [lindex $slow 1]) / 2.0 - $lead_target)}]
     lappend ::tap_samples [list $length $reach [expr {[lindex $slow 2] - $arrival}]]
     puts [format "  trial %d: %-26s by %d over %4.0f um, estimate %.3f, arrival %.3f, lead slow %.3f..%.3f" \
       $trial [$net getName] $length $reach $estimate [lindex $slow 2] [lindex $slow 0] [lindex $slow 1]]
@@ -466,8 +471,8 @@ for {set pass 1} {$pass < $tap_passes} {incr pass} {
     lassign $entry inst port
     lassign [dict get $taps $entry] tap_name insts
     set captures [sram_capture_pins $inst $port]
-    set error [expr {[lead_error [sram_leads $inst $port $captures slow]] +
-                     [lead_error [sram_leads $inst $port $captures fast]]}]
+    set error [expr {[lead_error [sram_leads $inst $port $captures slow] [sram_lead_window $inst $port slow]] +
+                     [lead_error [sram_leads $inst $port $captures fast] [sram_lead_window $inst $port fast]]}]
     if {$error > 0.0} {
       puts "pass $pass: [clean_name $inst]/${port}_CLK left its window, fitted again"
       dict set taps $entry [list $tap_name [fit_sram_tap $entry $tap_name $insts]]

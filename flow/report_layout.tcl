@@ -262,7 +262,11 @@ line ""
 # ----------------------------------------------------------------------------
 # SRAM clock pins against their capture registers
 # ----------------------------------------------------------------------------
-line "SRAM clock lead over the capture registers, ns (window $sram_lead_min to $sram_lead_max)"
+line "SRAM clock lead over the capture registers, ns (window $sram_lead_min to $sram_lead_max unless given)"
+foreach entry $sram_lead_windows {
+  lassign $entry pattern window_port slow_min slow_max fast_min fast_max
+  line "  $pattern port $window_port: $slow_min to $slow_max slow, $fast_min to $fast_max fast"
+}
 line [format "%-42s %-8s %7s %7s %7s %7s  %s" pin captures "slow lo" "slow hi" "fast lo" "fast hi" verdict]
 foreach entry [sram_clock_ports] {
   lassign $entry inst port
@@ -272,8 +276,10 @@ foreach entry [sram_clock_ports] {
   if {[llength $slow] == 0 || [llength $fast] == 0} {
     fail "[clean_name $inst]/${port}_CLK: no arrival at the pin or its capture registers"
   }
-  set ok [expr {[lindex $slow 0] >= $sram_lead_min && [lindex $slow 1] <= $sram_lead_max &&
-                [lindex $fast 0] >= $sram_lead_min && [lindex $fast 1] <= $sram_lead_max}]
+  lassign [sram_lead_window $inst $port slow] slow_min slow_max
+  lassign [sram_lead_window $inst $port fast] fast_min fast_max
+  set ok [expr {[lindex $slow 0] >= $slow_min && [lindex $slow 1] <= $slow_max &&
+                [lindex $fast 0] >= $fast_min && [lindex $fast 1] <= $fast_max}]
   line [format "%-42s %-8d %7.3f %7.3f %7.3f %7.3f  %s" [clean_name $inst]/${port}_CLK \
     [llength $captures] [lindex $slow 0] [lindex $slow 1] [lindex $fast 0] [lindex $fast 1] [verdict $ok]]
 }

@@ -9,6 +9,9 @@ set design_top            wre_top
 set supply_power          VDD
 set supply_ground         VSS
 
+# Macro views that only a derivative reads: {macro slow fast} as in setup.tcl
+set sram_views_extra      {}
+
 # Scan flops add area and the repair buffers come later, so the clock gates
 # and bare latches of the kit stay out of the tools' hands.
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -271,6 +274,15 @@ set sram_lead_min         0.0
 set sram_lead_max         0.30
 set sram_lead_guard       0.03
 set sram_lead_tolerance   0.05
+
+# A macro port may take a window of its own, at each corner, in place of
+# the one above. The target is at the slow corner.
+#   master pattern   port   slow min  slow max  fast min  fast max  target
+set sram_lead_windows     {}
+
+# Clock latency of pins that the tree makes early, held until the tree
+# stands: {pin pattern latency in ns}
+set ideal_clock_latencies {}
 set sram_tap_reach        1800.0
 set sram_tap_repeater_step 400.0
 

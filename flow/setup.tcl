@@ -41,6 +41,7 @@ set sram_views {
   RM_IHPSG13_2P_256x32_c2_bm_bist     slow_1p08V_125C      fast_1p32V_m55C
   RM_IHPSG13_1P_256x16_c2_bm_bist     slow_1p08V_125C      fast_1p32V_m55C
 }
+lappend sram_views {*}$sram_views_extra
 
 set liberty_slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set liberty_fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
@@ -131,7 +132,30 @@ proc read_mode_constraints {mode} {
 
   set_timing_derate -late  [expr {1.0 + $::place_ocv_derate}]
   set_timing_derate -early [expr {1.0 - $::place_ocv_derate}]
+
+  # Macro clocks that the tree will make early get their planned lead while
+  # the clocks are ideal, so that placement and its repairs see their reads
+  # as the tree will make them.
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    foreach entry $::ideal_clock_latencies {
+      lassign $entry pattern latency
+      set pins [get_pins $pattern]
+      if {[llength $pins] == 0} {
+        fail "ideal clock latency: no pin matches $pattern"
+      }
+      set_clock_latency $latency $pins
+      puts "ideal clock latency $latency ns on [llength $pins] pins $pattern"
+    }
+  }
   puts "constraints of mode $mode read from $file"
+}
+
+# The tree makes those leads itself, and a latency left on a pin would
+# override its propagated arrival.
+proc clear_ideal_clock_latencies {} {
+  foreach entry $::ideal_clock_latencies {
+    unset_clock_latency [get_pins [lindex $entry 0]]
+  }
 }
 
 # Each check writes its own report, and any line in it is a gap.

@@ -39,6 +39,7 @@ set sram_macros {
   RM_IHPSG13_1P_256x64_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
   RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_2P_1024x32_c2_bm_bist
 }
 
 set liberty {}

@@ -17,7 +17,8 @@ CELL_LIBERTY = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast
 SRAM_LIBERTY = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 SRAMS = ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist",
          "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
-         "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")
+         "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist",
+         "RM_IHPSG13_2P_1024x32_c2_bm_bist")
 TOP = "wre_top"
 MODEL_TOP = "wre_top_model"
 SESSION_TIMEOUT_S = 900
