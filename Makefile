@@ -71,8 +71,8 @@ $(RELEASE_NETLIST):
 	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)
 ifeq ($(GRADE),300)
 	sed -i "s/$(RELEASE_BUILD_1_7)/$(RELEASE_BUILD_NEW)/" $(RELEASE_DIR)/rtl/wre_regs.sv
-	git show $(RELEASE_COMMIT):rtl/wre_regs.sv | ! cmp -s - $(RELEASE_DIR)/rtl/wre_regs.sv \
-	  || { echo "equiv-release: the BUILD line of release 1.7 was not found"; exit 1; }
+	if git show $(RELEASE_COMMIT):rtl/wre_regs.sv | cmp -s - $(RELEASE_DIR)/rtl/wre_regs.sv; then \
+	  echo "equiv-release: the BUILD line of release 1.7 was not found"; exit 1; fi
 endif
 	$(MAKE) --no-print-directory synth BUILD=$(RELEASE_DIR) SYNTH_DIR=$(RELEASE_DIR)/synth \
 	  RTL_FILES="$$(ls $(RELEASE_DIR)/rtl/*.sv | sort | tr '\n' ' ')"

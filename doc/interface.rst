@@ -342,7 +342,15 @@ DAC port registers stays short. On the five-tap block each group is centred
 on the longest stretch of its half that faces no macro. The four-tap
 derivative has the same die height and keeps the east pins at the same
 places, so that both chips present the same east pins to the analog
-neighbours. The table gives the east order from north to south.
+neighbours. The deep-memory derivative's die is 1,425.06 um high, and its
+groups keep the order and the 4.2 um pitch, each centred on the longest
+stretch of its half that faces no macro. Measured from the south edge,
+channel A's group runs from 1,107.96 um (``tdc_a_arm``) down to 923.16 um
+(``dac_a_sample0[0]``), and channel B's from 497.70 um
+(``dac_b_sample0[0]``) down to 312.90 um (``tdc_b_arm``), 210.63 and
+214.83 um from the centre line at their nearest, against 155.61 and
+159.81 um on the five-tap block. The table gives the east order from north
+to south.
 
 .. list-table::
    :header-rows: 1
