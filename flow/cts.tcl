@@ -14,6 +14,48 @@ read_mode_constraints func
 # keep. Clock ports feed their tree's root and constant ports are left out.
 buffer_ports -inputs -outputs
 
+# A placement buffer far from its input pin leaves the pin a long wire,
+# which the block's timing model cannot show, so a buffer at the pin
+# drives that wire. Loads that a stage holds, such as the scan enable's
+# root buffer, stay as they are.
+set core [$block getCoreArea]
+foreach port_term [$block getBTerms] {
+  set net [$port_term getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port_term getIoType] ne "INPUT" ||
+      [string match clk_* [$port_term getName]]} {
+    continue
+  }
+  lassign [term_centre $port_term] port_x port_y
+  set loads {}
+  set nearest 1e12
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend loads $iterm
+    lassign [term_centre $iterm] x y
+    set nearest [expr {min($nearest, abs($x - $port_x) + abs($y - $port_y))}]
+  }
+  if {[llength $loads] == 0 || $nearest <= [dbu $port_buffer_reach] ||
+      [llength [lmap iterm $loads {expr {[[$iterm getInst] isDoNotTouch] ? 1 : [continue]}}]] > 0} {
+    continue
+  }
+  set name [$port_term getName]
+  set inst [odb::dbInst_create $block [$db findMaster $port_buffer_master] port_buffer_[string map {[ _ ] {}} $name]]
+  $inst setLocation [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $port_x))}] \
+                    [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], $port_y))}]
+  $inst setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block port_buffer_net_[string map {[ _ ] {}} $name]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $driven
+  set_dont_touch [get_cells [clean_name $inst]]
+  puts [format "port %s: nearest load %.0f um away, buffer at the pin" $name [expr {$nearest / double([$block getDbUnitsPerMicron])}]]
+}
+
 # A port whose net already led to a placement repair buffer keeps that one
 # instead, so it is held the same way.
 foreach port_term [$block getBTerms] {

@@ -55,3 +55,8 @@ set cts_root_delays {
   {clk_b     sg13g2_buf_4    6}
 }
 set sram_tap_reach        2200.0
+
+# The placer's timing repair put the only buffer of tdc_a_valid and
+# tdc_b_valid beside their loads, about 1,700 um from the pins, and left the
+# pins that wire.
+set port_buffer_reach     100.0

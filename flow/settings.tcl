@@ -241,6 +241,11 @@ set cts_cluster_size      8
 set cts_max_fanout        8
 set cts_max_skew          0.30
 set cts_skew_target       0.60
+
+# An input whose nearest load stands farther than this from the pin gets a
+# buffer at the pin after placement.
+set port_buffer_reach     1.0e6
+set port_buffer_master    sg13g2_buf_4
 set cts_insertion_max     2.70
 
 # DAC port registers hang on a short branch of their own from the clock pin,
