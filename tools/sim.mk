@@ -113,23 +113,33 @@ sim-verilator: $(SIM_VERILATOR_BIN) $(SIM_CASES)
 # SRAM model checks on a bad input
 # ----------------------------------------------------------------------------
 
-# A copy of the RTL in which the grade's calibration macros read through on
-# a write. The run must fail with the models' report of both enables high.
+# A copy of the RTL in which the grade's calibration macros, or the deep
+# derivative's waveform banks, read through on a port A write. The run must
+# fail with the models' report of both enables high.
 MODEL_BAD_DIR    := $(BUILD)/model_bad
-MODEL_BAD_FILE   := wre_sram_cal_256.sv
-MODEL_BAD_REPORT := u_cal[01]\.u_macro\.u_enables_a: A_WEN and A_REN are both high
+ifeq ($(DEPTH),4096)
+  MODEL_BAD_FILE   := wre_sram_wave_1024.sv
+  MODEL_BAD_SPOIL  := s/\(\.A_REN *\)(a_men \& ~a_wen)/\1(a_men)/
+  MODEL_BAD_REPORT := u_wave[01]\.u_macro\.u_enables_a: A_WEN and A_REN are both high
+  MODEL_BAD_BLOCK  := TAPS=5 DEPTH=4096 SIM_CASES_DIR=tests/cases/deep SIM_PERIOD=+period_ns=8
+else
+  MODEL_BAD_FILE   := wre_sram_cal_256.sv
+  MODEL_BAD_SPOIL  := s/\(\.A_REN *\)(men \& ~wen)/\1(men)/
+  MODEL_BAD_REPORT := u_cal[01]\.u_macro\.u_enables_a: A_WEN and A_REN are both high
+  MODEL_BAD_BLOCK  := TAPS=5 GRADE=300 SIM_CASES_DIR=tests/cases/grade_300 SIM_PERIOD=+period_ns=6.666
+endif
 
 .PHONY: model-check-bad
 
 model-check-bad:
 	@rm -rf $(MODEL_BAD_DIR) && mkdir -p $(MODEL_BAD_DIR)/rtl
 	@cp rtl/*.sv $(MODEL_BAD_DIR)/rtl/
-	@sed -i 's/\(\.A_REN *\)(men \& ~wen)/\1(men)/' $(MODEL_BAD_DIR)/rtl/$(MODEL_BAD_FILE)
+	@sed -i '$(MODEL_BAD_SPOIL)' $(MODEL_BAD_DIR)/rtl/$(MODEL_BAD_FILE)
 	@! cmp -s rtl/$(MODEL_BAD_FILE) $(MODEL_BAD_DIR)/rtl/$(MODEL_BAD_FILE) \
 	  || { echo "model-check-bad: FAIL: A_REN not found in rtl/$(MODEL_BAD_FILE)"; exit 1; }
 	@log=$(MODEL_BAD_DIR)/sim/runs/ahb.log; \
-	  if $(MAKE) --no-print-directory BUILD=$(MODEL_BAD_DIR) TAPS=5 GRADE=300 SIM_CASES_DIR=tests/cases/grade_300 \
-	       SIM_PERIOD=+period_ns=6.666 RTL_FILES="$$(ls $(MODEL_BAD_DIR)/rtl/*.sv | sort | tr '\n' ' ')" sim-ahb; then \
+	  if $(MAKE) --no-print-directory BUILD=$(MODEL_BAD_DIR) $(MODEL_BAD_BLOCK) \
+	       RTL_FILES="$$(ls $(MODEL_BAD_DIR)/rtl/*.sv | sort | tr '\n' ' ')" sim-ahb; then \
 	    echo "model-check-bad: FAIL: the run passed"; exit 1; \
 	  elif grep -qE '$(MODEL_BAD_REPORT)' $$log; then \
 	    echo "model-check-bad: pass: $$(grep -m 1 -E '$(MODEL_BAD_REPORT)' $$log)"; \
