@@ -21,11 +21,12 @@ include flow/flow.mk
 all: place
 
 # Reference model and generated test cases, for five taps, the four-tap
-# derivative and the 300 MS/s grade
+# derivative, the 300 MS/s grade and the deep-memory derivative
 cases:
 	$(PYTHON) model/gen_cases.py --taps 5 --out tests/cases
 	$(PYTHON) model/gen_cases.py --taps 4 --out tests/cases/four_tap
 	$(PYTHON) model/gen_cases.py --taps 5 --grade 300 --out tests/cases/grade_300
+	$(PYTHON) model/gen_cases.py --taps 5 --depth 4096 --out tests/cases/deep
 
 clean:
 	rm -rf $(BUILD)/*
@@ -121,7 +122,7 @@ DEEP_BUILD := $(BUILD)/deep
 DEEP_MAKE  := $(MAKE) --no-print-directory BUILD=$(DEEP_BUILD) TAPS=5 DEPTH=4096 PNR_VARIANT=deep \
               PNR_RESULTS=$(DEEP_BUILD)/pnr PNR_NETLIST=$(DEEP_BUILD)/synth/wre_top.v \
               SIGNOFF_CONFIG=signoff/deep.toml SIM_CASES_DIR=tests/cases/deep \
-              REFERENCE_DIR=$(BUILD)/release_1_3
+              REFERENCE_DIR=$(BUILD)/release_1_3 PEAK_WINDOW="45400 48920" PEAK_BAD_WINDOW="49000 50400"
 
 deep-%:
 	+@$(DEEP_MAKE) $*
@@ -294,10 +295,11 @@ antenna-strict-bad: gds
 # ----------------------------------------------------------------------------
 # Power and static IR drop while both channels play without pause. In the
 # workload run both channels play back-to-back AUTO_REARM bursts from 38.28
-# to 41.85 us on the five-tap block and the derivative, and from 54.13 to
-# 57.13 us on the grade, whose channels run at 150 MHz on cases of its own
-# (peak-power-window lists the stretches), and each window lies inside that
-# stretch. The command runs power and IR alone on a
+# to 41.85 us on the five-tap block and the four-tap derivative, from 54.13
+# to 57.13 us on the grade, whose channels run at 150 MHz on cases of its
+# own, and from 45.36 to 48.96 us on the deep-memory derivative, whose cases
+# are its own too (peak-power-window lists the stretches), and each window
+# lies inside that stretch. The command runs power and IR alone on a
 # copy of the block's configuration that differs only in its paths and a
 # [power] table, over copies of the routed views, so that a later build
 # cannot change them under the run. The views are not rebuilt here: the

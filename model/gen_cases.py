@@ -85,6 +85,47 @@ def wave_image(channel):
     return wm.wave_words(samples)
 
 
+# The deep image keeps every sample distinct from samples 512 to 3583, so
+# that a lost or stuck address bit of either bank shows, with the sine, the
+# saturating square and a ramp as in the five-tap image.
+def deep_wave_image(channel):
+    samples = []
+    last = wm.DEEP_SAMPLES - 1
+    for i in range(wm.DEEP_SAMPLES):
+        if channel == "a":
+            if i < 256:
+                value = round(8191 * math.sin(2 * math.pi * (i + 0.37) / 64))
+            elif i < 512:
+                value = 8191 if ((i - 256) // 3) % 2 == 0 else -8192
+            elif i < 3584:
+                value = wm.signed(i * 0x2F5B + 0x1357, 14)
+            elif i < 4088:
+                value = -8192 + (i - 3584) * 32
+                if i % 37 == 0:
+                    value = 8191
+            else:
+                value = [8191, -8192, 1, -1, 4095, -4096, 8191, -8192][i - 4088]
+            marker0 = int(i % 5 == 0 or i in (0, last))
+            marker1 = int(i % 7 == 3 or i in (0, last))
+        else:
+            if i < 256:
+                value = round(8191.4 * math.cos(2 * math.pi * (i + 0.11) / 48))
+            elif i < 512:
+                value = -8192 if ((i - 256) // 5) % 2 == 0 else 8191
+            elif i < 3584:
+                value = wm.signed(i * 0x1A6D + 0x0B29, 14)
+            elif i < 4088:
+                value = 8191 - (i - 3584) * 32
+                if i % 29 == 0:
+                    value = -8192
+            else:
+                value = [-8192, 8191, -1, 1, -4096, 4095, -8192, 8191][i - 4088]
+            marker0 = int(i % 3 == 1 or i in (0, last))
+            marker1 = int(i % 11 == 0 or i == last)
+        samples.append(wm.pack_sample(clamp14(value), marker0, marker1))
+    return wm.wave_words(samples)
+
+
 def cal_image(channel, rng):
     """Linearization table: 32-bit bus words whose upper half is junk that
     the memory must not keep."""
@@ -176,15 +217,17 @@ class Segment:
     gap: int = 0
     coef_patch: dict = field(default_factory=dict)
 
-    def stored(self):
-        return wm.start_stored(self.start), wm.length_stored(self.length), wm.idle_stored(self.idle)
+    def stored(self, depth=wm.SAMPLES):
+        return wm.start_stored(self.start, depth), wm.length_stored(self.length), wm.idle_stored(self.idle)
 
 
 class Images:
-    def __init__(self, taps):
+    def __init__(self, taps, depth=wm.SAMPLES):
         rng = random.Random(0x5752)
         self.taps = taps
-        self.wave = {ch: wave_image(ch) for ch in CHANNELS}
+        self.depth = depth
+        self.words = depth // 2
+        self.wave = {ch: deep_wave_image(ch) if depth == wm.DEEP_SAMPLES else wave_image(ch) for ch in CHANNELS}
         self.cal = {ch: cal_image(ch, rng) for ch in CHANNELS}
         self.coef = {ch: coef_image(ch, taps, rng) for ch in CHANNELS}
 
@@ -197,7 +240,7 @@ class Images:
                 if c not in RESERVED_CODES and self.phase_of(channel, c) not in RESERVED_PHASES]
 
     def memory(self, channel, coef_patch=None):
-        memory = wm.ChannelMemory(self.taps)
+        memory = wm.ChannelMemory(self.taps, self.depth)
         memory.wave = list(self.wave[channel])
         memory.cal = [word & 0xFFFF for word in self.cal[channel]]
         memory.coef = [wm.coef_stored(entry, self.taps) for entry in self.coef[channel]]
@@ -425,6 +468,118 @@ def restart_150(images, rng, grade):
 
 
 # ============================================================================
+# Deep-memory derivative
+# ============================================================================
+# 4,096 samples per channel, word W (0 to 2047) in bank W mod 2 at address
+# W >> 1 (0 to 1023). The five-tap segments are kept, with each start in the
+# upper half of the five-tap memory moved up by 2,048 samples, so that a
+# start near the old wrap now lies as near the new one. The deep segments
+# follow them.
+
+def deep_start(start):
+    return start + wm.SAMPLES if start >= wm.SAMPLES // 2 else start
+
+
+def deep_sized(segments):
+    for segment in segments:
+        segment.start = deep_start(segment.start)
+    return segments
+
+
+# Starts 4B + r give a0 = S - slot at all four values of a0 mod 4, that is
+# either parity in either bank, with each slot. The first four bases keep
+# the first word below 1024 and the last four put it above 1023, where the
+# bank address has its top bit set, so each channel meets all 16 cases.
+DEEP_BASES = [130, 260, 300, 410, 700, 820, 900, 1000]
+
+
+def deep_trigger_sweep(images, rng):
+    slots = slot_pools(images)
+    segments = []
+
+    # Every start bank, parity and slot
+    for m, base in enumerate(DEEP_BASES):
+        codes = [rng.choice(slots["a"][0]), rng.choice(slots["a"][1])]
+        segments.append(Segment("a", 4 * base + m % 4, 3 + m, 90 * m - 300, ARM_EACH, codes))
+    for m, base in enumerate(reversed(DEEP_BASES)):
+        segments.append(Segment("b", 4 * base + (m + 1) % 4, 2 + m, 1000 - 250 * m, AUTO_REARM,
+                                mixed(rng, slots["b"], 4)))
+
+    # Starts at the end of the memory, the wrap from word 2047 to word 0 and
+    # bursts across it. Codes 0 to 3 give slots 0, 0, 1, 1 on channel A and
+    # 1, 1, 0, 0 on channel B.
+    segments += [
+        Segment("a", 4095, 2, 4000, ARM_EACH, [0, 2, 1, 3]),
+        Segment("a", 4094, 3, -4000, ARM_EACH, [0, 2]),
+        Segment("a", 4093, 5, 77, ARM_EACH, [3, 1]),
+        Segment("a", 0, 2, 1, ARM_EACH, [2, 0]),
+        Segment("a", 1, 4, -1, ARM_EACH, [3, 1]),
+        Segment("a", 4000, 100, 2222, AUTO_REARM, mixed(rng, slots["a"], 3)),
+        Segment("b", 4093, 7, 500, AUTO_REARM, mixed(rng, slots["b"], 8)),
+        Segment("b", 4095, 2, -500, AUTO_REARM, mixed(rng, slots["b"], 8)),
+        Segment("b", 4094, 3, 64, ARM_EACH, [0, 2, 1, 3]),
+        Segment("b", 3990, 150, -64, ARM_EACH, [1, 2]),
+    ]
+
+    # Bursts of two and longer ones back to back
+    segments += [
+        Segment("a", 2050, 2, 300, AUTO_REARM, mixed(rng, slots["a"], 16)),
+        Segment("a", 2046, 3, -300, AUTO_REARM, mixed(rng, slots["a"], 12)),
+        Segment("b", 4095, 1, 700, AUTO_REARM, mixed(rng, slots["b"], 16)),
+        Segment("b", 2047, 17, -700, AUTO_REARM, mixed(rng, slots["b"], 8)),
+    ]
+
+    # Bursts longer than the memory: 4,200 samples from 3001, and two of
+    # 4,098 back to back from 2047
+    segments += [
+        Segment("a", 3001, 2100, -123, ARM_EACH, [3]),
+        Segment("b", 2047, 2049, 321, AUTO_REARM, mixed(rng, slots["b"], 2)),
+    ]
+    return segments
+
+
+def deep_workload(images, rng):
+    slots = slot_pools(images)
+    return [
+        Segment("a", 4090, 24, 300, AUTO_REARM, mixed(rng, slots["a"], 8)),
+        Segment("b", 2049, 33, -300, AUTO_REARM, mixed(rng, slots["b"], 8)),
+    ]
+
+
+def deep_ahb(segments, images, rng):
+    """Two long bursts, one per channel, during which the bench writes and
+    reads back words of both banks that they do not read: channel A's burst
+    reads words 1200 to 2047 and 0 to 354, channel B's words 750 to 1952.
+    Then a five-tap program per channel, whose bursts from START 2040 and
+    2044 run on past sample 2047, in both slots."""
+    pool = {ch: images.codes(ch) for ch in CHANNELS}
+    return segments + [
+        Segment("a", 2400, 1200, 1001, ARM_EACH, pick(rng, pool["a"], 1)),
+        Segment("b", 1500, 1200, -1001, ARM_EACH, pick(rng, pool["b"], 1)),
+        Segment("a", 2040, 8, 0x155, ARM_EACH, [0, 2]),
+        Segment("b", 2044, 5, -0x155, ARM_EACH, [3, 1]),
+    ]
+
+
+def deep_stop_restart(images, rng):
+    """As stop_restart, with every other start of channel A above sample
+    2047, so that the bursts after those restarts read words above 1023,
+    and the last one at sample 4095."""
+    slots = slot_pools(images)
+    segments = [Segment("b", 2900, 37, -4000, AUTO_REARM | LOOP, [0, 1, 2, 3] + mixed(rng, slots["b"], 6))]
+    for i in range(21):
+        start = rng.randrange(2048, 4096) if i % 2 else rng.randrange(2048)
+        if i == 20:
+            start = 4095
+        slot = (i // 2) % 2
+        length = rng.randrange(40, 91)
+        idle = rng.randrange(-8192, 8192)
+        codes = [rng.choice(slots["a"][slot]), rng.choice(slots["a"][1 - slot])]
+        segments.append(Segment("a", start, length, idle, AUTO_REARM, codes))
+    return segments
+
+
+# ============================================================================
 # Output
 # ============================================================================
 
@@ -438,19 +593,21 @@ def write_hex(path, lines, width):
 def words_used(segment, code, images):
     """Waveform words that a burst reads, with two words of margin."""
     slot, _ = wm.cal_fields(images.cal[segment.channel][code] & 0xFFFF)
-    start, length, _ = segment.stored()
+    start, length, _ = segment.stored(images.depth)
     first = (start - slot) // 2 - 2
     last = (start - slot + 2 * length + images.taps) // 2 + 2
-    return {w % wm.WAVE_WORDS for w in range(first, last + 1)}
+    return {w % images.words for w in range(first, last + 1)}
 
 
-def build_test(name, segments, images, directory, full_load=False, extra=None):
+def build_test(name, segments, images, directory, full_load=False, extra=None, full_wave=()):
     directory.mkdir(parents=True, exist_ok=True)
     used = {ch: {"wave": set(), "cal": set(RESERVED_CODES) | {0, 1, 2, 3}, "coef": set(RESERVED_PHASES) | {0}}
             for ch in CHANNELS}
+    for ch in full_wave:
+        used[ch]["wave"] = set(range(images.words))
     if full_load:
         for ch in CHANNELS:
-            used[ch] = {"wave": set(range(wm.WAVE_WORDS)), "cal": set(range(wm.CAL_ENTRIES)),
+            used[ch] = {"wave": set(range(images.words)), "cal": set(range(wm.CAL_ENTRIES)),
                         "coef": set(range(wm.COEF_ENTRIES))}
 
     segment_rows = []
@@ -458,7 +615,7 @@ def build_test(name, segments, images, directory, full_load=False, extra=None):
     expected = []
     for segment in segments:
         memory = images.memory(segment.channel, segment.coef_patch)
-        start, length, idle = segment.stored()
+        start, length, idle = segment.stored(images.depth)
         segment_rows.append(
             (CHANNELS.index(segment.channel) << 120) | (segment.flags << 112) | (start << 96)
             | ((segment.length & 0xFFFF) << 80) | (idle << 64) | (segment.gap << 48)
@@ -488,7 +645,13 @@ def build_test(name, segments, images, directory, full_load=False, extra=None):
         write_hex(directory / "split.hex", [extra["phase"], extra["entry"]], 16)
 
 
-def probes():
+# The deep-memory derivative maps 0x8000 to 0x9FFF and 0xC000 to 0xDFFF, and
+# answers ERROR above them in each half
+DEEP_UNMAPPED = [0xA000, 0xA004, 0xA100, 0xB000, 0xBFFC, 0xE000, 0xE104, 0xF000, 0xFFFC]
+DEEP_SIZED    = [0x8000, 0x9FFC, 0xC004, 0xDFFC]
+
+
+def probes(depth=wm.SAMPLES):
     """Bus probes of the map: (expected response, size, write, address, data),
     with response 0 for OKAY and 1 for ERROR. Writes to the read-only global
     registers complete with OKAY and change nothing."""
@@ -496,11 +659,15 @@ def probes():
     unmapped = [0x0014, 0x0018, 0x0040, 0x00FC, 0x0110, 0x01FC, 0x0200, 0x0FFC, 0x2800, 0x2FFC,
                 0x3800, 0x3FFC, 0x4000, 0x40FC, 0x4110, 0x4200, 0x4FFC, 0x6800, 0x7800, 0x8000,
                 0x9000, 0xC104, 0xFFFC]
+    if depth == wm.DEEP_SAMPLES:
+        unmapped = [a for a in unmapped if a < 0x8000] + DEEP_UNMAPPED
     for address in unmapped:
-        assert wm.decode(address)[0] == "error"
+        assert wm.decode(address, depth=depth)[0] == "error"
         rows.append((1, 2, 0, address, 0))
         rows.append((1, 2, 1, address, 0xDEADBEEF))
     sized = [0x0000, 0x000C, 0x0104, 0x1000, 0x2004, 0x3008, 0x4104, 0x5FFC, 0x6000, 0x7004]
+    if depth == wm.DEEP_SAMPLES:
+        sized += DEEP_SIZED
     for address in sized:
         for size in (0, 1, 3, 4):
             rows.append((1, size, 0, address, 0))
@@ -519,15 +686,22 @@ def main():
     parser.add_argument("--taps", default=5, type=int, help="taps per phase of the design (3 to 5)")
     parser.add_argument("--grade", type=int, choices=[300],
                         help="add the bank cases of the 300 MS/s grade (five taps only)")
+    parser.add_argument("--depth", type=int, choices=[wm.SAMPLES, wm.DEEP_SAMPLES], default=wm.SAMPLES,
+                        help="waveform samples per channel, 4096 for the deep-memory derivative (five taps only)")
     args = parser.parse_args()
     if args.grade and args.taps != 5:
         parser.error("the 300 MS/s grade has five taps")
+    deep = args.depth == wm.DEEP_SAMPLES
+    if deep and (args.grade or args.taps != 5):
+        parser.error("the deep-memory derivative has five taps and the 250 MS/s grade")
     grade = args.grade is not None
 
-    images = Images(args.taps)
+    images = Images(args.taps, args.depth)
     out = args.out
     out.mkdir(parents=True, exist_ok=True)
-    write_hex(out / "build.hex", [args.taps], 1)
+
+    # The deep cases carry the depth field of BUILD on a second line
+    write_hex(out / "build.hex", [args.taps, 1] if deep else [args.taps], 1)
     for ch in CHANNELS:
         write_hex(out / f"wave_{ch}.hex", images.wave[ch], 8)
         write_hex(out / f"cal_{ch}.hex", images.cal[ch], 8)
@@ -536,27 +710,39 @@ def main():
     segments = workload(images, random.Random(1))
     if grade:
         segments += grade_workload(images, random.Random(11))
+    if deep:
+        segments = deep_sized(segments) + deep_workload(images, random.Random(21))
     build_test("workload", segments, images, out / "workload")
 
     segments = trigger_sweep(images, random.Random(2))
     if grade:
         segments += grade_trigger_sweep(images, random.Random(12))
+    if deep:
+        segments = deep_sized(segments) + deep_trigger_sweep(images, random.Random(22))
     build_test("trigger_sweep", segments, images, out / "trigger_sweep")
 
     segments, split = ahb(images, random.Random(3))
     if grade:
         segments = grade_ahb(segments)
+    if deep:
+        segments = deep_ahb(deep_sized(segments), images, random.Random(23))
     build_test("ahb", segments, images, out / "ahb", full_load=True, extra=split)
-    write_hex(out / "ahb" / "probes.hex", [len(probes())] + probes(), 16)
+    write_hex(out / "ahb" / "probes.hex", [len(probes(args.depth))] + probes(args.depth), 16)
 
     if grade:
         segments = grade_stop_restart(images, random.Random(14))
+    elif deep:
+        segments = deep_stop_restart(images, random.Random(24))
     else:
         segments = stop_restart(images, random.Random(4))
-    build_test("stop_restart", segments, images, out / "stop_restart")
-    build_test("resets", resets(images, random.Random(5)), images, out / "resets")
+    build_test("stop_restart", segments, images, out / "stop_restart", full_wave=("a",) if deep else ())
 
-    if args.taps == 5:
+    segments = resets(images, random.Random(5))
+    if deep:
+        segments = deep_sized(segments)
+    build_test("resets", segments, images, out / "resets")
+
+    if args.taps == 5 and not deep:
         build_test("restart_150", restart_150(images, random.Random(6), grade), images, out / "restart_150")
 
 

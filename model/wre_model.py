@@ -11,6 +11,7 @@ from dataclasses import dataclass
 SAMPLES        = 2048
 WAVE_WORDS     = 1024
 BANK_WORDS     = 512
+DEEP_SAMPLES   = 4096
 CAL_ENTRIES    = 512
 COEF_ENTRIES   = 256
 SAMPLE_BITS    = 14
@@ -59,7 +60,7 @@ def pack_wave_word(even_raw, odd_raw):
 
 
 def wave_words(samples):
-    return [pack_wave_word(samples[2 * w], samples[2 * w + 1]) for w in range(WAVE_WORDS)]
+    return [pack_wave_word(samples[2 * w], samples[2 * w + 1]) for w in range(len(samples) // 2)]
 
 
 def wave_samples(words):
@@ -112,8 +113,8 @@ def length_stored(written):
     return LENGTH_MIN if value < LENGTH_MIN else value
 
 
-def start_stored(written):
-    return written & 0x7FF
+def start_stored(written, depth=SAMPLES):
+    return written & (depth - 1)
 
 
 def idle_stored(written):
@@ -147,10 +148,14 @@ class DacCycle:
 def burst(samples, cal_word, coef_entry, start, length, idle, taps):
     """DAC cycles of one burst.
 
-    samples: 2048 raw 16-bit waveform samples; cal_word: the calibration
-    entry of the trigger's code; coef_entry: the coefficient entry of its
-    phase; start, length, idle: the shadow configuration (stored values).
+    samples: 2048 raw 16-bit waveform samples, or 4096 on the deep-memory
+    derivative; cal_word: the calibration entry of the trigger's code;
+    coef_entry: the coefficient entry of its phase; start, length, idle: the
+    shadow configuration (stored values).
     """
+    depth = len(samples)
+    if depth not in (SAMPLES, DEEP_SAMPLES):
+        raise ValueError(f"{depth} waveform samples, expected {SAMPLES} or {DEEP_SAMPLES}")
     slot, phase = cal_fields(cal_word)
     coefs = coef_taps(coef_entry, taps)
     idle_value = signed(idle, SAMPLE_BITS)
@@ -159,12 +164,12 @@ def burst(samples, cal_word, coef_entry, start, length, idle, taps):
     def value_at(position):
         if position < slot:
             return idle_value
-        return sample_value(samples[(start + position - slot) % SAMPLES])
+        return sample_value(samples[(start + position - slot) % depth])
 
     def markers_at(position):
         if position - delay < slot:
             return 0
-        return sample_markers(samples[(start + position - delay - slot) % SAMPLES])
+        return sample_markers(samples[(start + position - delay - slot) % depth])
 
     def output(position):
         acc = sum(coefs[t] * value_at(position - t) for t in range(taps))
@@ -193,9 +198,9 @@ class ChannelMemory:
     a high word that writes the whole entry, as the bus does it.
     """
 
-    def __init__(self, taps):
+    def __init__(self, taps, depth=SAMPLES):
         self.taps = taps
-        self.wave = [0] * WAVE_WORDS
+        self.wave = [0] * (depth // 2)
         self.cal = [0] * CAL_ENTRIES
         self.coef = [0] * COEF_ENTRIES
         self.held_low = None
@@ -243,19 +248,26 @@ ID_VALUE = 0x57524501
 GLOBAL_REGS = {0x00: "ID", 0x04: "BUILD", 0x08: "STATUS", 0x0C: "SETTLE_A", 0x10: "SETTLE_B"}
 CHANNEL_REGS = {0x00: "CTRL", 0x04: "START", 0x08: "LENGTH", 0x0C: "IDLE"}
 CHANNEL_BASE = {"a": 0x0000, "b": 0x4000}
+DEEP_WAVE_BASE = {"a": 0x8000, "b": 0xC000}
 
 
-def decode(address, size=2):
+def decode(address, size=2, depth=SAMPLES):
     """Target of a transfer: ('error', reason) or (kind, channel, index).
 
     kind is global, register, wave, cal, coef_low or coef_high; channel is
-    None for the global page.
+    None for the global page. With depth 4096 the deep-memory derivative's
+    waveform windows at 0x8000 and 0xC000 are mapped as well.
     """
     address &= 0xFFFF
     if size != 2:
         return ("error", "size")
     if address & 3:
         return ("error", "alignment")
+    if depth == DEEP_SAMPLES and address >= 0x8000:
+        for channel, base in DEEP_WAVE_BASE.items():
+            if base <= address < base + 0x2000:
+                return ("wave", channel, (address - base) >> 2)
+        return ("error", "unmapped")
     if address < 0x0100:
         if address in GLOBAL_REGS:
             return ("global", None, address)
@@ -278,6 +290,10 @@ def decode(address, size=2):
 
 def wave_address(channel, word):
     return CHANNEL_BASE[channel] + 0x1000 + 4 * word
+
+
+def deep_wave_address(channel, word):
+    return DEEP_WAVE_BASE[channel] + 4 * word
 
 
 def cal_address(channel, entry):

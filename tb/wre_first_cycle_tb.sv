@@ -222,19 +222,23 @@ module wre_first_cycle_tb;
   // ==========================================================================
 
   string        cases_dir = "tests/cases";
+`ifdef WRE_DEEP
+  logic [3:0]   build_rows [0:1];
+`else
   logic [3:0]   build_rows [0:0];
+`endif
   logic [127:0] segment_rows [0:256];
   logic [63:0]  burst_rows [0:4096];
   logic [31:0]  expect_rows [0:65535];
-  logic [31:0]  wave_file [0:1023];
+  logic [31:0]  wave_file [0:WAVE_WORDS-1];
   logic [31:0]  cal_file [0:511];
   logic [63:0]  coef_file [0:255];
-  logic [31:0]  wave_src [2][1024];
+  logic [31:0]  wave_src [2][WAVE_WORDS];
   logic [31:0]  cal_src [2][512];
   logic [63:0]  coef_src [2][256];
 
   int           chosen [2] = '{-1, -1};
-  logic [10:0]  seg_start [2];
+  logic [START_BITS-1:0] seg_start [2];
   logic [15:0]  seg_length [2];
   logic [13:0]  seg_idle [2];
   int           seg_first [2];
@@ -263,7 +267,7 @@ module wre_first_cycle_tb;
       $readmemh({cases_dir, "/wave_", name_of(ch), ".hex"}, wave_file);
       $readmemh({cases_dir, "/cal_", name_of(ch), ".hex"}, cal_file);
       $readmemh({cases_dir, "/coef_", name_of(ch), ".hex"}, coef_file);
-      for (int i = 0; i < 1024; i++) wave_src[ch][i] = wave_file[i];
+      for (int i = 0; i < WAVE_WORDS; i++) wave_src[ch][i] = wave_file[i];
       for (int i = 0; i < 512; i++) cal_src[ch][i] = cal_file[i];
       for (int i = 0; i < 256; i++) coef_src[ch][i] = coef_file[i];
     end
@@ -279,7 +283,7 @@ module wre_first_cycle_tb;
         continue;
       if (chosen[ch] < 0 || length_stored(row[95:80]) > seg_length[ch]) begin
         chosen[ch] = s;
-        seg_start[ch] = row[106:96];
+        seg_start[ch] = row[95+START_BITS:96];
         seg_length[ch] = length_stored(row[95:80]);
         seg_idle[ch] = row[77:64];
         seg_first[ch] = int'(row[47:32]);
@@ -356,7 +360,7 @@ module wre_first_cycle_tb;
     first_word = int'(seg_start[ch]) / 2 - WORD_MARGIN;
     last_word = (int'(seg_start[ch]) + 2 * int'(seg_length[ch])) / 2 + WORD_MARGIN;
     for (int w = first_word; w <= last_word; w++)
-      write_okay(wave_address(ch, (w + 1024) % 1024), wave_src[ch][(w + 1024) % 1024]);
+      write_okay(wave_address(ch, (w + WAVE_WORDS) % WAVE_WORDS), wave_src[ch][(w + WAVE_WORDS) % WAVE_WORDS]);
     for (int i = 0; i < seg_bursts[ch]; i++) begin
       b = seg_first[ch] + i;
       code = burst_code(b);
@@ -796,6 +800,12 @@ module wre_first_cycle_tb;
     read_okay(A_BUILD, rdata);
     if (rdata[2:0] !== build_rows[0][2:0])
       fail($sformatf("BUILD %h, but the cases in %s are for %0d taps", rdata, cases_dir, build_rows[0]));
+    else if (rdata !== build_value(int'(rdata[2:0])))
+      fail($sformatf("BUILD %h, expected %h", rdata, build_value(int'(rdata[2:0]))));
+`ifdef WRE_DEEP
+    if (build_rows[1] !== 4'(DEPTH))
+      fail($sformatf("the cases in %s are not for the deep memory", cases_dir));
+`endif
     clock_good[0] = 1'b1;
     clock_good[1] = 1'b1;
     wait_ready(0);

@@ -26,7 +26,13 @@ module wre_restart_150_tb;
   localparam int  STOP_ACK_MAX  = 48;
   localparam int  RELEASE_MAX   = 40;    // fabric cycles beyond the settle count
   localparam int  TAPS          = 5;
+`ifdef WRE_GRADE_300
+  localparam int  BUILD_VALUE   = 32'h115;
+`elsif WRE_DEEP
+  localparam int  BUILD_VALUE   = 32'h1015;
+`else
   localparam int  BUILD_VALUE   = 32'h15;
+`endif
 
   localparam int M_RUN      = 0;
   localparam int M_STOPPING = 1;
