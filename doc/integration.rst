@@ -599,9 +599,9 @@ derivative's own.
 
 The 300 MS/s grade is the five-tap block for channel clocks of up to 150
 MHz (Herne-WRE specification, section 13). It has the same ports, modes,
-pin sides, pin order, register map and behaviour, and its BUILD register
-reads 0x15, as the five-tap block's does, so software cannot tell the two
-apart from the block. ``make grade-300-views`` builds its views into
+pin sides, pin order, register map and behaviour. From release 1.8 its
+BUILD register reads 0x115, whose GRADE field (bits 11:8) tells it from the
+five-tap block's 0x15; in release 1.7 it read 0x15 as well. ``make grade-300-views`` builds its views into
 ``build/grade_300/pnr/views/`` under the same names, and ``make
 grade-300-check-views`` holds them to its layout. The next table gives what
 the chip sees differently.
@@ -643,3 +643,71 @@ calibration and coefficient SRAMs stand on the centre line, and each
 channel's waveform banks in two rows facing each other across a street of
 cells at the north and south edges, so the fill keep-outs of section 9
 follow the grade's DEF.
+
+Deep-memory derivative
+======================
+
+The deep-memory derivative is the five-tap block with 4,096 samples per
+channel, new in release 1.8 (Herne-WRE specification, section 14). It has
+the five-tap block's ports, modes, pin sides, pin order and port budgets.
+Its waveform windows, START width and BUILD value differ (Herne-WRE
+interface, section 4.4). Software tells it apart by BUILD, which reads
+0x1015, and sizes its waveform loads by the DEPTH field. Five-tap software
+runs on it unchanged as long as its bursts end by sample 2047, because the
+derivative plays on into sample 2048 where the five-tap block wraps to
+sample 0. ``make deep-views`` builds its views into
+``build/deep/pnr/views/`` under the same names, and ``make
+deep-check-views`` holds them to its layout. The next table gives what the
+chip sees differently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Deep-memory derivative
+     - Five-tap block
+   * - Samples per channel
+     - 4,096 (words 0 to 2047)
+     - 2,048 (words 0 to 1023)
+   * - Waveform windows
+     - 0x8000 and 0xC000, 8 kB each, and the five-tap windows for words
+       0 to 1023
+     - 0x1000 and 0x5000, 4 kB each
+   * - START, BUILD
+     - 12 bits, 0x1015
+     - 11 bits, 0x15
+   * - Outline (um)
+     - 1,993.92 x 1,425.06 (2,841,456 um2)
+     - 1,740.00 x 1,205.82 (2,098,127 um2)
+   * - Macros
+     - four RM_IHPSG13_2P_1024x32_c2_bm_bist, two
+       RM_IHPSG13_1P_512x16_c2_bm_bist, two
+       RM_IHPSG13_1P_256x64_c2_bm_bist
+     - four RM_IHPSG13_2P_512x32_c2_bm_bist, two
+       RM_IHPSG13_1P_512x16_c2_bm_bist, two
+       RM_IHPSG13_1P_256x64_c2_bm_bist
+   * - Channel register clock arrival, slow corner, from the clock pin
+     - about 2.0 to 2.1 ns
+     - about 1.3 to 1.4 ns
+   * - Trigger to first sample
+     - 9 channel-clock cycles, constant (72.0 ns at 125 MHz)
+     - 9 channel-clock cycles, constant (72.0 ns at 125 MHz)
+
+The channel registers take their clock later than on the five-tap block,
+because six buffers at the root of each channel tree let the waveform
+banks' clocks lead their capture registers (specification, section 14.6).
+The TDC budgets count from the registers' mean arrival, as on every block,
+so a TDC that launches its code from the same clock edge must hold it
+about 0.7 ns longer after the pin's edge than for the five-tap block. The
+DAC outputs keep their early branch and their 5.2 ns from the clock pin.
+
+The east pins keep the five-tap block's order and pitch on Metal3 at the
+die's east edge, channel A from 1,107.96 down to 923.16 um and channel B
+from 497.70 down to 312.90 um above the die's lower edge, each pin 4.20 um
+from the next. ``make deep-compare-lef`` holds their order, shapes and
+steps equal to the five-tap block's. The west pins stand from 947.52 down
+to 477.12 um, and the seven north pins from 1,559.52 to 1,588.32 um. The
+macros stand as on the five-tap block, with the taller banks, so the fill
+keep-outs of section 9 follow the derivative's DEF.
+

@@ -171,6 +171,18 @@ release_1_7     672b0e2   sign-off,    +0.119    0      +0.076    n/a       0   
 drc_extra_1_7   672b0e2   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
 ant_strict_1_7  672b0e2   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
                           strict
+deep_1          a2ab089   routed       -1.251    n/a    +0.058    n/a       0      n/a        deep.rst
+                (part)
+deep_2          a2ab089   routed       -0.091    n/a    +0.044    n/a       0      n/a        deep.rst
+                (part)
+deep_3          1da7488   routed       +0.315    0      +0.058    3         0      453,497    deep.rst
+deep_layout_1   1da7488   sign-off,    +0.348    0      +0.065    n/a       0      453,497    deep.rst
+                          layout
+deep_4          61cd459   routed       +0.297    0      +0.030    2         0      450,588    deep.rst
+deep_signoff_1  142a55a   sign-off,    +0.351    0      +0.034    n/a       0      450,588    deep.rst
+                (part)    deep
+grade_6         a2ab089   routed       +0.102    0      +0.068    36        0      494,767    release_1_8.rst
+                (part)
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -248,6 +260,17 @@ command passed on both blocks and the own scripts ended 15 passed on each.
 ``release_1_6`` is ``make signoff`` with the release bars in a fresh clone
 of the release 1.6 commit; its slacks are the worse of the two blocks (the
 derivative's) and its area the five-tap block's.
+
+The runs from ``deep_1`` on are those of release 1.8. The four ``deep_``
+trials built the derivative's layout on the working copies named, marked
+part where the copy held the change that the next commit took in, and
+their slacks are the flow's own report of the final stage.
+``deep_layout_1`` ran the command's logic, timing, layout and deck checks
+on deep_3 before the derivative's bench was committed, and passed all 20.
+``deep_signoff_1`` is ``make deep-signoff-command`` with ``--record`` on
+the working copy of ``142a55a``, which wrote the derivative's rows of
+runs/signoff.csv. ``grade_6`` rebuilt the grade's layout for its BUILD
+value with the flow unchanged.
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
 area recovery for release 1.1. A trial ran on commit ``664a24a`` with the
@@ -619,9 +642,10 @@ both channels play and the slow and fast corners were not measured.
 ========================
 
 The test command is ``make ci``, which ``.ci/run`` calls. For each of the
-three blocks it runs the sign-off command's lock, design, bench, coverage
-and mutant checks on the RTL (signoff/wre_top.toml, signoff/four_tap.toml
-and signoff/grade_300.toml), a four-state run after reset, synthesis, the
+four blocks it runs the sign-off command's lock, design, bench, coverage
+and mutant checks on the RTL (signoff/wre_top.toml, signoff/four_tap.toml,
+signoff/grade_300.toml and signoff/deep.toml), a four-state run after
+reset, synthesis, the
 layout flow through placement with scan and the spare cells, equivalence of
 the placed netlist with the RTL, the early sign-off of the placed layout,
 the floorplan, scan and spare check and a scan shift simulation of every
@@ -637,20 +661,22 @@ directed runs of a trigger around the first edge after a channel reset and
 of a scan capture edge with clock gates closed, equivalence of the routed
 netlist with the RTL, the check of the hand-off views and the comparison of
 the abstract with release 1.3's (east pins only for the derivative, their
-order and steps for the grade). The five-tap block and the derivative also
-prove their RTL equivalent to release 1.6's netlist (``make
-equiv-release``), and the grade runs the directed 150 MHz restart run on
-its RTL and routed netlist and the SRAM model check on a bad copy of the
+order and steps for the grade and the deep-memory derivative). The
+five-tap block, the four-tap derivative and the grade also prove their RTL
+equivalent to release 1.7's netlist, the grade's copy of release 1.7 with
+its new BUILD field (``make equiv-release``). The grade runs the directed
+150 MHz restart run on its RTL and routed netlist, and the grade and the
+deep-memory derivative run the SRAM model check on a bad copy of the
 RTL. Each own script but the equivalence of the routed netlist is also run
 once on a deliberately bad input, where it must fail. The last line is
-``signoff: N passed, M failed`` over the six steps, the command and the own
+``signoff: N passed, M failed`` over the eight steps, the command and the own
 scripts for each block. With ``SIGNOFF_ARGS=--release`` the command applies
 its release bars, and with ``--record`` it writes runs/signoff.csv.
 
-Each target has a ``four-tap-`` twin for the derivative and a
-``grade-300-`` twin for the grade, such as ``make grade-300-place``. The
-other targets are ``make cases`` (reference model and test data of the three
-blocks), ``make sim`` (all bench runs in the simulator), ``make synth``,
+Each target has a ``four-tap-`` twin for the four-tap derivative, a
+``grade-300-`` twin for the grade and a ``deep-`` twin for the deep-memory
+derivative, such as ``make deep-place``. The other targets are ``make
+cases`` (reference model and test data of the four blocks), ``make sim`` (all bench runs in the simulator), ``make synth``,
 ``make place``, ``make spares``, ``make route``, ``make eco``, ``make gds``,
 ``make views``, ``make check-views``, ``make picture``, ``make
 spare-picture``, ``make spare-room``, ``make peak-power`` (power and IR drop
@@ -664,7 +690,7 @@ class and unit, and scripts/macro_power.py counts the SRAM clock-pin power
 by read and write events from a sign-off run's activity.
 
 A block's hand-off views are built by ``make views`` (``four-tap-views``,
-``grade-300-views``) into its ``pnr/views/`` folder and held to the layout
+``grade-300-views``, ``deep-views``) into its ``pnr/views/`` folder and held to the layout
 by ``make check-views``. doc/integration.rst lists them.
 
 .. list-table::

@@ -300,3 +300,35 @@ stuck in the logic of ``u_ahb.write_q``, survivor 91 of the five-tap
 block's draw (section 8). The model check also runs on the five-tap block
 and the derivative, whose 12 bench runs each pass with it. No other seed
 was drawn.
+
+10. The deep-memory derivative of release 1.8
+=============================================
+
+The derivative's RTL, the five-tap RTL with ``WRE_DEEP`` defined, took the
+command's default draw in its function group (``make deep-signoff-function``)
+and in its sign-off run. The table gives the draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Deep-memory derivative
+   * - All mutants
+     - 30 of 30 caught
+   * - Control mutants
+     - 18 of 20, survivors 91 and 107
+   * - Coverage, lines and branches
+     - 445 of 445, 222 of 222
+
+The survivors are those of section 4, renumbered by the derivative's lines
+of ``wre_ahb``: 91 is the ``S_IDLE`` case match stuck at 1 in the logic of
+``u_ahb.write_q``, since no legal transfer is taken while the slave's own
+``hreadyout`` is low, and 107 is ``wave_write`` stuck at 1 in the logic of
+``u_ahb.wave_wdata``, whose register feeds only the banks' write data,
+taken in the cycle after a waveform write, when both versions hold the same
+write data. Every mutant of the draw that fell in the derivative's own logic
+was caught. Draws with seeds 2 and 3 were run once to look for weak tests
+and are not results of the record: their survivors were a clock gate's
+enable that only costs power when it stays open, and the five-tap block's
+known survivors of those seeds.

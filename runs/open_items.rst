@@ -11,21 +11,24 @@ reader should know. The README lists them one line each.
 Function and bench
 ==================
 
-BUILD of the grade
-------------------
-
-The plan gives the 300 MS/s grade a BUILD value of its own. The testbench
-that the three blocks share checks all 32 bits of BUILD against ``TAPS``
-and the function revision and cannot change, so the grade reads 0x15, as
-the five-tap block does (design review, P6). A grade field, for example
-bits 11:8, would fail every bench run of the grade.
-
 Stop hold-off by an ERROR transfer
 ----------------------------------
 
-An ERROR transfer to 0x8000 to 0x80FF does not hold off channel A's stop
-(release 1.4's function, kept by the fold), because address bit 15 is not
-registered. The specification and the interface state it.
+On the five-tap block, the four-tap derivative and the grade, an ERROR
+transfer to 0x8000 to 0x80FF does not hold off channel A's stop (release
+1.4's function, kept by the fold), because address bit 15 is not
+registered. The specification and the interface state it. The deep-memory
+derivative registers bit 15, since its channel A window starts there.
+
+Five-tap software on the deep-memory derivative
+-----------------------------------------------
+
+The derivative keeps the five-tap block's waveform windows for words 0 to
+1023, but its bursts run on past sample 2047 where the five-tap block's
+wrap to sample 0. Five-tap software therefore plays unchanged only while
+its bursts end by sample 2047 (design review, D1). Mirroring writes into
+the upper half was not taken. The interface states the limit, and the
+bench runs a five-tap program whose burst runs past sample 2047.
 
 Bench limits
 ------------
@@ -44,9 +47,11 @@ Surviving mutants
 -----------------
 
 Two control mutants of the default draw survive on the five-tap block and
-the derivative (91 and 108), and one on the grade; each changes nothing
-that a legal stimulus can show at the ports or the macro pins
-(runs/mutants.rst). Other seeds were not drawn.
+the four-tap derivative (91 and 108), one on the grade and two on the
+deep-memory derivative (91 and 107); each changes nothing that a legal
+stimulus can show at the ports or the macro pins (runs/mutants.rst). Other
+seeds were drawn on the deep-memory derivative only, and not recorded as
+results.
 
 Layout
 ======
@@ -98,6 +103,17 @@ first synthesis (design review, R9).
 
 Timing and power
 ================
+
+Clocks of the deep-memory derivative
+------------------------------------
+
+The derivative's bank clocks lead their capture registers by about 0.9 to
+1.0 ns at the slow corner, a bounded useful skew that the clock report
+holds to its window of 0.75 to 1.25 ns and that the skew target between
+registers leaves out, as it leaves out the DAC port registers (design
+review, D2). Six root buffers put the channel registers about 0.7 ns later
+after the clock pin than on the five-tap block, so the TDC samples its code
+that much later at the pin (D3, doc/integration.rst, section 13).
 
 Timing models
 -------------

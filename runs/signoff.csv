@@ -1,4 +1,22 @@
 name,figure,value
+deep,bench_ahb_wait_max_cycles,5
+deep,bench_msps_per_channel,250
+deep,bench_trigger_latency_max_cycles,9
+deep,bench_trigger_latency_min_cycles,9
+deep,cell_area_um2,450588
+deep,core_area_um2,2.63833e+06
+deep,die_area_um2,2.84146e+06
+deep,excepted_endpoints,7932
+deep,exceptions,24
+deep,hold_slack_ns,0.033983
+deep,max_delays_ns,68
+deep,period_ns,8
+deep,power_mw,5.81703
+deep,setup_slack_ns,0.350865
+deep,synth_cells,24481
+deep,timed_endpoints,18173
+deep,trigger_latency_spread_cycles,0
+deep,wire_length_um,2.04834e+06
 four_tap,bench_ahb_wait_max_cycles,5
 four_tap,bench_msps_per_channel,250
 four_tap,bench_trigger_latency_max_cycles,9
