@@ -554,7 +554,7 @@ report_worst_slack -min -digits 3
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_design -slew_margin $repair_slew_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
 
 # Hold is repaired with scan enable free, so that the shift paths get their

@@ -127,7 +127,7 @@ if {$repair} {
 
   global_route -start_incremental
   if {[limits_fail $before]} {
-    repair_design
+    repair_design -cap_margin $repair_cap_margin
   }
   if {[setup_fails $before]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap

@@ -49,7 +49,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin -skip_pin_swap
 
 # Shift paths get their hold cells with scan enable free, as after the tree.

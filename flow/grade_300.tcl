@@ -123,9 +123,17 @@ set place_wns_target {
 # ----------------------------------------------------------------------------
 # The street between two facing bank rows carries port A's data of four
 # banks and the tie-offs of both pin rows along its length, and funnels the
-# channel's wiring into the gap of the inner row. Global routing leaves 74
+# channel's wiring into the gap of the inner row. Global routing leaves 36
 # to 87 of its edges over the derated capacity, none short of tracks, and
 # the detailed router routed the first such layout with no violation, so
 # the bound stands well above them and the router's own count of
 # violations judges the result.
 set route_crowded_max     120
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The layout rebuilt for release 1.8's BUILD value left an inverter at
+# 300.9 fF of its 300 fF limit by sign-off's extraction, which the flow had
+# read below it, so the grade repairs capacitance to 5% below the limit.
+set repair_cap_margin     5

@@ -17,7 +17,7 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # Repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -303,6 +303,10 @@ set repair_setup_margin   0.05
 # limit, since a weak gate on a long wire of the filter took 1.5 ns of a
 # sum path that the limit alone let pass.
 set repair_slew_margin    30
+
+# Capacitance is repaired up to the Liberty limit, less this share in
+# percent, where sign-off's own extraction has read a net over it.
+set repair_cap_margin     0
 set repair_hold_margin    0.10
 
 # ECO on the routed layout. It repairs only what fails or comes within these

@@ -183,6 +183,12 @@ deep_signoff_1  142a55a   sign-off,    +0.351    0      +0.034    n/a       0   
                 (part)    deep
 grade_6         a2ab089   routed       +0.102    0      +0.068    36        0      494,767    release_1_8.rst
                 (part)
+grade_signoff   bf4332b   sign-off,    +0.137    0      +0.071    n/a       0      494,767    release_1_8.rst
+_3                        grade
+grade_7         bf4332b   routed       +0.049    0      +0.108    74        0      495,057    release_1_8.rst
+                (part)
+grade_signoff   bf4332b   sign-off,    +0.047    0      +0.094    n/a       0      495,057    release_1_8.rst
+_4              (part)    grade
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -270,7 +276,11 @@ on deep_3 before the derivative's bench was committed, and passed all 20.
 ``deep_signoff_1`` is ``make deep-signoff-command`` with ``--record`` on
 the working copy of ``142a55a``, which wrote the derivative's rows of
 runs/signoff.csv. ``grade_6`` rebuilt the grade's layout for its BUILD
-value with the flow unchanged.
+value with the flow unchanged, and ``grade_signoff_3`` failed its
+electrical check on one net 0.9 fF over its limit. ``grade_7`` repairs
+capacitance to 5% below the limit, and ``grade_signoff_4``, ``make
+grade-300-signoff-command`` with ``--record``, passed and wrote the grade's
+new rows of runs/signoff.csv.
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
 area recovery for release 1.1. A trial ran on commit ``664a24a`` with the

@@ -164,3 +164,24 @@ bars rebuilt the three blocks from a fresh clone and passed (run
 ``release_1_7``, runs/release_1_7.rst). The grade reads BUILD 0x15, not a
 value of its own, because the testbench that the blocks share checks all
 32 bits of BUILD (runs/open_items.rst).
+
+Release 1.8
+===========
+
+Release 1.8 adds the deep-memory derivative: the five-tap block with 4,096
+samples per channel in two 2P 1024x32 banks, read in one cycle with the
+banks' port B clock leading their capture registers by 0.75 to 1.25 ns,
+under the macro ``WRE_DEEP`` (specification, section 14; design file
+designs/deep.json, configuration signoff/deep.toml with its own limits,
+layout settings flow/deep.tcl, build folder build/deep). Its plan was
+reviewed before the RTL (design review, D1 to D11), and its clock trees and
+port buffers were decided by four layout trials (runs/deep.rst). The grade
+now reads BUILD 0x115, and every block's BUILD is checked in all its fields
+by the bench. The five-tap block, the four-tap derivative and the grade keep
+release 1.7's RTL under their defines, proved equivalent to it (the grade
+with its BUILD field), and the five-tap and four-tap layouts are byte for
+byte those of release 1.7. The grade was rebuilt for its BUILD value and
+re-closed, with setup +0.047 ns and hold +0.094 ns against +0.119 and
++0.082 ns in release 1.7, and 6.18 mW on its workload against 6.04 mW; its
+first rebuild left one net 0.9 fF over its capacitance limit, so the grade
+now repairs capacitance to 5% below the limit (runs/release_1_8.rst).
