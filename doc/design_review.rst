@@ -1016,7 +1016,8 @@ was fixed before the RTL was written.
        while S + 2N - slot stays at or below 2048, and that a periodic
        wave must be loaded into both halves by software that reads DEPTH.
        Mirrored writes were not taken.
-     - deep bench, a five-tap program whose burst runs past sample 2047,
+     - deep bench, ahb run: five-tap programs from START 2040 and 2044
+       loaded through the kept windows, whose bursts run past sample 2047,
        against the model
    * - D2
      - The banks' lead of about 1 ns over their capture registers exceeds
@@ -1072,15 +1073,16 @@ was fixed before the RTL was written.
      - minor
      - Macro address bit 9 is address bits 15 and 12 together (sections
        14.3 and interface 4.4).
-     - deep bench, ahb run: the same word through both windows, and word
-       1029 apart from word 5
+     - deep bench, ahb run: words 0 to 1023 through the kept window, and
+       word 5 written and read apart from word 1029 through both windows
    * - D9
      - The outcome of a stop with an ERROR transfer to 0xA000 to 0xBFFF or
        0xE000 to 0xFFFF in flight was not given.
      - minor
      - Interface section 5: bit 14 names the channel whose stop waits for
        the two cycles.
-     - deep bench, stop hold-off run
+     - deep bench, stop_holdoff run: ERROR reads of 0xA044 and of the new
+       windows of each channel at a stop request
    * - D10
      - Several figures were off: the east stretch (about 350 um), the pin
        group (184.8 um), the die area (2,839,404 um2), the fast

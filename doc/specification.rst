@@ -2545,7 +2545,8 @@ timing covers every path that the lead shortens or lengthens.
 
 The bank's tap and the capture registers' branch share no buffer, so the
 5% derate applies to the whole of both: about 0.85 ns for the far bank's
-tap and 1.8 ns for the registers (section 14.6), 0.13 ns together. The next
+tap and 1.8 to 2.0 ns for the registers (section 14.6), 0.13 to 0.14 ns
+together. The next
 table gives the figures at the ends of the window with that derate and the
 setup of sg13g2_sdfrbpq_1 at the DOUT pin's 0.08 ns slew, 0.31 ns.
 
@@ -2685,9 +2686,9 @@ slack (run ``signoff_12``) and the estimate for the derivative.
      - above 1.58
    * - E8
      - Tap sum into the early-clocked DAC port registers, launched about
-       0.4 ns later (section 14.6)
+       0.7 ns later (section 14.6)
      - above 1.58
-     - about +1.2
+     - about +0.9
    * - E9
      - DAC outputs, 5.2 ns from the pin
      - +1.148
@@ -2702,28 +2703,32 @@ behind the DAC gate. The far bank's port B clock pin lies about 1,690 um
 from the channel's clock pin, and a tap over that reach arrives at about
 0.85 ns at the slow corner (section 7.1), while the five-tap block's
 registers arrive at up to 1.43 ns. That would leave the far bank short of
-the 0.75 ns lead. Two buffers at the root of each channel tree therefore
-delay every register of the domain alike, to about 1.8 ns at the slow
-corner, and each bank's port B tap starts from the clock pin or from the
-root's chain, ahead of that delay. The near bank, about 980 um from the
+the 0.75 ns lead. Buffers at the root of each channel tree therefore
+delay every register of the domain alike, and each bank's port B tap
+starts from the clock pin or from the root's chain, ahead of that delay.
+The plan took two buffers, for registers at about 1.8 ns. The first layout
+with two left the far banks' leads at 0.37 to 0.46 ns, since the tree put
+the registers at 1.5 to 1.6 ns, and six sg13g2_buf_4 put them at about
+2.0 ns at the slow corner, with every bank inside its window
+(runs/deep.rst, section 3). The near bank, about 980 um from the
 pin, starts further down the chain, or its lead would exceed 1.25 ns. The
 calibration and coefficient taps start after the chain, as on the five-tap
 block. Insertion stays below 2.7 ns, and the banks' port B clock pins are
 listed apart from the skew (section 14.2).
 
 The root delay moves the registers of the domain later against the clock
-pin by about 0.4 ns, with three effects.
+pin by about 0.6 to 0.7 ns, with three effects.
 
-* The TDC capture and ``tdc_*_arm`` registers sample about 0.4 ns later
+* The TDC capture and ``tdc_*_arm`` registers sample about 0.7 ns later
   after the pin's edge than on the five-tap block. The TDC budgets count
   from the registers' mean arrival, as the limits define them, so they move
   with it. The integration notes give the derivative's arrival from its
   clock report, so that the TDC's timing is set against it.
 * The paths into the early-clocked DAC port registers (E8) and the DAC
-  gate's enable start about 0.4 ns later and lose that much of their slack,
-  which leaves E8 about +1.2 ns.
+  gate's enable start about 0.7 ns later and lose that much of their
+  slack, which leaves E8 about +0.9 ns.
 * In ``shift``, a chain step from the early DAC branch to the main tree
-  needs about 0.8 ns of hold padding at the slow corner, against about
+  needs about 1.0 ns of hold padding at the slow corner, against about
   0.4 ns on the five-tap block. The hold repair pads it with scan enable
   free (section 11).
 
@@ -2925,6 +2930,9 @@ with each run's record.
    * - Deep-memory derivative's outline and macro areas
      - derived
      - section 14.8, from the derivative's first netlist and the kit's LEF
+   * - Deep-memory derivative's root delay and port buffer reach
+     - run
+     - section 14.6, from the layout trials (runs/deep.rst)
 
 ``TAPS`` may be 3, 4 or 5, and it was chosen at the first synthesis as the
 value whose placed cell count comes nearest 32,000, counted after placement
