@@ -145,42 +145,52 @@ The peak figures come from the sign-off workload run on the routed netlist
 at the typical corner (1.2 V, 25 C), with activity counted only over a
 window in which both channels play AUTO_REARM bursts back to back, with
 ``dac_a_valid`` and ``dac_b_valid`` high throughout: 38,300 to 41,820 ns on
-the five-tap block and the derivative at 125 MHz, and 54,150 to 57,100 ns on
-the 300 MS/s grade at 150 MHz. The fabric reads status and waveform words
-there but writes no memory. ``make peak-power``, ``make
-four-tap-peak-power`` and ``make grade-300-peak-power`` rebuild the figures
+the five-tap block and the four-tap derivative at 125 MHz, 54,150 to 57,100
+ns on the 300 MS/s grade at 150 MHz, and 45,400 to 48,920 ns on the
+deep-memory derivative at 125 MHz. The fabric reads status and waveform
+words there but writes no memory. ``make peak-power``, ``make
+four-tap-peak-power``, ``make grade-300-peak-power`` and ``make
+deep-peak-power`` rebuild the figures
 into ``build/peak_power/``, and fail unless both valids are high for the
 whole window. The static IR drop is measured from the TopMetal1 pins at the
-sign-off figure. The next table gives them for each block.
+sign-off figure. The next table gives them for each block, the grade's
+for its layout of release 1.8 (run ``peak_power_1_8``, the others from run
+``peak_power``, whose layouts release 1.8 keeps).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Figure
      - Five-tap block
      - Four-tap derivative
      - 300 MS/s grade
+     - Deep-memory derivative
    * - Power, sign-off command
      - 28.27 mW
      - 25.20 mW
-     - 33.47 mW
+     - 34.52 mW
+     - 30.44 mW
    * - Power, SRAM reads and writes counted as events
      - 33.39 mW
      - 30.22 mW
-     - 40.09 mW
+     - 41.14 mW
+     - 37.10 mW
    * - SRAM macros within it, sign-off and as events
      - 4.96 and 10.08 mW
      - 4.93 and 9.95 mW
-     - 2.27 and 8.88 mW
+     - 2.27 and 8.89 mW
+     - 6.59 and 13.26 mW
    * - Static IR drop, VDD
      - 0.041% (0.49 mV)
      - 0.054% (0.65 mV)
-     - 0.058% (0.69 mV)
+     - 0.088% (1.06 mV)
+     - 0.035% (0.42 mV)
    * - Static IR drop, VSS
      - 0.037% (0.45 mV)
      - 0.034% (0.40 mV)
-     - 0.100% (1.20 mV)
+     - 0.159% (1.90 mV)
+     - 0.044% (0.53 mV)
 
 The chip's power budget should take the event figures for a generator in
 which both channels can play continuously. The sign-off command charges the

@@ -189,6 +189,7 @@ grade_7         bf4332b   routed       +0.049    0      +0.108    74        0   
                 (part)
 grade_signoff   bf4332b   sign-off,    +0.047    0      +0.094    n/a       0      495,057    release_1_8.rst
 _4              (part)    grade
+peak_power_1_8  657781c   power, IR    n/a       n/a    n/a       n/a       n/a    n/a        this file, 4
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -647,6 +648,29 @@ segments and failed on it, as it must, for example on the grade::
 
 Current density was not judged. Glitch power, memory loads over AHB while
 both channels play and the slow and fast corners were not measured.
+
+Run ``peak_power_1_8`` is ``make deep-peak-power deep-peak-power-bad`` on
+deep_4's layout (working copy of ``142a55a``, 18:24 to 18:33 UTC), and
+``make grade-300-peak-power grade-300-peak-power-bad`` on grade_7's layout
+(working copy of ``657781c``, 18:53 to 19:02 UTC), both on 2026-12-21. The
+deep-memory derivative's window lies in its own workload run, where both
+channels play from 45.36 to 48.96 us. The reports::
+
+    run            test=workload,cases=deep (+test=workload +cases=tests/cases/deep +period_ns=8), mode func, corner typ_1p20V_25C
+    window         45400.0 to 48920.0 ns (3.520 us)
+    power          30.438 mW sign-off, 37.102 mW with SRAM reads and writes as events
+    macros         6.594 mW sign-off, 13.259 mW as events
+    IR drop VDD    0.0353% (0.424 mV)
+    IR drop VSS    0.0442% (0.531 mV)
+
+    run            test=workload,cases=grade_300 (... +period_ns=6.666), mode func, corner typ_1p20V_25C
+    window         54150.0 to 57100.0 ns (2.950 us)
+    power          34.521 mW sign-off, 41.136 mW with SRAM reads and writes as events
+    macros         2.271 mW sign-off, 8.885 mW as events
+    IR drop VDD    0.0881% (1.060 mV)
+    IR drop VSS    0.1586% (1.900 mV)
+
+Both ``-bad`` windows failed on an idle channel, as they must.
 
 5. Building and checking
 ========================

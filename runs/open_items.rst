@@ -82,8 +82,8 @@ Global routing of the grade
 ---------------------------
 
 The grade's street funnels wiring into the gap of its inner bank row, and
-global routing leaves 87 edges over the derated capacity there, none short
-of tracks. The flow's bound on such edges is 4 on the other blocks and 120
+global routing leaves 74 edges over the derated capacity there in release
+1.8 (87 in release 1.7), none short of tracks. The flow's bound on such edges is 4 on the other blocks and 120
 on the grade, where the detailed router's violations, none, judge the
 result (runs/grade_300.rst, section 3).
 
