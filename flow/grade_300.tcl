@@ -137,3 +137,8 @@ set route_crowded_max     120
 # 300.9 fF of its 300 fF limit by sign-off's extraction, which the flow had
 # read below it, so the grade repairs capacitance to 5% below the limit.
 set repair_cap_margin     5
+
+# The placer's timing repair put the only buffer of tdc_b_valid about
+# 1,200 um from its pin, whose load the timing model then read 35 ps
+# optimistic for hold, as on the deep-memory derivative.
+set port_buffer_reach     100.0

@@ -24,13 +24,14 @@ MODEL_TOP = "wre_top_model"
 SESSION_TIMEOUT_S = 900
 
 # Tolerances, ns. The standalone constraints hold arrivals from the router's
-# timer, whose clock-tree delays lie up to 0.8 ps from OpenSTA's, so a slack
-# may move by up to 1 ps. The model writer's timer takes gate inputs that
+# timer, whose clock-tree delays lie up to 0.8 ps from OpenSTA's on most
+# layouts and 2.0 ps on clk_b of the grade's layout of release 1.8, so a
+# slack may move by up to 2.5 ps. The model writer's timer takes gate inputs that
 # carry one signal as switching together, which hastens early edges, so its
 # hold arcs read up to 40 ps more pessimistic than OpenSTA's flat timing and
 # its setup arcs up to 10 ps. Lumped pin loads and table lookup move a port
 # by a few picoseconds either way, so 5 ps of optimism is allowed.
-SDC_TOLERANCE = 0.001
+SDC_TOLERANCE = 0.0025
 ARC_PESSIMISTIC = 0.050
 ARC_OPTIMISTIC = 0.005
 ARC_PORTS = re.compile(r"^(dac|tdc|ahb)_")
