@@ -169,12 +169,12 @@ for its layout of release 1.8 (run ``peak_power_1_8``, the others from run
    * - Power, sign-off command
      - 28.27 mW
      - 25.20 mW
-     - 34.52 mW
+     - 34.45 mW
      - 30.44 mW
    * - Power, SRAM reads and writes counted as events
      - 33.39 mW
      - 30.22 mW
-     - 41.14 mW
+     - 41.06 mW
      - 37.10 mW
    * - SRAM macros within it, sign-off and as events
      - 4.96 and 10.08 mW
@@ -184,12 +184,12 @@ for its layout of release 1.8 (run ``peak_power_1_8``, the others from run
    * - Static IR drop, VDD
      - 0.041% (0.49 mV)
      - 0.054% (0.65 mV)
-     - 0.088% (1.06 mV)
+     - 0.070% (0.84 mV)
      - 0.035% (0.42 mV)
    * - Static IR drop, VSS
      - 0.037% (0.45 mV)
      - 0.034% (0.40 mV)
-     - 0.159% (1.90 mV)
+     - 0.157% (1.88 mV)
      - 0.044% (0.53 mV)
 
 The chip's power budget should take the event figures for a generator in

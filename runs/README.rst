@@ -189,7 +189,21 @@ grade_7         bf4332b   routed       +0.049    0      +0.108    74        0   
                 (part)
 grade_signoff   bf4332b   sign-off,    +0.047    0      +0.094    n/a       0      495,057    release_1_8.rst
 _4              (part)    grade
-peak_power_1_8  657781c   power, IR    n/a       n/a    n/a       n/a       n/a    n/a        this file, 4
+grade_8         5be9c65   routed       +0.088    0      +0.105    61        0      498,067    release_1_8.rst
+grade_signoff   5be9c65   sign-off,    +0.072    0      +0.085    n/a       0      498,067    release_1_8.rst
+_5                        grade
+grade_9         21e1d88   global       +0.083    0      n/a       142       n/a    n/a        release_1_8.rst
+                (trial)   route
+release_1_8     657781c   sign-off,    +0.047    0      +0.034    n/a       0      446,001    release_1_8.rst
+_try                      four
+release_1_8     21e1d88   sign-off,    +0.072    0      +0.034    n/a       0      446,001    release_1_8.rst
+                          four
+ci_1_8          762f882   CI           n/a       n/a    n/a       n/a       n/a    n/a        release_1_8.rst
+                21e1d88
+peak_power_1_8  21e1d88   power, IR    n/a       n/a    n/a       n/a       n/a    n/a        this file, 4
+drc_extra_1_8   657781c   DRC, extra   n/a       n/a    n/a       n/a       0      n/a        this file, 2
+ant_strict_1_8  657781c   antenna,     n/a       n/a    n/a       n/a       0      n/a        this file, 3
+                          strict
 ==============  ========  ===========  ========  =====  ========  ========  =====  =========  ==================
 
 ``eco_trial1`` ran the command's logic, timing and layout groups on the
@@ -281,7 +295,15 @@ value with the flow unchanged, and ``grade_signoff_3`` failed its
 electrical check on one net 0.9 fF over its limit. ``grade_7`` repairs
 capacitance to 5% below the limit, and ``grade_signoff_4``, ``make
 grade-300-signoff-command`` with ``--record``, passed and wrote the grade's
-new rows of runs/signoff.csv.
+new rows of runs/signoff.csv. ``release_1_8_try`` was the first release run,
+in a fresh clone of ``657781c``: the command passed on the four blocks, and
+the grade's view check failed on ``tdc_b_valid`` (runs/release_1_8.rst,
+section 4). ``grade_8`` puts a buffer at the pins of such inputs on the
+grade, and ``grade_signoff_5`` recorded its figures. ``grade_9``, a trial on
+the working copy of ``21e1d88``, aimed the grade's port A taps higher in
+their window and stopped at global routing. ``release_1_8`` is ``make
+signoff`` with the release bars in a fresh clone of ``21e1d88``; its slacks
+are the worst over the four blocks and its area the five-tap block's.
 
 The ``fp_`` runs and ``signoff_4`` to ``signoff_6`` are those of the
 area recovery for release 1.1. A trial ran on commit ``664a24a`` with the
@@ -513,6 +535,31 @@ block's from 13:21 to 14:13, and all three passed::
 The grade's SRAMs are black boxes in the check, as the other blocks' are:
 the kit's macros are not checked inside.
 
+Release 1.8 (``drc_extra_1_8``)
+-------------------------------
+
+Release 1.8 keeps the five-tap block's and the four-tap derivative's
+layouts of release 1.7 byte for byte, so ``drc_extra_1_7`` stands for
+them. The same check ran on the deep-memory derivative's layout (deep_4)
+and on the grade's rebuilt layout (grade_8), with ``make deep-drc-extra``
+and ``make grade-300-drc-extra`` on the working copy, each with 4 threads,
+the derivative's from 18:34 to 19:40 UTC and the grade's from 20:28 to
+20:55 on 2026-12-21. Both passed, as had an earlier run on grade_7::
+
+    PASS  drc          3 of 3 items passed, 3925 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in .../deep/drc_extra/run/drc
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+    PASS  drc          3 of 3 items passed, 1598 s
+            pass deck: ran 862 KLayout rules; markers in .../grade_300/drc_extra/run/drc
+            note: density was not checked
+
+Each routed DEF that the checks read is byte-identical to the one that
+the release run ``release_1_8`` built (runs/release_1_8.rst, section 3).
+
 3. Stricter antenna check
 =========================
 
@@ -609,6 +656,21 @@ markers, as they must::
     antenna_strict: PASS
     antenna-strict-bad: the check failed on its markers, as it must
 
+Run ``ant_strict_1_8`` checked the two layouts that release 1.8 adds or
+changes, on the working copy, each GDS the one that ``drc_extra_1_8`` read,
+after the extra-rule DRC of its block, on 2026-12-21: ``make
+deep-antenna-strict deep-antenna-strict-bad`` from 19:40 to 19:52 UTC on
+deep_4, and ``make grade-300-antenna-strict grade-300-antenna-strict-bad``
+from 20:55 to 21:02 UTC on grade_8. The five-tap block's and the four-tap
+derivative's layouts are those of ``ant_strict_1_7``. Both passed, and both
+bad cases failed on their 14 markers, as they must::
+
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../build/deep/antenna_strict/run/wre_top.gds (wre_top)
+    antenna_strict: PASS
+    antenna_strict: 5 rules, 31 report categories, 0 markers on .../build/grade_300/antenna_strict/run/wre_top.gds (wre_top)
+    antenna_strict: PASS
+    antenna-strict-bad: the check failed on its markers, as it must
+
 4. Peak power
 =============
 
@@ -651,8 +713,9 @@ both channels play and the slow and fast corners were not measured.
 
 Run ``peak_power_1_8`` is ``make deep-peak-power deep-peak-power-bad`` on
 deep_4's layout (working copy of ``142a55a``, 18:24 to 18:33 UTC), and
-``make grade-300-peak-power grade-300-peak-power-bad`` on grade_7's layout
-(working copy of ``657781c``, 18:53 to 19:02 UTC), both on 2026-12-21. The
+``make grade-300-peak-power grade-300-peak-power-bad`` on grade_8's layout
+(working copy of ``21e1d88``, 20:28 to 20:36 UTC), both on 2026-12-21.
+An earlier run on grade_7's layout gave 34.521 mW. The
 deep-memory derivative's window lies in its own workload run, where both
 channels play from 45.36 to 48.96 us. The reports::
 
@@ -665,10 +728,10 @@ channels play from 45.36 to 48.96 us. The reports::
 
     run            test=workload,cases=grade_300 (... +period_ns=6.666), mode func, corner typ_1p20V_25C
     window         54150.0 to 57100.0 ns (2.950 us)
-    power          34.521 mW sign-off, 41.136 mW with SRAM reads and writes as events
-    macros         2.271 mW sign-off, 8.885 mW as events
-    IR drop VDD    0.0881% (1.060 mV)
-    IR drop VSS    0.1586% (1.900 mV)
+    power          34.449 mW sign-off, 41.064 mW with SRAM reads and writes as events
+    macros         2.270 mW sign-off, 8.884 mW as events
+    IR drop VDD    0.0699% (0.839 mV)
+    IR drop VSS    0.1565% (1.880 mV)
 
 Both ``-bad`` windows failed on an idle channel, as they must.
 

@@ -82,10 +82,31 @@ Global routing of the grade
 ---------------------------
 
 The grade's street funnels wiring into the gap of its inner bank row, and
-global routing leaves 74 edges over the derated capacity there in release
+global routing leaves 61 edges over the derated capacity there in release
 1.8 (87 in release 1.7), none short of tracks. The flow's bound on such edges is 4 on the other blocks and 120
 on the grade, where the detailed router's violations, none, judge the
 result (runs/grade_300.rst, section 3).
+
+Grade's port A clock lead
+-------------------------
+
+The specification (section 7.2) has every macro's clock pin arrive no
+later than the registers that capture its read data. On the grade's layout
+of release 1.8 (grade_8), port A of channel A's bank 1 arrives 0.017 to
+0.028 ns after its capture registers at the slow corner, and 0.028 to
+0.032 ns before them at the fast corner, so the own clock report fails on
+the grade. Its tap was fitted at the clock tree stage at a lead of 0.087 to
+0.097 ns, and the routed delay of its 1,346 um chain ran about 0.12 ns over
+the placement estimate. Port A runs on the 20 ns fabric clock, and
+no path fails: in an OpenSTA session on the grade's routed views with the
+5% derate at the slow corner, the read from that port into the slave's
+read data register has 8.538 ns of setup slack, the paths into the port
+14.716 ns of setup and 0.751 ns of hold, and the sign-off command's
+timing passed. A trial that aimed the grade's port A taps at a
+lead of 0.22 ns (grade_9) left 142 global-route edges over the derated
+capacity, over the grade's bound of 120, and was not taken. A fit of the
+taps after global routing, or an ECO on the routed tap, would close it.
+The miss stands in tb/pending under the key ``grade_300-clock-report``.
 
 Derivative's floorplan
 ----------------------

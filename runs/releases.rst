@@ -181,7 +181,13 @@ by the bench. The five-tap block, the four-tap derivative and the grade keep
 release 1.7's RTL under their defines, proved equivalent to it (the grade
 with its BUILD field), and the five-tap and four-tap layouts are byte for
 byte those of release 1.7. The grade was rebuilt for its BUILD value and
-re-closed, with setup +0.047 ns and hold +0.094 ns against +0.119 and
-+0.082 ns in release 1.7, and 6.18 mW on its workload against 6.04 mW; its
+re-closed, with setup +0.072 ns and hold +0.085 ns against +0.119 and
++0.082 ns in release 1.7, and 6.28 mW on its workload against 6.04 mW. Its
 first rebuild left one net 0.9 fF over its capacitance limit, so the grade
-now repairs capacitance to 5% below the limit (runs/release_1_8.rst).
+now repairs capacitance to 5% below the limit, and puts a buffer at each
+input pin whose loads stand far from it. On the rebuilt grade one port A
+clock of a waveform bank arrives up to 0.028 ns after its capture
+registers, so the grade's own clock report fails, with 8.5 ns of slack on
+that port's read (runs/open_items.rst). Release 1.8 is commit ``21e1d88``.
+``make signoff`` with the release bars rebuilt the four blocks from a
+fresh clone (run ``release_1_8``, runs/release_1_8.rst).
