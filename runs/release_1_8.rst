@@ -124,4 +124,6 @@ runs/power_recovery.rst (section 3) explains; the count by events gives
 ``ci: 33 passed, 0 failed`` in 853 s, and in a fresh clone of the release
 commit ``21e1d88`` with ``ci: 33 passed, 0 failed`` in 617 s (run
 ``ci_1_8``). It now covers the deep-memory derivative through placement
-with eight steps of its own.
+with eight steps of its own. The same run in a fresh clone of ``49cca7c``,
+the commit that added this record and the grade's row in tb/pending,
+ended with ``ci: 33 passed, 0 failed`` in 614 s.
