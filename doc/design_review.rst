@@ -5,6 +5,15 @@ Herne-WRE design review
 .. sectnum::
    :suffix: .
 
+Each review numbers its rows under a prefix of its own, so that an ID names
+one row: R for the plan review, SR for the stop and restart cases, A for
+the area recovery review, TL for the trigger-lost ECO review, SC for the
+spare-cell review, MC for the metal-only change review, FT for the
+four-tap derivative review, G for the clock gating review, P for the
+300 MS/s grade review and DM for the deep-memory derivative review. The
+edges of the trigger pipeline, E0 to E9 (specification, "Trigger
+pipeline"), are not review IDs.
+
 Plan review
 ===========
 
@@ -148,7 +157,7 @@ cases were fixed in the same way.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - SR1
      - The channel reset asserts asynchronously while the channel plays. It
        can change a macro's inputs inside their setup window and corrupt the
        waveform memory, which must survive the stop.
@@ -162,7 +171,7 @@ cases were fixed in the same way.
        clock edge from the quiesce acknowledge until the reset releases (RTL
        and netlist runs), and the stop_restart run reading the waveform
        memory back after each restart
-   * - S2
+   * - SR2
      - After an odd number of bridge accesses both toggles rest at 1.
        Clearing the fabric side before the channel reset makes the channel
        side see a new request, whose SRAM write the reset can then cut.
@@ -170,7 +179,7 @@ cases were fixed in the same way.
      - The fabric side is cleared only together with the channel reset, and
        both toggles are held at 0 until the release.
      - stop_restart run with an odd number of bridge accesses before a stop
-   * - S3
+   * - SR3
      - The controller raises ``clock_good`` before it lowers ``stop_req``. No
        rising edge of ``clock_good`` follows the fall of ``stop_req``, so the
        restart hangs. A change in the same cycle as the other can also be
@@ -179,14 +188,14 @@ cases were fixed in the same way.
      - A ``good_was_low`` record. The restart starts when the record is set,
        ``stop_req`` is low and ``clock_good`` is high, whichever changed last.
      - stop_restart run with both orders and near-simultaneous changes
-   * - S4
+   * - SR4
      - The controller raises ``stop_req`` while the sequencer is still in its
        power-on state. The state does not handle it and ``stop_ack`` never
        rises, so the handshake deadlocks.
      - serious
      - A stop request in the power-on state is acknowledged at once.
      - resets run
-   * - S5
+   * - SR5
      - A stop falls between the low and high word of a coefficient write. The
        held low word survives, and the next high word, meant for another
        entry, stores a wrong entry without an error.
@@ -303,7 +312,7 @@ RTL and dropped them.
      - Severity
      - Fix
      - Covered by
-   * - E1
+   * - TL1
      - The plan edited cells and nets first and only then opened an
        incremental global route. OpenROAD's incremental router routes only
        what changed after it is opened, so in a trial on the release DEF a
@@ -317,7 +326,7 @@ RTL and dropped them.
        wires of one new net.
      - ``11_trigger_lost`` change report (0 router and antenna violations),
        LVS and routing at sign-off, equivalence of the routed netlist
-   * - E2
+   * - TL2
      - Seven nets that the plan joined already carried the fanout limit of
        8 (channel A's reset and scan enable at ``tdc_arm``, the fabric reset
        and scan enable at channel A's synchronizer, channel B's ``arm`` copy,
@@ -331,7 +340,7 @@ RTL and dropped them.
        fails on any touched net with more than 8 loads.
      - the stage's own check, fanout at sign-off, the repair stage's
        report (0 fanout, slew and capacitance pins)
-   * - E3
+   * - TL3
      - The size goals stood at 400 cells and 800 nets in the sign-off
        configuration against 40 cells in the plan, and the plan meant to
        take the rerouted-net goal from the first run, so neither goal could
@@ -341,7 +350,7 @@ RTL and dropped them.
        allowance for repair cells and for neighbours that the router moves,
        and the configuration carries the same figures (40 cells, 120 nets).
      - ``cells_added`` and ``nets_rerouted`` goals at sign-off
-   * - E4
+   * - TL4
      - The plan wrote the two ``nor2b`` gates with their inputs in pin order
        reversed, which in this kit (Y = !A & B_N) builds the complement of
        the set and hold terms.
@@ -350,7 +359,7 @@ RTL and dropped them.
        B_N = flag).
      - equivalence of the ECO's routed netlist with the patched RTL, at
        sign-off and by the own script
-   * - E5
+   * - TL5
      - The plan gave every new flop a new leaf buffer, but a leaf of
        channel B's tree 29 um from ``tdc_arm`` had room for one more sink.
      - minor
@@ -358,7 +367,7 @@ RTL and dropped them.
        room, and only otherwise gets a new leaf buffer on the parent of its
        neighbour's leaf.
      - clock report of the ECO layout (skew and insertion per domain)
-   * - E6
+   * - TL6
      - A 16.8 um wide scan flop needs 35 free sites in one row, and beside
        channel A's synchronizer the nearest such gap was 19.4 um away,
        outside the small fill window of the plan.
@@ -367,13 +376,13 @@ RTL and dropped them.
        cell's place, and the stage fails if a new cell lands more than
        60 um from its place.
      - the stage's change report (largest move 23.3 um)
-   * - E7
+   * - TL7
      - The released repair stage connects supplies only when it repairs, so
        with nothing to repair the new cells would keep loose supply pins.
      - minor
      - The ECO stage connects and checks every supply pin after routing.
      - LVS at sign-off
-   * - E8
+   * - TL8
      - 171 chain links pass through buffers or inverters and a chain can
        end at a port, and the scan shift check would still have read the
        release's chain report.
@@ -382,14 +391,14 @@ RTL and dropped them.
        port is never an insertion point, and the stage writes a chain
        report that make passes to the scan shift check.
      - ``make eco-scan-shift`` and ``eco-scan-shift-bad``
-   * - E9
+   * - TL9
      - The sign-off configuration named a synthesized netlist that no rule
        built.
      - minor
      - ``make eco-synth`` builds it from the patched copy with the released
        synthesis script.
      - equivalence at sign-off
-   * - E10
+   * - TL10
      - Some figures of the plan were wrong: the flow's worst release setup
        is +0.343 ns (sign-off reads +0.423 ns), the new valid path is one
        gate shorter than the existing one, 25 new nets, and clock parents
@@ -397,7 +406,7 @@ RTL and dropped them.
      - minor
      - Figures corrected in the run record.
      - the run record
-   * - E11
+   * - TL11
      - The plan left out the interface's STATUS table, the read latency and
        the rule that a set wins over the clear at one edge.
      - minor
@@ -435,7 +444,7 @@ OpenROAD sessions on a netlist of kit cells. The table lists its findings.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - SC1
      - The plan measured a band's height with the keep-outs taken off. The
        read-data pins span nearly each SRAM's width, so channel A's west
        band shrank to 299 um, its pitch grew to 266 um, and a capture
@@ -447,7 +456,7 @@ OpenROAD sessions on a netlist of kit cells. The table lists its findings.
        grid and adds a cluster where points are out of reach.
      - stage report of ``4_1_spares``; ``spare_reach`` of the floorplan
        check on the placed and routed layouts
-   * - S2
+   * - SC2
      - Fifteen gates of 2 to 4 inputs did not fit the planned mix of 18
        mostly inverting cells: 4 NAND2, 3 NOR2, 4 OR2 and 4 AND4 need 21.
      - major
@@ -457,7 +466,7 @@ OpenROAD sessions on a netlist of kit cells. The table lists its findings.
        than release 1.2's still draws on two clusters.
      - specification, section 12.5; ``spare_clusters`` counts each
        cluster's kinds
-   * - S3
+   * - SC3
      - Dead-logic removal deleted a spare flop that had no dont_touch in a
        small session.
      - major
@@ -465,7 +474,7 @@ OpenROAD sessions on a netlist of kit cells. The table lists its findings.
        flops stay free of dont_touch for the tree builder. A lost spare
        fails the check.
      - ``spare_clusters`` on the placed and routed layouts
-   * - S4
+   * - SC4
      - A new flop on a full clock leaf makes nine loads, over the library's
        fanout limit of 8.
      - minor
@@ -474,7 +483,7 @@ OpenROAD sessions on a netlist of kit cells. The table lists its findings.
        reset and scan enable nets get the same test.
      - ``clock_leaf`` and ``net_with_room`` in flow/eco_procs.tcl, which
        fail on a net over 8 loads
-   * - S5
+   * - SC5
      - The plan did not say which region a cell belongs to, and the free
        placement after the first one moves cells across region lines: a
        cell at y 595 lay 207 um from channel A's clusters.
@@ -484,7 +493,7 @@ OpenROAD sessions on a netlist of kit cells. The table lists its findings.
        clock domain. The check takes a cell's region from where it is
        placed.
      - ``spare_reach`` on the placed and routed layouts
-   * - S6
+   * - SC6
      - Two figures were wrong: a 340 um pitch leaves the band edge 200.3 um
        from a cluster, and channel B's west band is not 339 um tall.
      - minor
@@ -492,7 +501,7 @@ OpenROAD sessions on a netlist of kit cells. The table lists its findings.
        under the limit, and measures each band from the layout (channel B
        340.9 um).
      - stage report of ``4_1_spares``
-   * - S7
+   * - SC7
      - Static timing reports the spare clock pins (114 in the layout) as
        unclocked register pins.
      - minor
@@ -531,7 +540,7 @@ cluster stock, timing and hold, scan, equivalence and the mask plan.
      - Severity
      - Fix
      - Covered by
-   * - E1
+   * - MC1
      - The BUILD read term decodes address bits 13, 12, 8 and 4 to 2 only,
        so a read of 0x4004 in S_FIRST would load read data bit 4 as 1, where
        the patched RTL's global decode of bits 14 to 8 does not select BUILD.
@@ -542,7 +551,7 @@ cluster stock, timing and hold, scan, equivalence and the mask plan.
        same bits as the RTL.
      - sign-off equiv and rtl checks on the change's configuration;
        ``eco-equiv-routed``
-   * - E2
+   * - MC2
      - An ERROR transfer to 0x8004 no longer holds off channel A's stop,
        where release 1.3 held it off for one cycle.
      - minor
@@ -550,20 +559,20 @@ cluster stock, timing and hold, scan, equivalence and the mask plan.
        would need a clock leaf and a chain. The specification and the
        interface state the alias, and it is listed as a deviation.
      - specification, section 9.1; interface, outcome table
-   * - E3
+   * - MC3
      - The address bit 13 buffer in f_02 also fed f_03, about 574 um of wire
        for logic 149 um from f_03.
      - minor
      - The whole change takes cluster f_02, so the buffer drives two gates
        beside it.
      - change report of ``11_metal_1_rewire``
-   * - E4
+   * - MC4
      - Split between f_02 and f_03, the change left neither with release
        1.2's mix, while f_02 alone reaches every site and holds the change.
      - minor
      - Mapped onto f_02 alone; f_01 and f_03 stay whole.
      - ``spare_free_*`` figures of the floorplan check
-   * - E5
+   * - MC5
      - The plan gave no count for the rerouted-nets goal, no load counts of
        the tapped nets, and no slacks.
      - minor
@@ -571,45 +580,45 @@ cluster stock, timing and hold, scan, equivalence and the mask plan.
        goal now holds. Each load is added one at a time to a copy with
        fewer than 8 loads, and the stage fails on any net over 8.
      - ``nets_rerouted`` goal; ``11_metal_1.paths.*`` reports
-   * - E6
+   * - MC6
      - Metal1 was claimed unchanged, but every new Via1 carries a Metal1
        enclosure.
      - minor
      - The sign-off command counts each Via1 on Metal1, so Metal1 changes.
        The held layers are those that its frozen check proves unchanged.
      - frozen check, ``layers``
-   * - E7
+   * - MC7
      - Metal fill shapes would be invisible to the scratch routing session.
      - minor
      - No fault: the block carries no metal fill (the chip's), and its
        filler cells are base layers, which the frozen check holds.
      - frozen check, ``base_layers``
-   * - E8
+   * - MC8
      - The frozen start is the rebuilt release 1.3 layout, so a rebuild that
        differed from the one the chip holds would pass every check.
      - major
      - The rewire stage runs only on a routed DEF whose SHA-256 equals the
        one recorded from run ``release_1_3``.
      - ``eco-start`` (eco/metal_1/start.sha256)
-   * - E9
+   * - MC9
      - The duplicated inputs of page_n and read_term leave six stuck-at
        faults that no pattern can detect.
      - minor
      - None; a tied input would leave them as well. Recorded.
      - runs/eco_metal_1.rst, section 1
-   * - E10
+   * - MC10
      - page_n was described as high outside the global page, which is wrong
        for 0x4000 to 0x40FF.
      - minor
      - Described as high unless bits 13 to 8 are all 0; bit 14 enters
        through the old term.
      - runs/eco_metal_1.rst, section 1
-   * - E11
+   * - MC11
      - The read-term equation named the NAND4 output and an input alike.
      - minor
      - Renamed.
      - runs/eco_metal_1.rst, section 1
-   * - E12
+   * - MC12
      - The plan named no fallback if routing on Metal2 and Metal3, the
        antenna check or a slew limit failed.
      - minor
@@ -639,7 +648,7 @@ place on the row and site grid, the pin groups against the edges, the
 trigger-path distances from the LEF pin positions, the pipeline timing of
 each stage at about 1 ns per mm of buffered wire, the DAC early branch, the
 SRAM clock lead window, the channel reset's reach, the power grid and the
-spare reach. It found the faults D1 to D3 below and no serious one. D4 was
+spare reach. It found the faults FT1 to FT3 below and no serious one. FT4 was
 found later by the sign-off command.
 
 .. list-table::
@@ -651,7 +660,7 @@ found later by the sign-off command.
      - Severity
      - Fix
      - Covered by
-   * - D1
+   * - FT1
      - The plan checks routing room only over the coefficient macro. The
        passage over the calibration macro, 140.04 um high (138.07 um for
        channel B) over x = 706.56 to 963.52 um, carries every wire between
@@ -668,7 +677,7 @@ found later by the sign-off command.
        with channel A's DAC registers placed 900 um from their pins.
      - runs four_tap_fp_1 to four_tap_fp_3 (runs/four_tap.rst, section 4):
        global-route congestion report, placement pictures
-   * - D2
+   * - FT2
      - Section 12.3 centres each pin group on its free stretch and stops the
        floorplan when the north gap closes. Applied to the derivative, the
        east groups move about 100 um from the five-tap places, and the north
@@ -681,17 +690,17 @@ found later by the sign-off command.
      - floorplan report; ``make four-tap-compare-lef``, which holds the
        east pins, measured from the east edge, equal to the five-tap
        block's
-   * - D3
+   * - FT3
      - Four fifths of the five-tap filter's room is 627.6 to 635.9 um, and
        the derivative's channel over the coefficient macro is 606.7 um long,
-       so the filter spills into the passage of D1.
+       so the filter spills into the passage of FT1.
      - minor
      - The filter's synthesized area (99,320 um2 per channel) fills 77% of
        that channel, against 74% on the five-tap block, as section 12.6
-       now states, and the spill was taken into the route check of D1.
+       now states, and the spill was taken into the route check of FT1.
      - run four_tap_fp_3: global route with no edge over capacity, routed
        with no violation
-   * - D4
+   * - FT4
      - Found by the sign-off command's DRC on the first routed layout
        (run ``signoff_10``), not by the review, which had taken the 1.44 um
        between the two calibration macros as sound: the SRAMs' wells reach
@@ -993,7 +1002,7 @@ back-to-back re-arms, AHB writes and read-back through both windows while a
 burst reads, a stop mid-burst with the restart and the memory kept, ERROR
 and the stop hold-off on the new windows, the reset release, the macro
 enable check, BUILD on the four blocks, and the outline, pins and clock
-trees against the floorplan. It found the faults D1 to D11 below. The plan
+trees against the floorplan. It found the faults DM1 to DM11 below. The plan
 was fixed before the RTL was written.
 
 .. list-table::
@@ -1005,7 +1014,7 @@ was fixed before the RTL was written.
      - Severity
      - Fix
      - Covered by
-   * - D1
+   * - DM1
      - The plan said that five-tap software plays waveforms of up to
        2,048 samples unchanged. A burst at START 2040, LENGTH 8, slot 0
        plays samples 2040 to 2047 and then 0 to 7 on the five-tap block,
@@ -1019,7 +1028,7 @@ was fixed before the RTL was written.
      - deep bench, ahb run: five-tap programs from START 2040 and 2044
        loaded through the kept windows, whose bursts run past sample 2047,
        against the model
-   * - D2
+   * - DM2
      - The banks' lead of about 1 ns over their capture registers exceeds
        the 0.6 ns skew target if the bank clock pins count in it.
      - moderate
@@ -1029,7 +1038,7 @@ was fixed before the RTL was written.
        the clock report holds each bank to its window.
      - clock report of the routed derivative, both corners; sign-off
        clocks and slack
-   * - D3
+   * - DM3
      - The root delay moves the TDC capture about 0.4 ns later after the
        pin's edge than on the five-tap block, which the mean-arrival
        budgets do not show.
@@ -1037,7 +1046,7 @@ was fixed before the RTL was written.
      - Stated in section 14.6, and the integration notes give the
        derivative's register arrival from its clock report.
      - clock report, integration notes
-   * - D4
+   * - DM4
      - The budget kept 0.10 ns for the derate on up to 1 ns of unshared
        branch, but the bank's tap and the registers' branch share nothing:
        0.13 ns, which leaves +0.19 ns at a lead of 0.75 ns, not +0.225.
@@ -1045,7 +1054,7 @@ was fixed before the RTL was written.
      - Section 14.2 recomputed with the derate on both whole branches, and
        the tap's target lead set to 1.0 ns.
      - sign-off setup of every B_DOUT path
-   * - D5
+   * - DM5
      - The far bank's tap is about 1,690 um long and arrives at about
        0.85 ns, not 0.6 to 0.8 ns, and a tap to the near bank from the pin
        would lead by about 1.3 ns.
@@ -1053,21 +1062,21 @@ was fixed before the RTL was written.
      - Section 14.6 gives the reach and arrival, and the near bank's tap
        starts down the root chain.
      - clock report, lead per bank
-   * - D6
+   * - DM6
      - The root delay also costs about 0.4 ns on the paths into the DAC
        port registers and the DAC gate's enable, and doubles the shift
        hold step from the DAC branch to the main tree.
      - minor
      - Rows for E8 and the shift hold added to sections 14.5 and 14.6.
      - sign-off setup and hold in both modes
-   * - D7
+   * - DM7
      - The E3 path from the calibration macro to the far bank is about
        1,680 um, against 1,268 um on the five-tap block, so its slack is
        about +0.75 ns, not above 0.9 ns.
      - minor
      - Section 14.5 restated.
      - placed and routed timing of E3
-   * - D8
+   * - DM8
      - A decode of address bits 12:3 in both windows sends 0x1014 to word
        1029, since bit 12 is always set in the kept window.
      - minor
@@ -1075,7 +1084,7 @@ was fixed before the RTL was written.
        14.3 and interface 4.4).
      - deep bench, ahb run: words 0 to 1023 through the kept window, and
        word 5 written and read apart from word 1029 through both windows
-   * - D9
+   * - DM9
      - The outcome of a stop with an ERROR transfer to 0xA000 to 0xBFFF or
        0xE000 to 0xFFFF in flight was not given.
      - minor
@@ -1083,7 +1092,7 @@ was fixed before the RTL was written.
        the two cycles.
      - deep bench, stop_holdoff run: ERROR reads of 0xA044 and of the new
        windows of each channel at a stop request
-   * - D10
+   * - DM10
      - Several figures were off: the east stretch (about 350 um), the pin
        group (184.8 um), the die area (2,839,404 um2), the fast
        clock-to-output of the 1024x32 (2.68 ns) and of the 512x32
@@ -1091,7 +1100,7 @@ was fixed before the RTL was written.
      - minor
      - Corrected in section 14.
      - floorplan report and check
-   * - D11
+   * - DM11
      - Section 14 gave no power grid plan, an incomplete bench list and no
        east pin places.
      - minor

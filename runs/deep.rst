@@ -10,8 +10,8 @@ Change
 
 The deep-memory derivative is the five-tap block with 4,096 samples per
 channel in two 2P 1024x32 waveform banks. Its plan, review and read scheme
-are in the specification (section 14) and the design review (rows D1 to
-D11). The RTL differs only under the macro ``WRE_DEEP``: ten-bit bank
+are in the specification (section 14) and the design review (rows DM1 to
+DM11). The RTL differs only under the macro ``WRE_DEEP``: ten-bit bank
 addresses, a 12-bit START, the 8 kB waveform windows at 0x8000 and 0xC000
 beside the kept five-tap windows, address bit 15 in the slave's held
 address, and the BUILD fields. The bank reads keep their single cycle

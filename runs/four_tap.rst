@@ -101,7 +101,7 @@ centre line, and at two halos it holds 24 tracks a gcell edge.
 four_tap_fp_2: calibration macros across the centre line
 --------------------------------------------------------
 
-The design review's alternative (row D1): both calibration macros across the
+The design review's alternative (row FT1): both calibration macros across the
 centre line, side by side west of channel A's coefficient macro (channel B's
 at 459.36 and channel A's at 716.64, both at y 506.52), which makes the
 passages over them about 235 um high. The first placement then put channel
@@ -125,7 +125,7 @@ The calibration macros stand 33.92 um from the coefficient macros (x =
 least row width, so it holds no cells and carries about two thirds more
 tracks. Global routing left no edge over capacity. Its tightest area is the
 west mouth of the passage over channel A's calibration macro, which the
-design review had named (row D1).
+design review had named (row FT1).
 
 .. code-block:: text
 

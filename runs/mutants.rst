@@ -55,7 +55,7 @@ for, by rebuilding that mutant's bench. Before these tests the draws caught
 Default 7 and seed 2's 17 hold the ``A_MEN`` pin of the calibration macro at 1,
 in channel B and channel A. Seed 2's 18 holds the ``B_MEN`` pin of channel B's
 wave bank 1 at 1. The earlier record called these extra reads that nobody
-uses. That misses the hazard of design review case S1. The channel reset
+uses. That misses the hazard of design review case SR1. The channel reset
 asserts asynchronously and clears the address registers in front of the
 macros, so a macro that is enabled and clocked at that time can take an
 address that changes inside its setup window. The word it then reads or

@@ -26,7 +26,7 @@ Five-tap software on the deep-memory derivative
 The derivative keeps the five-tap block's waveform windows for words 0 to
 1023, but its bursts run on past sample 2047 where the five-tap block's
 wrap to sample 0. Five-tap software therefore plays unchanged only while
-its bursts end by sample 2047 (design review, D1). Mirroring writes into
+its bursts end by sample 2047 (design review, DM1). Mirroring writes into
 the upper half was not taken. The interface states the limit, and the
 bench runs a five-tap program whose burst runs past sample 2047.
 
@@ -72,8 +72,8 @@ The spare-cell reach of 200 um holds for every logic cell outside the
 keep-outs. The cells inside them, by the DAC port and the SRAM read data
 pins, and on the grade the whole street between two facing bank rows, are
 not held to it. Each cluster carries release 1.2's gate mix, so a change
-richer in AND4 and OR2 gates draws on a second cluster (design review S2).
-The spare flops carry no dont_touch, as the tree builder requires (S3).
+richer in AND4 and OR2 gates draws on a second cluster (design review SC2).
+The spare flops carry no dont_touch, as the tree builder requires (SC3).
 The spares are 2.7% of the five-tap block's placed cells, at the top of the
 usual range, because the logic lies in thin bands between the SRAM rows
 (specification, section 12.5).
@@ -132,9 +132,9 @@ The derivative's bank clocks lead their capture registers by about 0.9 to
 1.0 ns at the slow corner, a bounded useful skew that the clock report
 holds to its window of 0.75 to 1.25 ns and that the skew target between
 registers leaves out, as it leaves out the DAC port registers (design
-review, D2). Six root buffers put the channel registers about 0.7 ns later
+review, DM2). Six root buffers put the channel registers about 0.7 ns later
 after the clock pin than on the five-tap block, so the TDC samples its code
-that much later at the pin (D3, doc/integration.rst, section 13).
+that much later at the pin (DM3, doc/integration.rst, section 13).
 
 Timing models
 -------------

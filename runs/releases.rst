@@ -174,7 +174,7 @@ banks' port B clock leading their capture registers by 0.75 to 1.25 ns,
 under the macro ``WRE_DEEP`` (specification, section 14; design file
 designs/deep.json, configuration signoff/deep.toml with its own limits,
 layout settings flow/deep.tcl, build folder build/deep). Its plan was
-reviewed before the RTL (design review, D1 to D11), and its clock trees and
+reviewed before the RTL (design review, DM1 to DM11), and its clock trees and
 port buffers were decided by four layout trials (runs/deep.rst). The grade
 now reads BUILD 0x115, and every block's BUILD is checked in all its fields
 by the bench. The five-tap block, the four-tap derivative and the grade keep

@@ -257,10 +257,10 @@ Not run or not met
   keep-outs are the requirement's own (spares away from the DAC port
   registers and the SRAM capture registers).
 - Each cluster carries release 1.2's gate mix. A change richer in AND4 and
-  OR2 gates needs inverters or gates from a second cluster (review S2).
+  OR2 gates needs inverters or gates from a second cluster (review SC2).
 - The spare flops carry no dont_touch, as the tree builder requires, so a
   dead-logic removal would delete them. No stage runs one, and the check
-  counts every cluster on the placed and routed layouts (review S3).
+  counts every cluster on the placed and routed layouts (review SC3).
 - No metal-only change has been made and signed off through a cluster.
   The change procedures in flow/eco_procs.tcl ran twice on scratch copies
   of the routed database, outside the flow. The first found the nearest
