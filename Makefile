@@ -52,42 +52,32 @@ early: $(PNR_RESULTS)/6_place.odb
 equiv-placed: $(PNR_RESULTS)/6_place.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
-# The RTL of the five-tap block, the four-tap derivative and the grade is
-# frozen at release 1.7 under their own defines. That release's RTL is taken
-# from its commit and synthesized in a folder of its own, and the current
-# RTL must be equivalent to that netlist. The grade's BUILD value is the one
-# change since: its copy of release 1.7 gets the grade field of BUILD before
-# synthesis, and the copy must differ from the release's file. A copy of the
-# netlist with the data input of the stop acknowledge register tied low must
-# fail the check.
-RELEASE_COMMIT   := 6b92bf2
-RELEASE_DIR      ?= $(BUILD)/release_1_7
+# The RTL of all four blocks is frozen at release 1.8 under their own
+# defines. That release's RTL is taken from its commit and synthesized in a
+# folder of its own, and the current RTL must be equivalent to that netlist.
+# A copy of the netlist with the data input of the stop acknowledge register
+# tied low must fail the check.
+RELEASE_COMMIT   := 21e1d88
+RELEASE_DIR      ?= $(BUILD)/release_1_8
 RELEASE_NETLIST  := $(RELEASE_DIR)/synth/$(TOP).v
-RELEASE_SPOILED  := $(BUILD)/equiv/release_1_7_spoiled.v
-RELEASE_BUILD_1_7 := {24'd0, METAL_REV, 4'(TAPS)}
-RELEASE_BUILD_NEW := {20'd0, 4'd1, METAL_REV, 4'(TAPS)}
+RELEASE_SPOILED  := $(BUILD)/equiv/release_1_8_spoiled.v
 
 $(RELEASE_NETLIST):
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
 	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)
-ifeq ($(GRADE),300)
-	sed -i "s/$(RELEASE_BUILD_1_7)/$(RELEASE_BUILD_NEW)/" $(RELEASE_DIR)/rtl/wre_regs.sv
-	if git show $(RELEASE_COMMIT):rtl/wre_regs.sv | cmp -s - $(RELEASE_DIR)/rtl/wre_regs.sv; then \
-	  echo "equiv-release: the BUILD line of release 1.7 was not found"; exit 1; fi
-endif
 	$(MAKE) --no-print-directory synth BUILD=$(RELEASE_DIR) SYNTH_DIR=$(RELEASE_DIR)/synth \
 	  RTL_FILES="$$(ls $(RELEASE_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
 
 equiv-release: $(RELEASE_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RELEASE_NETLIST) \
-	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_7
+	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_8
 
 equiv-release-bad: $(RELEASE_NETLIST)
 	@mkdir -p $(BUILD)/equiv
 	$(PYTHON) scripts/remove_reset.py --netlist $(RELEASE_NETLIST) --register '$(XCHECK_REGISTER)' \
 	  --pin D --inactive "1'b0" --out $(RELEASE_SPOILED)
 	$(MAKE) --no-print-directory equiv-expect-fail EQUIV_NETLIST=$(RELEASE_SPOILED) \
-	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_7_bad
+	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_8_bad
 
 # The four-tap derivative: the same rules with its own design file,
 # configuration, layout settings and build folder. four-tap-NAME makes NAME
@@ -217,7 +207,7 @@ OWN_CHECKS := check-floorplan check-routed clock-report clock-report-bad scan-sh
               scan-capture scan-capture-rtl scan-capture-bad \
               $(if $(filter 300,$(GRADE)),restart-150 restart-150-netlist restart-150-bad) \
               $(if $(filter 300,$(GRADE))$(filter 4096,$(DEPTH)),model-check-bad) \
-              $(if $(filter 4096,$(DEPTH)),,equiv-release equiv-release-bad)
+              equiv-release equiv-release-bad
 
 signoff-command: gds views
 	@mkdir -p $(BUILD)/signoff
