@@ -165,6 +165,26 @@ clock-report-bad: $(ROUTED_DB)
 equiv-routed: $(ROUTED_DB)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_SCAN=1
 
+# The routed lead of every SRAM clock pin of the four blocks at both corners,
+# its distance to each edge of its window and its change from the tree
+# stage, from the layout reports, as a table (scripts/lead_table.py). The
+# second target gives it a report whose verdict disagrees with its figures,
+# which must stop it.
+LEAD_TABLE      ?= $(BUILD)/lead_table.rst
+LEAD_BLOCKS     := five-tap=$(PNR_RESULTS)/reports four-tap=$(FOUR_TAP_BUILD)/pnr/reports \
+                   grade=$(GRADE_300_BUILD)/pnr/reports deep=$(DEEP_BUILD)/pnr/reports
+lead-table: cts eco four-tap-cts four-tap-eco grade-300-cts grade-300-eco deep-cts deep-eco
+	$(PYTHON) scripts/lead_table.py $(addprefix --block ,$(LEAD_BLOCKS)) --out $(LEAD_TABLE)
+
+lead-table-bad: cts eco
+	@mkdir -p $(BUILD)/lead_table_bad
+	cp $(PNR_RESULTS)/reports/7_cts.layout.rpt $(BUILD)/lead_table_bad/
+	sed '0,/_CLK .* met$$/s/ met$$/ MISSED/' $(PNR_RESULTS)/reports/10_eco_func.layout.rpt \
+	  > $(BUILD)/lead_table_bad/10_eco_func.layout.rpt
+	@if $(PYTHON) scripts/lead_table.py --block spoiled=$(BUILD)/lead_table_bad --out $(BUILD)/lead_table_bad/table.rst; then \
+	  echo "ERROR: the lead table took a verdict that its figures contradict"; exit 1; fi
+	@echo "lead table refused a report whose verdict contradicts its figures, as it must"
+
 # The five-tap block keeps release 1.3's outline and pins. That release's
 # abstract is built from a clean clone of its commit, in a build folder of its
 # own, and a copy of the new abstract with one pin shape moved by one
@@ -341,6 +361,6 @@ peak-power-bad:
 
 
 .PHONY: signoff-command signoff-own
-.PHONY: equiv-release equiv-release-bad
+.PHONY: equiv-release equiv-release-bad lead-table lead-table-bad
 .PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff compare-lef compare-lef-bad \
         drc-extra antenna-strict antenna-strict-bad peak-power peak-power-bad

@@ -69,10 +69,15 @@ $(eval $(call pnr_step,7_1_shift_hold,flow/shift_hold.tcl,7_cts,$(PNR_RESULTS)/7
 $(eval $(call pnr_step,8_grt,flow/global_route.tcl,7_1_shift_hold,$(PNR_RESULTS)/8_grt.odb,flow/clocks.tcl $(PNR_HOOKS) $(PNR_SDC_FUNC)))
 $(eval $(call pnr_step,9_drt,flow/detail_route.tcl,8_grt,$(PNR_RESULTS)/9_drt.odb,flow/clocks.tcl flow/routing.tcl $(PNR_HOOKS) $(PNR_SDC_FUNC)))
 
+# SRAM clock taps checked on the extracted routed layout and moved where a
+# lead comes near an edge of its window. A layout with every lead inside the
+# guarded windows passes through unchanged.
+$(eval $(call pnr_step,9_1_taps,flow/tap_eco.tcl,9_drt,$(PNR_RESULTS)/9_1_taps.odb,flow/clocks.tcl flow/routing.tcl flow/eco_procs.tcl $(PNR_HOOKS) $(PNR_SDC_FUNC)))
+
 # ECO on the routed layout, one mode a session: shift first, then the
 # functional mode, whose session writes the final DEF, netlist and SDC.
 PNR_ECO_INPUTS := flow/clocks.tcl flow/routing.tcl $(PNR_HOOKS)
-$(eval $(call pnr_step,10_eco_shift,flow/eco.tcl,9_drt,$(PNR_RESULTS)/10_eco_shift.odb,$(PNR_ECO_INPUTS) $(PNR_SDC_SHIFT),PNR_MODE=shift))
+$(eval $(call pnr_step,10_eco_shift,flow/eco.tcl,9_1_taps,$(PNR_RESULTS)/10_eco_shift.odb,$(PNR_ECO_INPUTS) $(PNR_SDC_SHIFT),PNR_MODE=shift))
 $(eval $(call pnr_step,10_eco_func,flow/eco.tcl,10_eco_shift,$(PNR_RESULTS)/10_eco_func.odb,$(PNR_ECO_INPUTS) $(PNR_SDC_FUNC),PNR_MODE=func PNR_FINAL_VIEWS=1))
 PNR_ROUTED    := $(PNR_RESULTS)/10_eco_func.odb
 
@@ -87,8 +92,8 @@ $(foreach stage,5_scan_stitch 6_place,$(foreach mode,$(PNR_MODES), \
     PNR_MODE=$(mode) $(if $(filter 6_place,$(stage)),PNR_TARGETS=1)))))
 
 # Behind the tree each stage times propagated clocks on its own wires, and
-# the layout report adds skew, insertion, SRAM clock leads, reset reach,
-# limits and area.
+# the layout report adds skew, insertion, SRAM clock leads with their
+# windows, reset reach, limits and area.
 PNR_PARASITICS_7_cts := placement
 PNR_PARASITICS_8_grt := global_routing
 PNR_PARASITICS_9_drt := extracted
@@ -252,7 +257,7 @@ $(PNR_RESULTS)/reports/spare_room.rpt: scripts/spare_room.py $(PNR_ROUTED)
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: floorplan pdn gplace spares stitch place cts grt route eco gds check-floorplan check-routed picture spare-picture spare-room views \
+.PHONY: floorplan pdn gplace spares stitch place cts grt route taps eco gds check-floorplan check-routed picture spare-picture spare-room views \
         check-views check-views-bad FORCE
 
 floorplan: $(PNR_RESULTS)/1_floorplan.odb
@@ -264,6 +269,7 @@ place: $(foreach mode,$(PNR_MODES),$(PNR_RESULTS)/reports/6_place.$(mode).timing
 cts: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/7_cts.$(report).rpt)
 grt: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/8_grt.$(report).rpt)
 route: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/9_drt.$(report).rpt)
+taps: $(PNR_RESULTS)/9_1_taps.odb
 eco: $(foreach report,$(PNR_MODES:%=%.timing) layout,$(PNR_RESULTS)/reports/10_eco_func.$(report).rpt)
 gds: $(PNR_FINAL).gds
 check-floorplan: $(PNR_RESULTS)/reports/check_floorplan.rpt $(PNR_RESULTS)/reports/check_floorplan_bad.rpt

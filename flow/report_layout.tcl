@@ -267,7 +267,8 @@ foreach entry $sram_lead_windows {
   lassign $entry pattern window_port slow_min slow_max fast_min fast_max
   line "  $pattern port $window_port: $slow_min to $slow_max slow, $fast_min to $fast_max fast"
 }
-line [format "%-42s %-8s %7s %7s %7s %7s  %s" pin captures "slow lo" "slow hi" "fast lo" "fast hi" verdict]
+line [format "%-42s %-8s %7s %7s %7s %7s  %-11s %-11s %s" pin captures "slow lo" "slow hi" "fast lo" "fast hi" \
+  "slow window" "fast window" verdict]
 foreach entry [sram_clock_ports] {
   lassign $entry inst port
   set captures [sram_capture_pins $inst $port]
@@ -280,8 +281,9 @@ foreach entry [sram_clock_ports] {
   lassign [sram_lead_window $inst $port fast] fast_min fast_max
   set ok [expr {[lindex $slow 0] >= $slow_min && [lindex $slow 1] <= $slow_max &&
                 [lindex $fast 0] >= $fast_min && [lindex $fast 1] <= $fast_max}]
-  line [format "%-42s %-8d %7.3f %7.3f %7.3f %7.3f  %s" [clean_name $inst]/${port}_CLK \
-    [llength $captures] [lindex $slow 0] [lindex $slow 1] [lindex $fast 0] [lindex $fast 1] [verdict $ok]]
+  line [format "%-42s %-8d %7.3f %7.3f %7.3f %7.3f  %-11s %-11s %s" [clean_name $inst]/${port}_CLK \
+    [llength $captures] [lindex $slow 0] [lindex $slow 1] [lindex $fast 0] [lindex $fast 1] \
+    [format "%.2f..%.2f" $slow_min $slow_max] [format "%.2f..%.2f" $fast_min $fast_max] [verdict $ok]]
 }
 line ""
 

@@ -280,6 +280,18 @@ set sram_lead_max         0.30
 set sram_lead_guard       0.03
 set sram_lead_tolerance   0.05
 
+# On the routed layout (flow/tap_eco.tcl) a tap whose lead lies within
+# sram_routed_guard of an edge of its window, at either corner, takes
+# buffers out of the stack at its head or adds some there, at most
+# tap_eco_max_added, in up to tap_eco_rounds rounds. The leads are measured
+# there on the same extraction that the final clock report reads, and the
+# timing ECO behind it leaves the clock nets alone (it moved no lead on the
+# four layouts of release 1.8), so the guard covers only the coupling of
+# the nets that the ECO routes again beside a tap.
+set sram_routed_guard     0.01
+set tap_eco_rounds        3
+set tap_eco_max_added     3
+
 # A macro port may take a window of its own, at each corner, in place of
 # the one above. The target is at the slow corner.
 #   master pattern   port   slow min  slow max  fast min  fast max  target
