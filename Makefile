@@ -185,6 +185,22 @@ lead-table-bad: cts eco
 	  echo "ERROR: the lead table took a verdict that its figures contradict"; exit 1; fi
 	@echo "lead table refused a report whose verdict contradicts its figures, as it must"
 
+# Where the global route of the 8_grt stage left edges over the derated
+# capacity, and whose nets cross them (scripts/congestion_map.py). The second
+# target gives it a report with one line cut short, which must stop it.
+congestion-map: $(PNR_RESULTS)/8_grt.odb
+	$(PYTHON) scripts/congestion_map.py --report $(PNR_RESULTS)/reports/8_grt.congestion.rpt \
+	  --def $(PNR_RESULTS)/8_grt.def
+
+congestion-map-bad: $(PNR_RESULTS)/8_grt.odb
+	@mkdir -p $(BUILD)/congestion_bad
+	sed '0,/^\tcomment: /s/ usage:[0-9]*//' $(PNR_RESULTS)/reports/8_grt.congestion.rpt > $(BUILD)/congestion_bad/8_grt.congestion.rpt
+	@if $(PYTHON) scripts/congestion_map.py --report $(BUILD)/congestion_bad/8_grt.congestion.rpt \
+	  --def $(PNR_RESULTS)/8_grt.def > $(BUILD)/congestion_bad/map.txt 2>&1; then \
+	  echo "ERROR: the congestion map read a report with a line cut short"; exit 1; fi
+	@tail -n 1 $(BUILD)/congestion_bad/map.txt
+	@echo "congestion map refused a report with a line cut short, as it must"
+
 # The five-tap block keeps release 1.3's outline and pins. That release's
 # abstract is built from a clean clone of its commit, in a build folder of its
 # own, and a copy of the new abstract with one pin shape moved by one
@@ -361,6 +377,6 @@ peak-power-bad:
 
 
 .PHONY: signoff-command signoff-own
-.PHONY: equiv-release equiv-release-bad lead-table lead-table-bad
+.PHONY: equiv-release equiv-release-bad lead-table lead-table-bad congestion-map congestion-map-bad
 .PHONY: signoff-function equiv-placed equiv-routed clock-report clock-report-bad signoff compare-lef compare-lef-bad \
         drc-extra antenna-strict antenna-strict-bad peak-power peak-power-bad

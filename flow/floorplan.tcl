@@ -234,10 +234,14 @@ foreach inst $macros {
 }
 
 # A wiring channel between two macros of one row gets a soft blockage, which
-# keeps the placer's logic out of it but lets repair buffers in.
+# keeps the placer's logic out of it but lets repair buffers in. Where the
+# entry names a macro of the facing row as well, a second one covers the
+# channel's mouth in the street, across to that macro's halo and
+# macro_channel_flare wider than the channel on each side, where the
+# street's wires turn into the channel.
 foreach channel $macro_channels {
-  lassign $channel west_path east_path
-  foreach path [list $west_path $east_path] {
+  lassign $channel west_path east_path facing_path
+  foreach path [concat [list $west_path $east_path] $facing_path] {
     if {![dict exists $placed $path]} {
       fail "wiring channel: macro $path is not in the macro table"
     }
@@ -254,6 +258,27 @@ foreach channel $macro_channels {
   set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
   $blockage setSoft
   note [format "wiring channel %s to %s: %.2f %.2f %.2f %.2f, soft blockage" $west_path $east_path $x0 $y0 $x1 $y1]
+  if {$facing_path ne ""} {
+    lassign [dict get $placed $facing_path] - - facing_y0 facing_y1
+    if {$facing_y1 <= $y0} {
+      set mouth_y0 [expr {$facing_y1 + $macro_halo}]
+      set mouth_y1 $y0
+    } elseif {$facing_y0 >= $y1} {
+      set mouth_y0 $y1
+      set mouth_y1 [expr {$facing_y0 - $macro_halo}]
+    } else {
+      fail "wiring channel: $facing_path does not face the row of $west_path"
+    }
+    set mouth_x0 [expr {$x0 - $macro_channel_flare}]
+    set mouth_x1 [expr {$x1 + $macro_channel_flare}]
+    if {$mouth_y1 <= $mouth_y0} {
+      fail "wiring channel: no street between $facing_path and the row of $west_path"
+    }
+    set blockage [odb::dbBlockage_create $block [dbu $mouth_x0] [dbu $mouth_y0] [dbu $mouth_x1] [dbu $mouth_y1]]
+    $blockage setSoft
+    note [format "mouth of that channel facing %s: %.2f %.2f %.2f %.2f, soft blockage" $facing_path \
+      $mouth_x0 $mouth_y0 $mouth_x1 $mouth_y1]
+  }
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width

@@ -58,11 +58,19 @@ set macro_table {
 set macro_table [subst -nocommands -nobackslashes $macro_table]
 
 # The placer filled the gap between the inner banks with filter logic, which
-# left its wiring there over capacity, so the gap carries wiring alone.
+# left its wiring there over capacity, so the gap carries wiring alone. Its
+# mouth in the street carries wiring alone too, 40.32 um wider than the gap
+# on each side: on the layout of release 1.8 (grade_8) 51 of the 61 global
+# route edges over the derated capacity were horizontal ones in channel B's
+# street beside the gap, where the street's wires turn into it among the
+# capture registers and filter cells placed there, and the gap itself held
+# the other 10 (runs/release_1_9.rst, section 3). The mouth alone left 31,
+# and with its flare 16.
 set macro_channels {
-  {u_chan_a.u_wave2  u_chan_a.u_wave3}
-  {u_chan_b.u_wave2  u_chan_b.u_wave3}
+  {u_chan_a.u_wave2  u_chan_a.u_wave3  u_chan_a.u_wave1}
+  {u_chan_b.u_wave2  u_chan_b.u_wave3  u_chan_b.u_wave1}
 }
+set macro_channel_flare   40.32
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -123,12 +131,14 @@ set place_wns_target {
 # ----------------------------------------------------------------------------
 # The street between two facing bank rows carries port A's data of four
 # banks and the tie-offs of both pin rows along its length, and funnels the
-# channel's wiring into the gap of the inner row. Global routing leaves 36
-# to 87 of its edges over the derated capacity, none short of tracks, and
-# the detailed router routed the first such layout with no violation, so
-# the bound stands well above them and the router's own count of
-# violations judges the result.
-set route_crowded_max     120
+# channel's wiring into the gap of the inner row. With the gap's mouth kept
+# free of cells, global routing leaves 16 edges over the derated capacity,
+# each by one track and none short of tracks, all horizontal: 15 at the east
+# side of the two mouths and one at the north end of channel B's gap
+# (runs/release_1_9.rst, section 3). The bound is that count, so that any
+# change which crowds the streets again stops the flow here. The other
+# blocks keep 4.
+set route_crowded_max     16
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -64,9 +64,12 @@ set macro_table {
 
 set macro_halo            10.08
 
-# Gaps between two macros of one row that stay free of logic, for wiring
-#   west macro          east macro
+# Gaps between two macros of one row that stay free of logic, for wiring,
+# and, where a macro of the facing row is named, the channel's mouth in the
+# street, flared by macro_channel_flare on each side
+#   west macro          east macro          facing macro
 set macro_channels        {}
+set macro_channel_flare   0.0
 set macro_gap             20.16
 set row_min_width         14.0
 
