@@ -137,7 +137,23 @@ bank into its capture register, +0.351 ns, with the bank's port B clock at
 1.145 ns and B_DOUT settled at 8.998 ns against a required 9.349 ns. That
 bank leads its capture registers by 0.888 to 0.904 ns, so the read has
 about the slack that section 14.2 gives at that lead. The worst hold is
-+0.034 ns at the fast corner, on a fabric path. The command's
++0.034 ns at the fast corner, on a fabric path: the write data of port A
+of channel B's near bank, from ``u_ahb.wave_wdata[28]`` through two
+inverters of the placer's repair to ``u_chan_b.u_wave0.u_macro/A_DIN[28]``.
+The router's timer on the routed database of this layout, rebuilt from
+release 1.8's files on 2026-12-21, gives it +0.030 ns: launch clock 0.545 ns after
+the pin, data at the macro pin 0.942 ns, port A clock 0.531 ns through its
+four-buffer tap, 0.050 ns of uncertainty less 0.026 ns of common path, and
+a library hold time of 0.358 ns. The same kind of path on the five-tap
+block, ``u_ahb.wave_wdata[30]`` into channel A's bank 0, keeps +0.080 ns
+there, because the hold repair before routing put a buffer of 0.052 ns on
+it. On the derivative the repairs at the tree and global-route stages
+saw the SRAM inputs at +0.094 ns and +0.100 ns at the fast corner, at
+their 0.10 ns margin, so this path got no buffer; the detailed routes came
+out faster than the estimates and left it at +0.030 ns, and the ECO on the
+routed layout repairs hold only below 0.02 ns (``eco_hold_margin``). That
+is why it holds less than the other blocks, whose worst holds landed at
++0.076 to +0.085 ns. The command's
 ``clock_skew_ns`` of 1.602 ns counts the DAC port registers and the banks'
 port B clocks, which are clocked apart by design; the clock report gives
 the spread of every other register, 0.066 ns at most.
