@@ -60,12 +60,12 @@ set macro_table [subst -nocommands -nobackslashes $macro_table]
 # The placer filled the gap between the inner banks with filter logic, which
 # left its wiring there over capacity, so the gap carries wiring alone. Its
 # mouth in the street carries wiring alone too, 40.32 um wider than the gap
-# on each side: on the layout of release 1.8 (grade_8) 51 of the 61 global
+# on each side: on the layout of release 1.8 (grade_8) 46 of the 61 global
 # route edges over the derated capacity were horizontal ones in channel B's
 # street beside the gap, where the street's wires turn into it among the
-# capture registers and filter cells placed there, and the gap itself held
-# the other 10 (runs/release_1_9.rst, section 3). The mouth alone left 31,
-# and with its flare 16.
+# capture registers and filter cells placed there, 9 were vertical ones in
+# that gap and its mouth, and 6 lay at channel A's gap (runs/release_1_9.rst,
+# section 3). The mouth alone left 31, and with its flare 16.
 set macro_channels {
   {u_chan_a.u_wave2  u_chan_a.u_wave3  u_chan_a.u_wave1}
   {u_chan_b.u_wave2  u_chan_b.u_wave3  u_chan_b.u_wave1}
