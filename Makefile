@@ -212,9 +212,13 @@ REFERENCE_LEF    := $(REFERENCE_DIR)/wre_top.lef
 COMPARE_EDGE     := $(if $(PNR_VARIANT),--edge east) $(if $(filter 300,$(GRADE))$(filter 4096,$(DEPTH)),--order)
 
 # The clone builds with its own settings, so none of this build's layout
-# variables reach it.
+# variables reach it, nor those that a derivative's make sets on its command
+# line, which make exports: without them a derivative that builds the
+# reference first handed the clone its own synthesis constraints.
 REFERENCE_ENV    := env -u PNR_VARIANT -u PNR_RESULTS -u PNR_NETLIST -u PNR_SDC_FUNC -u PNR_SDC_SHIFT \
-                    -u PNR_THREADS -u PNR_HOOKS MAKEFLAGS= MAKELEVEL=
+                    -u PNR_THREADS -u PNR_HOOKS -u BUILD -u TAPS -u GRADE -u DEPTH -u SYNTH_SDC -u SIM_PERIOD \
+                    -u SIGNOFF_CONFIG -u SIM_CASES_DIR -u REFERENCE_DIR -u PEAK_WINDOW -u PEAK_BAD_WINDOW \
+                    -u SCAN_NETLIST MAKEFLAGS= MAKELEVEL=
 
 $(REFERENCE_LEF):
 	rm -rf $(REFERENCE_DIR) && mkdir -p $(REFERENCE_DIR)
