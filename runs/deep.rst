@@ -141,10 +141,10 @@ about the slack that section 14.2 gives at that lead. The worst hold is
 of channel B's near bank, from ``u_ahb.wave_wdata[28]`` through two
 inverters of the placer's repair to ``u_chan_b.u_wave0.u_macro/A_DIN[28]``.
 The router's timer on the routed database of this layout, rebuilt from
-release 1.8's files on 2026-12-21, gives it +0.030 ns: launch clock 0.545 ns after
-the pin, data at the macro pin 0.942 ns, port A clock 0.531 ns through its
-four-buffer tap, 0.050 ns of uncertainty less 0.026 ns of common path, and
-a library hold time of 0.358 ns. The same kind of path on the five-tap
+release 1.8's files on 2026-12-21, gives it +0.030 ns: launch clock
+0.545 ns after the pin, data at the macro pin 0.942 ns, port A clock
+0.531 ns through its four-buffer tap, 0.050 ns of uncertainty less 0.026 ns
+of common path, and a library hold time of 0.358 ns. The same kind of path on the five-tap
 block, ``u_ahb.wave_wdata[30]`` into channel A's bank 0, keeps +0.080 ns
 there, because the hold repair before routing put a buffer of 0.052 ns on
 it. On the derivative the repairs at the tree and global-route stages

@@ -100,11 +100,13 @@ reach of 1,800 um, and 212 cells in a 3.4 um strip between the two read
 data keep-outs of the street were out of every cluster's reach. grade_5
 reaches 2,200 um and takes the whole street into the keep-out.
 
-The picture shows grade_5's routed layout (doc/grade_300.png, a copy of
-the picture that ``make grade-300-picture`` draws), with channel A's bank
-rows along the north edge and channel B's along the south edge, each pair
-facing across its street, and the calibration and coefficient SRAMs on the
-centre line under the routing.
+The picture shows the routed layout of release 1.9 (grade_14,
+doc/grade_300.png, a copy of the picture that ``make grade-300-picture``
+draws), with channel A's bank rows along the north edge and channel B's
+along the south edge, each pair facing across its street, and the
+calibration and coefficient SRAMs on the centre line under the routing.
+Its macros stand where grade_5's stood; release 1.9 keeps the mouth of each
+inner row's gap free of cells (runs/release_1_9.rst, section 3).
 
 .. image:: ../doc/grade_300.png
    :alt: Routed 300 MS/s grade

@@ -81,32 +81,35 @@ usual range, because the logic lies in thin bands between the SRAM rows
 Global routing of the grade
 ---------------------------
 
-The grade's street funnels wiring into the gap of its inner bank row, and
-global routing leaves 61 edges over the derated capacity there in release
-1.8 (87 in release 1.7), none short of tracks. The flow's bound on such edges is 4 on the other blocks and 120
-on the grade, where the detailed router's violations, none, judge the
-result (runs/grade_300.rst, section 3).
+The grade's streets funnel wiring into the gap of each inner bank row. With
+the gap's mouth kept free of cells (release 1.9), global routing leaves 16
+edges over the derated capacity, each one track over and none short of
+tracks, at the east side of the two mouths, against 61 in release 1.8 and
+87 in release 1.7. The flow's bound on such edges is 16 on the grade, the
+count of its closed layout, and 4 on the other blocks, which the grade did
+not reach in four attempts (runs/release_1_9.rst, section 3).
 
-Grade's port A clock lead
--------------------------
+SRAM clock leads on the routed layout
+-------------------------------------
 
-The specification (section 7.2) has every macro's clock pin arrive no
-later than the registers that capture its read data. On the grade's layout
-of release 1.8 (grade_8), port A of channel A's bank 1 arrives 0.017 to
-0.028 ns after its capture registers at the slow corner, and 0.028 to
-0.032 ns before them at the fast corner, so the own clock report fails on
-the grade. Its tap was fitted at the clock tree stage at a lead of 0.087 to
-0.097 ns, and the routed delay of its 1,346 um chain ran about 0.12 ns over
-the placement estimate. Port A runs on the 20 ns fabric clock, and
-no path fails: in an OpenSTA session on the grade's routed views with the
-5% derate at the slow corner, the read from that port into the slave's
-read data register has 8.538 ns of setup slack, the paths into the port
-14.716 ns of setup and 0.751 ns of hold, and the sign-off command's
-timing passed. A trial that aimed the grade's port A taps at a
-lead of 0.22 ns (grade_9) left 142 global-route edges over the derated
-capacity, over the grade's bound of 120, and was not taken. A fit of the
-taps after global routing, or an ECO on the routed tap, would close it.
-The miss stands in tb/pending under the key ``grade_300-clock-report``.
+Release 1.8's grade missed the lead window on one port A clock by up to
+0.028 ns, because the tree stage fits the taps to placement estimates that
+missed the routed delay of its 1,346 um tap. Since release 1.9 a stage on
+the routed layout measures every lead and moves a tap that comes within
+0.01 ns of its window's edge (runs/release_1_9.rst, section 2). Its edit is
+predicted from the extracted delay of the buffers it adds or removes; one
+edit on the grade came out 0.015 ns short of its prediction. A lead that
+three rounds of edits leave outside its window is left to the clock
+report, which fails on it.
+
+The deep-memory derivative's hold
+---------------------------------
+
+The deep-memory derivative's worst hold is +0.034 ns at the fast corner,
+on port A's write data into channel B's near bank, against +0.076 to
++0.096 ns on the other blocks: the repairs before routing saw it at their
+0.10 ns margin, and the routed ECO repairs only below 0.02 ns
+(runs/deep.rst, section 4).
 
 Derivative's floorplan
 ----------------------

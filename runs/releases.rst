@@ -191,3 +191,23 @@ registers, so the grade's own clock report fails, with 8.5 ns of slack on
 that port's read (runs/open_items.rst). Release 1.8 is commit ``21e1d88``.
 ``make signoff`` with the release bars rebuilt the four blocks from a
 fresh clone (run ``release_1_8``, runs/release_1_8.rst).
+
+Release 1.9
+===========
+
+Release 1.9 signs the 300 MS/s grade off again. A new layout stage checks
+every SRAM clock lead on the extracted routed layout and moves a tap that
+lies within 0.01 ns of an edge of its window, by taking buffers out of the
+stack at the head of its chain or adding some, and routes it again
+(flow/tap_eco.tcl). On the grade's new layout it took one buffer out of
+the tap of channel A's bank 1 port A, whose least lead at the slow corner
+rose from -0.050 to +0.087 ns; on the other three blocks it found every lead inside and
+passed their layouts through unchanged. The grade keeps the mouth of each
+inner bank row's wiring gap free of cells, which took its crowded
+global-route edges from 61 to 16, now the flow's bound for it, and its
+setup slack from +0.072 to +0.132 ns; hold is +0.096 ns and power 6.37 mW.
+Every block's RTL is proved equal to release 1.8's, and the five-tap, four-tap
+and deep-memory layouts are byte for byte those of release 1.8's rebuild.
+The design review's IDs now carry a prefix per review. Release 1.9 is
+commit ``c7edfb1``. ``make signoff`` with the release bars rebuilt the four
+blocks from a fresh clone (run ``release_1_9``, runs/release_1_9.rst).
