@@ -117,18 +117,36 @@ DEEP_MAKE  := $(MAKE) --no-print-directory BUILD=$(DEEP_BUILD) TAPS=5 DEPTH=4096
 deep-%:
 	+@$(DEEP_MAKE) $*
 
-# Each step runs even when one before it failed; the last line counts them
-CI_STEPS := signoff-function xcheck synth place equiv-placed early check-floorplan scan-shift macro-enable-bad \
-            four-tap-signoff-function four-tap-xcheck four-tap-synth four-tap-place four-tap-equiv-placed \
+# Each step runs even when one before it failed; the last line counts them.
+# The four blocks' function groups (lock, design, bench, coverage and
+# mutants on the RTL) come first and run side by side, each with
+# CI_FUNCTION_JOBS jobs and its own log, since each ends on a few long
+# bench runs that leave most cores idle; their logs follow in order. The
+# other steps run one after another.
+CI_FUNCTION := signoff-function four-tap-signoff-function grade-300-signoff-function deep-signoff-function
+CI_FUNCTION_JOBS ?= 4
+CI_STEPS := xcheck synth place equiv-placed early check-floorplan scan-shift macro-enable-bad \
+            four-tap-xcheck four-tap-synth four-tap-place four-tap-equiv-placed \
             four-tap-early four-tap-check-floorplan four-tap-scan-shift \
-            grade-300-signoff-function grade-300-xcheck grade-300-synth grade-300-place grade-300-equiv-placed \
+            grade-300-xcheck grade-300-synth grade-300-place grade-300-equiv-placed \
             grade-300-early grade-300-check-floorplan grade-300-scan-shift \
-            deep-signoff-function deep-xcheck deep-synth deep-place deep-equiv-placed \
+            deep-xcheck deep-synth deep-place deep-equiv-placed \
             deep-early deep-check-floorplan deep-scan-shift
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
+	for step in $(CI_FUNCTION); do \
+	  rm -f $(CI_DIR)/$$step.rc; \
+	  { $(MAKE) --no-print-directory $$step THREADS=$(CI_FUNCTION_JOBS) > $(CI_DIR)/$$step.log 2>&1; \
+	    echo $$? > $(CI_DIR)/$$step.rc; } & \
+	done; \
+	wait; \
+	for step in $(CI_FUNCTION); do \
+	  echo "=== $$step"; cat $(CI_DIR)/$$step.log; \
+	  if [ "$$(cat $(CI_DIR)/$$step.rc 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
