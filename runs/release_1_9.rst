@@ -481,7 +481,16 @@ CI
 working state before the compare-lef fix and tb/pending's change, neither
 of which CI runs) ended with ``ci: 33 passed, 0 failed`` in 1,291 s, from
 23:56 UTC on 2026-12-21, while the grade's own scripts, its extra-rule DRC
-and, from 00:13, the release run shared the machine.
+and, from 00:13, the release run shared the machine. In a fresh clone of
+the records commit ``cbeaa7a``, on an idle machine from 01:41 UTC on
+2026-12-22, it ended with ``ci: 33 passed, 0 failed`` in 1,278 s, over the
+20-minute aim: the four blocks' function groups (bench, coverage and
+mutants on the RTL) took 973 s of it one after another, each ending on a
+few long bench runs with most cores idle. Commit ``c1d3d91`` runs those
+four groups side by side, four jobs each, before the other steps, and
+changes nothing that they check; in a fresh clone of it, on an idle
+machine from 02:08 UTC, CI ended with ``ci: 33 passed, 0 failed`` in
+827 s (run ``ci_1_9``).
 
 Not run
 =======
