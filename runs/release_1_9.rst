@@ -239,7 +239,7 @@ ran on to the routed layout, and grade_14 was taken):
      - taken: routed with no violation, setup +0.142 ns and hold +0.088 ns
        on the routed layout, no ECO needed, every lead inside its window
 
-The job allowed three attempts; grade_12 and grade_13 tested two causes
+Three attempts were planned; grade_12 and grade_13 tested two causes
 side by side, and grade_14 followed grade_13's map, so four ran. grade_14's
 16 edges are each one track over and none is short of tracks: 15 lie at the
 east side of the two mouths (x 950 to 1,000 um) and one at the north end of
