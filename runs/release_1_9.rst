@@ -40,10 +40,10 @@ The clock tree stage (flow/cts.tcl) fits each SRAM clock tap on placement
 estimates: a stack of buffers at the tree net's driver and repeaters every
 400 um to the pin, chosen so that the slow-corner lead lands inside the
 window shrunk by a guard of 0.03 ns. The tap of grade_8's failing pin runs
-1,346 um from the fabric tree's root chain. The next figures are the least
-lead of that pin at the slow corner in the layout reports of a rebuild of
-release 1.8 from its files (identical DEFs to release 1.8's working copy,
-section 5):
+1,346 um from the fabric tree's root chain. The next figures are the
+leads of that pin in the layout reports of a rebuild of release 1.8's grade
+from its files (run ``grade_8r``, whose clock report, crowded edges and
+slacks equal those of release 1.8):
 
 ===================================  ==============  ==============
 Stage (parasitics)                   Slow, ns        Fast, ns
@@ -72,11 +72,14 @@ Choice
 ------
 
 Neither estimate follows the routed lead: the placement estimate misses it
-by up to 0.09 ns, the global route's by up to 0.17 ns, both ways, and the
-global route's is no closer. A fit at global route would therefore move
-the error, not remove it, and a guard that grows with the tap's length
-would have to reach about 0.1 ns on the grade's long taps, leaving 0.1 ns
-of a 0.3 ns window to fit into with the same error. Only the routed,
+by up to 0.09 ns on release 1.8's layouts (and by 0.145 ns on the same pin
+of release 1.9's grade, below), the global route's by up to 0.17 ns,
+both ways, and the global route's is no closer. A fit at global route would
+therefore move the error, not remove it, and a guard that grows with the
+tap's length would have to reach about 0.15 ns on the grade's long taps,
+which leaves nothing of a 0.3 ns window to fit into. The tree stage's fit
+also moves in steps of one buffer, about 0.12 ns at the slow corner on
+that tap, so it cannot aim finer than that. Only the routed,
 extracted layout gives the lead that the clock report judges. So the fix is
 a scripted clock ECO on the routed database, in a stage that ``make``
 runs (``9_1_taps``):
