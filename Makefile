@@ -52,32 +52,35 @@ early: $(PNR_RESULTS)/6_place.odb
 equiv-placed: $(PNR_RESULTS)/6_place.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
-# The RTL of all four blocks is frozen at release 1.8 under their own
-# defines. That release's RTL is taken from its commit and synthesized in a
-# folder of its own, and the current RTL must be equivalent to that netlist.
+# Release 1.10 changes the stop sequencer alone. Release 1.9's RTL is taken
+# from its commit with the current rtl/wre_stop_seq.sv in place of its own
+# and synthesized in a folder of its own, under the block's defines, and the
+# current RTL must be equivalent to that netlist, so no other module changed.
 # A copy of the netlist with the data input of the stop acknowledge register
 # tied low must fail the check.
-RELEASE_COMMIT   := 21e1d88
-RELEASE_DIR      ?= $(BUILD)/release_1_8
+RELEASE_COMMIT   := c7edfb1
+RELEASE_DIR      ?= $(BUILD)/release_1_9
 RELEASE_NETLIST  := $(RELEASE_DIR)/synth/$(TOP).v
-RELEASE_SPOILED  := $(BUILD)/equiv/release_1_8_spoiled.v
+RELEASE_SPOILED  := $(BUILD)/equiv/release_1_9_spoiled.v
+RELEASE_CHANGED  := rtl/wre_stop_seq.sv
 
-$(RELEASE_NETLIST):
+$(RELEASE_NETLIST): $(RELEASE_CHANGED)
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
 	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)
+	cp $(RELEASE_CHANGED) $(RELEASE_DIR)/rtl/
 	$(MAKE) --no-print-directory synth BUILD=$(RELEASE_DIR) SYNTH_DIR=$(RELEASE_DIR)/synth \
 	  RTL_FILES="$$(ls $(RELEASE_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
 
 equiv-release: $(RELEASE_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RELEASE_NETLIST) \
-	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_8
+	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_9
 
 equiv-release-bad: $(RELEASE_NETLIST)
 	@mkdir -p $(BUILD)/equiv
 	$(PYTHON) scripts/remove_reset.py --netlist $(RELEASE_NETLIST) --register '$(XCHECK_REGISTER)' \
 	  --pin D --inactive "1'b0" --out $(RELEASE_SPOILED)
 	$(MAKE) --no-print-directory equiv-expect-fail EQUIV_NETLIST=$(RELEASE_SPOILED) \
-	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_8_bad
+	  EQUIV_STAGES=$(RELEASE_DIR)/synth/stages EQUIV_DIR=$(BUILD)/equiv/release_1_9_bad
 
 # The four-tap derivative: the same rules with its own design file,
 # configuration, layout settings and build folder. four-tap-NAME makes NAME

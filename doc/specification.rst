@@ -1069,11 +1069,12 @@ A stop from the ready state runs through the following steps.
 
 Two RTL assertions check this order. In ``wre_channel`` no macro may be
 active while ``quiesce_ack`` is high, and in ``wre_stop_seq`` the reset
-register may be set only after the synchronized ``quiesce_ack``. The
-testbench also checks the macro pins themselves. Its SRAM models fail a run
-when the enable of any macro port is high at that port's clock edge from the
-quiesce acknowledge until the channel reset releases, the edge at which the
-reset asserts included, in RTL and netlist runs alike.
+register may be set only after the synchronized ``quiesce_ack``, or on a fall
+of ``clock_good`` in RELEASE (section 9.2). The testbench also checks the
+macro pins themselves. Its SRAM models fail a run when the enable of any
+macro port is high at that port's clock edge from the quiesce acknowledge
+until the channel reset releases, the edge at which the reset asserts
+included, in RTL and netlist runs alike.
 
 The stop latency at the slowest channel clock is estimated in the next table,
 in ``clk_fab`` cycles.
@@ -1124,7 +1125,10 @@ happen in the same cycle, the record is set.
    returns to the stopped state.
 3. The sequencer clears the reset register. The channel leaves reset through
    its synchronizer and reports ``status_ready`` from its first edge out of
-   reset.
+   reset. A fall of ``clock_good`` seen before ``status_ready``, or at the
+   same edge, sets the reset register again and returns the sequencer to the
+   state it came from with ``stop_ack`` unchanged, so the next rise of
+   ``clock_good`` starts a whole count.
 4. On the synchronized ``status_ready`` the clamps release, ``stop_ack`` falls
    and the channel's pages answer again.
 
@@ -1184,7 +1188,8 @@ completes before the quiesce.
      - on
      - unchanged
      - ERROR
-     - synchronized ``status_ready`` (to READY)
+     - synchronized ``status_ready`` (to READY), ``clock_good`` low (back,
+       with the reset register set)
    * - READY
      - clear
      - off
