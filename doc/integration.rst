@@ -93,8 +93,9 @@ and carry no hold-repair cell in either mode.
      - the clock at the block's pin
 
 A channel clock may stop only while that channel's ``clkctl_*_stop_ack`` is
-high. ``clk_fab`` must run whenever ``por_n`` is high, because the stop
-sequencers run on it.
+high, or from ``por_n`` until its ``clkctl_*_clock_good`` first rises.
+``clk_fab`` must run whenever ``por_n`` is high, because the stop sequencers
+run on it.
 
 Reset and stop handshake
 ========================
@@ -110,9 +111,10 @@ The controller must keep to the following rules.
    The estimated stop latency is given in the specification (Herne-WRE
    specification, section 9.1).
 2. Stop or relock the channel clock only while ``clkctl_*_stop_ack`` is high.
-3. Lower ``clkctl_*_clock_good`` at least once during each stop, for at least
-   two ``clk_fab`` cycles (40 ns), and raise it when the clock is stable. A
-   stop in which ``clock_good`` stays high does not restart.
+3. After ``clkctl_*_stop_ack`` has risen, lower ``clkctl_*_clock_good`` at
+   least once, for at least two ``clk_fab`` cycles (40 ns), and raise it when
+   the clock is stable. A low pulse that ends before ``stop_ack`` rises does
+   not count.
 4. Lower ``clkctl_*_stop_req``. Its order against the rise of
    ``clock_good`` is free.
 5. Wait for ``clkctl_*_stop_ack`` to fall, which happens when the channel is

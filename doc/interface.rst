@@ -40,8 +40,8 @@ and the timing column gives the ``func`` budget.
      -
      - east
      - 8 ns period
-     - Channel A clock from DAC A's divider, 25 to 125 MHz, may stop while
-       channel A is stopped
+     - Channel A clock from DAC A's divider, 25 to 125 MHz. It may stop as
+       the Herne-WRE integration notes, section 3, allow
    * - ``clk_b``
      - in
      - 1
@@ -518,12 +518,12 @@ The global page holds the following registers, at offsets from 0x0000.
      - SETTLE_A
      - RW
      - 0x0010
-     - 15:0 settle count of channel A in ``clk_fab`` cycles
+     - 15:0 settle count of channel A in ``clk_fab`` cycles, 0 counts as 1
    * - 0x10
      - SETTLE_B
      - RW
      - 0x0010
-     - 15:0 settle count of channel B in ``clk_fab`` cycles
+     - 15:0 settle count of channel B in ``clk_fab`` cycles, 0 counts as 1
 
 A write to ID, BUILD or STATUS completes with OKAY and changes nothing. Other
 offsets get ERROR. BUILD tells the blocks apart: bits 11:8, GRADE, are 0 for
@@ -575,7 +575,9 @@ channel A and 0x4100 for channel B.
      - CTRL
      - RW
      - 0
-     - 0 ARM (write 1, reads 0), 1 DISARM (write 1, reads 0), 4 AUTO_REARM
+     - 0 ARM (write 1, reads 0), 1 DISARM (write 1, reads 0), 4 AUTO_REARM.
+       A write with ARM set stores AUTO_REARM first, so the ARM copies the
+       written bit
    * - 0x04
      - START
      - RW
@@ -795,7 +797,8 @@ resource.
      - Served normally. The global page answers, and the channel pages answer
        ERROR until their sequencers reach the ready state.
    * - Access in the first cycle after a channel's sequencer becomes ready
-     - Served normally.
+     - An access taken at the edge at which ``stop_ack`` falls gets ERROR.
+       From the next edge accesses are served.
    * - ``por_n`` while a TRIG_LOST flag is set
      - Both channel flags are cleared by the channel resets and both
        synchronizers by the fabric reset. Each TRIG_LOST bit reads 0 from

@@ -296,10 +296,11 @@ A channel holds 2,048 samples (index 0 to 2047) as 1,024 words. The AHB
 windows through which the fabric reaches these words are given in the
 interface description (Herne-WRE interface, section 4).
 
-No reset touches the contents of a macro. The stop sequence keeps every macro
-of a channel idle for at least one full cycle before that channel's reset
-asserts (section 9.1), so all four memories of a channel, including the
-waveform memory, keep their contents across a stop.
+No reset is wired to a macro. The stop sequence keeps every macro of a
+channel idle for at least one full cycle before that channel's reset asserts
+(section 9.1), so all four memories of a channel, including the waveform
+memory, keep their contents across a stop. ``por_n`` asserts without such a
+quiesce, and section 8 gives what it leaves in the memories.
 
 Macro enables
 -------------
@@ -408,8 +409,9 @@ through a command handshake (section 10).
 * The burst length N is 2 to 65535 cycles. A LENGTH write of 0 or 1 is stored
   as 2, so a trigger lookup holds the calibration port at most every other
   cycle.
-* ``status_playing`` is high from E0 to the edge that loads the last DAC
-  sample of the burst, E8 + N - 1.
+* ``status_playing`` rises at E0 and falls at E8 + N - 1, the edge that
+  loads the last DAC sample, so an ARM is ignored up to that edge and
+  accepted from E8 + N.
 
 A trigger sampled at the same edge at which a DISARM takes effect is accepted,
 because ``tdc_*_arm`` was still high before that edge. Its burst plays to the
@@ -999,7 +1001,9 @@ listed below.
        the power-on state with the channel resets held, fabric sides of the
        bridges and command handshakes, status synchronizers (the lost-trigger
        ones included), coefficient low-word valid bits
-     - macro contents
+     - macro contents, unless ``por_n`` falls during a memory access (an AHB
+       waveform transfer, a bridge access, a trigger lookup or a burst), which
+       leaves the memories undefined until software loads them again
    * - channel A (``clk_a``)
      - ``por_n`` low, or channel A's sequencer reset register set
      - all channel A flops: shadow configuration (idle level 0), armed and
@@ -1055,11 +1059,13 @@ A stop from the ready state runs through the following steps.
    of channel A by two fabric cycles at most, and never one of channel B.
 3. The sequencer raises ``quiesce_req``. The channel stops accepting triggers,
    aborts a burst (valid low, outputs to the idle level), clears its armed
-   state, ignores bridge requests and drives all macro enables low. Its clock
-   gates close through their own enables, the DAC gate one edge after the
-   abort, once the DAC port registers hold valid low and the idle level
-   (section 7.4). After at least one full cycle with all enables low it sets
-   ``quiesce_ack``. A ``tdc_*_valid`` from the quiesce on sets the
+   state, ignores bridge requests and drives all macro enables low.
+   ``tdc_*_arm`` falls and the DAC ports take valid low and the idle level at
+   the same channel edge, the first that samples the synchronized
+   ``quiesce_req``. Its clock gates close through their own enables, the
+   DAC gate one edge after the abort, once the DAC port registers hold valid
+   low and the idle level (section 7.4). After at least one full cycle with
+   all enables low it sets ``quiesce_ack``. A ``tdc_*_valid`` from the quiesce on sets the
    lost-trigger flag, which the channel reset of step 4 clears.
 4. On the synchronized ``quiesce_ack`` the sequencer sets the channel's reset
    register. The fabric sides of the bridge and command handshake are held
@@ -1093,6 +1099,9 @@ in ``clk_fab`` cycles.
      - 1
    * - ``quiesce_req`` synchronized in the channel, two channel cycles
      - 4
+   * - Drain of a playing burst, until no pipeline stage holds work, about
+       five channel cycles
+     - 10
    * - Enables low, one full cycle, ``quiesce_ack`` set, two channel cycles
      - 4
    * - ``quiesce_ack`` synchronizer, with phase
@@ -1100,10 +1109,10 @@ in ``clk_fab`` cycles.
    * - Reset register and ``stop_ack``
      - 2
    * - Total
-     - 31
+     - 41
 
-``stop_ack`` therefore follows ``stop_req`` within about 31 fabric cycles
-(0.62 us) at 25 MHz. This is an estimate from the sequence, not a measured
+``stop_ack`` therefore follows ``stop_req`` within about 41 fabric cycles
+(0.82 us) at 25 MHz. This is an estimate from the sequence, not a measured
 figure.
 
 Restart
@@ -1132,12 +1141,11 @@ happen in the same cycle, the record is set.
 4. On the synchronized ``status_ready`` the clamps release, ``stop_ack`` falls
    and the channel's pages answer again.
 
-The controller must therefore lower ``clock_good`` at some point during each
-stop, and keep it low for at least two ``clk_fab`` cycles so that the
-synchronizer sees it. A ``clock_good`` level left over from before the relock
-never starts the count. The ready state acts on the level of the synchronized
-``stop_req``, so a request that rises while the sequencer releases the reset is
-taken as soon as it is ready.
+The controller must therefore lower ``clock_good`` after ``stop_ack`` has
+risen (Herne-WRE integration notes, section 4, rule 3). A ``clock_good``
+level left over from before the relock never starts the count. The ready
+state acts on the level of the synchronized ``stop_req``, so a request that
+rises while the sequencer releases the reset is taken as soon as it is ready.
 
 Power-on state
 --------------
@@ -2887,7 +2895,7 @@ with each run's record.
    * - Die area, channel heights, free rows, pin stretches
      - derived
      - section 12, from the flow's floorplan report
-   * - Stop latency of about 31 fabric cycles
+   * - Stop latency of about 41 fabric cycles
      - estimate
      - section 9.1
    * - ``TAPS`` chosen, cell counts per unit, placed cell count
