@@ -132,13 +132,14 @@ set place_wns_target {
 # The street between two facing bank rows carries port A's data of four
 # banks and the tie-offs of both pin rows along its length, and funnels the
 # channel's wiring into the gap of the inner row. With the gap's mouth kept
-# free of cells, global routing leaves 16 edges over the derated capacity,
-# each by one track and none short of tracks, all horizontal: 15 at the east
-# side of the two mouths and one at the north end of channel B's gap
-# (runs/release_1_9.rst, section 3). The bound is that count, so that any
+# free of cells, global routing leaves 16 to 19 edges over the derated
+# capacity, each by one track and none short of tracks, nearly all of them
+# horizontal ones at the east side of the two mouths. The count moves by that
+# much between netlists that differ only in the fabric logic
+# (runs/release_1_10.rst). The bound is the highest count seen, so that a
 # change which crowds the streets again stops the flow here. The other
 # blocks keep 4.
-set route_crowded_max     16
+set route_crowded_max     19
 
 # ----------------------------------------------------------------------------
 # Repair
