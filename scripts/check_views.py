@@ -29,11 +29,14 @@ SESSION_TIMEOUT_S = 900
 # slack may move by up to 2.5 ps. The model writer's timer takes gate inputs that
 # carry one signal as switching together, which hastens early edges, so its
 # hold arcs read up to 40 ps more pessimistic than OpenSTA's flat timing and
-# its setup arcs up to 10 ps. Lumped pin loads and table lookup move a port
-# by a few picoseconds either way, so 5 ps of optimism is allowed.
+# its setup arcs up to 10 ps. Its clock-tree delays and table lookup move a
+# port by a few picoseconds either way: on the five-tap layout of release
+# 1.10 the model reads tdc_a_arm's hold 3.2 ps optimistic with no load and
+# 5.1 ps at its 20 fF (runs/release_1_10.rst), so 8 ps of optimism is
+# allowed. A model of the wrong corner moves the ports by more than 1 ns.
 SDC_TOLERANCE = 0.0025
 ARC_PESSIMISTIC = 0.050
-ARC_OPTIMISTIC = 0.005
+ARC_OPTIMISTIC = 0.008
 ARC_PORTS = re.compile(r"^(dac|tdc|ahb)_")
 
 # Each part of the check and the port that its spoiled copy changes
