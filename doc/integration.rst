@@ -121,6 +121,15 @@ The controller must keep to the following rules.
    ready again after the settle count (SETTLE_A or SETTLE_B), before raising
    ``clkctl_*_stop_req`` again.
 
+While ``clkctl_*_stop_ack`` is still high after the settle count, the
+controller may lower ``clock_good`` and stop or relock the clock again. The
+channel then stays in reset, and the restart begins anew at the next rise of
+``clock_good`` with a whole settle count (Herne-WRE specification, section
+9.2). ``stop_ack`` can still fall in the two ``clk_fab`` cycles after
+``clock_good`` falls, before the sequencer sees the fall, so the controller
+must see ``stop_ack`` high three ``clk_fab`` cycles after lowering
+``clock_good`` before it stops the clock.
+
 A stop request right after ``por_n`` is acknowledged at once. Accesses to a
 stopped channel end with an AHB ERROR, and its waveform, calibration and
 coefficient memories keep their contents.
@@ -259,6 +268,15 @@ them as extracted, and the slow and fast files hold 1.12 and 0.88 times
 each capacitance, the factors by which sign-off derives its max and min RC
 corners. Resistance is the same in all three. The sign-off status of the
 views is stated in the repository's README.
+
+Release 1.10
+------------
+
+Release 1.10 changes the stop sequencer alone: a fall of ``clock_good``
+before the channel is ready now holds the channel in reset, as section 4
+gives. Ports, pins, pin order, outlines, port budgets and BUILD are those of
+release 1.9. Every block's layout is built again from the RTL and every cell
+has a new place, so the chip takes every view again, as for release 1.3.
 
 Release 1.3
 -----------
