@@ -116,6 +116,12 @@ set sram_tap_reach        2200.0
 # cells are reached from its ends.
 set spare_sram_keepout    32.0
 
+# The tree's root buffers sit between the two DAC keep-outs at the centre
+# line, at the edge of the reach of the nearest clusters, where a grid laid
+# out at the reach itself left one 3.1 um beyond it. The grid is laid out
+# 10 um short of the reach.
+set spare_reach_margin    10.0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -132,13 +138,13 @@ set place_wns_target {
 # The street between two facing bank rows carries port A's data of four
 # banks and the tie-offs of both pin rows along its length, and funnels the
 # channel's wiring into the gap of the inner row. With the gap's mouth kept
-# free of cells, global routing leaves 16 to 19 edges over the derated
+# free of cells, global routing leaves 7 to 19 edges over the derated
 # capacity, each by one track and none short of tracks, nearly all of them
-# horizontal ones at the east side of the two mouths. The count moves by that
-# much between netlists that differ only in the fabric logic
-# (runs/release_1_10.rst). The bound is the highest count seen, so that a
-# change which crowds the streets again stops the flow here. The other
-# blocks keep 4.
+# horizontal ones at the east side of the two mouths. The count moves that
+# much between layouts that differ only in a few fabric gates or in the
+# spare clusters (runs/release_1_10.rst). The bound is the highest count
+# seen, so that a change which crowds the streets again stops the flow
+# here. The other blocks keep 4.
 set route_crowded_max     19
 
 # ----------------------------------------------------------------------------

@@ -220,6 +220,7 @@ set spare_tie_pin         L_LO
 set spare_tie_fanout      8
 set spare_name_pattern    {spare_*}
 set spare_reach           200.0
+set spare_reach_margin    0.0
 set spare_sample_step     10.0
 set spare_cluster_widths  {40.0 30.0}
 set spare_gap_sites       1

@@ -262,8 +262,10 @@ proc in_keepout {x y} {
 # its own. Points that no cluster reaches
 # then get a cluster at the free place that reaches most of them, and
 # clusters whose points are all reached from the others are dropped. Logic
-# inside a keep-out is reached from the keep-out's edge.
-set reach [dbu $spare_reach]
+# inside a keep-out is reached from the keep-out's edge. The grid is laid out
+# for the reach less spare_reach_margin, because a cell can lie a few microns
+# beyond the nearest sample and a cluster's cells a few microns off its node.
+set reach [dbu [expr {$spare_reach - $spare_reach_margin}]]
 set step  [dbu $spare_sample_step]
 set cluster_boxes {}
 
