@@ -39,20 +39,20 @@ grade_300,bench_ahb_wait_max_cycles,5
 grade_300,bench_msps_per_channel,300
 grade_300,bench_trigger_latency_max_cycles,9
 grade_300,bench_trigger_latency_min_cycles,9
-grade_300,cell_area_um2,500715
+grade_300,cell_area_um2,502048
 grade_300,core_area_um2,2.24942e+06
 grade_300,die_area_um2,2.43729e+06
 grade_300,excepted_endpoints,8594
 grade_300,exceptions,24
-grade_300,hold_slack_ns,0.100398
+grade_300,hold_slack_ns,0.017421
 grade_300,max_delays_ns,66.666
 grade_300,period_ns,6.666
-grade_300,power_mw,6.33681
-grade_300,setup_slack_ns,0.134857
+grade_300,power_mw,6.24206
+grade_300,setup_slack_ns,0.110513
 grade_300,synth_cells,25628
 grade_300,timed_endpoints,19623
 grade_300,trigger_latency_spread_cycles,0
-grade_300,wire_length_um,2.7298e+06
+grade_300,wire_length_um,2.79535e+06
 wre_top,bench_ahb_wait_max_cycles,5
 wre_top,bench_msps_per_channel,250
 wre_top,bench_trigger_latency_max_cycles,9
