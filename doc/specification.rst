@@ -2422,7 +2422,10 @@ ns, after the taps of those banks, which start from the root's chain. The
 spare cells keep the five-tap block's rule, with the read data keep-out of
 the facing rows grown to 32 um so that it covers the whole street, whose
 rows are too thin for a cluster. The cells of the street are reached from
-its ends.
+its ends. The grade's stage places and tests its clusters for a reach of
+190 um, because a cell between two points of the 10 um grid, or a cluster
+centred a few microns off its place, can end a few microns beyond a reach
+that the grid meets exactly.
 
 Verification
 ------------
