@@ -164,9 +164,8 @@ four-tap-peak-power``, ``make grade-300-peak-power`` and ``make
 deep-peak-power`` rebuild the figures
 into ``build/peak_power/``, and fail unless both valids are high for the
 whole window. The static IR drop is measured from the TopMetal1 pins at the
-sign-off figure. The next table gives them for each block, the grade's
-for its layout of release 1.8 (run ``peak_power_1_8``, the others from run
-``peak_power``, whose layouts release 1.8 keeps).
+sign-off figure. The next table gives them for each block's layout of
+release 1.10 (run ``peak_power_1_10``).
 
 .. list-table::
    :header-rows: 1
@@ -178,30 +177,30 @@ for its layout of release 1.8 (run ``peak_power_1_8``, the others from run
      - 300 MS/s grade
      - Deep-memory derivative
    * - Power, sign-off command
-     - 28.27 mW
-     - 25.20 mW
-     - 34.45 mW
-     - 30.44 mW
+     - 28.10 mW
+     - 24.64 mW
+     - 34.11 mW
+     - 30.50 mW
    * - Power, SRAM reads and writes counted as events
-     - 33.39 mW
-     - 30.22 mW
-     - 41.06 mW
-     - 37.10 mW
+     - 33.22 mW
+     - 29.65 mW
+     - 40.72 mW
+     - 37.16 mW
    * - SRAM macros within it, sign-off and as events
      - 4.96 and 10.08 mW
      - 4.93 and 9.95 mW
-     - 2.27 and 8.89 mW
+     - 2.27 and 8.88 mW
      - 6.59 and 13.26 mW
    * - Static IR drop, VDD
      - 0.041% (0.49 mV)
-     - 0.054% (0.65 mV)
-     - 0.070% (0.84 mV)
-     - 0.035% (0.42 mV)
+     - 0.037% (0.44 mV)
+     - 0.084% (1.01 mV)
+     - 0.049% (0.59 mV)
    * - Static IR drop, VSS
-     - 0.037% (0.45 mV)
-     - 0.034% (0.40 mV)
-     - 0.157% (1.88 mV)
-     - 0.044% (0.53 mV)
+     - 0.035% (0.42 mV)
+     - 0.036% (0.43 mV)
+     - 0.165% (1.98 mV)
+     - 0.055% (0.66 mV)
 
 The chip's power budget should take the event figures for a generator in
 which both channels can play continuously. The sign-off command charges the

@@ -107,8 +107,9 @@ Global routing of deep_4 left 2 edges over the derated capacity, at the
 west ends of the coefficient macros, none short of tracks, and the router
 finished with 0 violations. The ECO stage found nothing to repair.
 
-The picture shows deep_4's routed layout (doc/deep.png, a copy of the
-picture that ``make deep-picture`` draws), with channel A's two banks along
+The picture shows the routed layout of release 1.10, on deep_4's
+floorplan (doc/deep.png, a copy of the picture that ``make deep-picture``
+draws), with channel A's two banks along
 the north edge and channel B's along the south edge, the calibration
 macros at the east ends of the bank rows and the coefficient macros on the
 centre line.

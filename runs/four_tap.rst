@@ -247,7 +247,7 @@ stays positive at every corner on both blocks.
 
 .. figure:: ../doc/four_tap.png
 
-   The routed four-tap derivative of release 1.5 (1,600.80 x 1,205.82 um)
+   The routed four-tap derivative of release 1.10 (1,600.80 x 1,205.82 um)
    has its calibration SRAMs on the centre line, west of the coefficient
    SRAMs.
 

@@ -100,7 +100,7 @@ reach of 1,800 um, and 212 cells in a 3.4 um strip between the two read
 data keep-outs of the street were out of every cluster's reach. grade_5
 reaches 2,200 um and takes the whole street into the keep-out.
 
-The picture shows the routed layout of release 1.9 (grade_14,
+The picture shows the routed layout of release 1.10 (grade_17,
 doc/grade_300.png, a copy of the picture that ``make grade-300-picture``
 draws), with channel A's bank rows along the north edge and channel B's
 along the south edge, each pair facing across its street, and the

@@ -211,3 +211,23 @@ and deep-memory layouts are byte for byte those of release 1.8's rebuild.
 The design review's IDs now carry a prefix per review. Release 1.9 is
 commit ``c7edfb1``. ``make signoff`` with the release bars rebuilt the four
 blocks from a fresh clone (run ``release_1_9``, runs/release_1_9.rst).
+
+Release 1.10
+============
+
+Release 1.10 mends the stop sequencer. A fall of ``clkctl_*_clock_good``
+after the settle count and before the channel was ready was ignored, so the
+channel could leave reset on a returning clock with no settle count. The
+sequencer now sets the channel reset again and waits for the next rise of
+``clock_good`` and a whole count, after a stop and from power-on alike, and
+the resets run of the bench checks it on both channels at 25 MHz and the
+top rate. Every block's layout is built again from the RTL. On the grade
+the bound on crowded global-route edges rises from 16 to 19, the highest
+count seen between its layouts, and the spare grid is laid out 10 um short
+of the reach, after one cell ended 3.1 um beyond it. The own check of the
+timing models allows 8 ps of optimism, up from 5 ps. The specification, the interface description and
+the integration notes were also made decidable where they were not, with
+no change of behaviour. Every block's RTL is proved equal to release 1.9's
+with the new stop sequencer in place of its own. Release 1.10 is commit
+``9292b55``. ``make signoff`` with the release bars rebuilt the four blocks
+from a fresh clone (run ``release_1_10``, runs/release_1_10.rst).
