@@ -284,7 +284,9 @@ CI
 
 ``.ci/run`` with an empty HOME in a fresh clone of ``2942b1b``, from 20:55
 UTC on 2026-12-22 while the first release run shared the machine, ended with
-``ci: 33 passed, 0 failed`` in 468 s (run ``ci_1_10``).
+``ci: 33 passed, 0 failed`` in 468 s (run ``ci_1_10``). In a fresh clone of
+the records commit ``291ef35``, on an idle machine from 23:25 UTC, it ended
+with ``ci: 33 passed, 0 failed`` in 345 s (run ``ci_1_10_rec``).
 
 Not run
 =======
