@@ -580,7 +580,7 @@ constrained periods and uncertainties.
 The setup uncertainty is 3% of the period. In ``shift`` it is 1.2 ns with a
 hold uncertainty of 0.05 ns, and ``scan_en`` and ``scan_mode`` are set to 1 by
 case analysis. In ``func`` both are set to 0. A channel clock may stop only
-while its channel is stopped (section 9).
+as the Herne-WRE integration notes, section 3, allow.
 
 Every register group that loads only on a known event sits behind a clock
 gate of its own (``wre_clock_gate``), so the gated clocks stop between
