@@ -26,14 +26,17 @@ SESSION_TIMEOUT_S = 900
 # Tolerances, ns. The standalone constraints hold arrivals from the router's
 # timer, whose clock-tree delays lie up to 0.8 ps from OpenSTA's on most
 # layouts and 2.0 ps on clk_b of the grade's layout of release 1.8, so a
-# slack may move by up to 2.5 ps. The model writer's timer takes gate inputs that
-# carry one signal as switching together, which hastens early edges, so its
-# hold arcs read up to 40 ps more pessimistic than OpenSTA's flat timing and
-# its setup arcs up to 10 ps. Its clock-tree delays and table lookup move a
-# port by a few picoseconds either way: on the five-tap layout of release
-# 1.10 the model reads tdc_a_arm's hold 3.2 ps optimistic with no load and
-# 5.1 ps at its 20 fF (runs/release_1_10.rst), so 8 ps of optimism is
-# allowed. A model of the wrong corner moves the ports by more than 1 ns.
+# slack may move by up to 2.5 ps. The model writer's timer takes gate inputs
+# that carry one signal as switching together, which hastens early edges, so
+# its hold arcs read up to 40 ps more pessimistic than OpenSTA's flat timing
+# and its setup arcs up to 10 ps. The buf_4 that the constraints put at each
+# clock pin drives the block's clock input wire in the flat block and the
+# model's lumped pin capacitance in the wrapper. On the five-tap layout of
+# release 1.10 the model reads tdc_a_arm's hold 5.1 ps optimistic at its
+# 20 fF with that buf_4, and 1.2 ps with an ideal 90 ps edge at the clock
+# pin instead (runs/views_clock_pin.rst).
+# The check allows 8 ps of optimism, the figure that the integration notes
+# give. A model of the wrong corner moves the ports by more than 1 ns.
 SDC_TOLERANCE = 0.0025
 ARC_PESSIMISTIC = 0.050
 ARC_OPTIMISTIC = 0.008
