@@ -167,11 +167,27 @@ Timing models
 
 The timing models drop ``set_max_delay -ignore_clock_latency`` and the
 exceptions given with ``-to``, so the chip bounds ``por_n`` and the clock
-controller pins itself (doc/integration.rst, section 8). They read the hold
-of ``tdc_a_arm`` on the five-tap block of release 1.10 5.1 ps optimistic
-against the flat block, and the own check of the views allows 8 ps of
-optimism on a port arc, up from 5 ps before release 1.10
-(runs/release_1_10.rst, section 5).
+controller pins itself (doc/integration.rst, section 8). The own check of
+the views allows a model 8 ps of optimism on a port arc. The five-tap
+block's model of release 1.10 reads the hold of ``tdc_a_arm`` 5.1 ps
+optimistic against the flat block, and the integration notes (section 8)
+give each model's figures as the margin that a chip adds. On that port the
+optimism comes from the buf_4 that the standalone constraints put at the
+clock pin; with an ideal edge there it is 1.2 ps. Only that port was
+probed, and a chip's own clock driver was not tried
+(runs/views_clock_pin.rst).
+
+Register of ``tdc_a_arm`` far from its pin
+------------------------------------------
+
+On the five-tap layout of release 1.10 the register that drives
+``tdc_a_arm`` is placed 1.37 mm west of its port buffer, and two inv_1 of
+the timing repair drive 122 fF and 147 fF on the way, with slews up to
+0.95 ns. The port meets its budget by 1.41 ns in setup and 2.43 ns in hold
+at the slow corner, and sign-off passes. The flow's reach bound on port
+buffers does not cover the register behind the buffer. The other channel's
+register and the other blocks were not measured
+(runs/views_clock_pin.rst, section 4).
 
 Grade at 150 MHz
 ----------------

@@ -104,7 +104,8 @@ runs/open_items.rst holds the detail of each item.
 - The deep-memory derivative's banks lead their capture registers by design, and its TDC samples about 0.7 ns later after the clock pin.
 - The bench's hold-off check is a lower bound, the DISARM edge rests on its flag model, its macro enable window opens at the clock controller ports, and its case of a clock lost before a channel is ready sees the power-on ready edge through reads only.
 - An ERROR transfer to 0x8000 to 0x80FF does not hold off channel A's stop but on the deep-memory derivative.
-- The timing models drop the exceptions on the asynchronous ports, and their own check allows 8 ps of optimism on a port arc.
+- The timing models drop the exceptions on the asynchronous ports, and their own check allows 8 ps of optimism on a port arc; the five-tap model reads the hold of `tdc_a_arm` 5.1 ps optimistic, a margin that the integration notes (section 8) give to the chip.
+- On the five-tap layout the register of `tdc_a_arm` lies 1.37 mm from its port buffer, behind two inv_1 with slews up to 0.95 ns.
 - `stop_ack` can fall in the two fabric cycles after `clock_good` falls, which the clock controller must allow for.
 - The four-tap derivative's floorplan rests on three trials.
 - The five-tap block places 29,853 cells against the planned 32,000.
