@@ -118,3 +118,9 @@ timing repair added drive 122 fF and 147 fF with slews of 0.76 ns and
 the port's clock-to-output is 3.77 ns early and 4.18 ns late at the slow
 corner. The port meets its budget by 1.41 ns in setup and 2.43 ns in hold,
 and the layout was left as signed off.
+
+CI (run ``ci_views``)
+=====================
+
+``.ci/run`` in a fresh clone of ``4bb4506`` with an empty HOME passed 33
+of 33 steps in 362 s.
